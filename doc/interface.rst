@@ -81,6 +81,12 @@ released, ``ingest*_ready`` rises within 8 ``clk_ingest`` cycles and
 ``out*_valid`` may rise within 8 ``clk_core`` cycles. A transfer offered in the
 first cycle after release simply waits for ready.
 
+The hold is the one exception to the rule that a valid beat stays offered
+until it is taken. During an ingest reset alone, ``out*_valid`` falls even
+when a beat is pending, and the same beat, unchanged, is offered again when
+the hold ends. During a core reset the pending beat is lost with the rest of
+the core state.
+
 Ingest links
 ------------
 
@@ -228,9 +234,15 @@ link's drop counter once.
 2. A header with an unknown type, a configuration or status request packet
    longer than one beat, or a configuration whose map is not a permutation is
    malformed and dropped whole.
-3. A data packet whose pulse number is not below the tile's P, or whose length
-   does not match its link's configuration, is dropped and its pulse is
-   filled.
+3. A data packet whose pulse number is not below P of its link's
+   configuration is dropped. No pulse is filled, because the tile has no such
+   pulse.
+4. A data packet whose length does not match its link's configuration, or
+   whose tile comes before the first tile of its link's configuration, is
+   dropped and its pulse is filled.
+
+Tile numbers are compared modulo 256: tile a comes before tile b when
+(b - a) mod 256 lies between 1 and 127.
 
 Configuration
 -------------
@@ -241,7 +253,13 @@ that follows it on the same link. The sender must send each configuration on
 all four links, in tile order, ahead of the first data packet of the named
 first tile on that link, and must not change the configuration within a tile.
 A data packet on a link whose configuration names a first tile after the
-packet's tile is dropped and counted.
+packet's tile is dropped, counted and filled. This check applies only until
+the first data packet of the first tile or a later tile has passed on the
+link, so that it does not fire again once the tile numbers wrap. In the same
+way the restart flag of a link's configuration is cleared once a data packet
+of tile F+2 or later has passed on the link, where F is the first tile. By
+the tile-order rule every partition has by then received a packet of tile F
+that carried the flag.
 
 .. list-table:: Configuration register of each link, and its value after a core reset
    :header-rows: 1
@@ -283,9 +301,9 @@ partition.
 Fill
 ~~~~
 
-A pulse is filled when its packet is dropped with a readable header (wrong
-length, pulse out of range, configuration mismatch) or cut by an ingest
-reset. A filled pulse counts as received. When the tile is read out, every
+A pulse is filled when its packet is dropped with a readable header and a
+pulse number within the tile (wrong length, a tile before its link's first
+tile, configuration mismatch), or cut by an ingest reset. A filled pulse counts as received. When the tile is read out, every
 sample of a filled pulse is zero and its bit in ``outK_fill`` is set. A second
 packet for a pulse already received or filled is dropped and counted as
 stale.
@@ -402,7 +420,8 @@ are dropped and counted on their link.
    * - [143:128] + 16i
      - Pulses filled by partition i.
    * - [207:192] + 16i
-     - Stale packets dropped by partition i.
+     - Stale packets dropped by partition i, i = 0 to 2. Partition 3's stale
+       counter has no room in the beat and is not reported.
    * - [241:240]
      - Link on which the request arrived.
    * - [242]

@@ -1,0 +1,205 @@
+Oilbird-CTM design review
+=========================
+
+The block plan was reviewed before any design work, against the requirements,
+by reviewers who had no part in it. They worked concrete cases through the
+plan step by step, recomputed its budgets, and reported only faults that they
+could show with a failing case. The first round gave thirteen findings (DR-1
+to DR-13). A second round on the revised plan gave six more (R2-1 to R2-6),
+whose fixes are in the interface specification. The plan was changed for
+every finding, and no requirement was eased.
+
+Where a later fix replaced an earlier one, the row says so. Names such as
+workload or malformed are runs of the top-level testbench, and the rest are
+checks of the layout flow and the protocol models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A bypass pulse of R = 256 is 34 beats, 27.2 ns on its link, but 8
+       lanes write it in 32 core cycles (22.7 ns). Four links carry 454 bits
+       per core cycle against the 544 that the partitions take, so no
+       routing of links helps.
+     - high
+     - Bypass is specified as link-bound (83% at R = 256, 79% at R = 128).
+       The sustained rate is measured in the BAQ modes, and no beat may be
+       lost in bypass.
+     - bypass, workload
+   * - DR-2
+     - A configuration packet waits on link 0 behind a stalled partition
+       while pulse 0 of the next tile reaches partition 1 on link 1.
+       Partition 1 starts the tile with the old geometry and never completes
+       it.
+     - high
+     - Data headers carry the tile number and a configuration names its
+       first tile. The common active and pending sets of the first fix were
+       later replaced by per-link registers (R2-4).
+     - config_change
+   * - DR-3
+     - A core reset falls after beat 7 of an 18-beat packet. The ingest side
+       accepts beats 8 to 10 and loses them, and the sender resumes with
+       beat 11, which the new parser reads as a header. An ingest reset alone
+       left the link switch holding a partition, so one pulse got 25 beats.
+     - high
+     - A packet cut by a reset is dropped whole (after a core reset the
+       ingest side discards the rest through ``_last``), the sender starts a
+       new packet after an ingest reset, and the parser drops a data packet
+       of the wrong length. The reset holds and the FIFO crossing were
+       revised by R2-2 and R2-3.
+     - reset_core, reset_ingest, reset_min
+   * - DR-4
+     - Link 0's core side is gated at pointers 77/77 when a core reset
+       comes. The ingest side restarts at 0 while the gated read pointer
+       stays at 77, so the gate opens on 179 stale words. A partition gated
+       with a partial tile ignores its reset.
+     - high
+     - Every gate enable includes its domain's reset. The reset registers,
+       pointer synchronizers and enable logic stay on the ungated clock, and
+       the minimum reset length counts the gate latch.
+     - gated_reset, reset_min
+   * - DR-5
+     - Link 3 pauses for 1 us and partition 3 falls a tile behind. Port 0
+       then receives block 0 of tile n+1 from partition 0 ahead of tile n
+       from partition 3, with no tile in the tag, and the slice deadlocks or
+       pairs blocks of two tiles. The plan also said that a stalled port
+       holds only its own partition, while all four stop within three
+       blocks.
+     - high
+     - Beats carry the tile number. Each port arbiter grants only blocks of
+       the tile it serves and moves on after all four polarizations. The
+       stall behaviour is specified as it is.
+     - link_pause, port_stall, protocol models (make model)
+   * - DR-6
+     - ASAP7's M1 rails, M2 followpins and M6 straps all run horizontally,
+       and M5 covered only the macros. In the logic area most rails met no
+       strap, so check_power_grid fails and IR cannot be measured.
+     - high
+     - M5 straps over the whole core, connected to M2 and M6.
+     - check_power_grid at the floorplan (CI)
+   * - DR-7
+     - An SDFHx1 driving a 5 fF macro input gives 94 to 98 ps of slew at SS,
+       over the flight limit of 90 ps. With placement frozen, 640 nets at
+       the top (2.1% of instances) and up to 1,184 in a partition would need
+       a buffer in the ECO.
+     - high
+     - Every macro input is driven by a BUFx2 or stronger cell. The base
+       flow repairs data slew to about 85 ps at SS and hold with margin,
+       while the base constraints keep 120 ps.
+     - slew histogram at placement
+   * - DR-8
+     - Read A reaches the 512-bit rotator register at the end of cycle 1 and
+       read B overwrites it at the end of cycle 2, but the beat of A's odd
+       bins leaves in cycle 4.
+     - medium
+     - The transposer keeps A's odd half (256 bits) for two cycles. The
+       five-cycle bound runs from a read request to the first beat of that
+       read.
+     - modes, workload
+   * - DR-9
+     - Rows under 14 um beside a macro get no taps. With 2 um halos an 8 um
+       channel leaves 4 um rows, and 1,244 of about 2,100 row segments had
+       no tap.
+     - medium
+     - Channels of 14 um (the pairs take about 196 of the 207 um). Gaps too
+       narrow for taps are blocked, and every row segment must have a tap.
+     - partition floorplan check (CI)
+   * - DR-10
+     - Both macros of a pair have their signal pins on the west edge at M4,
+       so two R0 macros cannot face one channel.
+     - medium
+     - The west macro of each pair is placed MY and the east one R0.
+     - partition floorplan check (CI)
+   * - DR-11
+     - Every read touches all eight banks, so each bank's last read of a 16
+       by 256 tile falls in cycle 508 or 509 of 512, while the next writer
+       needs all eight banks in its first two cycles. Per-bank release frees
+       nothing early.
+     - low
+     - None to the mechanism, because the requirements ask for per-bank
+       release. The specification states that it saves the handoff cycles
+       rather than a drain, and the handoffs are counted at 8 by 128 tiles.
+     - workload, protocol models (make model)
+   * - DR-12
+     - The specification's ceiling of 124,000 cells lets a partition grow
+       past what sign-off can handle on the build machine (113,000 cells
+       fitted, 150,000 ran out of memory).
+     - low
+     - The ceiling stays at twice the estimate, since synthesis settings
+       alone move the count by half. A bound of about 100,000 synthesized
+       cells per level is checked at first synthesis, and LANES goes to 4
+       if it is exceeded.
+     - cell count at synthesis
+   * - DR-13
+     - The platform's model of ``fakeregfile_128x64`` has one clock although
+       its views have ``rclk`` and ``wclk``, and the model of
+       ``fakeram_256x64`` merges each write into the old word.
+     - low
+     - Each SRAM wrapper brings its own behavioural model, used in RTL and
+       netlist simulation alike.
+     - workload, modes (RTL and netlist)
+   * - R2-1
+     - One dropped or lost data packet stopped the whole block. A tile with
+       a missing pulse is never read, and every port waits for it.
+     - high
+     - Fill. A pulse dropped with a readable header, or cut by an ingest
+       reset, counts as received and is read out as zeros with its fill bit
+       set. After an ingest reset, the restart configuration closes every
+       tile before its first tile.
+     - malformed, reset_ingest
+   * - R2-2
+     - Publishing the FIFO write pointer only at ``_last`` made it jump by
+       several Gray codes at once, so the core side could sample a wrong
+       value.
+     - high
+     - A Gray-coded count of completed packets steps by one per packet, and
+       the packet lengths sit in a small two-clock array that the core side
+       reads only after the count has moved.
+     - reset_min (transfers at every phase), workload, and the crossing
+       check of sign-off
+   * - R2-3
+     - Resets asserted asynchronously gated the handshakes combinationally,
+       so the two ends of a port could disagree on whether a transfer took
+       place.
+     - high
+     - Each reset is synchronized into each domain and registered, and the
+       handshakes and clock-gate enables use the registered signal.
+     - reset_core, reset_ingest, reset_min
+   * - R2-4
+     - Configuration packets had no order against data on other links, and a
+       second configuration could deadlock waiting for data queued behind
+       it.
+     - high
+     - Each link has its own configuration register. The sender sends each
+       configuration on every link ahead of the named tile, and a
+       configuration applies to the packets after it on its own link.
+     - config_change
+   * - R2-5
+     - With plain round-robin the link switch could hand a partition a packet
+       of tile n+2 while tile n still lacked its last pulse. The packet takes
+       the partition's input, and the missing pulse waits behind it forever.
+     - high
+     - The tile window. A partition is offered only packets of its base tile
+       and the next, and later ones wait at their link.
+     - link_pause, protocol models (make model)
+   * - R2-6
+     - A packet longer than the FIFO never completes in it, so its link
+       hangs.
+     - medium
+     - The ingest side cuts a packet after 34 beats, discards the rest with
+       ready high through ``_last`` and counts the packet as dropped.
+     - malformed
+
+The reviewers also checked and found sound the bank mapping (a unique bank
+and address for every word, with conflict-free writes and reads), the
+512-cycle write and read of a full tile, the BAQ input rates, the staggered
+block order, the FIFO depth, LANES = 4, scan shift with synchronous resets,
+the outlines, the pin and track counts, the read path, the port budgets, the
+clock insertion (tight between the levels), the hold-buffer area, the idle
+power and the planned cell counts.
