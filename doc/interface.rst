@@ -480,11 +480,11 @@ Test mode
      - 1
      - Scan shift enable. Held at 0 in functional mode.
    * - ``scan_in``
-     - 40
-     - Chain inputs. Bits 8i to 8i+7 feed partition i, bits 32 to 37 the top's
-       core chains and bits 38 and 39 the top's ingest chains.
+     - 64
+     - Chain inputs. Bits 12i to 12i+11 feed partition i, bits 48 to 61 the
+       top's core chains and bits 62 and 63 the top's ingest chains.
    * - ``scan_out``
-     - 40
+     - 64
      - Chain outputs, numbered as ``scan_in``.
 
 Chains are stitched after synthesis. Each stays within one clock domain, with
@@ -566,7 +566,7 @@ on both sides. Its ports are on ``clk_core``.
      - out
      - Partition counters for the status response.
    * - ``scan_en``, ``scan_in``, ``scan_out``
-     - 1, 8, 8
+     - 1, 12, 12
      - in, in, out
      - Scan.
 

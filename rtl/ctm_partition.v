@@ -38,8 +38,8 @@ module ctm_partition #(
     output wire [15:0]  stat_stale,
 
     input  wire         scan_en,
-    input  wire [7:0]   scan_in,
-    output wire [7:0]   scan_out
+    input  wire [11:0]  scan_in,
+    output wire [11:0]  scan_out
 );
 
     localparam IN_WIDTH = 128 + 1 + 1 + 8 + 4 + 2 + 1 + 1 + 2 + 1 + 8;
@@ -424,6 +424,6 @@ module ctm_partition #(
     );
 
     // Scan chains are stitched after synthesis
-    assign scan_out = 8'd0;
+    assign scan_out = 12'd0;
 
 endmodule
