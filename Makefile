@@ -18,8 +18,10 @@ include tools/tools.mk
 include flow/partition.mk
 -include flow/top.mk
 
+# Protocol models, outside CI: each must finish within five minutes
 model:
-	@echo "model: no protocol model is wired in yet" >&2; exit 1
+	command -v rumur > /dev/null || { apt-get update && apt-get install -y rumur; }
+	model/murphi/run.sh
 
 bench:
 	@echo "bench: no testbench is wired in yet" >&2; exit 1

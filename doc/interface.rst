@@ -292,6 +292,12 @@ half of the partition's corner-turn memory. The sender's tile-order rule is:
 tiles are sent in order on every link, and no packet of tile n+2 is sent on
 any link before the last packet of tile n has been sent on every link.
 
+The sender must also keep at least one link open for the oldest tile that it
+has not finished: once every link has carried a packet of tile n+1, no link
+may carry tile n any more, so a tile left incomplete at that point can never
+complete. The protocol models found this case (see the protocol model
+notes).
+
 A partition accepts packets of its two oldest unfinished tiles, numbered from
 its tile base (the oldest tile not yet fully written). A packet for a later
 tile waits at its link, and packets behind it on that link wait too. A packet
