@@ -1,0 +1,98 @@
+# oilbird_ctm: synthesis through placement
+
+TOP           := oilbird_ctm
+TOP_BUILD     := $(BUILD)/$(TOP)
+TOP_RTL       ?= $(RTL_FILES)
+TOP_SDC       := constraints/$(TOP)_func.sdc
+TOP_SDC_SHIFT := constraints/$(TOP)_shift.sdc
+TOP_STAMPS    := $(TOP_BUILD)/stamps
+TOP_SCRIPTS   := flow/top
+TOP_SYNTH_DIR := $(TOP_BUILD)/synth
+TOP_SYNTH_SCRIPT := tools/$(TOP)_synth.tcl
+
+# Partition abstract
+TOP_PART_ABSTRACT ?= $(BUILD)/ctm_partition/abstract
+TOP_PART_LEF      ?= $(TOP_PART_ABSTRACT)/ctm_partition.lef
+TOP_PART_LIB      ?= $(TOP_PART_ABSTRACT)/ctm_partition_SS.lib
+
+# Floorplan
+TOP_DIE_WIDTH    ?= 470
+TOP_DIE_HEIGHT   ?= 392
+TOP_CHANNEL      ?= 12
+TOP_EAST_COLUMN  ?= 30
+TOP_HALO         ?= 2
+TOP_REGFILE_GAP  ?= 14
+
+# Power grid
+TOP_BUMP_PITCH   ?= 40
+
+# Placement
+TOP_TAP_DISTANCE ?= 25
+TOP_CORE_CHAINS  ?= 6
+TOP_INGEST_CHAINS ?= 2
+TOP_CHAIN_MAX    ?= 1000
+TOP_SCAN_SKIP    ?= *.stage1* *.stage2*
+TOP_DENSITY      ?= 0.40
+TOP_SLEW_MARGIN  ?= 29
+
+export THREADS TOP TOP_BUILD TOP_SDC TOP_SDC_SHIFT TOP_SYNTH_DIR TOP_PART_LEF TOP_PART_LIB
+export TOP_DIE_WIDTH TOP_DIE_HEIGHT TOP_CHANNEL TOP_EAST_COLUMN TOP_HALO TOP_REGFILE_GAP TOP_BUMP_PITCH
+export TOP_TAP_DISTANCE TOP_CORE_CHAINS TOP_INGEST_CHAINS TOP_CHAIN_MAX TOP_SCAN_SKIP TOP_DENSITY TOP_SLEW_MARGIN
+export TOP_RTL := $(TOP_RTL)
+
+# A stamp holds the checksums of a stage's inputs and settings, and is rewritten only when
+# they change, so make redoes a stage on new content and never on a new date.
+# $(call top_stamp,STAGE,INPUTS,SETTINGS)
+define top_stamp
+$(TOP_STAMPS)/$(1).sha: FORCE $(2)
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo "settings $(3)"; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(TOP) $(1): inputs changed"; fi
+endef
+
+TOP_COMMON := $(TOP_SCRIPTS)/setup.tcl $(TOP_PART_LEF) $(TOP_PART_LIB)
+TOP_OUTLINE := $(TOP_DIE_WIDTH) $(TOP_DIE_HEIGHT) $(TOP_CHANNEL) $(TOP_EAST_COLUMN) $(TOP_HALO) $(TOP_REGFILE_GAP)
+
+$(eval $(call top_stamp,synth,$(TOP_RTL) $(TOP_SDC) $(TOP_SYNTH_SCRIPT) $(TOP_PART_LIB),$(THREADS)))
+$(eval $(call top_stamp,floorplan,$(TOP_SYNTH_DIR)/$(TOP).v $(TOP_SDC) $(TOP_COMMON) $(TOP_SCRIPTS)/floorplan.tcl,$(TOP_OUTLINE)))
+$(eval $(call top_stamp,scan,$(TOP_BUILD)/1_floorplan.odb $(TOP_COMMON) $(TOP_SCRIPTS)/scan_swap.tcl,$(TOP_SCAN_SKIP)))
+$(eval $(call top_stamp,grid,$(TOP_BUILD)/2_scan.odb $(TOP_COMMON) $(TOP_SCRIPTS)/power_grid.tcl,$(TOP_BUMP_PITCH)))
+$(eval $(call top_stamp,taps,$(TOP_BUILD)/3_grid.odb $(TOP_COMMON) $(TOP_SCRIPTS)/taps.tcl,$(TOP_TAP_DISTANCE) $(TOP_HALO)))
+$(eval $(call top_stamp,place,$(TOP_BUILD)/4_taps.odb $(TOP_SDC) $(TOP_COMMON) $(TOP_SCRIPTS)/place.tcl $(TOP_SCRIPTS)/scan_stitch.tcl,\
+  $(TOP_CORE_CHAINS) $(TOP_INGEST_CHAINS) $(TOP_CHAIN_MAX) $(TOP_DENSITY) $(TOP_SLEW_MARGIN) $(THREADS)))
+
+.PHONY: top-synth top-floorplan top-scan top-grid top-taps top-place top-picture top-clean
+
+top-synth: $(TOP_SYNTH_DIR)/$(TOP).v
+top-floorplan: $(TOP_BUILD)/1_floorplan.odb
+top-scan: $(TOP_BUILD)/2_scan.odb
+top-grid: $(TOP_BUILD)/3_grid.odb
+top-taps: $(TOP_BUILD)/4_taps.odb
+top-place: $(TOP_BUILD)/5_place.odb
+top-picture: $(TOP_BUILD)/$(TOP)_placed.png
+
+# synthesis
+$(TOP_SYNTH_DIR)/$(TOP).v: $(TOP_STAMPS)/synth.sha
+	@mkdir -p $(TOP_SYNTH_DIR) $(TOP_BUILD)/logs
+	/usr/bin/time -v -o $(TOP_BUILD)/logs/synth.time $(call synthesize,$(TOP_SYNTH_SCRIPT),$(TOP_BUILD)/logs/synth.log)
+
+# layout stages: each reads the checkpoint before it and writes its own .odb and .def
+# $(call top_stage,SCRIPT,TARGET,STAMP)
+define top_stage
+$(TOP_BUILD)/$(2).odb: $(TOP_STAMPS)/$(3).sha
+	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
+	/usr/bin/time -v -o $(TOP_BUILD)/logs/$(2).time $$(call layout,$(TOP_SCRIPTS)/$(1).tcl,$(TOP_BUILD)/logs/$(2).log)
+endef
+
+$(eval $(call top_stage,floorplan,1_floorplan,floorplan))
+$(eval $(call top_stage,scan_swap,2_scan,scan))
+$(eval $(call top_stage,power_grid,3_grid,grid))
+$(eval $(call top_stage,taps,4_taps,taps))
+$(eval $(call top_stage,place,5_place,place))
+
+$(TOP_BUILD)/$(TOP)_placed.png: $(TOP_BUILD)/5_place.odb $(TOP_SCRIPTS)/picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) $(TOP_SCRIPTS)/picture.tcl \
+	  > $(TOP_BUILD)/logs/picture.log 2>&1
+
+top-clean:
+	rm -rf $(TOP_BUILD)
