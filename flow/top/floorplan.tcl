@@ -168,13 +168,16 @@ place_column $port_names M4 [expr {$die_width - 0.042}] [expr {$die_height / 2 +
 
 set middle_x [expr {$column_x(1) - $channel / 2}]
 set west_column_x [expr {$block_west / 2}]
-place_row {rst_ingest_n clk_ingest scan_in[38] scan_out[38] scan_in[39] scan_out[39]} M5 0.042 [expr {$west_column_x - 0.576}] 0.192
-place_row {scan_en rst_core_n clk_core scan_in[32] scan_out[32] scan_in[33] scan_out[33] scan_in[34] scan_out[34]
-           scan_in[35] scan_out[35] scan_in[36] scan_out[36] scan_in[37] scan_out[37]} M5 0.042 [expr {$middle_x - 0.384}] 0.192
+place_row {rst_ingest_n clk_ingest scan_in[62] scan_out[62] scan_in[63] scan_out[63]} M5 0.042 [expr {$west_column_x - 0.576}] 0.192
+set names {scan_en rst_core_n clk_core}
+for {set chain 48} {$chain < 62} {incr chain} {
+    lappend names scan_in\[$chain\] scan_out\[$chain\]
+}
+place_row $names M5 0.042 [expr {$middle_x - 0.384}] 0.192
 foreach part {0 1 2 3} {
     set names {}
-    for {set bit 0} {$bit < 8} {incr bit} {
-        set chain [expr {8 * $part + $bit}]
+    for {set bit 0} {$bit < 12} {incr bit} {
+        set chain [expr {12 * $part + $bit}]
         lappend names scan_in\[$chain\] scan_out\[$chain\]
     }
     set column [expr {$part % 2}]

@@ -128,7 +128,7 @@ proc nearest_order {insts} {
 }
 
 set chain_max $::env(TOP_CHAIN_MAX)
-set plan [list clk_core $::env(TOP_CORE_CHAINS) 32 clk_ingest $::env(TOP_INGEST_CHAINS) [expr {32 + $::env(TOP_CORE_CHAINS)}]]
+set plan [list clk_core $::env(TOP_CORE_CHAINS) 48 clk_ingest $::env(TOP_INGEST_CHAINS) [expr {48 + $::env(TOP_CORE_CHAINS)}]]
 foreach {clock chains first_port} $plan {
     set ring {}
     foreach inst [dict get $flops $clock] {
@@ -155,12 +155,12 @@ foreach {clock chains first_port} $plan {
 }
 
 # Partition chains
-# Each partition's eight chains run straight between its own scan pins and the top's.
+# Each partition's twelve chains run straight between its own scan pins and the top's.
 foreach part {0 1 2 3} {
     set inst [$block findInst u_part$part]
     if {$inst eq "NULL"} { error "no partition u_part$part" }
-    for {set bit 0} {$bit < 8} {incr bit} {
-        set port [expr {8 * $part + $bit}]
+    for {set bit 0} {$bit < 12} {incr bit} {
+        set port [expr {12 * $part + $bit}]
         attach [$inst findITerm "scan_in\[$bit\]"] [port_net "scan_in\[$port\]"]
         drive_port "scan_out\[$port\]" [output_net [$inst findITerm "scan_out\[$bit\]"]]
     }

@@ -1,0 +1,171 @@
+// Block-granular crossbar from the four partitions to the four output ports.
+// Each port's arbiter grants only a partition whose head beat starts a block for this port
+// and for the port's current tile, holds the grant to the block's last beat, and moves to the
+// next tile once all four polarizations have passed. The next grant is picked while a block
+// is still flowing, and on port 0 a waiting status response goes ahead of the next block.
+module ctm_crossbar (
+    input  wire          clk,
+    input  wire          rst_n,
+
+    input  wire [3:0]    part_valid,
+    output wire [3:0]    part_ready,
+    input  wire [1023:0] part_data,
+    input  wire [3:0]    part_last,
+    input  wire [7:0]    part_block,
+    input  wire [31:0]   part_tile,
+    input  wire [7:0]    part_pol,
+    input  wire [31:0]   part_fill,
+
+    input  wire          status_valid,
+    output wire          status_ready,
+    input  wire [255:0]  status_data,
+
+    output wire [3:0]    port_valid,
+    input  wire [3:0]    port_ready,
+    output wire [1103:0] port_word
+);
+
+    localparam PART_WIDTH = 277;
+    localparam PORT_WIDTH = 276;
+
+    // Partition port registers
+    wire [3:0]            head_valid;
+    wire [3:0]            head_ready;
+    wire [PART_WIDTH-1:0] head_word [0:3];
+    wire [3:0]            head_last;
+    wire [1:0]            head_block [0:3];
+    wire [7:0]            head_tile [0:3];
+    wire [1:0]            head_pol [0:3];
+
+    genvar part;
+    generate
+        for (part = 0; part < 4; part = part + 1) begin : g_part
+            ctm_skid_buffer #(.WIDTH(PART_WIDTH)) u_skid (
+                .clk       (clk),
+                .rst_n     (rst_n),
+                .in_valid  (part_valid[part]),
+                .in_ready  (part_ready[part]),
+                .in_data   ({part_fill[8 * part +: 8],
+                             part_pol[2 * part +: 2],
+                             part_tile[8 * part +: 8],
+                             part_block[2 * part +: 2],
+                             part_last[part],
+                             part_data[256 * part +: 256]}),
+                .out_valid (head_valid[part]),
+                .out_ready (head_ready[part]),
+                .out_data  (head_word[part])
+            );
+
+            assign head_last[part] = head_word[part][256];
+            assign head_block[part] = head_word[part][258:257];
+            assign head_tile[part] = head_word[part][266:259];
+            assign head_pol[part] = head_word[part][268:267];
+        end
+    endgenerate
+
+    // Port arbiters, with one-hot grants to keep the select paths short
+    wire [3:0] ready_by_port [0:3];
+    wire [3:0] status_by_port;
+
+    genvar port;
+    generate
+        for (port = 0; port < 4; port = port + 1) begin : g_port
+            reg [3:0] grant;
+            reg       status_grant;
+            reg [7:0] tile;
+            reg [7:0] tile_next;
+            reg [3:0] sent;
+
+            wire       block_open = grant != 4'd0;
+            wire       busy = block_open | status_grant;
+            wire       current_valid = ((grant & head_valid) != 4'd0) | (status_grant & status_valid);
+            wire       current_last = ((grant & head_last) != 4'd0) | status_grant;
+            wire       transfer = current_valid & port_ready[port];
+            wire       block_end = transfer & current_last;
+
+            // Tile state once the current block has passed. The granted head's pol is
+            // only used at the block's last transfer, when that head is valid.
+            wire [1:0] current_pol = ({2{grant[0]}} & head_pol[0])
+                                   | ({2{grant[1]}} & head_pol[1])
+                                   | ({2{grant[2]}} & head_pol[2])
+                                   | ({2{grant[3]}} & head_pol[3]);
+            wire [3:0] sent_after = sent | (4'd1 << current_pol);
+            wire       tile_done = block_open & (sent_after == 4'hF);
+            wire [3:0] want_sent = tile_done ? 4'h0 : (block_open ? sent_after : sent);
+
+            reg [3:0] request;
+            integer   index;
+
+            always @(*) begin
+                for (index = 0; index < 4; index = index + 1) begin
+                    request[index] = head_valid[index]
+                                   & (head_block[index] == port)
+                                   & (tile_done ? (head_tile[index] == tile_next) : (head_tile[index] == tile))
+                                   & ~want_sent[head_pol[index]]
+                                   & ~grant[index];
+                end
+            end
+
+            wire status_request = (port == 0) & status_valid & ~status_grant;
+
+            reg [3:0] pick;
+
+            always @(*) begin
+                casez (request)
+                    4'b???1: pick = 4'b0001;
+                    4'b??10: pick = 4'b0010;
+                    4'b?100: pick = 4'b0100;
+                    default: pick = 4'b1000;
+                endcase
+            end
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    grant <= 4'd0;
+                    status_grant <= 1'b0;
+                    tile <= 8'd0;
+                    tile_next <= 8'd1;
+                    sent <= 4'h0;
+                end else begin
+                    if (block_end && block_open) begin
+                        sent <= want_sent;
+                        if (tile_done) begin
+                            tile <= tile_next;
+                            tile_next <= tile_next + 8'd1;
+                        end
+                    end
+                    if (!busy || block_end) begin
+                        if (status_request) begin
+                            grant <= 4'd0;
+                            status_grant <= 1'b1;
+                        end else if (request != 4'd0) begin
+                            grant <= pick;
+                            status_grant <= 1'b0;
+                        end else begin
+                            grant <= 4'd0;
+                            status_grant <= 1'b0;
+                        end
+                    end
+                end
+            end
+
+            // Port word: status, last, fill, tile, pol, data
+            wire [PART_WIDTH-1:0] word = ({PART_WIDTH{grant[0]}} & head_word[0])
+                                       | ({PART_WIDTH{grant[1]}} & head_word[1])
+                                       | ({PART_WIDTH{grant[2]}} & head_word[2])
+                                       | ({PART_WIDTH{grant[3]}} & head_word[3]);
+
+            assign port_valid[port] = current_valid;
+            assign port_word[PORT_WIDTH * port +: PORT_WIDTH] = status_grant
+                ? {1'b1, 1'b1, 8'd0, 8'd0, 2'd0, status_data}
+                : {1'b0, word[256], word[276:269], word[266:259], word[268:267], word[255:0]};
+
+            assign ready_by_port[port] = grant & {4{port_ready[port]}};
+            assign status_by_port[port] = status_grant & port_ready[port];
+        end
+    endgenerate
+
+    assign head_ready = ready_by_port[0] | ready_by_port[1] | ready_by_port[2] | ready_by_port[3];
+    assign status_ready = status_by_port[0];
+
+endmodule

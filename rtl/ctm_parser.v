@@ -1,0 +1,285 @@
+// Packet parser of one ingest link.
+// The header and the packet's stored beat count come out of the FIFO together, so every
+// check is made before any payload moves: good data packets go to the link switch with
+// the header stripped, dropped ones are skipped beat by beat and, where the header was
+// readable, replaced by one fill transfer. Configuration packets load the link's own
+// register and status requests are passed to the status queue.
+module ctm_parser (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         ingest_rst_n,
+
+    input  wire         beat_valid,
+    output wire         beat_ready,
+    input  wire [127:0] beat_data,
+    input  wire         beat_last,
+    input  wire [5:0]   beat_length,
+    input  wire         beat_overlong,
+
+    output reg          out_valid,
+    input  wire         out_ready,
+    output reg  [127:0] out_data,
+    output reg          out_last,
+    output reg          out_fill,
+    output reg  [1:0]   out_dest,
+    output reg  [7:0]   out_tile,
+    output reg  [3:0]   out_pulse,
+    output reg  [1:0]   out_pol,
+    output reg          out_p16,
+    output reg          out_r256,
+    output reg  [1:0]   out_mode,
+    output reg          out_restart,
+    output reg  [7:0]   out_first,
+
+    output wire         status_valid,
+    input  wire         status_ready,
+    input  wire         status_full,
+    output wire [11:0]  status_config,
+
+    output reg  [15:0]  drop_count,
+    output wire         busy
+);
+
+    localparam [2:0] S_HEAD    = 3'd0;
+    localparam [2:0] S_DECODE  = 3'd1;
+    localparam [2:0] S_FORWARD = 3'd2;
+    localparam [2:0] S_SKIP    = 3'd3;
+    localparam [2:0] S_FILL    = 3'd4;
+    localparam [2:0] S_STATUS  = 3'd5;
+
+    reg [2:0] state;
+
+    // Header register
+    reg [32:0] header;
+    reg [5:0]  header_length;
+    reg        header_overlong;
+    reg        header_last;
+
+    wire [3:0] header_type = header[3:0];
+    wire [1:0] header_pol = header[5:4];
+    wire [7:0] header_tile = header[15:8];
+    wire [3:0] header_pulse = header[19:16];
+    wire [7:0] header_map = header[31:24];
+
+    // Link configuration
+    wire       config_p16;
+    wire       config_r256;
+    wire [1:0] config_mode;
+    wire [7:0] config_map;
+    wire [7:0] config_first;
+    wire       config_restart;
+
+    wire config_write;
+
+    ctm_config u_config (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .write_enable  (config_write),
+        .write_p16     (header[20]),
+        .write_r256    (header[21]),
+        .write_mode    (header[23:22]),
+        .write_map     (header_map),
+        .write_first   (header_tile),
+        .write_restart (header[32]),
+        .p16           (config_p16),
+        .r256          (config_r256),
+        .mode          (config_mode),
+        .map           (config_map),
+        .first         (config_first),
+        .restart       (config_restart)
+    );
+
+    assign status_config = {config_first, config_mode, config_r256, config_p16};
+
+    // Packet checks
+    reg [5:0] expected_length;
+
+    always @(*) begin
+        case (config_mode)
+            2'd0:    expected_length = config_r256 ? 6'd10 : 6'd6;
+            2'd1:    expected_length = config_r256 ? 6'd14 : 6'd8;
+            2'd2:    expected_length = config_r256 ? 6'd18 : 6'd10;
+            default: expected_length = config_r256 ? 6'd34 : 6'd18;
+        endcase
+    end
+
+    wire is_data = header_type == 4'd1;
+    wire is_config = header_type == 4'd2;
+    wire is_status = header_type == 4'd3;
+    wire single_beat = header_last & ~header_overlong;
+
+    wire map_permutation = (header_map[1:0] != header_map[3:2])
+                         & (header_map[1:0] != header_map[5:4])
+                         & (header_map[1:0] != header_map[7:6])
+                         & (header_map[3:2] != header_map[5:4])
+                         & (header_map[3:2] != header_map[7:6])
+                         & (header_map[5:4] != header_map[7:6]);
+
+    wire malformed = ~(is_data | is_config | is_status)
+                   | ((is_config | is_status) & ~single_beat)
+                   | (is_config & ~map_permutation);
+
+    wire pulse_bad = ~config_p16 & header_pulse[3];
+    wire length_bad = header_overlong | (header_length != expected_length);
+    wire [7:0] tile_offset = header_tile - config_first;
+    wire before_first = tile_offset[7];
+
+    wire drop_fill = is_data & (pulse_bad | length_bad);
+    wire drop_plain = malformed | (is_data & ~drop_fill & before_first);
+    wire forward = is_data & ~drop_fill & ~before_first;
+
+    // A packet cut by an ingest reset stops arriving; beats are ignored while it lasts
+    wire cut = ~ingest_rst_n;
+    wire beat_present = beat_valid & ingest_rst_n;
+    wire out_free = ~out_valid | out_ready;
+
+    assign beat_ready = ingest_rst_n & ((state == S_HEAD) | (state == S_SKIP) | ((state == S_FORWARD) & out_free));
+
+    wire beat_taken = beat_present & beat_ready;
+    wire decode = (state == S_DECODE) & ~cut;
+    wire fill_load = (state == S_FILL) & out_free;
+    wire forward_load = (state == S_FORWARD) & beat_taken;
+
+    assign config_write = decode & is_config & ~malformed;
+    assign status_valid = (state == S_STATUS) & ~status_full;
+
+    // Sideband of the packet in hand
+    reg       fill_owed;
+    reg [1:0] packet_dest;
+    reg [7:0] packet_tile;
+    reg [3:0] packet_pulse;
+    reg [1:0] packet_pol;
+    reg       packet_p16;
+    reg       packet_r256;
+    reg [1:0] packet_mode;
+    reg       packet_restart;
+    reg [7:0] packet_first;
+
+    always @(posedge clk) begin
+        if (beat_taken && state == S_HEAD) begin
+            header <= beat_data[32:0];
+            header_length <= beat_length;
+            header_overlong <= beat_overlong;
+            header_last <= beat_last;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (decode && is_data) begin
+            packet_dest <= config_map[2 * header_pol +: 2];
+            packet_tile <= header_tile;
+            packet_pulse <= header_pulse;
+            packet_pol <= header_pol;
+            packet_p16 <= config_p16;
+            packet_r256 <= config_r256;
+            packet_mode <= config_mode;
+            packet_restart <= config_restart;
+            packet_first <= config_first;
+        end
+    end
+
+    // Packet state
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            state <= S_HEAD;
+            fill_owed <= 1'b0;
+        end else begin
+            case (state)
+                S_HEAD: begin
+                    if (beat_taken) begin
+                        state <= S_DECODE;
+                    end
+                end
+                S_DECODE: begin
+                    if (cut) begin
+                        state <= S_HEAD;
+                    end else if (forward) begin
+                        state <= S_FORWARD;
+                    end else if (is_status && !malformed) begin
+                        state <= status_full ? S_HEAD : S_STATUS;
+                    end else if (!header_last) begin
+                        state <= S_SKIP;
+                        fill_owed <= drop_fill;
+                    end else begin
+                        state <= drop_fill ? S_FILL : S_HEAD;
+                    end
+                end
+                S_FORWARD: begin
+                    if (cut) begin
+                        state <= S_FILL;
+                    end else if (beat_taken && beat_last) begin
+                        state <= S_HEAD;
+                    end
+                end
+                S_SKIP: begin
+                    if (cut || (beat_taken && beat_last)) begin
+                        state <= fill_owed ? S_FILL : S_HEAD;
+                    end
+                end
+                S_FILL: begin
+                    if (out_free) begin
+                        state <= S_HEAD;
+                    end
+                end
+                S_STATUS: begin
+                    if (status_full || status_ready) begin
+                        state <= S_HEAD;
+                    end
+                end
+                default: begin
+                    state <= S_HEAD;
+                end
+            endcase
+        end
+    end
+
+    // Drop counter
+    wire drop_now = (decode & (drop_fill | drop_plain | (is_status & ~malformed & status_full)))
+                  | ((state == S_STATUS) & status_full);
+
+    // The count follows one cycle later to keep the checks out of the incrementer path
+    reg drop_pending;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            drop_pending <= 1'b0;
+            drop_count <= 16'd0;
+        end else begin
+            drop_pending <= drop_now;
+            if (drop_pending) begin
+                drop_count <= drop_count + 16'd1;
+            end
+        end
+    end
+
+    // Output register toward the link switch
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            out_valid <= 1'b0;
+        end else if (forward_load || fill_load) begin
+            out_valid <= 1'b1;
+        end else if (out_ready) begin
+            out_valid <= 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (forward_load || fill_load) begin
+            out_data <= fill_load ? 128'd0 : beat_data;
+            out_last <= fill_load | beat_last;
+            out_fill <= fill_load;
+            out_dest <= packet_dest;
+            out_tile <= packet_tile;
+            out_pulse <= packet_pulse;
+            out_pol <= packet_pol;
+            out_p16 <= packet_p16;
+            out_r256 <= packet_r256;
+            out_mode <= packet_mode;
+            out_restart <= packet_restart;
+            out_first <= packet_first;
+        end
+    end
+
+    assign busy = (state != S_HEAD) | out_valid | drop_pending;
+
+endmodule
