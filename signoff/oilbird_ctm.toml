@@ -1,0 +1,91 @@
+include = "signoff/oilbird_ctm.limits.toml"
+design = "designs/oilbird_ctm.json"
+
+[files]
+synth = "build/oilbird_ctm/synth/oilbird_ctm.v"
+def = "build/oilbird_ctm/final/oilbird_ctm.def"
+gds = "build/oilbird_ctm/final/oilbird_ctm.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/oilbird_ctm_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/oilbird_ctm_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "ctm_partition"
+lef = "build/ctm_partition/abstract/ctm_partition.lef"
+gds = "build/ctm_partition/final/ctm_partition.gds"
+lib = { slow = "build/ctm_partition/abstract/ctm_partition_SS.lib", typical = "build/ctm_partition/abstract/ctm_partition_TT.lib", fast = "build/ctm_partition/abstract/ctm_partition_FF.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and their chains stitched by location in the layout flow"
+
+# Ports outside the locked budgets. Scan pins carry data only in shift mode; in
+# functional mode scan_en is held low and they get a token budget so that the
+# drivers and loads are still stated.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.01]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.01]
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 2.0]
+load_ff = 4.0
+
+# The stream ports keep their functional budgets in shift mode.
+[[timing.port]]
+name = "ingest*"
+modes = ["shift"]
+input_ns = [0.0, 0.440]
+output_ns = [0.0, 0.440]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "out*"
+modes = ["shift"]
+input_ns = [0.0, 0.285]
+output_ns = [0.0, 0.285]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "clk_*"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_*"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_en"
+driver = "BUFx4_ASAP7_75t_R"
