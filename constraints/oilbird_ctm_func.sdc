@@ -49,6 +49,9 @@ set_output_delay {*}$core_outside -min 0 $port_outputs
 # to one core period, so that an assertion is seen in both domains within a cycle.
 set_max_delay 709 -ignore_clock_latency -from [get_ports {rst_core_n rst_ingest_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_ingest_n}]
+# The reset pins have no clock of their own; an input delay of zero on the core clock only
+# keeps them from reading as unconstrained, and the bound above is what times them.
+set_input_delay 0 -clock clk_core [get_ports {rst_core_n rst_ingest_n}]
 
 # Scan ports
 # The chains carry no data in this mode, so their ports get a nominal 10 ps outside and the

@@ -96,3 +96,30 @@ $(TOP_BUILD)/$(TOP)_placed.png: $(TOP_BUILD)/5_place.odb $(TOP_SCRIPTS)/picture.
 
 top-clean:
 	rm -rf $(TOP_BUILD)
+
+# Floorplan and scan check of the placed top
+.PHONY: top-check top-gate
+top-check: $(TOP_BUILD)/5_place.odb
+	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
+	@rm -f $(TOP_BUILD)/reports/check_floorplan.rpt
+	CHECK_REPORT=$(TOP_BUILD)/reports/check_floorplan.rpt \
+	  $(call layout,flow/check_floorplan_top.tcl,$(TOP_BUILD)/logs/check_floorplan.log); \
+	  status=$$?; cat $(TOP_BUILD)/reports/check_floorplan.rpt || status=1; exit $$status
+
+# Flow gate on the top's last checkpoint
+# The last stage moves on as the flow grows. From the clock tree on, the clock tree setting
+# is 1 so that clocks are propagated, and a routed checkpoint also needs the violation
+# report that its routing stage writes.
+TOP_LAST_STAGE ?= 5_place
+TOP_CLOCK_TREE ?= 0
+PENDING        ?= signoff/pending
+
+top-gate: $(TOP_BUILD)/$(TOP_LAST_STAGE).odb
+	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
+	@rm -f $(TOP_BUILD)/reports/gate.rpt
+	GATE_LEVEL=top GATE_DESIGN=$(TOP) GATE_CHECKPOINT=$< \
+	  GATE_SDC_FUNC=$(TOP_SDC) GATE_SDC_SHIFT=$(TOP_SDC_SHIFT) GATE_CLOCK_TREE=$(TOP_CLOCK_TREE) \
+	  GATE_DRC_REPORT=$(TOP_BUILD)/reports/$(TOP_LAST_STAGE)_drc.rpt GATE_PENDING=$(PENDING) \
+	  GATE_REPORT=$(TOP_BUILD)/reports/gate.rpt \
+	  $(call layout,flow/check_flow.tcl,$(TOP_BUILD)/logs/gate.log); \
+	  status=$$?; cat $(TOP_BUILD)/reports/gate.rpt || status=1; exit $$status

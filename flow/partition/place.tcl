@@ -156,6 +156,9 @@ if {$added} {
     set_dont_touch [get_nets macro_in_net_*]
 }
 
+# cells made by odb get their supplies only from another global_connect
+global_connect
+
 # timing-driven placement with the new cells
 global_placement -timing_driven -incremental -density $density
 

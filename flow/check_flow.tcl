@@ -1,0 +1,300 @@
+# Flow gate on one level's last checkpoint
+
+set design $::env(GATE_DESIGN)
+set checkpoint $::env(GATE_CHECKPOINT)
+set report_file $::env(GATE_REPORT)
+
+# The gate times the slow corner whatever the caller's CORNER says.
+set ::env(CORNER) SS
+
+foreach file [list $checkpoint $::env(GATE_SDC_FUNC) $::env(GATE_SDC_SHIFT)] {
+    if {![file exists $file]} {
+        puts "gate: $file is missing"
+        exit 1
+    }
+}
+
+source flow/$::env(GATE_LEVEL)/setup.tcl
+read_db $checkpoint
+source $platform/setRC.tcl
+
+set block [ord::get_db_block]
+set findings [dict create]
+set broken {}
+
+# A finding fails the gate unless signoff/pending lists its key. A broken check fails it always.
+proc finding {key figure} {
+    dict set ::findings $key $figure
+}
+
+proc broken {text} {
+    lappend ::broken $text
+}
+
+proc mode_key {mode name} {
+    if {$mode eq "func"} { return "${::design}_$name" }
+    return "${::design}_${mode}_$name"
+}
+
+# Routing state
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+set clock_tree [expr {$routed || $::env(GATE_CLOCK_TREE)}]
+
+# Constraints
+# Each mode is read with errors stopping the read. Every get_* that matches nothing and every
+# constraint left with an empty list prints a warning, and those warnings are counted as
+# unmatched constraints. Other warnings are findings of their own.
+set ::sta_continue_on_error 0
+set libraries [lmap library [get_libs *] { get_name $library }]
+set modes {}
+foreach mode {func shift} {
+    set sdc $::env(GATE_SDC_[string toupper $mode])
+    set_mode $mode
+    if {[catch { with_output_to_variable text { read_sdc $sdc } } error]} {
+        broken "$mode constraints ($sdc) stop at an error: $error"
+        continue
+    }
+    set unmatched {}
+    set warnings {}
+    foreach line [split $text "\n"] {
+        if {[regexp {not found\.?$|does nothing|there is no } $line]} {
+            lappend unmatched [string trim $line]
+        } elseif {[regexp -nocase {^\[?(warning|error)} $line]} {
+            lappend warnings [string trim $line]
+        }
+    }
+    if {[llength $unmatched]} {
+        finding [mode_key $mode unmatched] "[llength $unmatched] unmatched in $sdc, first: [lindex $unmatched 0]"
+    }
+    if {[llength $warnings]} {
+        finding [mode_key $mode sdc_warning] "[llength $warnings] warnings in $sdc, first: [lindex $warnings 0]"
+    }
+    define_scene ${mode}_slow -mode $mode -liberty $libraries
+    lappend modes $mode
+    if {$clock_tree} { set_propagated_clock [all_clocks] }
+}
+
+# Parasitics
+# Should extraction fail, the slack below rests on placement estimates and the gate fails.
+set extracted 0
+if {$routed} {
+    if {[catch { extract_parasitics -ext_model_file $platform/rcx_patterns.rules } error]} {
+        broken "extraction failed ($error), slack is from placement estimates"
+    } else {
+        set extracted 1
+    }
+}
+if {!$extracted} { estimate_parasitics -placement }
+
+# Constraint gaps
+# check_setup runs one check at a time, so that each count belongs to one key whatever the
+# wording of its message.
+set setup_checks {
+    unconstrained_endpoints unconstrained
+    no_clock unclocked
+    loops loops
+    generated_clocks generated_clocks
+    multiple_clock multiple_clocks
+    no_input_delay no_input_delay
+    no_output_delay no_output_delay
+}
+foreach mode $modes {
+    set_mode $mode
+    if {[llength [all_clocks]] == 0} { finding [mode_key $mode no_clock] "no clock is defined" }
+    foreach {option name} $setup_checks {
+        with_output_to_variable text { check_setup -verbose -$option }
+        set count 0
+        set objects {}
+        foreach line [split $text "\n"] {
+            if {[string trim $line] eq ""} continue
+            if {[regexp {There (?:is|are) (\d+) } $line -> number]} {
+                incr count $number
+            } elseif {[regexp {^\s} $line]} {
+                lappend objects [string trim $line]
+            } else {
+                broken "check_setup -$option in $mode printed a line that the gate does not read: $line"
+            }
+        }
+        if {$count} { finding [mode_key $mode $name] "$count ([join [lrange $objects 0 2] {, }][expr {[llength $objects] > 3 ? ", ..." : ""}])" }
+    }
+}
+
+# Setup slack
+# Every path group is judged, the clocks and also max-delay, recovery and gating checks.
+set slack_report {}
+foreach mode $modes {
+    set_mode $mode
+    set scene ${mode}_slow
+    foreach group [sta::path_group_names] {
+        if {$group eq "unconstrained"} continue
+        set worst_path [find_timing_paths -path_delay max -scenes $scene -path_group [list $group] -group_path_count 1]
+        if {![llength $worst_path]} continue
+        set worst [get_property [lindex $worst_path 0] slack]
+        set endpoint [get_full_name [get_property [lindex $worst_path 0] endpoint]]
+        lappend slack_report [format "  %-6s %-14s %10.1f ps  %s" $mode $group $worst $endpoint]
+        if {$worst >= 0} continue
+        set total 0.0
+        set failing 0
+        foreach path_end [find_timing_paths -path_delay max -scenes $scene -path_group [list $group] \
+                              -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+            set total [expr {$total + [get_property $path_end slack]}]
+            incr failing
+        }
+        finding [mode_key $mode setup_[string map {" " _} $group]] \
+            [format "WNS %.1f ps, TNS %.1f ps, %d endpoints, worst at %s" $worst $total $failing $endpoint]
+    }
+}
+
+# Placement
+set placement_file [file rootname $report_file]_placement.rpt
+file delete $placement_file
+if {[catch { check_placement -verbose -report_file_name $placement_file } error]} {
+    set faults "?"
+    if {[file exists $placement_file]} {
+        set stream [open $placement_file]
+        set faults [regexp -all -line {^\s*\S} [read $stream]]
+        close $stream
+    }
+    finding ${design}_placement "check_placement failed ($error), $faults lines in $placement_file"
+}
+
+# Macros: placed, inside the die and clear of each other
+set die [$block getDieArea]
+set macros {}
+set macro_faults {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    lappend macros $inst
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {PLACED FIRM LOCKED FIXED COVER}} {
+        lappend macro_faults "[$inst getName] is not placed"
+    } elseif {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+        lappend macro_faults "[$inst getName] leaves the die"
+    }
+}
+for {set i 0} {$i < [llength $macros]} {incr i} {
+    set box [[lindex $macros $i] getBBox]
+    for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
+        set other [[lindex $macros $j] getBBox]
+        if {[$box xMin] < [$other xMax] && [$other xMin] < [$box xMax] && [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax]} {
+            lappend macro_faults "[[lindex $macros $i] getName] overlaps [[lindex $macros $j] getName]"
+        }
+    }
+}
+if {![llength $macros]} { broken "the checkpoint holds no macro" }
+if {[llength $macro_faults]} {
+    finding ${design}_macros "[llength $macro_faults] of [llength $macros] macros, first: [lindex $macro_faults 0]"
+}
+
+# Supplies
+# A net without ports (the top's, fed from bump points) is only proved to be in one piece.
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+        finding ${design}_supply_$net_name "no $net_name net"
+        continue
+    }
+    set open_pins 0
+    set type [$net getSigType]
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] eq $type && [$iterm getNet] eq "NULL"} { incr open_pins }
+        }
+    }
+    set grid_file [file rootname $report_file]_grid_$net_name.rpt
+    file delete $grid_file
+    set options [list -net $net_name -error_file $grid_file]
+    if {![llength [$net getBTerms]]} { lappend options -dont_require_terminals }
+    set status [catch { check_power_grid {*}$options } result]
+    if {$status || $result ne "1"} {
+        finding ${design}_supply_$net_name "check_power_grid failed ($result), faults in $grid_file, $open_pins supply pins open"
+    } elseif {$open_pins} {
+        finding ${design}_supply_$net_name "$open_pins $net_name pins of instances on no net"
+    }
+}
+
+# Routing
+# Judged only on a routed checkpoint. The router's violations are read from the report that
+# its stage writes (detailed_route -output_drc).
+if {$routed} {
+    set unrouted 0
+    set first ""
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {[$net getWire] eq "NULL"} {
+            incr unrouted
+            if {$first eq ""} { set first [$net getName] }
+        }
+    }
+    if {$unrouted} { finding ${design}_unrouted "$unrouted nets without wires, first: $first" }
+    set drc_file $::env(GATE_DRC_REPORT)
+    if {![file exists $drc_file]} {
+        broken "routed checkpoint, but no router DRC report $drc_file"
+    } else {
+        set stream [open $drc_file]
+        set violations [regexp -all -line {^\s*violation type:} [read $stream]]
+        close $stream
+        if {$violations} { finding ${design}_route_drc "$violations violations in $drc_file" }
+    }
+}
+
+# Pending rows
+set listed [dict create]
+set pending_file $::env(GATE_PENDING)
+if {[file exists $pending_file]} {
+    set stream [open $pending_file]
+    foreach line [split [read $stream] "\n"] {
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        set key [lindex [split $line " \t"] 0]
+        dict set listed $key [string trim [string range $line [string length $key] end]]
+    }
+    close $stream
+}
+
+# Verdict
+set own_keys "^${design}_(shift_)?(unmatched|sdc_warning|unconstrained|unclocked|no_clock|loops|generated_clocks|multiple_clocks|no_input_delay|no_output_delay|setup_\\w+|placement|macros|supply_\\w+|unrouted|route_drc)\$"
+set failed 0
+set out [open $report_file w]
+proc say {text} {
+    puts $::out $text
+    puts $text
+}
+
+say "flow gate of $design on $checkpoint ([expr {$routed ? "routed" : "not routed"}], clocks [expr {$clock_tree ? "propagated" : "ideal"}])"
+say "worst setup slack by mode and path group:"
+foreach line $slack_report { say $line }
+if {!$routed} { say "routing: the checkpoint is not routed, so unrouted nets and router DRC are not judged" }
+foreach key [lsort [dict keys $findings]] {
+    set figure [dict get $findings $key]
+    if {[dict exists $listed $key]} {
+        say "LISTED  $key: $figure"
+    } else {
+        say "FAIL    $key: $figure"
+        incr failed
+    }
+}
+foreach key [lsort [dict keys $listed]] {
+    if {[regexp $own_keys $key] && ![dict exists $findings $key]} {
+        say "STALE   $key: nothing fails under this row of $pending_file"
+    }
+}
+foreach text $broken {
+    say "BROKEN  $text"
+    incr failed
+}
+if {![file exists $pending_file]} { say "no $pending_file, so no finding is listed" }
+if {$failed} {
+    say "flow gate: $failed failures"
+    close $out
+    exit 1
+}
+say "flow gate: [dict size $findings] findings, all listed"
+close $out
