@@ -11,21 +11,48 @@ MACRO_RTL  := $(wildcard rtl/macros/*.v)
 
 export PLATFORM_DIR
 
-.PHONY: all model bench ci-floorplan-check FORCE
+.PHONY: all model bench FORCE
 all: part-place
 
 include tools/tools.mk
 include flow/partition.mk
 -include flow/top.mk
+include tools/eqcheck.mk
 
 # Protocol models, outside CI: each must finish within five minutes
 model:
 	command -v rumur > /dev/null || { apt-get update && apt-get install -y rumur; }
 	model/murphi/run.sh
 
+# Testbench in Verilator, all runs
 bench:
-	@echo "bench: no testbench is wired in yet" >&2; exit 1
+	tb/run_bench.sh
 
-ci-floorplan-check: part-check
+# Sign-off's function checks of both levels, each with its own report folder
+SIGNOFF_CHECKS ?= lock,design,bench
+SIGNOFF_JOBS   ?= 8
+
+.PHONY: ci ci-function ci-flow ci-early ci-eqcheck ci-floorplan-check ci-gate
+
+ci-function:
+	signoff run signoff/ctm_partition.toml -j $(SIGNOFF_JOBS) --only $(SIGNOFF_CHECKS) --out $(BUILD)/signoff/ci_ctm_partition
+	signoff run signoff/oilbird_ctm.toml -j $(SIGNOFF_JOBS) --only $(SIGNOFF_CHECKS) --out $(BUILD)/signoff/ci_oilbird_ctm
+
+# The flow at full size, as far as each level goes
+ci-flow: part-place part-abstract top-place
+
+# Constraints and taps of each placed level
+ci-early: ci-flow
+	signoff run signoff/ctm_partition.toml -j $(SIGNOFF_JOBS) --early $(PART_BUILD)/5_place.def --out $(BUILD)/signoff/early_ctm_partition
+	signoff run signoff/oilbird_ctm.toml -j $(SIGNOFF_JOBS) --early $(TOP_BUILD)/5_place.def --out $(BUILD)/signoff/early_oilbird_ctm
+
+ci-eqcheck: ci-flow part-eqcheck top-eqcheck
+
+ci-floorplan-check: ci-flow part-check top-check
+
+ci-gate: ci-flow part-gate top-gate
+
+# What CI runs on every landing
+ci: ci-function ci-flow ci-floorplan-check ci-gate ci-early ci-eqcheck
 
 FORCE:
