@@ -28,7 +28,6 @@ reason = "scan flops are swapped in and their chains stitched by location in the
 # both sides, and the top's side takes 400 ps of the cycle.
 [[timing.port]]
 name = "*"
-modes = ["func"]
 input_ns = [0.0, 0.400]
 output_ns = [0.0, 0.400]
 driver = "BUFx4_ASAP7_75t_R"
