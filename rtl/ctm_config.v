@@ -9,6 +9,7 @@ module ctm_config (
     input  wire [7:0] write_map,
     input  wire [7:0] write_first,
     input  wire       write_restart,
+    input  wire       clear_restart,
     output reg        p16,
     output reg        r256,
     output reg  [1:0] mode,
@@ -32,6 +33,8 @@ module ctm_config (
             map <= write_map;
             first <= write_first;
             restart <= write_restart;
+        end else if (clear_restart) begin
+            restart <= 1'b0;
         end
     end
 

@@ -1,8 +1,10 @@
 // Block-granular crossbar from the four partitions to the four output ports.
 // Each port's arbiter grants only a partition whose head beat starts a block for this port
 // and for the port's current tile, holds the grant to the block's last beat, and moves to the
-// next tile once all four polarizations have passed. The next grant is picked while a block
-// is still flowing, and on port 0 a waiting status response goes ahead of the next block.
+// next tile once all four polarizations have passed. Requests look at the beat that each head
+// register holds after the edge, so a port takes the next block in the cycle after the last
+// beat of the previous one, even when that block comes from a partition that is just ending a
+// block on another port. On port 0 a waiting status response goes ahead of the next block.
 module ctm_crossbar (
     input  wire          clk,
     input  wire          rst_n,
@@ -33,13 +35,21 @@ module ctm_crossbar (
     wire [3:0]            head_ready;
     wire [PART_WIDTH-1:0] head_word [0:3];
     wire [3:0]            head_last;
-    wire [1:0]            head_block [0:3];
-    wire [7:0]            head_tile [0:3];
     wire [1:0]            head_pol [0:3];
+
+    wire [3:0]            next_valid;
+    wire [PART_WIDTH-1:0] next_word [0:3];
+    wire [1:0]            next_block [0:3];
+    wire [7:0]            next_tile [0:3];
+    wire [1:0]            next_pol [0:3];
 
     genvar part;
     generate
         for (part = 0; part < 4; part = part + 1) begin : g_part
+            wire                  landing_valid;
+            wire                  landing_ready;
+            wire [PART_WIDTH-1:0] landing_word;
+
             ctm_skid_buffer #(.WIDTH(PART_WIDTH)) u_skid (
                 .clk       (clk),
                 .rst_n     (rst_n),
@@ -51,15 +61,43 @@ module ctm_crossbar (
                              part_block[2 * part +: 2],
                              part_last[part],
                              part_data[256 * part +: 256]}),
-                .out_valid (head_valid[part]),
-                .out_ready (head_ready[part]),
-                .out_data  (head_word[part])
+                .out_valid (landing_valid),
+                .out_ready (landing_ready),
+                .out_data  (landing_word)
             );
 
+            // A head register follows the landing register, so the beat that the arbiters
+            // look ahead to is always in a local flop and the wires from the partitions
+            // still end in registers.
+            reg                  head_valid_q;
+            reg [PART_WIDTH-1:0] head_word_q;
+
+            assign landing_ready = head_ready[part] | ~head_valid_q;
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    head_valid_q <= 1'b0;
+                end else if (landing_ready) begin
+                    head_valid_q <= landing_valid;
+                end
+            end
+
+            always @(posedge clk) begin
+                if (landing_ready) begin
+                    head_word_q <= landing_word;
+                end
+            end
+
+            assign head_valid[part] = head_valid_q;
+            assign head_word[part] = head_word_q;
+            assign next_valid[part] = landing_ready ? landing_valid : head_valid_q;
+            assign next_word[part] = landing_ready ? landing_word : head_word_q;
+
             assign head_last[part] = head_word[part][256];
-            assign head_block[part] = head_word[part][258:257];
-            assign head_tile[part] = head_word[part][266:259];
             assign head_pol[part] = head_word[part][268:267];
+            assign next_block[part] = next_word[part][258:257];
+            assign next_tile[part] = next_word[part][266:259];
+            assign next_pol[part] = next_word[part][268:267];
         end
     endgenerate
 
@@ -98,10 +136,10 @@ module ctm_crossbar (
 
             always @(*) begin
                 for (index = 0; index < 4; index = index + 1) begin
-                    request[index] = head_valid[index]
-                                   & (head_block[index] == port)
-                                   & (tile_done ? (head_tile[index] == tile_next) : (head_tile[index] == tile))
-                                   & ~want_sent[head_pol[index]]
+                    request[index] = next_valid[index]
+                                   & (next_block[index] == port)
+                                   & (tile_done ? (next_tile[index] == tile_next) : (next_tile[index] == tile))
+                                   & ~want_sent[next_pol[index]]
                                    & ~grant[index];
                 end
             end

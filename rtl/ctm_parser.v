@@ -70,6 +70,7 @@ module ctm_parser (
     wire       config_restart;
 
     wire config_write;
+    wire restart_clear;
 
     ctm_config u_config (
         .clk           (clk),
@@ -81,6 +82,7 @@ module ctm_parser (
         .write_map     (header_map),
         .write_first   (header_tile),
         .write_restart (header[32]),
+        .clear_restart (restart_clear),
         .p16           (config_p16),
         .r256          (config_r256),
         .mode          (config_mode),
@@ -121,12 +123,18 @@ module ctm_parser (
 
     wire pulse_bad = ~config_p16 & header_pulse[3];
     wire length_bad = header_overlong | (header_length != expected_length);
-    wire [7:0] tile_offset = header_tile - config_first;
-    wire before_first = tile_offset[7];
 
-    wire drop_fill = is_data & (pulse_bad | length_bad);
-    wire drop_plain = malformed | (is_data & ~drop_fill & before_first);
-    wire forward = is_data & ~drop_fill & ~before_first;
+    // Tile against the first tile of the configuration, modulo 256
+    reg        first_passed;
+    wire [7:0] first_gap = config_first - header_tile;
+    wire [7:0] first_offset = header_tile - config_first;
+    wire       before_first = (first_gap != 8'd0) & ~first_gap[7];
+    wire       early = before_first & ~first_passed;
+    wire       restart_done = (first_offset > 8'd1) & ~first_offset[7];
+
+    wire drop_fill = is_data & (pulse_bad | length_bad | early);
+    wire drop_plain = malformed;
+    wire forward = is_data & ~drop_fill;
 
     // A packet cut by an ingest reset stops arriving; beats are ignored while it lasts
     wire cut = ~ingest_rst_n;
@@ -141,6 +149,22 @@ module ctm_parser (
     wire forward_load = (state == S_FORWARD) & beat_taken;
 
     assign config_write = decode & is_config & ~malformed;
+
+    // The first-tile check stops once a packet of the first tile or a later one has passed,
+    // so it does not fire again after the tile numbers wrap. The restart flag is cleared
+    // from tile F+2 on, when every partition has seen it, for the same reason.
+    wire data_seen = decode & is_data & ~pulse_bad;
+
+    assign restart_clear = data_seen & config_restart & restart_done;
+
+    always @(posedge clk) begin
+        if (!rst_n || config_write) begin
+            first_passed <= 1'b0;
+        end else if (data_seen && !before_first) begin
+            first_passed <= 1'b1;
+        end
+    end
+
     assign status_valid = (state == S_STATUS) & ~status_full;
 
     // Sideband of the packet in hand
