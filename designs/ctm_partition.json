@@ -42,6 +42,7 @@
       "rtl/ctm_out_stage.v",
       "rtl/ctm_skid_buffer.v",
       "rtl/ctm_status.v",
+      "rtl/macros/fakeregfile_128x64.v",
       "tb/tb_oilbird_ctm.sv"
     ],
     "inc": [],
