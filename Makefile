@@ -29,21 +29,30 @@ bench:
 	tb/run_bench.sh
 
 # Sign-off's function checks of both levels, each with its own report folder
-SIGNOFF_CHECKS ?= lock,design,bench
+SIGNOFF_CHECKS ?= lock,design,bench,mutants
 SIGNOFF_JOBS   ?= 8
 
-.PHONY: ci ci-function ci-flow ci-early ci-eqcheck ci-floorplan-check ci-gate
+.PHONY: ci ci-function ci-function-part ci-function-top ci-flow ci-early ci-early-part ci-early-top
+.PHONY: ci-eqcheck ci-floorplan-check ci-gate
 
-ci-function:
+ci-function: ci-function-part ci-function-top
+
+ci-function-part:
 	signoff run signoff/ctm_partition.toml -j $(SIGNOFF_JOBS) --only $(SIGNOFF_CHECKS) --out $(BUILD)/signoff/ci_ctm_partition
+
+ci-function-top:
 	signoff run signoff/oilbird_ctm.toml -j $(SIGNOFF_JOBS) --only $(SIGNOFF_CHECKS) --out $(BUILD)/signoff/ci_oilbird_ctm
 
 # The flow at full size, as far as each level goes
 ci-flow: part-place part-abstract top-place
 
 # Constraints and taps of each placed level
-ci-early: ci-flow
+ci-early: ci-early-part ci-early-top
+
+ci-early-part: part-place
 	signoff run signoff/ctm_partition.toml -j $(SIGNOFF_JOBS) --early $(PART_BUILD)/5_place.def --out $(BUILD)/signoff/early_ctm_partition
+
+ci-early-top: top-place
 	signoff run signoff/oilbird_ctm.toml -j $(SIGNOFF_JOBS) --early $(TOP_BUILD)/5_place.def --out $(BUILD)/signoff/early_oilbird_ctm
 
 ci-eqcheck: ci-flow part-eqcheck top-eqcheck
