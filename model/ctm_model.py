@@ -283,7 +283,11 @@ class Model:
         self.phases.append(self.partitions)
         self.drained = [0] * 4
 
-    def ingest_reset(self):
+    def ingest_reset(self, settled=False):
+        # A reset after the links have been idle long enough loses nothing, because every
+        # accepted packet has already been forwarded.
+        if settled:
+            return
         # pulses that were not drained yet may have been lost in the ingest FIFOs
         for part in self.partitions:
             for tile in part.done[self.drained[part.index]:]:

@@ -119,7 +119,7 @@ class Run:
             self.records[link].append((LINK_WAIT, 0, 0, blocks))
 
     def barrier(self, flags=0, hold=0, hold_cycles=0, delay_ps=300, core_ps=0,
-                ingest_offset_ps=0, ingest_ps=0):
+                ingest_offset_ps=0, ingest_ps=0, settled=False):
         self.flush()
         number = len(self.actions)
         self.actions.append((flags, hold, delay_ps, core_ps, ingest_offset_ps, ingest_ps, hold_cycles))
@@ -129,7 +129,7 @@ class Run:
             self.model.core_reset()
             self.sent = [Config() for _ in range(4)]
         elif flags & ACT_INGEST:
-            self.model.ingest_reset()
+            self.model.ingest_reset(settled)
 
     def status(self, link, quiet=False):
         if quiet:
@@ -341,6 +341,36 @@ def reset_ingest():
             run.tile(number)
         run.drain()
     run.status(2, quiet=True)
+
+    # A core reset clears the counters, so that the fills of the tile closed below are known
+    for link in range(4):
+        run.idle(link, 100)
+    run.barrier(ACT_CORE, core_ps=20 * INGEST_PS)
+    wide = dict(p16=1, r256=0, mode=0)
+    run.configure(0, **wide)
+    run.tile(0)
+    run.drain()
+
+    # Tile 1, in the odd half, is left with a different set of pulses on each partition.
+    # The links then go quiet long enough that every packet reaches its partition before
+    # the reset.
+    received = [(0, 1, 2, 3, 8), (1, 6, 9, 14), (0, 2, 4, 5, 7, 11, 15), (3, 12)]
+    for link in range(4):
+        run.tile(1, pols=[link], pulses=received[link])
+        run.idle(link, 1500)
+    run.barrier(ACT_INGEST, ingest_ps=20 * INGEST_PS, settled=True)
+
+    # The restart names tile 2, one ahead of every base. Partition 3 gets tile 3 first, and
+    # its tile 2 comes on link 2 only after tile 1 has been read out, so the restart must
+    # close tile 1 and take tile 3 before any packet of tile 2 arrives.
+    run.configure(2, restart=1, **wide)
+    run.tile(2, pols=[0, 1, 2])
+    run.tile(3, pols=[3])
+    run.drain(links=[2])
+    run.tile(2, pols=[3], link_of={3: 2})
+    run.tile(3, pols=[0, 1, 2])
+    run.drain()
+    run.status(1, quiet=True)
     return run
 
 
@@ -470,12 +500,13 @@ def malformed():
     # link 3: a two-beat status request
     run.beats(3, [0x3, 0])
     run.tile(1, pols=[3])
-    run.tile(2)
+    run.tile(2, pulses=range(7))
 
-    # link 3: a packet older than the first tile of its configuration
-    run.configure(3, links=[3], **small)
-    run.beats(3, run.pulse(3, 3, 2, 0))
-    run.configure(3, links=[0, 1, 2], **small)
+    # Pulse 7 of tile 2 arrives on every link after a configuration that names tile 3, so it
+    # is dropped and filled
+    run.configure(3, **small)
+    for link in range(4):
+        run.beats(link, run.pulse(link, link, 2, 7))
 
     # reserved header bits are ignored
     reserved = (3 << 6) | (0x5A << 40) | (1 << 127)
