@@ -37,30 +37,57 @@ module ctm_crossbar (
     wire [3:0]            head_last;
     wire [1:0]            head_pol [0:3];
 
-    wire [3:0]            next_valid;
-    wire [PART_WIDTH-1:0] next_word [0:3];
-    wire [1:0]            next_block [0:3];
-    wire [7:0]            next_tile [0:3];
-    wire [1:0]            next_pol [0:3];
+    wire [1:0]            head_block [0:3];
+    wire [7:0]            head_tile [0:3];
+
+    wire [3:0]            landing_take;
+    wire [3:0]            landing_present;
+    wire [1:0]            landing_block [0:3];
+    wire [7:0]            landing_tile [0:3];
+    wire [1:0]            landing_pol [0:3];
 
     genvar part;
     generate
         for (part = 0; part < 4; part = part + 1) begin : g_part
+            // Beats land in a slice beside the crossbar. Partitions 0 and 2 have their output
+            // pins near the middle of the die, 250 um or more from here, so their beats first
+            // pass a slice beside the pins.
+            wire [PART_WIDTH-1:0] part_word = {part_fill[8 * part +: 8],
+                                               part_pol[2 * part +: 2],
+                                               part_tile[8 * part +: 8],
+                                               part_block[2 * part +: 2],
+                                               part_last[part],
+                                               part_data[256 * part +: 256]};
+            wire                  edge_valid;
+            wire                  edge_ready;
+            wire [PART_WIDTH-1:0] edge_word;
             wire                  landing_valid;
             wire                  landing_ready;
             wire [PART_WIDTH-1:0] landing_word;
 
+            if (part == 0 || part == 2) begin : g_far
+                ctm_skid_buffer #(.WIDTH(PART_WIDTH)) u_edge (
+                    .clk       (clk),
+                    .rst_n     (rst_n),
+                    .in_valid  (part_valid[part]),
+                    .in_ready  (part_ready[part]),
+                    .in_data   (part_word),
+                    .out_valid (edge_valid),
+                    .out_ready (edge_ready),
+                    .out_data  (edge_word)
+                );
+            end else begin : g_near
+                assign edge_valid = part_valid[part];
+                assign part_ready[part] = edge_ready;
+                assign edge_word = part_word;
+            end
+
             ctm_skid_buffer #(.WIDTH(PART_WIDTH)) u_skid (
                 .clk       (clk),
                 .rst_n     (rst_n),
-                .in_valid  (part_valid[part]),
-                .in_ready  (part_ready[part]),
-                .in_data   ({part_fill[8 * part +: 8],
-                             part_pol[2 * part +: 2],
-                             part_tile[8 * part +: 8],
-                             part_block[2 * part +: 2],
-                             part_last[part],
-                             part_data[256 * part +: 256]}),
+                .in_valid  (edge_valid),
+                .in_ready  (edge_ready),
+                .in_data   (edge_word),
                 .out_valid (landing_valid),
                 .out_ready (landing_ready),
                 .out_data  (landing_word)
@@ -90,14 +117,16 @@ module ctm_crossbar (
 
             assign head_valid[part] = head_valid_q;
             assign head_word[part] = head_word_q;
-            assign next_valid[part] = landing_ready ? landing_valid : head_valid_q;
-            assign next_word[part] = landing_ready ? landing_word : head_word_q;
+            assign landing_take[part] = landing_ready;
+            assign landing_present[part] = landing_valid;
+            assign landing_block[part] = landing_word[258:257];
+            assign landing_tile[part] = landing_word[266:259];
+            assign landing_pol[part] = landing_word[268:267];
 
             assign head_last[part] = head_word[part][256];
             assign head_pol[part] = head_word[part][268:267];
-            assign next_block[part] = next_word[part][258:257];
-            assign next_tile[part] = next_word[part][266:259];
-            assign next_pol[part] = next_word[part][268:267];
+            assign head_block[part] = head_word[part][258:257];
+            assign head_tile[part] = head_word[part][266:259];
         end
     endgenerate
 
@@ -131,15 +160,25 @@ module ctm_crossbar (
             wire       tile_done = block_open & (sent_after == 4'hF);
             wire [3:0] want_sent = tile_done ? 4'h0 : (block_open ? sent_after : sent);
 
+            // Requests are formed for both beats that a head can hold after the edge, the
+            // landing register's and its own, and the head's ready picks one late. The
+            // comparisons then stay off the path from the output stages' readies.
+            reg [3:0] landing_request;
+            reg [3:0] head_request;
             reg [3:0] request;
             integer   index;
 
             always @(*) begin
                 for (index = 0; index < 4; index = index + 1) begin
-                    request[index] = next_valid[index]
-                                   & (next_block[index] == port)
-                                   & (tile_done ? (next_tile[index] == tile_next) : (next_tile[index] == tile))
-                                   & ~want_sent[next_pol[index]]
+                    landing_request[index] = landing_present[index]
+                                           & (landing_block[index] == port)
+                                           & (tile_done ? (landing_tile[index] == tile_next) : (landing_tile[index] == tile))
+                                           & ~want_sent[landing_pol[index]];
+                    head_request[index] = head_valid[index]
+                                        & (head_block[index] == port)
+                                        & (tile_done ? (head_tile[index] == tile_next) : (head_tile[index] == tile))
+                                        & ~want_sent[head_pol[index]];
+                    request[index] = (landing_take[index] ? landing_request[index] : head_request[index])
                                    & ~grant[index];
                 end
             end

@@ -16,24 +16,27 @@ module ctm_parser (
     input  wire [5:0]   beat_length,
     input  wire         beat_overlong,
 
-    output reg          out_valid,
-    input  wire         out_ready,
-    output reg  [127:0] out_data,
-    output reg          out_last,
-    output reg          out_fill,
-    output reg  [1:0]   out_dest,
-    output reg  [7:0]   out_tile,
-    output reg  [3:0]   out_pulse,
-    output reg  [1:0]   out_pol,
-    output reg          out_p16,
-    output reg          out_r256,
-    output reg  [1:0]   out_mode,
-    output reg          out_restart,
-    output reg  [7:0]   out_first,
+    input  wire [31:0]  tile_base,
 
-    output wire         status_valid,
-    input  wire         status_ready,
-    input  wire         status_full,
+    output wire         out_valid,
+    input  wire         out_ready,
+    output wire [127:0] out_data,
+    output wire         out_last,
+    output wire         out_fill,
+    output wire [7:0]   out_tile,
+    output wire [3:0]   out_pulse,
+    output wire [1:0]   out_pol,
+    output wire         out_p16,
+    output wire         out_r256,
+    output wire [1:0]   out_mode,
+    output wire         out_restart,
+    output wire [7:0]   out_first,
+    output wire [3:0]   out_request,
+    output wire [156:0] out_word_south,
+
+    output reg          status_request,
+    input  wire         status_answer,
+    input  wire         status_dropped,
     output wire [11:0]  status_config,
 
     output reg  [15:0]  drop_count,
@@ -139,7 +142,7 @@ module ctm_parser (
     // A packet cut by an ingest reset stops arriving; beats are ignored while it lasts
     wire cut = ~ingest_rst_n;
     wire beat_present = beat_valid & ingest_rst_n;
-    wire out_free = ~out_valid | out_ready;
+    wire out_free;
 
     assign beat_ready = ingest_rst_n & ((state == S_HEAD) | (state == S_SKIP) | ((state == S_FORWARD) & out_free));
 
@@ -165,7 +168,23 @@ module ctm_parser (
         end
     end
 
-    assign status_valid = (state == S_STATUS) & ~status_full;
+    // Status requests go out as a registered pulse, and the answer comes back through
+    // registers at both ends, so the parser waits a few cycles and never reads the queue
+    // state directly
+    reg answer;
+    reg answer_dropped;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            status_request <= 1'b0;
+            answer <= 1'b0;
+            answer_dropped <= 1'b0;
+        end else begin
+            status_request <= decode & is_status & ~malformed;
+            answer <= status_answer;
+            answer_dropped <= status_answer & status_dropped;
+        end
+    end
 
     // Sideband of the packet in hand
     reg       fill_owed;
@@ -220,7 +239,7 @@ module ctm_parser (
                     end else if (forward) begin
                         state <= S_FORWARD;
                     end else if (is_status && !malformed) begin
-                        state <= status_full ? S_HEAD : S_STATUS;
+                        state <= S_STATUS;
                     end else if (!header_last) begin
                         state <= S_SKIP;
                         fill_owed <= drop_fill;
@@ -246,7 +265,7 @@ module ctm_parser (
                     end
                 end
                 S_STATUS: begin
-                    if (status_full || status_ready) begin
+                    if (answer) begin
                         state <= S_HEAD;
                     end
                 end
@@ -258,8 +277,7 @@ module ctm_parser (
     end
 
     // Drop counter
-    wire drop_now = (decode & (drop_fill | drop_plain | (is_status & ~malformed & status_full)))
-                  | ((state == S_STATUS) & status_full);
+    wire drop_now = (decode & (drop_fill | drop_plain)) | answer_dropped;
 
     // The count follows one cycle later to keep the checks out of the incrementer path
     reg drop_pending;
@@ -276,33 +294,48 @@ module ctm_parser (
         end
     end
 
-    // Output register toward the link switch
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            out_valid <= 1'b0;
-        end else if (forward_load || fill_load) begin
-            out_valid <= 1'b1;
-        end else if (out_ready) begin
-            out_valid <= 1'b0;
-        end
-    end
+    // Output slice toward the link switch. Its ready is a flop, so the switch's ready lands
+    // only on the slice's enables and never reaches the packet state or the FIFO.
+    wire [158:0] out_word;
+    wire [158:0] slice_word_south;
 
-    always @(posedge clk) begin
-        if (forward_load || fill_load) begin
-            out_data <= fill_load ? 128'd0 : beat_data;
-            out_last <= fill_load | beat_last;
-            out_fill <= fill_load;
-            out_dest <= packet_dest;
-            out_tile <= packet_tile;
-            out_pulse <= packet_pulse;
-            out_pol <= packet_pol;
-            out_p16 <= packet_p16;
-            out_r256 <= packet_r256;
-            out_mode <= packet_mode;
-            out_restart <= packet_restart;
-            out_first <= packet_first;
-        end
-    end
+    ctm_link_slice u_slice (
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .tile_base      (tile_base),
+        .in_valid       (forward_load | fill_load),
+        .in_ready       (out_free),
+        .in_word        ({packet_dest,
+                       packet_first,
+                       packet_restart,
+                       packet_mode,
+                       packet_r256,
+                       packet_p16,
+                       packet_pol,
+                       packet_pulse,
+                       packet_tile,
+                       fill_load,
+                       fill_load | beat_last,
+                       fill_load ? 128'd0 : beat_data}),
+        .out_valid      (out_valid),
+        .out_ready      (out_ready),
+        .out_word       (out_word),
+        .out_word_south (slice_word_south),
+        .out_request    (out_request)
+    );
+
+    assign out_data = out_word[127:0];
+    assign out_last = out_word[128];
+    assign out_fill = out_word[129];
+    assign out_tile = out_word[137:130];
+    assign out_pulse = out_word[141:138];
+    assign out_pol = out_word[143:142];
+    assign out_p16 = out_word[144];
+    assign out_r256 = out_word[145];
+    assign out_mode = out_word[147:146];
+    assign out_restart = out_word[148];
+    assign out_first = out_word[156:149];
+    assign out_word_south = slice_word_south[156:0];
 
     assign busy = (state != S_HEAD) | out_valid | drop_pending;
 

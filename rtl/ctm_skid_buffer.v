@@ -1,4 +1,7 @@
-// Two-entry skid buffer with registered outputs and a registered ready
+// Two-entry buffer with a registered ready, built as a small FIFO so that neither handshake
+// reaches the data enables. An entry loads whenever it is free, so the incoming valid only
+// sets its flag, and the outgoing ready only moves the read pointer. The output is a
+// two-way select after the entries, ahead of the long wire rather than after it.
 module ctm_skid_buffer #(
     parameter WIDTH = 8,
     parameter CONTROL = 0
@@ -8,56 +11,80 @@ module ctm_skid_buffer #(
     input  wire             in_valid,
     output wire             in_ready,
     input  wire [WIDTH-1:0] in_data,
-    output reg              out_valid,
+    output wire             out_valid,
     input  wire             out_ready,
-    output reg  [WIDTH-1:0] out_data
+    output wire [WIDTH-1:0] out_data
 );
 
-    reg             skid_valid;
-    reg [WIDTH-1:0] skid_data;
+    // The read pointer has one copy per 64 bits of the output select, so that the ready
+    // moves a handful of flops and no select net spans the whole word.
+    localparam COPIES = (WIDTH + 63) / 64;
 
-    assign in_ready = ~skid_valid;
+    reg [1:0]        entry_valid;
+    reg              ready;
+    reg              write_pointer;
+    reg              read_pointer;
+    reg [COPIES-1:0] select;
+    reg [WIDTH-1:0]  entry_data [0:1];
 
-    wire advance = out_ready | ~out_valid;
-    wire accept = in_valid & ~skid_valid;
+    // The ready has a flop of its own, so that it is placed at the sender's end of the wire
+    assign in_ready = ready;
+    assign out_valid = entry_valid[read_pointer];
+
+    genvar bit_index;
+    generate
+        for (bit_index = 0; bit_index < WIDTH; bit_index = bit_index + 1) begin : g_select
+            assign out_data[bit_index] = select[bit_index / 64] ? entry_data[1][bit_index] : entry_data[0][bit_index];
+        end
+    endgenerate
+
+    wire       push = in_valid & in_ready;
+    wire       pop = out_valid & out_ready;
+    wire [1:0] push_mask = push ? (2'b01 << write_pointer) : 2'b00;
+    wire [1:0] pop_mask = pop ? (2'b01 << read_pointer) : 2'b00;
+    wire [1:0] valid_next = (entry_valid & ~pop_mask) | push_mask;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            out_valid <= 1'b0;
-            skid_valid <= 1'b0;
-        end else if (advance) begin
-            out_valid <= skid_valid | in_valid;
-            skid_valid <= 1'b0;
-        end else if (accept) begin
-            skid_valid <= 1'b1;
+            entry_valid <= 2'b00;
+            ready <= 1'b1;
+            write_pointer <= 1'b0;
+            read_pointer <= 1'b0;
+            select <= {COPIES{1'b0}};
+        end else begin
+            entry_valid <= valid_next;
+            ready <= ~(valid_next[0] & valid_next[1]);
+            if (push) begin
+                write_pointer <= ~write_pointer;
+            end
+            if (pop) begin
+                read_pointer <= ~read_pointer;
+                select <= ~select;
+            end
         end
     end
 
-    wire [WIDTH-1:0] next_data = skid_valid ? skid_data : in_data;
-
-    always @(posedge clk) begin
-        if (advance) begin
-            out_data[WIDTH-CONTROL-1:0] <= next_data[WIDTH-CONTROL-1:0];
-        end
-    end
-
-    // The top CONTROL bits are reset so that they are never unknown at the ports
+    // Entries
+    genvar index;
     generate
-        if (CONTROL > 0) begin : g_control
+        for (index = 0; index < 2; index = index + 1) begin : g_entry
             always @(posedge clk) begin
-                if (!rst_n) begin
-                    out_data[WIDTH-1:WIDTH-CONTROL] <= {CONTROL{1'b0}};
-                end else if (advance) begin
-                    out_data[WIDTH-1:WIDTH-CONTROL] <= next_data[WIDTH-1:WIDTH-CONTROL];
+                if (!entry_valid[index]) begin
+                    entry_data[index][WIDTH-CONTROL-1:0] <= in_data[WIDTH-CONTROL-1:0];
+                end
+            end
+
+            // The top CONTROL bits are reset so that they are never unknown at the ports
+            if (CONTROL > 0) begin : g_control
+                always @(posedge clk) begin
+                    if (!rst_n) begin
+                        entry_data[index][WIDTH-1:WIDTH-CONTROL] <= {CONTROL{1'b0}};
+                    end else if (!entry_valid[index]) begin
+                        entry_data[index][WIDTH-1:WIDTH-CONTROL] <= in_data[WIDTH-1:WIDTH-CONTROL];
+                    end
                 end
             end
         end
     endgenerate
-
-    always @(posedge clk) begin
-        if (!advance && accept) begin
-            skid_data <= in_data;
-        end
-    end
 
 endmodule

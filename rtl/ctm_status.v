@@ -1,12 +1,16 @@
-// Status request queue and response builder for port 0
+// Status request queue and response builder for port 0.
+// Requests arrive as pulses from the parsers and are taken one a cycle, round-robin over the
+// links, into a queue of 15; a request that finds the queue full is answered as dropped and
+// the parser counts it. Every signal to and from the parsers and partitions crosses through
+// registers at both ends, so answers and counters are a few cycles late.
 module ctm_status (
     input  wire         clk,
     input  wire         rst_n,
 
-    input  wire [3:0]   request_valid,
-    output wire [3:0]   request_ready,
+    input  wire [3:0]   request,
     input  wire [47:0]  request_config,
-    output wire         full,
+    output reg  [3:0]   answer,
+    output reg  [3:0]   answer_dropped,
 
     input  wire [63:0]  drop_counts,
     input  wire [63:0]  part_tiles,
@@ -19,18 +23,39 @@ module ctm_status (
     input  wire         response_delivered
 );
 
-    // Partition counters, registered at the partition ports
+    // Counters, two registers from their sources
+    reg [63:0] drops_near;
+    reg [63:0] tiles_near;
+    reg [63:0] fills_near;
+    reg [63:0] stale_near;
+    reg [63:0] drops_q;
     reg [63:0] tiles_q;
     reg [63:0] fills_q;
     reg [63:0] stale_q;
 
     always @(posedge clk) begin
-        tiles_q <= part_tiles;
-        fills_q <= part_fills;
-        stale_q <= part_stale;
+        drops_near <= drop_counts;
+        tiles_near <= part_tiles;
+        fills_near <= part_fills;
+        stale_near <= part_stale;
+        drops_q <= drops_near;
+        tiles_q <= tiles_near;
+        fills_q <= fills_near;
+        stale_q <= stale_near;
     end
 
-    // Request arbiter, round-robin over the links
+    // Request landing registers. A link holds its configuration while its request waits.
+    reg [3:0]  request_q;
+    reg [47:0] config_near;
+    reg [47:0] config_q;
+    reg [3:0]  pending;
+
+    always @(posedge clk) begin
+        config_near <= request_config;
+        config_q <= config_near;
+    end
+
+    // Round-robin grant over the waiting links
     reg  [1:0] last_grant;
     reg  [3:0] grant;
     reg  [1:0] grant_link;
@@ -42,25 +67,59 @@ module ctm_status (
         grant_link = 2'd0;
         for (offset = 4; offset >= 1; offset = offset - 1) begin
             candidate = last_grant + offset[1:0];
-            if (request_valid[candidate]) begin
+            if (pending[candidate]) begin
                 grant = 4'd1 << candidate;
                 grant_link = candidate;
             end
         end
-        if (full) begin
-            grant = 4'd0;
-        end
     end
 
-    assign request_ready = grant;
+    wire granted = grant != 4'd0;
 
-    wire push = grant != 4'd0;
+    // A request waits until its response has left port 0, so the response register and
+    // the beats in the port's output stage count too. Full is registered, with both
+    // outcomes of a push compared ahead of the grant.
+    reg  [4:0] waiting;
+    reg        full_q;
+
+    wire       push = granted & ~full_q;
+    wire [4:0] waiting_kept = waiting - {4'd0, response_delivered};
+    wire       full_if_push = waiting_kept >= 5'd14;
+    wire       full_if_idle = waiting_kept >= 5'd15;
 
     always @(posedge clk) begin
         if (!rst_n) begin
+            request_q <= 4'd0;
+            pending <= 4'd0;
             last_grant <= 2'd3;
-        end else if (push) begin
-            last_grant <= grant_link;
+            waiting <= 5'd0;
+            full_q <= 1'b0;
+        end else begin
+            request_q <= request;
+            pending <= (pending & ~grant) | request_q;
+            if (granted) begin
+                last_grant <= grant_link;
+            end
+            waiting <= waiting_kept + {4'd0, push};
+            full_q <= push ? full_if_push : full_if_idle;
+        end
+    end
+
+    // Answers, registered twice on the way back to the parsers
+    reg [3:0] answer_near;
+    reg [3:0] dropped_near;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            answer_near <= 4'd0;
+            dropped_near <= 4'd0;
+            answer <= 4'd0;
+            answer_dropped <= 4'd0;
+        end else begin
+            answer_near <= grant;
+            dropped_near <= grant & {4{full_q}};
+            answer <= answer_near;
+            answer_dropped <= dropped_near;
         end
     end
 
@@ -70,29 +129,27 @@ module ctm_status (
     reg [3:0]  queue_tail;
     reg [4:0]  queue_count;
 
-    wire load = (queue_count != 5'd0) & (~response_valid | response_ready);
+    // The response register loads only while it is empty, so its enable is one local flop
+    // and the port's ready reaches only the valid flag. Back-to-back responses get a gap of
+    // one cycle, which costs nothing at their rate.
+    wire load = (queue_count != 5'd0) & ~response_valid;
 
-    // A request waits until its response has left port 0, so the response register and
-    // the beats in the port's output stage count too. Full is registered, with both
-    // outcomes of a push compared ahead of the grant.
-    reg  [4:0] waiting;
-    reg        full_q;
-
-    wire [4:0] waiting_kept = waiting - {4'd0, response_delivered};
-    wire       full_if_push = waiting_kept >= 5'd14;
-    wire       full_if_idle = waiting_kept >= 5'd15;
+    // The grant sits beside the parsers and the queue beside port 0, so a push is
+    // registered once on its way. The full count above already holds it.
+    reg        push_q;
+    reg [13:0] push_entry;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            waiting <= 5'd0;
-            full_q <= 1'b0;
+            push_q <= 1'b0;
         end else begin
-            waiting <= waiting_kept + {4'd0, push};
-            full_q <= push ? full_if_push : full_if_idle;
+            push_q <= push;
         end
     end
 
-    assign full = full_q;
+    always @(posedge clk) begin
+        push_entry <= {config_q[12 * grant_link +: 12], grant_link};
+    end
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -100,19 +157,19 @@ module ctm_status (
             queue_tail <= 4'd0;
             queue_count <= 5'd0;
         end else begin
-            if (push) begin
+            if (push_q) begin
                 queue_tail <= queue_tail + 4'd1;
             end
             if (load) begin
                 queue_head <= queue_head + 4'd1;
             end
-            queue_count <= queue_count + {4'd0, push} - {4'd0, load};
+            queue_count <= queue_count + {4'd0, push_q} - {4'd0, load};
         end
     end
 
     always @(posedge clk) begin
-        if (push) begin
-            queue_entry[queue_tail] <= {request_config[12 * grant_link +: 12], grant_link};
+        if (push_q) begin
+            queue_entry[queue_tail] <= push_entry;
         end
     end
 
@@ -130,8 +187,8 @@ module ctm_status (
     end
 
     always @(posedge clk) begin
-        if (load) begin
-            response_data[63:0] <= drop_counts;
+        if (!response_valid) begin
+            response_data[63:0] <= drops_q;
             response_data[127:64] <= tiles_q;
             response_data[191:128] <= fills_q;
             // Bits [255:240] carry the link fields, which leaves no room for the stale

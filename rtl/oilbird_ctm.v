@@ -88,6 +88,28 @@ module oilbird_ctm (
         .ingest_hold_n      (ingest_hold_n)
     );
 
+    // Reset copies, one per region, so that no reset net crosses the die in one cycle.
+    // Synthesis keeps every register, so the copies are never merged.
+    reg [3:0] link_rst_n;
+    reg [3:0] link_ingest_rst_n;
+    reg [3:0] link_read_rst_n;
+    reg       switch_rst_n;
+    reg       status_rst_n;
+    reg       crossbar_rst_n;
+    reg [3:0] out_rst_n;
+    reg [3:0] out_hold_n;
+
+    always @(posedge clk_core) begin
+        link_rst_n <= {4{core_rst_n}};
+        link_ingest_rst_n <= {4{core_ingest_rst_n}};
+        link_read_rst_n <= {4{core_link_rst_n}};
+        switch_rst_n <= core_rst_n;
+        status_rst_n <= core_rst_n;
+        crossbar_rst_n <= core_rst_n;
+        out_rst_n <= {4{core_rst_n}};
+        out_hold_n <= {4{core_hold_n}};
+    end
+
     // Link signals
     wire [3:0]   link_clk;
     wire [3:0]   link_enable;
@@ -105,7 +127,6 @@ module oilbird_ctm (
     wire [511:0] link_data;
     wire [3:0]   link_last;
     wire [3:0]   link_fill;
-    wire [7:0]   link_dest;
     wire [31:0]  link_tile;
     wire [15:0]  link_pulse;
     wire [7:0]   link_pol;
@@ -114,15 +135,28 @@ module oilbird_ctm (
     wire [7:0]   link_mode;
     wire [3:0]   link_restart;
     wire [31:0]  link_first;
+    wire [15:0]  link_request;
+    wire [627:0] link_word_south;
+    wire [31:0]  part_tile_base;
 
-    wire [3:0]   status_request_valid;
-    wire [3:0]   status_request_ready;
+    // Tile bases, registered beside the partitions and once more on the way to the parsers.
+    // A late base only holds a packet back longer, because the window moves forward.
+    reg [31:0] base_edge;
+    reg [31:0] base_middle;
+
+    always @(posedge clk_core) begin
+        base_edge <= part_tile_base;
+        base_middle <= base_edge;
+    end
+
+    wire [3:0]   status_request;
+    wire [3:0]   status_answer;
+    wire [3:0]   status_dropped;
     wire [47:0]  status_request_config;
-    wire         status_full;
     wire [63:0]  drop_counts;
 
     // Link 0
-    assign link_enable[0] = ~core_link_rst_n | fifo_busy[0] | parser_busy[0];
+    assign link_enable[0] = ~link_read_rst_n[0] | fifo_busy[0] | parser_busy[0];
 
     ctm_clock_gate u_gate_link0 (
         .clk         (clk_core),
@@ -138,7 +172,7 @@ module oilbird_ctm (
         .ingest_rst_n  (ingest_rst_n),
         .write_rst_n   (ingest_write_rst_n),
         .hold_n        (ingest_hold_n),
-        .read_rst_n    (core_link_rst_n),
+        .read_rst_n    (link_read_rst_n[0]),
         .ingest_valid  (ingest0_valid),
         .ingest_ready  (ingest0_ready),
         .ingest_data   (ingest0_data),
@@ -153,39 +187,41 @@ module oilbird_ctm (
     );
 
     ctm_parser u_parser0 (
-        .clk           (link_clk[0]),
-        .rst_n         (core_rst_n),
-        .ingest_rst_n  (core_ingest_rst_n),
-        .beat_valid    (beat_valid[0]),
-        .beat_ready    (beat_ready[0]),
-        .beat_data     (beat_data[0]),
-        .beat_last     (beat_last[0]),
-        .beat_length   (beat_length[0]),
-        .beat_overlong (beat_overlong[0]),
-        .out_valid     (link_valid[0]),
-        .out_ready     (link_ready[0]),
-        .out_data      (link_data[127:0]),
-        .out_last      (link_last[0]),
-        .out_fill      (link_fill[0]),
-        .out_dest      (link_dest[1:0]),
-        .out_tile      (link_tile[7:0]),
-        .out_pulse     (link_pulse[3:0]),
-        .out_pol       (link_pol[1:0]),
-        .out_p16       (link_p16[0]),
-        .out_r256      (link_r256[0]),
-        .out_mode      (link_mode[1:0]),
-        .out_restart   (link_restart[0]),
-        .out_first     (link_first[7:0]),
-        .status_valid  (status_request_valid[0]),
-        .status_ready  (status_request_ready[0]),
-        .status_full   (status_full),
-        .status_config (status_request_config[11:0]),
-        .drop_count    (drop_counts[15:0]),
-        .busy          (parser_busy[0])
+        .clk            (link_clk[0]),
+        .rst_n          (link_rst_n[0]),
+        .ingest_rst_n   (link_ingest_rst_n[0]),
+        .beat_valid     (beat_valid[0]),
+        .beat_ready     (beat_ready[0]),
+        .beat_data      (beat_data[0]),
+        .beat_last      (beat_last[0]),
+        .beat_length    (beat_length[0]),
+        .beat_overlong  (beat_overlong[0]),
+        .tile_base      (base_middle),
+        .out_valid      (link_valid[0]),
+        .out_ready      (link_ready[0]),
+        .out_data       (link_data[127:0]),
+        .out_last       (link_last[0]),
+        .out_fill       (link_fill[0]),
+        .out_tile       (link_tile[7:0]),
+        .out_pulse      (link_pulse[3:0]),
+        .out_pol        (link_pol[1:0]),
+        .out_p16        (link_p16[0]),
+        .out_r256       (link_r256[0]),
+        .out_mode       (link_mode[1:0]),
+        .out_restart    (link_restart[0]),
+        .out_first      (link_first[7:0]),
+        .out_request    (link_request[3:0]),
+        .out_word_south (link_word_south[156:0]),
+        .status_request (status_request[0]),
+        .status_answer  (status_answer[0]),
+        .status_dropped (status_dropped[0]),
+        .status_config  (status_request_config[11:0]),
+        .drop_count     (drop_counts[15:0]),
+        .busy           (parser_busy[0])
     );
 
     // Link 1
-    assign link_enable[1] = ~core_link_rst_n | fifo_busy[1] | parser_busy[1];
+    assign link_enable[1] = ~link_read_rst_n[1] | fifo_busy[1] | parser_busy[1];
 
     ctm_clock_gate u_gate_link1 (
         .clk         (clk_core),
@@ -201,7 +237,7 @@ module oilbird_ctm (
         .ingest_rst_n  (ingest_rst_n),
         .write_rst_n   (ingest_write_rst_n),
         .hold_n        (ingest_hold_n),
-        .read_rst_n    (core_link_rst_n),
+        .read_rst_n    (link_read_rst_n[1]),
         .ingest_valid  (ingest1_valid),
         .ingest_ready  (ingest1_ready),
         .ingest_data   (ingest1_data),
@@ -216,39 +252,41 @@ module oilbird_ctm (
     );
 
     ctm_parser u_parser1 (
-        .clk           (link_clk[1]),
-        .rst_n         (core_rst_n),
-        .ingest_rst_n  (core_ingest_rst_n),
-        .beat_valid    (beat_valid[1]),
-        .beat_ready    (beat_ready[1]),
-        .beat_data     (beat_data[1]),
-        .beat_last     (beat_last[1]),
-        .beat_length   (beat_length[1]),
-        .beat_overlong (beat_overlong[1]),
-        .out_valid     (link_valid[1]),
-        .out_ready     (link_ready[1]),
-        .out_data      (link_data[255:128]),
-        .out_last      (link_last[1]),
-        .out_fill      (link_fill[1]),
-        .out_dest      (link_dest[3:2]),
-        .out_tile      (link_tile[15:8]),
-        .out_pulse     (link_pulse[7:4]),
-        .out_pol       (link_pol[3:2]),
-        .out_p16       (link_p16[1]),
-        .out_r256      (link_r256[1]),
-        .out_mode      (link_mode[3:2]),
-        .out_restart   (link_restart[1]),
-        .out_first     (link_first[15:8]),
-        .status_valid  (status_request_valid[1]),
-        .status_ready  (status_request_ready[1]),
-        .status_full   (status_full),
-        .status_config (status_request_config[23:12]),
-        .drop_count    (drop_counts[31:16]),
-        .busy          (parser_busy[1])
+        .clk            (link_clk[1]),
+        .rst_n          (link_rst_n[1]),
+        .ingest_rst_n   (link_ingest_rst_n[1]),
+        .beat_valid     (beat_valid[1]),
+        .beat_ready     (beat_ready[1]),
+        .beat_data      (beat_data[1]),
+        .beat_last      (beat_last[1]),
+        .beat_length    (beat_length[1]),
+        .beat_overlong  (beat_overlong[1]),
+        .tile_base      (base_middle),
+        .out_valid      (link_valid[1]),
+        .out_ready      (link_ready[1]),
+        .out_data       (link_data[255:128]),
+        .out_last       (link_last[1]),
+        .out_fill       (link_fill[1]),
+        .out_tile       (link_tile[15:8]),
+        .out_pulse      (link_pulse[7:4]),
+        .out_pol        (link_pol[3:2]),
+        .out_p16        (link_p16[1]),
+        .out_r256       (link_r256[1]),
+        .out_mode       (link_mode[3:2]),
+        .out_restart    (link_restart[1]),
+        .out_first      (link_first[15:8]),
+        .out_request    (link_request[7:4]),
+        .out_word_south (link_word_south[313:157]),
+        .status_request (status_request[1]),
+        .status_answer  (status_answer[1]),
+        .status_dropped (status_dropped[1]),
+        .status_config  (status_request_config[23:12]),
+        .drop_count     (drop_counts[31:16]),
+        .busy           (parser_busy[1])
     );
 
     // Link 2
-    assign link_enable[2] = ~core_link_rst_n | fifo_busy[2] | parser_busy[2];
+    assign link_enable[2] = ~link_read_rst_n[2] | fifo_busy[2] | parser_busy[2];
 
     ctm_clock_gate u_gate_link2 (
         .clk         (clk_core),
@@ -264,7 +302,7 @@ module oilbird_ctm (
         .ingest_rst_n  (ingest_rst_n),
         .write_rst_n   (ingest_write_rst_n),
         .hold_n        (ingest_hold_n),
-        .read_rst_n    (core_link_rst_n),
+        .read_rst_n    (link_read_rst_n[2]),
         .ingest_valid  (ingest2_valid),
         .ingest_ready  (ingest2_ready),
         .ingest_data   (ingest2_data),
@@ -279,39 +317,41 @@ module oilbird_ctm (
     );
 
     ctm_parser u_parser2 (
-        .clk           (link_clk[2]),
-        .rst_n         (core_rst_n),
-        .ingest_rst_n  (core_ingest_rst_n),
-        .beat_valid    (beat_valid[2]),
-        .beat_ready    (beat_ready[2]),
-        .beat_data     (beat_data[2]),
-        .beat_last     (beat_last[2]),
-        .beat_length   (beat_length[2]),
-        .beat_overlong (beat_overlong[2]),
-        .out_valid     (link_valid[2]),
-        .out_ready     (link_ready[2]),
-        .out_data      (link_data[383:256]),
-        .out_last      (link_last[2]),
-        .out_fill      (link_fill[2]),
-        .out_dest      (link_dest[5:4]),
-        .out_tile      (link_tile[23:16]),
-        .out_pulse     (link_pulse[11:8]),
-        .out_pol       (link_pol[5:4]),
-        .out_p16       (link_p16[2]),
-        .out_r256      (link_r256[2]),
-        .out_mode      (link_mode[5:4]),
-        .out_restart   (link_restart[2]),
-        .out_first     (link_first[23:16]),
-        .status_valid  (status_request_valid[2]),
-        .status_ready  (status_request_ready[2]),
-        .status_full   (status_full),
-        .status_config (status_request_config[35:24]),
-        .drop_count    (drop_counts[47:32]),
-        .busy          (parser_busy[2])
+        .clk            (link_clk[2]),
+        .rst_n          (link_rst_n[2]),
+        .ingest_rst_n   (link_ingest_rst_n[2]),
+        .beat_valid     (beat_valid[2]),
+        .beat_ready     (beat_ready[2]),
+        .beat_data      (beat_data[2]),
+        .beat_last      (beat_last[2]),
+        .beat_length    (beat_length[2]),
+        .beat_overlong  (beat_overlong[2]),
+        .tile_base      (base_middle),
+        .out_valid      (link_valid[2]),
+        .out_ready      (link_ready[2]),
+        .out_data       (link_data[383:256]),
+        .out_last       (link_last[2]),
+        .out_fill       (link_fill[2]),
+        .out_tile       (link_tile[23:16]),
+        .out_pulse      (link_pulse[11:8]),
+        .out_pol        (link_pol[5:4]),
+        .out_p16        (link_p16[2]),
+        .out_r256       (link_r256[2]),
+        .out_mode       (link_mode[5:4]),
+        .out_restart    (link_restart[2]),
+        .out_first      (link_first[23:16]),
+        .out_request    (link_request[11:8]),
+        .out_word_south (link_word_south[470:314]),
+        .status_request (status_request[2]),
+        .status_answer  (status_answer[2]),
+        .status_dropped (status_dropped[2]),
+        .status_config  (status_request_config[35:24]),
+        .drop_count     (drop_counts[47:32]),
+        .busy           (parser_busy[2])
     );
 
     // Link 3
-    assign link_enable[3] = ~core_link_rst_n | fifo_busy[3] | parser_busy[3];
+    assign link_enable[3] = ~link_read_rst_n[3] | fifo_busy[3] | parser_busy[3];
 
     ctm_clock_gate u_gate_link3 (
         .clk         (clk_core),
@@ -327,7 +367,7 @@ module oilbird_ctm (
         .ingest_rst_n  (ingest_rst_n),
         .write_rst_n   (ingest_write_rst_n),
         .hold_n        (ingest_hold_n),
-        .read_rst_n    (core_link_rst_n),
+        .read_rst_n    (link_read_rst_n[3]),
         .ingest_valid  (ingest3_valid),
         .ingest_ready  (ingest3_ready),
         .ingest_data   (ingest3_data),
@@ -342,35 +382,37 @@ module oilbird_ctm (
     );
 
     ctm_parser u_parser3 (
-        .clk           (link_clk[3]),
-        .rst_n         (core_rst_n),
-        .ingest_rst_n  (core_ingest_rst_n),
-        .beat_valid    (beat_valid[3]),
-        .beat_ready    (beat_ready[3]),
-        .beat_data     (beat_data[3]),
-        .beat_last     (beat_last[3]),
-        .beat_length   (beat_length[3]),
-        .beat_overlong (beat_overlong[3]),
-        .out_valid     (link_valid[3]),
-        .out_ready     (link_ready[3]),
-        .out_data      (link_data[511:384]),
-        .out_last      (link_last[3]),
-        .out_fill      (link_fill[3]),
-        .out_dest      (link_dest[7:6]),
-        .out_tile      (link_tile[31:24]),
-        .out_pulse     (link_pulse[15:12]),
-        .out_pol       (link_pol[7:6]),
-        .out_p16       (link_p16[3]),
-        .out_r256      (link_r256[3]),
-        .out_mode      (link_mode[7:6]),
-        .out_restart   (link_restart[3]),
-        .out_first     (link_first[31:24]),
-        .status_valid  (status_request_valid[3]),
-        .status_ready  (status_request_ready[3]),
-        .status_full   (status_full),
-        .status_config (status_request_config[47:36]),
-        .drop_count    (drop_counts[63:48]),
-        .busy          (parser_busy[3])
+        .clk            (link_clk[3]),
+        .rst_n          (link_rst_n[3]),
+        .ingest_rst_n   (link_ingest_rst_n[3]),
+        .beat_valid     (beat_valid[3]),
+        .beat_ready     (beat_ready[3]),
+        .beat_data      (beat_data[3]),
+        .beat_last      (beat_last[3]),
+        .beat_length    (beat_length[3]),
+        .beat_overlong  (beat_overlong[3]),
+        .tile_base      (base_middle),
+        .out_valid      (link_valid[3]),
+        .out_ready      (link_ready[3]),
+        .out_data       (link_data[511:384]),
+        .out_last       (link_last[3]),
+        .out_fill       (link_fill[3]),
+        .out_tile       (link_tile[31:24]),
+        .out_pulse      (link_pulse[15:12]),
+        .out_pol        (link_pol[7:6]),
+        .out_p16        (link_p16[3]),
+        .out_r256       (link_r256[3]),
+        .out_mode       (link_mode[7:6]),
+        .out_restart    (link_restart[3]),
+        .out_first      (link_first[31:24]),
+        .out_request    (link_request[15:12]),
+        .out_word_south (link_word_south[627:471]),
+        .status_request (status_request[3]),
+        .status_answer  (status_answer[3]),
+        .status_dropped (status_dropped[3]),
+        .status_config  (status_request_config[47:36]),
+        .drop_count     (drop_counts[63:48]),
+        .busy           (parser_busy[3])
     );
 
     // Partition inputs
@@ -387,39 +429,38 @@ module oilbird_ctm (
     wire [7:0]   part_in_mode;
     wire [3:0]   part_in_restart;
     wire [31:0]  part_in_first;
-    wire [31:0]  part_tile_base;
 
     ctm_link_switch u_link_switch (
-        .clk          (clk_core),
-        .rst_n        (core_rst_n),
-        .link_valid   (link_valid),
-        .link_ready   (link_ready),
-        .link_data    (link_data),
-        .link_last    (link_last),
-        .link_fill    (link_fill),
-        .link_dest    (link_dest),
-        .link_tile    (link_tile),
-        .link_pulse   (link_pulse),
-        .link_pol     (link_pol),
-        .link_p16     (link_p16),
-        .link_r256    (link_r256),
-        .link_mode    (link_mode),
-        .link_restart (link_restart),
-        .link_first   (link_first),
-        .tile_base    (part_tile_base),
-        .part_valid   (part_in_valid),
-        .part_ready   (part_in_ready),
-        .part_data    (part_in_data),
-        .part_last    (part_in_last),
-        .part_fill    (part_in_fill),
-        .part_tile    (part_in_tile),
-        .part_pulse   (part_in_pulse),
-        .part_pol     (part_in_pol),
-        .part_p16     (part_in_p16),
-        .part_r256    (part_in_r256),
-        .part_mode    (part_in_mode),
-        .part_restart (part_in_restart),
-        .part_first   (part_in_first)
+        .clk             (clk_core),
+        .rst_n           (switch_rst_n),
+        .link_valid      (link_valid),
+        .link_ready      (link_ready),
+        .link_data       (link_data),
+        .link_last       (link_last),
+        .link_fill       (link_fill),
+        .link_tile       (link_tile),
+        .link_pulse      (link_pulse),
+        .link_pol        (link_pol),
+        .link_p16        (link_p16),
+        .link_r256       (link_r256),
+        .link_mode       (link_mode),
+        .link_restart    (link_restart),
+        .link_first      (link_first),
+        .link_request    (link_request),
+        .link_word_south (link_word_south),
+        .part_valid      (part_in_valid),
+        .part_ready      (part_in_ready),
+        .part_data       (part_in_data),
+        .part_last       (part_in_last),
+        .part_fill       (part_in_fill),
+        .part_tile       (part_in_tile),
+        .part_pulse      (part_in_pulse),
+        .part_pol        (part_in_pol),
+        .part_p16        (part_in_p16),
+        .part_r256       (part_in_r256),
+        .part_mode       (part_in_mode),
+        .part_restart    (part_in_restart),
+        .part_first      (part_in_first)
     );
 
     // Partitions
@@ -582,11 +623,11 @@ module oilbird_ctm (
 
     ctm_status u_status (
         .clk                (clk_core),
-        .rst_n              (core_rst_n),
-        .request_valid      (status_request_valid),
-        .request_ready      (status_request_ready),
+        .rst_n              (status_rst_n),
+        .request            (status_request),
         .request_config     (status_request_config),
-        .full               (status_full),
+        .answer             (status_answer),
+        .answer_dropped     (status_dropped),
         .drop_counts        (drop_counts),
         .part_tiles         (part_stat_tiles),
         .part_fills         (part_stat_fills),
@@ -604,7 +645,7 @@ module oilbird_ctm (
 
     ctm_crossbar u_crossbar (
         .clk          (clk_core),
-        .rst_n        (core_rst_n),
+        .rst_n        (crossbar_rst_n),
         .part_valid   (part_out_valid),
         .part_ready   (part_out_ready),
         .part_data    (part_out_data),
@@ -628,7 +669,7 @@ module oilbird_ctm (
     wire [2:0] out_status_unused;
     wire [2:0] delivered_unused;
 
-    assign out_enable[0] = ~core_rst_n | out_busy[0];
+    assign out_enable[0] = ~out_rst_n[0] | out_busy[0];
 
     ctm_clock_gate u_gate_out0 (
         .clk         (clk_core),
@@ -639,8 +680,8 @@ module oilbird_ctm (
 
     ctm_out_stage u_out0 (
         .clk              (out_clk[0]),
-        .rst_n            (core_rst_n),
-        .hold_n           (core_hold_n),
+        .rst_n            (out_rst_n[0]),
+        .hold_n           (out_hold_n[0]),
         .in_valid         (port_valid[0]),
         .in_ready         (port_ready[0]),
         .in_word          (port_word[275:0]),
@@ -656,7 +697,7 @@ module oilbird_ctm (
         .busy             (out_busy[0])
     );
 
-    assign out_enable[1] = ~core_rst_n | out_busy[1];
+    assign out_enable[1] = ~out_rst_n[1] | out_busy[1];
 
     ctm_clock_gate u_gate_out1 (
         .clk         (clk_core),
@@ -667,8 +708,8 @@ module oilbird_ctm (
 
     ctm_out_stage u_out1 (
         .clk              (out_clk[1]),
-        .rst_n            (core_rst_n),
-        .hold_n           (core_hold_n),
+        .rst_n            (out_rst_n[1]),
+        .hold_n           (out_hold_n[1]),
         .in_valid         (port_valid[1]),
         .in_ready         (port_ready[1]),
         .in_word          (port_word[551:276]),
@@ -684,7 +725,7 @@ module oilbird_ctm (
         .busy             (out_busy[1])
     );
 
-    assign out_enable[2] = ~core_rst_n | out_busy[2];
+    assign out_enable[2] = ~out_rst_n[2] | out_busy[2];
 
     ctm_clock_gate u_gate_out2 (
         .clk         (clk_core),
@@ -695,8 +736,8 @@ module oilbird_ctm (
 
     ctm_out_stage u_out2 (
         .clk              (out_clk[2]),
-        .rst_n            (core_rst_n),
-        .hold_n           (core_hold_n),
+        .rst_n            (out_rst_n[2]),
+        .hold_n           (out_hold_n[2]),
         .in_valid         (port_valid[2]),
         .in_ready         (port_ready[2]),
         .in_word          (port_word[827:552]),
@@ -712,7 +753,7 @@ module oilbird_ctm (
         .busy             (out_busy[2])
     );
 
-    assign out_enable[3] = ~core_rst_n | out_busy[3];
+    assign out_enable[3] = ~out_rst_n[3] | out_busy[3];
 
     ctm_clock_gate u_gate_out3 (
         .clk         (clk_core),
@@ -723,8 +764,8 @@ module oilbird_ctm (
 
     ctm_out_stage u_out3 (
         .clk              (out_clk[3]),
-        .rst_n            (core_rst_n),
-        .hold_n           (core_hold_n),
+        .rst_n            (out_rst_n[3]),
+        .hold_n           (out_hold_n[3]),
         .in_valid         (port_valid[3]),
         .in_ready         (port_ready[3]),
         .in_word          (port_word[1103:828]),
