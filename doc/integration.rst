@@ -29,7 +29,7 @@ Pins and sides
      - ``clk_core``
    * - South
      - ``clk_core``, ``clk_ingest``, ``rst_core_n``, ``rst_ingest_n``,
-       ``scan_en``, ``scan_in[39:0]``, ``scan_out[39:0]``
+       ``scan_en``, ``scan_in[63:0]``, ``scan_out[63:0]``
      - 85
      -
    * - North
@@ -132,13 +132,13 @@ Scan
    * - ``scan_in`` and ``scan_out`` bits
      - Chains
      - Domain
-   * - 8i to 8i+7
-     - the eight chains of partition i
+   * - 12i to 12i+11
+     - the twelve chains of partition i
      - ``clk_core``
-   * - 32 to 37
+   * - 48 to 61
      - the top's core chains
      - ``clk_core``
-   * - 38 and 39
+   * - 62 and 63
      - the top's ingest chains
      - ``clk_ingest``
 

@@ -380,8 +380,8 @@ about 17,200 um2 of rows, so the 8,070 um2 of cells start at less than half
 of the row area. That leaves room for what the flow adds (buffers, hold cells
 and the tree) and for about 5% of whitespace for the flight ECO.
 
-Every signal pin is on the north edge, 515 in all. At four M5 tracks
-(0.192 um) they take 99 um of the 207 um edge.
+Every signal pin is on the north edge, 523 in all. At four M5 tracks
+(0.192 um) they take 100 um of the 207 um edge.
 
 .. list-table::
    :header-rows: 1
@@ -397,8 +397,8 @@ Every signal pin is on the north edge, 515 in all. At four M5 tracks
    * - Control, status and scan
      - middle
      - ``clk_core``, ``rst_n``, ``part_id``, ``stat_*`` (48), ``scan_en``,
-       ``scan_in``, ``scan_out``
-     - 69
+       ``scan_in`` (12), ``scan_out`` (12)
+     - 77
    * - Stream output
      - east end
      - ``out_*``
@@ -447,9 +447,9 @@ Edge      Ports                                                       Pins
 ========  ==========================================================  =====
 West      ``ingest0`` to ``ingest3`` (131 each)                       524
 East      ``out0`` to ``out3`` (277 each) and ``out0_status``         1,109
-South     clocks, resets, ``scan_en``, ``scan_in``, ``scan_out``      85
+South     clocks, resets, ``scan_en``, ``scan_in``, ``scan_out``      133
 North     none                                                        0
-Total                                                                 1,718
+Total                                                                 1,766
 ========  ==========================================================  =====
 
 At 0.192 um a link's 131 pins take 25 um, which fits beside its FIFO within
@@ -548,10 +548,14 @@ and never end on a synchronizer's first stage.
 ===================  ======  ======================  ==========  ============
 Level                Chains  Top ``scan_in`` bits    Domain      Flops at most
 ===================  ======  ======================  ==========  ============
-``ctm_partition`` i  8       8i to 8i+7              core        8,000
-``oilbird_ctm``      6       32 to 37                core        6,000
-``oilbird_ctm``      2       38 and 39               ingest      2,000
+``ctm_partition`` i  12      12i to 12i+11           core        12,000
+``oilbird_ctm``      14      48 to 61                core        14,000
+``oilbird_ctm``      2       62 and 63               ingest      2,000
 ===================  ======  ======================  ==========  ============
+
+The first plan had eight chains a partition and six core chains at the top.
+First synthesis gave 8,405 flops in a partition and about 9,500 core flops at
+the top, which did not fit, so the chains were widened to the figures above.
 
 Each partition's chains are brought straight to top pins, so no chain crosses
 a level or a domain and none needs a lockup latch. At first synthesis we

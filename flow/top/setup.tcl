@@ -35,6 +35,9 @@ proc save_stage {name} {
 # M8 and M9 carry power only.
 proc set_layout_rules {} {
     source $::platform/setRC.tcl
+    if {[info exists ::env(TOP_WIRE_LAYERS)] && $::env(TOP_WIRE_LAYERS) ne ""} {
+        set_wire_rc -signal -layers $::env(TOP_WIRE_LAYERS)
+    }
     set_routing_layers -signal M2-M7 -clock M2-M7
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DHL* DLL* ICG*}
 }
