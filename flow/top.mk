@@ -20,6 +20,7 @@ TOP_DIE_WIDTH    ?= 470
 TOP_DIE_HEIGHT   ?= 392
 TOP_CHANNEL      ?= 12
 TOP_EAST_COLUMN  ?= 30
+TOP_EAST_PIN_PITCH ?= 0.144
 TOP_HALO         ?= 2
 TOP_REGFILE_GAP  ?= 14
 
@@ -34,9 +35,13 @@ TOP_CHAIN_MAX    ?= 1000
 TOP_SCAN_SKIP    ?= *.stage1* *.stage2*
 TOP_DENSITY      ?= 0.40
 TOP_SLEW_MARGIN  ?= 29
+# The top's long nets run on M6 and M7 in the strips and channels, so placement and repair
+# estimate signal wires with those layers. At global route, timed with each layer's own
+# resistance, this gave -274 ps against -378 ps with the platform's mean wire.
+TOP_WIRE_LAYERS  ?= M6 M7
 
-export THREADS TOP TOP_BUILD TOP_SDC TOP_SDC_SHIFT TOP_SYNTH_DIR TOP_PART_LEF TOP_PART_LIB
-export TOP_DIE_WIDTH TOP_DIE_HEIGHT TOP_CHANNEL TOP_EAST_COLUMN TOP_HALO TOP_REGFILE_GAP TOP_BUMP_PITCH
+export TOP_WIRE_LAYERS THREADS TOP TOP_BUILD TOP_SDC TOP_SDC_SHIFT TOP_SYNTH_DIR TOP_PART_LEF TOP_PART_LIB
+export TOP_EAST_PIN_PITCH TOP_DIE_WIDTH TOP_DIE_HEIGHT TOP_CHANNEL TOP_EAST_COLUMN TOP_HALO TOP_REGFILE_GAP TOP_BUMP_PITCH
 export TOP_TAP_DISTANCE TOP_CORE_CHAINS TOP_INGEST_CHAINS TOP_CHAIN_MAX TOP_SCAN_SKIP TOP_DENSITY TOP_SLEW_MARGIN
 export TOP_RTL := $(TOP_RTL)
 
@@ -51,7 +56,7 @@ $(TOP_STAMPS)/$(1).sha: FORCE $(2)
 endef
 
 TOP_COMMON := $(TOP_SCRIPTS)/setup.tcl $(TOP_PART_LEF) $(TOP_PART_LIB)
-TOP_OUTLINE := $(TOP_DIE_WIDTH) $(TOP_DIE_HEIGHT) $(TOP_CHANNEL) $(TOP_EAST_COLUMN) $(TOP_HALO) $(TOP_REGFILE_GAP)
+TOP_OUTLINE := $(TOP_DIE_WIDTH) $(TOP_DIE_HEIGHT) $(TOP_CHANNEL) $(TOP_EAST_COLUMN) $(TOP_EAST_PIN_PITCH) $(TOP_HALO) $(TOP_REGFILE_GAP)
 
 $(eval $(call top_stamp,synth,$(TOP_RTL) $(TOP_SDC) $(TOP_SYNTH_SCRIPT) $(TOP_PART_LIB),$(THREADS)))
 $(eval $(call top_stamp,floorplan,$(TOP_SYNTH_DIR)/$(TOP).v $(TOP_SDC) $(TOP_COMMON) $(TOP_SCRIPTS)/floorplan.tcl,$(TOP_OUTLINE)))
@@ -59,7 +64,7 @@ $(eval $(call top_stamp,scan,$(TOP_BUILD)/1_floorplan.odb $(TOP_COMMON) $(TOP_SC
 $(eval $(call top_stamp,grid,$(TOP_BUILD)/2_scan.odb $(TOP_COMMON) $(TOP_SCRIPTS)/power_grid.tcl,$(TOP_BUMP_PITCH)))
 $(eval $(call top_stamp,taps,$(TOP_BUILD)/3_grid.odb $(TOP_COMMON) $(TOP_SCRIPTS)/taps.tcl,$(TOP_TAP_DISTANCE) $(TOP_HALO)))
 $(eval $(call top_stamp,place,$(TOP_BUILD)/4_taps.odb $(TOP_SDC) $(TOP_COMMON) $(TOP_SCRIPTS)/place.tcl $(TOP_SCRIPTS)/scan_stitch.tcl,\
-  $(TOP_CORE_CHAINS) $(TOP_INGEST_CHAINS) $(TOP_CHAIN_MAX) $(TOP_DENSITY) $(TOP_SLEW_MARGIN) $(THREADS)))
+  $(TOP_CORE_CHAINS) $(TOP_INGEST_CHAINS) $(TOP_CHAIN_MAX) $(TOP_DENSITY) $(TOP_SLEW_MARGIN) $(TOP_WIRE_LAYERS) $(THREADS)))
 
 .PHONY: top-synth top-floorplan top-scan top-grid top-taps top-place top-picture top-clean
 

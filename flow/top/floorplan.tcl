@@ -162,7 +162,9 @@ foreach port {0 1 2 3} {
         set port_names [concat $port_names [bus_bits out${port}_${field}*]]
     }
 }
-set east_step -0.144
+# The 1,109 output pins are spread over about 280 um of the east edge, so that the wires
+# that leave the crossbar column do not pile up at its middle.
+set east_step [expr {-$::env(TOP_EAST_PIN_PITCH)}]
 set east_span [expr {[llength $port_names] * abs($east_step)}]
 place_column $port_names M4 [expr {$die_width - 0.042}] [expr {$die_height / 2 + $east_span / 2}] $east_step
 

@@ -5,10 +5,6 @@ load_stage 4_taps
 read_sdc $::env(TOP_SDC)
 set_layout_rules
 
-if {[info exists ::env(TOP_PLACE_HOOK)] && $::env(TOP_PLACE_HOOK) ne ""} {
-    source $::env(TOP_PLACE_HOOK)
-}
-
 set block [ord::get_db_block]
 set density $::env(TOP_DENSITY)
 set start [clock seconds]
