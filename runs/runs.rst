@@ -1,0 +1,131 @@
+Runs
+====
+
+Each row is one run that decided something; the records beside this file give
+the paths and the reasoning. Slack is at SS with 5% derates and 21 ps of setup
+uncertainty; clocks are ideal until a clock tree is built. Cell area is that of
+the standard cells after the stage, macros left out. No run has a clock tree,
+a detailed route or hold repair yet, so hold, overflow and DRC are not
+measured (-).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - RTL of 19:10, 8 scan chains
+     - ctm_partition
+     - placement
+     - +10.9
+     - 0
+     - -
+     - -
+     - -
+     - (not kept)
+     - partition_placement
+   * - 12 scan chains, supplies mended (RTL of 20:30)
+     - ctm_partition
+     - placement
+     - +0.3
+     - 0
+     - -
+     - -
+     - -
+     - 7,304
+     - partition_placement
+   * - First integration (RTL of 20:00)
+     - oilbird_ctm
+     - placement
+     - -467.9
+     - -501.8
+     - -
+     - -
+     - -
+     - 10,420
+     - top_placement
+   * - Register slices (427d2e4)
+     - oilbird_ctm
+     - placement
+     - -347.1
+     - -92.2
+     - -
+     - -
+     - -
+     - 13,536
+     - top_placement
+   * - Register slices, global route of that placement
+     - oilbird_ctm
+     - global route
+     - -377.7
+     - -224.6
+     - -
+     - 33,809 edges
+     - -
+     - 13,536
+     - top_placement
+   * - Register slices, placed with an M6 and M7 wire estimate
+     - oilbird_ctm
+     - placement
+     - -92.1
+     - -1.1
+     - -
+     - -
+     - -
+     - 12,850
+     - top_placement
+   * - M6 and M7 wire estimate, global route
+     - oilbird_ctm
+     - global route
+     - -273.7
+     - -87.6
+     - -
+     - 30,091 edges
+     - -
+     - 12,850
+     - top_placement
+   * - M6 and M7 estimate, output pins spread over 280 um, global route
+     - oilbird_ctm
+     - global route
+     - -286.6
+     - -56.9
+     - -
+     - 31,218 edges
+     - -
+     - -
+     - top_placement
+
+Function runs
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Record
+   * - Testbench, 12 runs, first integration
+     - 0 of 12 pass
+     - first_integration
+   * - Testbench after the bench's drive fix
+     - 11 of 12, sustained rate 98.52%
+     - first_integration
+   * - Testbench after the crossbar and parser fixes
+     - 12 of 12, sustained rate 99.93%
+     - first_integration
+   * - Mutants at the top, first draw
+     - 23 of 30 and 19 of 20 caught
+     - first_integration
+   * - Mutants after the added tests
+     - top 26 of 30 and 19 of 20; partition 27 of 30 and 19 of 20
+     - first_integration
+   * - Protocol models
+     - messages 15.7 million states in 145 s, scheduler 2.3 million in 25 s, no error; each seeded fault caught
+     - the protocol model notes in doc/
