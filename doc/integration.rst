@@ -205,7 +205,9 @@ Not done yet
 ------------
 
 - The ``handoff`` target, so none of the views above exists yet.
-- Routing of either level, and the figures that depend on it (insertion,
-  skew, IR drop, idle power).
-- Sign-off of either level.
+- Clock trees and routing of either level, and the figures that depend on
+  them (insertion, skew, clock slew, hold, IR drop, idle power).
+- Placed timing of the top: clk_core misses 709 ps by 92 ps at placement and
+  by 274 ps at global route (the run records, top placement).
+- Sign-off of either level beyond its early run.
 - The flight ECO and its sign-off.

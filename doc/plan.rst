@@ -692,3 +692,11 @@ Status
 No stage of the flow had been run when this plan was written, so every figure
 above is planned or estimated. The figures of the runs, against these
 targets, are kept in the run records (``runs/``) and in the README.
+
+The first runs changed three of the estimates. A partition synthesizes to
+39,507 cells at LANES = 8, well under the planned 62,000, and LANES = 4 would
+give about 32,000, so LANES stays at 8. The top synthesizes to 60,577 cells,
+twice its plan, because every hop between the strips needs register slices
+at both ends. Buffered wire in the strips cost about 100 ps per 100 um in the
+placed top, not the 60 ps assumed above, so a hop between the strips takes a
+whole cycle.
