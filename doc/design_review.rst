@@ -82,7 +82,7 @@ checks of the layout flow and the protocol models.
        strap, so check_power_grid fails and IR cannot be measured.
      - high
      - M5 straps over the whole core, connected to M2 and M6.
-     - check_power_grid at the floorplan (CI)
+     - check_power_grid in the flow gate at placement (CI)
    * - DR-7
      - An SDFHx1 driving a 5 fF macro input gives 94 to 98 ps of slew at SS,
        over the flight limit of 90 ps. With placement frozen, 640 nets at
