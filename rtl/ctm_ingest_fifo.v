@@ -300,7 +300,9 @@ module ctm_ingest_fifo (
     reg [1:0]   queue_tail;
 
     wire pop = beat_valid & beat_ready;
-    wire [135:0] head_entry = queue_entry[queue_head];
+    // The head never reaches 3, but an array read by a two-bit index would give x there, so
+    // the head is chosen by an explicit mux.
+    wire [135:0] head_entry = (queue_head == 2'd2) ? queue_entry[2] : ((queue_head == 2'd1) ? queue_entry[1] : queue_entry[0]);
 
     always @(posedge clk_link) begin
         if (!read_rst_n) begin
