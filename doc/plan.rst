@@ -434,6 +434,14 @@ No buffer may stand over a partition, so every long top net runs in a strip,
 a channel or the column. This puts the path from ``u_part0`` to the crossbar
 at about 450 um, the figure used for the port budgets above.
 
+The partitions came out at 197.7 x 142.6 um, narrower than planned, and the
+first global routes of the top overflowed in the middle of a 30 um east
+column, where the crossbar, the four output stages and the 1,109 output pins
+meet (30,091 overflowed edges). The flow therefore places the partition block
+against a 46 um east column, which leaves about 20 um on the west for the
+FIFOs' end of the strips. That cut the overflow to 9,600 edges at the same
+timing (the run records, top placement).
+
 The top's own logic is small for its area. At 30,000 cells (about 3,900 um2,
 estimate) and eight regfiles of 8.36 x 33.6 um (2,250 um2) in about
 55,000 um2 outside the partitions, it fills about a tenth of that area. The

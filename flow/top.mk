@@ -19,7 +19,9 @@ TOP_PART_LIB      ?= $(TOP_PART_ABSTRACT)/ctm_partition_SS.lib
 TOP_DIE_WIDTH    ?= 470
 TOP_DIE_HEIGHT   ?= 392
 TOP_CHANNEL      ?= 12
-TOP_EAST_COLUMN  ?= 30
+# The crossbar column is wider than the plan's first 30 um: at 30 um its middle overflowed at
+# global route (30,091 edges), at 46 um 9,600.
+TOP_EAST_COLUMN  ?= 46
 TOP_EAST_PIN_PITCH ?= 0.144
 TOP_HALO         ?= 2
 TOP_REGFILE_GAP  ?= 14

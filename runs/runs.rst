@@ -101,6 +101,26 @@ measured (-).
      - -
      - -
      - top_placement
+   * - 46 um east column, placement
+     - oilbird_ctm
+     - placement
+     - -108.9
+     - -6.2
+     - -
+     - -
+     - -
+     - 12,908
+     - top_placement
+   * - 46 um east column, global route
+     - oilbird_ctm
+     - global route
+     - -259.0
+     - -83.4
+     - -
+     - 9,600 edges
+     - -
+     - 12,908
+     - top_placement
 
 Function runs
 -------------

@@ -98,10 +98,36 @@ it for the top. It is still far from the -35 ps that placement should reach,
 and the global route overflows: the worst spot is the middle of the east
 column (164 to 170% of what detailed routing can fill), where the crossbar,
 the four output stages and 1,109 output pins meet. Spreading the pins did not
-move it, so the cause is the logic in the 30 um column, not the pins. The next
-step is to give the crossbar room (a wider east column with a narrower west
-one, which needs the floorplan review) and to take the crossing between the
-strips out of the link switch's arbiters for partitions 1 and 3.
+move it, so the cause is the logic in the 30 um column, not the pins. We then gave
+the crossbar room: the partitions, narrower than planned, were moved west so
+that the east column is 46 um and the west one about 20 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - East column
+     - WNS at placement
+     - WNS at global route
+     - TNS at global route
+     - Overflowed edges
+     - Tightest spot
+   * - 30 um
+     - -92.1 ps
+     - -273.7 ps
+     - -87.6 ns
+     - 30,091
+     - 164%, middle of the east column
+   * - 46 um
+     - -108.9 ps
+     - -259.0 ps
+     - -83.4 ns
+     - 9,600
+     - 115%, where the channels cross
+
+The flow now uses the 46 um column. Timing is still set by the hops between
+the strips: the next step is to take that crossing out of the link switch's
+arbiters for partitions 1 and 3, which needs more scan chains for the extra
+slice flops.
 
 Not run: clock tree, routing, hold, and sign-off beyond ``--early`` (which
 passed lock, placement taps, exceptions, constrained and sdc).
