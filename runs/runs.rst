@@ -121,6 +121,36 @@ measured (-).
      - -
      - 12,908
      - top_placement
+   * - CI build of 89e7eda, placement
+     - oilbird_ctm
+     - placement
+     - -79.2
+     - -6.0
+     - -
+     - -
+     - -
+     - 12,883
+     - top_placement
+   * - CI build of 89e7eda, global route
+     - oilbird_ctm
+     - global route
+     - -236.2
+     - -79.5
+     - -
+     - 14,254 edges
+     - -
+     - 12,883
+     - top_placement
+   * - CI build of 89e7eda, placement
+     - ctm_partition
+     - placement
+     - +0.3
+     - 0
+     - -
+     - -
+     - -
+     - 7,304
+     - partition_placement
 
 Function runs
 -------------

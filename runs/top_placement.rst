@@ -124,7 +124,13 @@ that the east column is 46 um and the west one about 20 um.
      - 9,600
      - 115%, where the channels cross
 
-The flow now uses the 46 um column. Timing is still set by the hops between
+The flow now uses the 46 um column. The build of commit 89e7eda, which also
+changed the ingest FIFO's head mux, placed at -79.2 ps (219 endpoints) and
+came to -236.2 ps, -79.5 ns and 14,254 overflowed edges at global route, now
+worst in the narrowed west column (114%). A few lines of RTL move the placed
+figure by 100 ps or more at this stage, so we compare settings at global
+route. The flow gate times the placement with the platform's mean wire and
+reads -226.3 ps. Timing is still set by the hops between
 the strips: the next step is to take that crossing out of the link switch's
 arbiters for partitions 1 and 3, which needs more scan chains for the extra
 slice flops.

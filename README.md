@@ -19,7 +19,7 @@ registers and the outcome wherever requests meet) and [doc/plan.rst](doc/plan.rs
 
 ## Status
 
-The figures come from commit FIGURES_COMMIT and the runs named beside them
+The figures come from commit 89e7eda and the runs named beside them
 (records in [runs/](runs/runs.rst)). Nothing is signed off yet: no level has
 a clock tree, a detailed route or a sign-off run, so the sign-off command has
 not judged timing, power, IR drop, DRC or LVS. Open items stand in
@@ -28,8 +28,8 @@ not judged timing, power, IR drop, DRC or LVS. Open items stand in
 | target | specification | measured | run |
 |---|---|---|---|
 | Core clock | 709 ps at SS, 5% OCV, 21 ps uncertainty | partition: WNS +0.3 ps at placement, ideal clocks | partition_placement |
-| | | top: WNS -92 ps at placement, -274 ps at global route (open) | top_placement |
-| Ingest clock | 800 ps | top: WNS +31.9 ps at placement | top_placement |
+| | | top: WNS -79 ps at placement with wires estimated on M6 and M7, -226 ps by the flow gate's estimate with the platform's mean wire, -236 ps at global route (open) | top_placement |
+| Ingest clock | 800 ps | top: WNS +74.7 ps at placement, +5.3 ps by the flow gate | top_placement |
 | Sustained rate | at least 99% (4-bit, 8 lanes) | 99.93% | bench, workload |
 | Bypass | link-bound, no beat lost | passes | bench, bypass |
 | Testbench | every run passes | 12 of 12 in Verilator and in the simulator | bench |
@@ -37,7 +37,7 @@ not judged timing, power, IR drop, DRC or LVS. Open items stand in
 | Protocol models | no error within five minutes | no error; 145 s and 25 s | make model |
 | Equivalence of the placed netlists | proved | both levels proved equal to their RTL | CI |
 | Cells, partition | 62,000 planned, 124,000 ceiling | 39,507 at synthesis (LANES = 8) | partition_placement |
-| Cells, top | 30,000 planned, 60,000 ceiling | 60,577 at synthesis, over the plan (register slices) | top_placement |
+| Cells, top | 30,000 planned, 60,000 ceiling | 59,463 at synthesis, twice the plan (register slices) | top_placement |
 | Partition utilization | 63% at the start | 63.0% at the floorplan, 69% placed | partition_placement |
 | Scan | chains of at most 1,000 flops in one domain | partition 12 of 701, top 14 core and 2 ingest | floorplan checks |
 | Data slew | 120 ps (90 flight), repaired to 85 ps | partition: 1 net over 85 ps and 90 ps (91.9 ps); top: 0 electrical faults | partition_placement |
@@ -49,7 +49,7 @@ Closed: the specification, the plan and its review table, both protocol
 models, the full-size RTL, the reference model and testbench, mutants at both
 levels, both levels placed at full size with scan, the floorplan and flow
 checks, and equivalence of the placed netlists. Open: the top's placed timing
-(-92 ps against -35 ps), the clock trees, routing, GDS, sign-off of either
+(-79 ps against -35 ps at placement, -236 ps at global route), the clock trees, routing, GDS, sign-off of either
 level, coverage and RTL freeze, the hand-off views and the flight ECO.
 
 ## Building and testing
