@@ -1,0 +1,19 @@
+# The testbench in the four-state simulator, one run at a time, from the project's root
+
+SIM_TOOL    := poppy
+SIM_BUILD   := $(BUILD)/sim
+SIM_RUNS    ?= workload modes bypass reset_core reset_ingest reset_min config_change port_stall link_pause malformed status gated_reset
+SIM_CELLS   := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+.PHONY: bench-sim
+bench-sim:
+	@mkdir -p $(SIM_BUILD)
+	@ls $(RTL_FILES) $(MACRO_RTL) > $(SIM_BUILD)/files.f
+	@echo $(SIM_CELLS) >> $(SIM_BUILD)/files.f
+	@echo tb/tb_oilbird_ctm.sv >> $(SIM_BUILD)/files.f
+	@failed=0; for run in $(SIM_RUNS); do \
+	  timeout 600 $(SIM_TOOL) sim -f $(SIM_BUILD)/files.f --top tb_oilbird_ctm --seed 1 --threads $(THREADS) +test=$$run \
+	    > $(SIM_BUILD)/$$run.log 2>&1; code=$$?; last=$$(tail -n 1 $(SIM_BUILD)/$$run.log); \
+	  printf '%-14s %s\n' $$run "$$last"; \
+	  if [ $$code -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then failed=1; fi; \
+	done; exit $$failed
