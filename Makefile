@@ -18,6 +18,7 @@ include tools/tools.mk
 include flow/partition.mk
 -include flow/top.mk
 include tools/eqcheck.mk
+include tools/sim.mk
 
 # Protocol models, outside CI: each must finish within five minutes
 model:
