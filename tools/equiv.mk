@@ -21,7 +21,7 @@ eq_run = cd $(1) && /usr/bin/time -v -o $(2) $(EQ_TOOL) --config job.yaml > eqch
   status=$$?; grep -h 'Verdict' $(1)/eqcheck.out || tail -n 5 $(1)/eqcheck.out; \
   grep -h -e 'Elapsed' -e 'Maximum resident' $(2); exit $$status
 
-.PHONY: part-eqcheck top-eqcheck
+.PHONY: part-equiv top-equiv
 
 # partition: one clock, scan chains stitched, SRAMs compared at their pins
 PART_NETLIST ?= $(PART_BUILD)/5_place.v
@@ -30,7 +30,7 @@ PART_EQ_LIBS := $(call eq_cell_libs,RVT LVT SLVT) $(EQ_LIB_DIR)/fakeram_256x64.l
 $(PART_BUILD)/5_place.v: $(PART_BUILD)/5_place.odb $(PART_SCRIPTS)/netlist.tcl
 	$(call layout,$(PART_SCRIPTS)/netlist.tcl,$(PART_BUILD)/logs/netlist.log)
 
-part-eqcheck: $(PART_NETLIST) $(SYNTH_DIR)/$(PART).v tools/eqcheck_partition.yaml tools/eqcheck_drop_ports.py
+part-equiv: $(PART_NETLIST) $(SYNTH_DIR)/$(PART).v tools/eqcheck_partition.yaml tools/eqcheck_drop_ports.py
 	@set -e; mkdir -p $(PART_BUILD)/logs; work=$$(realpath -m $(PART_BUILD))/eqcheck; rm -rf $$work; mkdir -p $$work/in; \
 	$(REF_TOOL) --top $(PART) $(addprefix --lib ,$(PART_EQ_LIBS)) --remove-port scan_out \
 	  --findings $$work/in/ref.findings -o $$work/in/ref.v $(PART_RTL) > $$work/ref.log 2>&1 || { tail -n 20 $$work/ref.log; exit 1; }; \
@@ -51,7 +51,7 @@ $(TOP_BUILD)/5_place.v: $(TOP_BUILD)/5_place.odb $(TOP_SCRIPTS)/netlist.tcl
 # beside it would shadow that cell, so the reference is read alone. The job lets an x of the
 # reference take any value, because the ingest FIFO reads past the end of its three-entry
 # queue, and under the stricter setting the search found no answer in ten minutes.
-top-eqcheck: $(TOP_NETLIST) $(TOP_SYNTH_DIR)/$(TOP).v $(TOP_PART_LIB) tools/eqcheck_top.yaml tools/eqcheck_drop_ports.py
+top-equiv: $(TOP_NETLIST) $(TOP_SYNTH_DIR)/$(TOP).v $(TOP_PART_LIB) tools/eqcheck_top.yaml tools/eqcheck_drop_ports.py
 	@set -e; mkdir -p $(TOP_BUILD)/logs; work=$$(realpath -m $(TOP_BUILD))/eqcheck; rm -rf $$work; mkdir -p $$work/in; \
 	$(REF_TOOL) --top $(TOP) $(addprefix --lib ,$(TOP_EQ_LIBS)) --blackbox ctm_partition --remove-port scan_out \
 	  --findings $$work/in/ref.findings -o $$work/in/ref.v $(TOP_RTL) > $$work/ref.log 2>&1 || { tail -n 20 $$work/ref.log; exit 1; }; \
