@@ -17,7 +17,7 @@ all: part-place
 include tools/tools.mk
 include flow/partition.mk
 -include flow/top.mk
-include tools/eqcheck.mk
+include tools/equiv.mk
 include tools/sim.mk
 
 # Protocol models, outside CI: each must finish within five minutes
@@ -34,7 +34,7 @@ SIGNOFF_CHECKS ?= lock,design,bench,mutants
 SIGNOFF_JOBS   ?= 8
 
 .PHONY: ci ci-function ci-function-part ci-function-top ci-flow ci-early ci-early-part ci-early-top
-.PHONY: ci-eqcheck ci-floorplan-check ci-gate
+.PHONY: ci-equiv ci-floorplan-check ci-gate
 
 ci-function: ci-function-part ci-function-top
 
@@ -56,13 +56,13 @@ ci-early-part: part-place
 ci-early-top: top-place
 	signoff run signoff/oilbird_ctm.toml -j $(SIGNOFF_JOBS) --early $(TOP_BUILD)/5_place.def --out $(BUILD)/signoff/early_oilbird_ctm
 
-ci-eqcheck: ci-flow part-eqcheck top-eqcheck
+ci-equiv: ci-flow part-equiv top-equiv
 
 ci-floorplan-check: ci-flow part-check top-check
 
 ci-gate: ci-flow part-gate top-gate
 
 # What CI runs on every landing
-ci: ci-function ci-flow ci-floorplan-check ci-gate ci-early ci-eqcheck
+ci: ci-function ci-flow ci-floorplan-check ci-gate ci-early ci-equiv
 
 FORCE:

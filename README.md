@@ -67,12 +67,13 @@ RTL. Other targets:
 | target | what it does |
 |---|---|
 | `make bench` | the testbench's runs in Verilator |
+| `make bench-sim` | the same runs in the four-state simulator |
 | `make model` | the two protocol models (installs rumur; outside CI) |
 | `make part-place`, `make top-place` | each level through placement, one checkpoint a stage under `build/` |
 | `make part-abstract` | the partition's LEF and one Liberty view per corner for the top |
 | `make part-check`, `make top-check` | floorplan and scan targets of the placed level |
 | `make part-gate`, `make top-gate` | slack, constraints, macros and supplies against `signoff/pending` |
-| `make part-eqcheck`, `make top-eqcheck` | equivalence of the placed netlist against the RTL |
+| `make part-equiv`, `make top-equiv` | equivalence of the placed netlist against the RTL |
 
 A stage is redone when the content of its inputs changes. `build/` may be a link
 to a cache folder; CI starts with it empty.
