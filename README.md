@@ -33,7 +33,7 @@ not judged timing, power, IR drop, DRC or LVS. Open items stand in
 | Sustained rate | at least 99% (4-bit, 8 lanes) | 99.93% | bench, workload |
 | Bypass | link-bound, no beat lost | passes | bench, bypass |
 | Testbench | every run passes | 12 of 12 in Verilator and in the simulator | bench |
-| Mutants | 85% of 30, 70% of 20 in control | top 26/30 and 19/20, partition 27/30 and 19/20 | first_integration |
+| Mutants | 85% of 30, 70% of 20 in control | top 27/30 and 19/20, partition 27/30 and 19/20 | CI of f0f8f4b |
 | Coverage (from RTL freeze on) | 90% of lines and branches | lines 99.0%, branches 97.8% at the top, all runs (not yet in CI; no RTL freeze) | sign-off coverage check, commit 7d8e676 |
 | Protocol models | no error within five minutes | no error; 145 s and 25 s | make model |
 | Equivalence of the placed netlists | proved | both levels proved equal to their RTL | CI |
