@@ -19,13 +19,21 @@ PART_CHAIN_MAX    ?= 1000
 PART_DENSITY      ?= 0.70
 PART_SLEW_MARGIN  ?= 29
 
+# Clock tree and routing settings
+PART_CLOCK_SLEW   ?= 70
+PART_CLOCK_SKEW   ?= 40
+PART_HOLD_MARGIN  ?= 6
+PART_LAYER_ADJUST ?= 0.25
+
 export PART PART_BUILD PART_SDC PART_SDC_SHIFT PART_UTILIZATION PART_ASPECT PART_CHANNEL PART_HALO
 export PART_TAP_DISTANCE PART_CHAINS PART_CHAIN_MAX PART_DENSITY PART_SLEW_MARGIN THREADS
+export PART_CLOCK_SLEW PART_CLOCK_SKEW PART_HOLD_MARGIN PART_LAYER_ADJUST
 export PART_RTL := $(PART_RTL)
 export SYNTH_DIR := $(PART_BUILD)/synth
 
 PART_SETTINGS = $(PART_UTILIZATION) $(PART_ASPECT) $(PART_CHANNEL) $(PART_HALO) $(PART_TAP_DISTANCE) \
-                $(PART_CHAINS) $(PART_CHAIN_MAX) $(PART_DENSITY) $(PART_SLEW_MARGIN) $(THREADS)
+                $(PART_CHAINS) $(PART_CHAIN_MAX) $(PART_DENSITY) $(PART_SLEW_MARGIN) $(THREADS) \
+                $(PART_CLOCK_SLEW) $(PART_CLOCK_SKEW) $(PART_HOLD_MARGIN) $(PART_LAYER_ADJUST)
 
 # A stamp holds the checksums of a stage's inputs and settings. It is rewritten only
 # when they change, so make redoes a stage on new content and never on a new date.
@@ -37,7 +45,7 @@ $(PART_STAMPS)/$(1).sha: FORCE $(2)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
-PART_COMMON := $(PART_SCRIPTS)/setup.tcl
+PART_COMMON := $(PART_SCRIPTS)/setup.tcl flow/reports.tcl flow/clock_arrival.tcl
 
 $(eval $(call part_stamp,synth,$(PART_RTL) $(PART_SDC) $(PART_SYNTH_SCRIPT)))
 $(eval $(call part_stamp,floorplan,$(SYNTH_DIR)/$(PART).v $(PART_SDC) $(PART_COMMON) $(PART_SCRIPTS)/floorplan.tcl))
@@ -45,9 +53,14 @@ $(eval $(call part_stamp,scan,$(PART_BUILD)/1_floorplan.odb $(PART_COMMON) $(PAR
 $(eval $(call part_stamp,grid,$(PART_BUILD)/2_scan.odb $(PART_COMMON) $(PART_SCRIPTS)/power_grid.tcl))
 $(eval $(call part_stamp,taps,$(PART_BUILD)/3_grid.odb $(PART_COMMON) $(PART_SCRIPTS)/taps.tcl))
 $(eval $(call part_stamp,place,$(PART_BUILD)/4_taps.odb $(PART_SDC) $(PART_COMMON) $(PART_SCRIPTS)/place.tcl))
-$(eval $(call part_stamp,abstract,$(PART_BUILD)/5_place.odb $(PART_SDC) $(PART_COMMON) $(PART_SCRIPTS)/abstract.tcl))
+$(eval $(call part_stamp,cts,$(PART_BUILD)/5_place.odb $(PART_SDC) $(PART_COMMON) $(PART_SCRIPTS)/cts.tcl))
+$(eval $(call part_stamp,groute,$(PART_BUILD)/6_cts.odb $(PART_SDC) $(PART_COMMON) $(PART_SCRIPTS)/global_route.tcl))
+$(eval $(call part_stamp,route,$(PART_BUILD)/7_groute.odb $(PART_SDC) $(PART_COMMON) $(PART_SCRIPTS)/detailed_route.tcl))
+$(eval $(call part_stamp,final,$(PART_BUILD)/8_route.odb $(PART_SDC) $(PART_COMMON) $(PART_SCRIPTS)/finish.tcl))
+$(eval $(call part_stamp,abstract,$(PART_BUILD)/final/$(PART).odb $(PART_SDC) $(PART_COMMON) $(PART_SCRIPTS)/abstract.tcl))
 
-.PHONY: part-synth part-floorplan part-scan part-grid part-taps part-place part-abstract part-check part-picture part-clean
+.PHONY: part-synth part-floorplan part-scan part-grid part-taps part-place part-cts part-groute part-route part-final
+.PHONY: part-abstract part-check part-picture part-clean
 
 part-synth: $(SYNTH_DIR)/$(PART).v
 part-floorplan: $(PART_BUILD)/1_floorplan.odb
@@ -55,6 +68,10 @@ part-scan: $(PART_BUILD)/2_scan.odb
 part-grid: $(PART_BUILD)/3_grid.odb
 part-taps: $(PART_BUILD)/4_taps.odb
 part-place: $(PART_BUILD)/5_place.odb
+part-cts: $(PART_BUILD)/6_cts.odb
+part-groute: $(PART_BUILD)/7_groute.odb
+part-route: $(PART_BUILD)/8_route.odb
+part-final: $(PART_BUILD)/final/$(PART).odb
 part-abstract: $(PART_BUILD)/abstract/$(PART).lef
 
 # synthesis
@@ -67,7 +84,7 @@ $(SYNTH_DIR)/$(PART).v: $(PART_STAMPS)/synth.sha
 define part_stage
 $(PART_BUILD)/$(2).odb: $(PART_STAMPS)/$(3).sha
 	@mkdir -p $(PART_BUILD)/logs $(PART_BUILD)/reports
-	/usr/bin/time -v -o $(PART_BUILD)/logs/$(2).time $$(call layout,$(PART_SCRIPTS)/$(1).tcl,$(PART_BUILD)/logs/$(2).log)
+	/usr/bin/time -v -o $(PART_BUILD)/logs/$(3).time $$(call layout,$(PART_SCRIPTS)/$(1).tcl,$(PART_BUILD)/logs/$(3).log)
 endef
 
 $(eval $(call part_stage,floorplan,1_floorplan,floorplan))
@@ -75,6 +92,10 @@ $(eval $(call part_stage,scan_swap,2_scan,scan))
 $(eval $(call part_stage,power_grid,3_grid,grid))
 $(eval $(call part_stage,taps,4_taps,taps))
 $(eval $(call part_stage,place,5_place,place))
+$(eval $(call part_stage,cts,6_cts,cts))
+$(eval $(call part_stage,global_route,7_groute,groute))
+$(eval $(call part_stage,detailed_route,8_route,route))
+$(eval $(call part_stage,finish,final/$(PART),final))
 
 # The timing views come from constraints without the driving cell, because the model
 # would count that cell into every arc. Each corner runs in a session of its own.
@@ -89,6 +110,10 @@ $(PART_BUILD)/abstract/$(PART).lef: $(PART_STAMPS)/abstract.sha $(PART_BUILD)/ab
 	  CORNER=$$corner ABSTRACT_SDC=$(PART_BUILD)/abstract/$(PART)_abstract.sdc \
 	    $(call layout,$(PART_SCRIPTS)/abstract.tcl,$(PART_BUILD)/logs/abstract_$$corner.log); \
 	done
+
+# files written beside the main target of their stage
+$(PART_BUILD)/final/$(PART).gds $(PART_BUILD)/final/$(PART).v $(PART_BUILD)/final/$(PART).spef: $(PART_BUILD)/final/$(PART).odb ;
+$(addprefix $(PART_BUILD)/abstract/,$(PART)_SS.lib $(PART)_FF.lib $(PART)_TT.lib register_latency_SS.txt): $(PART_BUILD)/abstract/$(PART).lef ;
 
 part-check: $(PART_BUILD)/5_place.odb
 	$(call layout,flow/check_floorplan.tcl,$(PART_BUILD)/logs/check_floorplan.log); \

@@ -59,6 +59,9 @@ puts $report [format "starting utilization %.1f%% (target %.1f%%)" \
     [expr {100 * ($cell_area + $macro_area) / $core_area}] [expr {100 * $utilization}]]
 
 # macro block: bank b of both halves faces one channel, west half 0 mirrored
+# The two macro rows stand 2.16 um apart (a multiple of both the row and the M4 track), since
+# abutted, the end pins of the two rows left the router spacing faults on M4 between them.
+set row_gap 2.16
 set gap [expr {($core_width - 4 * $pair_width) / 3.0}]
 foreach inst $macros {
     if {![regexp {g_bank\\?\[(\d+)\\?\]} [$inst getName] -> bank_index]} {
@@ -69,7 +72,7 @@ foreach inst $macros {
     set row [expr {$bank / 4}]
     set pair [expr {$bank % 4}]
     set x [expr {$margin + $pair * ($pair_width + $gap)}]
-    set y [expr {$margin + $row * $macro_height}]
+    set y [expr {$margin + $row * ($macro_height + $row_gap)}]
     if {$half == 0} {
         set orientation MY
     } else {
@@ -82,7 +85,7 @@ foreach inst $macros {
 }
 
 # Gaps between pairs narrower than a channel would give rows without taps, so they are closed.
-set block_top [expr {$margin + 2 * $macro_height}]
+set block_top [expr {$margin + 2 * $macro_height + $row_gap}]
 if {$gap > 0 && $gap < $channel} {
     for {set pair 1} {$pair < 4} {incr pair} {
         set x1 [expr {$margin + $pair * $pair_width + ($pair - 1) * $gap}]

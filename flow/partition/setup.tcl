@@ -5,6 +5,11 @@ set build $::env(PART_BUILD)
 set corner SS
 if {[info exists ::env(CORNER)]} { set corner $::env(CORNER) }
 
+# From the clock tree on, stages time SS for setup and both SS and FF for hold. They set
+# lib_corners before sourcing this file.
+if {![info exists lib_corners]} { set lib_corners [list $corner] }
+if {[llength $lib_corners] > 1} { define_corners {*}$lib_corners }
+
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -12,14 +17,21 @@ foreach vt {R L SL} {
 read_lef $platform/lef/fakeram_256x64.lef
 
 # The macro's view is typical only and stands in for every corner.
-foreach vt {RVT LVT SLVT} {
-    foreach group [list INVBUF_${vt}_${corner}_nldm_220122.lib.gz AO_${vt}_${corner}_nldm_211120.lib.gz \
-                       OA_${vt}_${corner}_nldm_211120.lib.gz SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
-                       SEQ_${vt}_${corner}_nldm_220123.lib] {
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_$group
+proc read_corner_libraries {lib_corner args} {
+    foreach vt {RVT LVT SLVT} {
+        foreach group [list INVBUF_${vt}_${lib_corner}_nldm_220122.lib.gz AO_${vt}_${lib_corner}_nldm_211120.lib.gz \
+                           OA_${vt}_${lib_corner}_nldm_211120.lib.gz SIMPLE_${vt}_${lib_corner}_nldm_211120.lib.gz \
+                           SEQ_${vt}_${lib_corner}_nldm_220123.lib] {
+            read_liberty {*}$args $::platform/lib/NLDM/asap7sc7p5t_$group
+        }
     }
+    read_liberty {*}$args $::platform/lib/NLDM/fakeram_256x64.lib
 }
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+if {[llength $lib_corners] > 1} {
+    foreach lib_corner $lib_corners { read_corner_libraries $lib_corner -corner $lib_corner }
+} else {
+    read_corner_libraries $corner
+}
 
 proc load_stage {name} {
     read_db $::build/$name.odb
@@ -35,3 +47,12 @@ proc set_layout_rules {} {
     set_routing_layers -signal M2-M6 -clock M2-M6
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL* ICG*}
 }
+
+proc report_to {name command} {
+    uplevel 1 [list with_output_to_variable ::report_text $command]
+    set file [open $::build/reports/$name w]
+    puts -nonewline $file $::report_text
+    close $file
+}
+
+source flow/reports.tcl
