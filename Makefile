@@ -19,6 +19,7 @@ include flow/partition.mk
 -include flow/top.mk
 include tools/equiv.mk
 include tools/sim.mk
+include checks/flat.mk
 
 # Protocol models, outside CI: each must finish within five minutes
 model:
