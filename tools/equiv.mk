@@ -1,4 +1,4 @@
-# Equivalence of the placed netlists against the RTL
+# Equivalence of the routed netlists against the RTL
 
 EQ_TOOL     := eqcheck
 REF_TOOL    := $(SYNTH_TOOL) ref
@@ -24,7 +24,7 @@ eq_run = cd $(1) && /usr/bin/time -v -o $(2) $(EQ_TOOL) --config job.yaml > eqch
 .PHONY: part-equiv top-equiv
 
 # partition: one clock, scan chains stitched, SRAMs compared at their pins
-PART_NETLIST ?= $(PART_BUILD)/5_place.v
+PART_NETLIST ?= $(PART_BUILD)/final/$(PART).v
 PART_EQ_LIBS := $(call eq_cell_libs,RVT LVT SLVT) $(EQ_LIB_DIR)/fakeram_256x64.lib
 
 $(PART_BUILD)/5_place.v: $(PART_BUILD)/5_place.odb $(PART_SCRIPTS)/netlist.tcl
@@ -41,7 +41,7 @@ part-equiv: $(PART_NETLIST) $(SYNTH_DIR)/$(PART).v tools/eqcheck_partition.yaml 
 
 # top: two clocks, the partitions and regfiles compared at their pins
 ifdef TOP_BUILD
-TOP_NETLIST ?= $(TOP_BUILD)/5_place.v
+TOP_NETLIST ?= $(TOP_BUILD)/final/$(TOP).v
 TOP_EQ_LIBS := $(call eq_cell_libs,RVT LVT) $(EQ_LIB_DIR)/fakeregfile_128x64.lib
 
 $(TOP_BUILD)/5_place.v: $(TOP_BUILD)/5_place.odb $(TOP_SCRIPTS)/netlist.tcl
