@@ -17,3 +17,21 @@ bench-sim:
 	  printf '%-14s %s\n' $$run "$$last"; \
 	  if [ $$code -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then failed=1; fi; \
 	done; exit $$failed
+
+# Four-state reset check from power-up, with every register unknown. RESET_XCHECK_RTL can name
+# a copy of the RTL.
+RESET_XCHECK_RTL   ?= $(RTL_FILES) $(MACRO_RTL)
+RESET_XCHECK_BUILD := $(BUILD)/checks/reset
+
+.PHONY: reset-xcheck
+reset-xcheck:
+	@mkdir -p $(RESET_XCHECK_BUILD)
+	@ls $(RESET_XCHECK_RTL) $(SIM_CELLS) tb/reset_xcheck.sv > $(RESET_XCHECK_BUILD)/files.f
+	@start=$$(date +%s.%N); \
+	timeout 900 $(SIM_TOOL) sim -f $(RESET_XCHECK_BUILD)/files.f --top reset_xcheck --seed 1 --threads $(THREADS) \
+	  > $(RESET_XCHECK_BUILD)/reset_xcheck.log 2>&1; code=$$?; \
+	seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	grep -E '^(FAULT|released)' $(RESET_XCHECK_BUILD)/reset_xcheck.log; \
+	last=$$(tail -n 1 $(RESET_XCHECK_BUILD)/reset_xcheck.log); \
+	printf '%s (exit %d, %.1f s)\n' "$$last" $$code $$seconds; \
+	[ $$code -eq 0 ] && [ "$$last" = "RESET XCHECK PASS" ]
