@@ -20,6 +20,7 @@ include flow/partition.mk
 include tools/equiv.mk
 include tools/sim.mk
 include checks/flat.mk
+include checks/scan_shift.mk
 
 # Protocol models, outside CI: each must finish within five minutes
 model:
@@ -31,7 +32,7 @@ bench:
 	tb/run_bench.sh
 
 # Sign-off's function checks of both levels, each with its own report folder
-SIGNOFF_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 SIGNOFF_JOBS   ?= 8
 
 .PHONY: ci ci-function ci-function-part ci-function-top ci-flow ci-early ci-early-part ci-early-top
@@ -45,8 +46,8 @@ ci-function-part:
 ci-function-top:
 	signoff run signoff/oilbird_ctm.toml -j $(SIGNOFF_JOBS) --only $(SIGNOFF_CHECKS) --out $(BUILD)/signoff/ci_oilbird_ctm
 
-# The flow at full size, as far as each level goes
-ci-flow: part-place part-abstract top-place
+# The flow at full size through detailed routing and the final views, at both levels
+ci-flow: part-final part-abstract top-final
 
 # Constraints and taps of each placed level
 ci-early: ci-early-part ci-early-top
@@ -67,3 +68,33 @@ ci-gate: ci-flow part-gate top-gate
 ci: ci-function ci-flow ci-floorplan-check ci-gate ci-early ci-equiv
 
 FORCE:
+
+# Sign-off
+# Every level is rebuilt to GDS and judged one at a time, the partition first, since the
+# top's run reads the partition's. The project's own checks follow, and every step runs
+# even after one has failed; the target fails at the end.
+SIGNOFF_RECORD ?= --record
+SIGNOFF_STEPS  ?= signoff-part signoff-top own-checks handoff
+
+.PHONY: signoff signoff-part signoff-top own-checks handoff
+
+signoff:
+	@status=0; for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory $$step || status=1; done; exit $$status
+
+signoff-part: part-final part-abstract
+	signoff run signoff/ctm_partition.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
+
+signoff-top: top-final
+	signoff run signoff/oilbird_ctm.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
+
+# Hand-off views of both levels: GDS, LEF, Liberty of each corner, netlist, SPEF and SDC
+HANDOFF := $(BUILD)/handoff
+
+handoff: part-final part-abstract top-final top-abstract
+	@rm -rf $(HANDOFF)
+	@mkdir -p $(HANDOFF)/$(PART) $(HANDOFF)/$(TOP)
+	cp $(addprefix $(PART_BUILD)/final/$(PART).,gds v spef) $(PART_BUILD)/abstract/$(PART).lef \
+	  $(foreach corner,SS FF TT,$(PART_BUILD)/abstract/$(PART)_$(corner).lib) $(PART_SDC) $(PART_SDC_SHIFT) $(HANDOFF)/$(PART)/
+	cp $(addprefix $(TOP_BUILD)/final/$(TOP).,gds v spef) $(TOP_BUILD)/abstract/$(TOP).lef \
+	  $(foreach corner,SS FF TT,$(TOP_BUILD)/abstract/$(TOP)_$(corner).lib) $(TOP_SDC) $(TOP_SDC_SHIFT) $(HANDOFF)/$(TOP)/
+	@cd $(HANDOFF) && sha256sum */* > manifest.sha256 && cat manifest.sha256
