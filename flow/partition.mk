@@ -126,11 +126,11 @@ part-clean:
 	rm -rf $(PART_BUILD)
 
 # Flow gate on the partition's last checkpoint
-# The last stage moves on as the flow grows. From the clock tree on, the clock tree setting
-# is 1 so that clocks are propagated, and a routed checkpoint also needs the violation
-# report that its routing stage writes.
-PART_LAST_STAGE ?= 5_place
-PART_CLOCK_TREE ?= 0
+# The gate reads the final checkpoint with clocks propagated, and the router's violation
+# report of the routed design.
+PART_LAST_STAGE ?= final/$(PART)
+PART_CLOCK_TREE ?= 1
+PART_DRC_REPORT ?= $(PART_BUILD)/reports/final_drc.rpt
 PENDING         ?= signoff/pending
 
 .PHONY: part-gate
@@ -139,7 +139,7 @@ part-gate: $(PART_BUILD)/$(PART_LAST_STAGE).odb
 	@rm -f $(PART_BUILD)/reports/gate.rpt
 	GATE_LEVEL=partition GATE_DESIGN=$(PART) GATE_CHECKPOINT=$< \
 	  GATE_SDC_FUNC=$(PART_SDC) GATE_SDC_SHIFT=$(PART_SDC_SHIFT) GATE_CLOCK_TREE=$(PART_CLOCK_TREE) \
-	  GATE_DRC_REPORT=$(PART_BUILD)/reports/$(PART_LAST_STAGE)_drc.rpt GATE_PENDING=$(PENDING) \
+	  GATE_DRC_REPORT=$(PART_DRC_REPORT) GATE_PENDING=$(PENDING) \
 	  GATE_REPORT=$(PART_BUILD)/reports/gate.rpt \
 	  $(call layout,flow/check_flow.tcl,$(PART_BUILD)/logs/gate.log); \
 	  status=$$?; cat $(PART_BUILD)/reports/gate.rpt || status=1; exit $$status

@@ -4,6 +4,7 @@ set lib_corners {SS FF}
 source flow/partition/setup.tcl
 load_stage 5_place
 read_sdc $::env(PART_SDC)
+free_scan_enable
 set_layout_rules
 set_wire_rc -clock -layer M5
 
@@ -85,6 +86,7 @@ report_to cts_clock_before_repair.rpt {
 # Port budgets follow the built tree, so the constraints are read again.
 set ::clock_tree_built 1
 read_sdc $::env(PART_SDC)
+free_scan_enable
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

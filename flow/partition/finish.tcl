@@ -5,6 +5,7 @@ source flow/partition/setup.tcl
 load_stage 8_route
 set ::clock_tree_built 1
 read_sdc $::env(PART_SDC)
+free_scan_enable
 set_propagated_clock [all_clocks]
 set_layout_rules
 set rules $platform/rcx_patterns.rules

@@ -5,6 +5,7 @@ source flow/partition/setup.tcl
 load_stage 6_cts
 set ::clock_tree_built 1
 read_sdc $::env(PART_SDC)
+free_scan_enable
 set_propagated_clock [all_clocks]
 set_layout_rules
 set_global_routing_layer_adjustment M2-M6 $::env(PART_LAYER_ADJUST)

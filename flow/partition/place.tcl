@@ -3,11 +3,15 @@
 source flow/partition/setup.tcl
 load_stage 4_taps
 read_sdc $::env(PART_SDC)
+free_scan_enable
 set_layout_rules
 
 set db [ord::get_db]
 set block [ord::get_db_block]
 set density $::env(PART_DENSITY)
+
+# Every switching port gets a buffer of its own, so that no port drives or is driven by logic.
+buffer_ports
 
 # first global placement, for the chain order
 global_placement -density $density

@@ -56,3 +56,10 @@ proc report_to {name command} {
 }
 
 source flow/reports.tcl
+
+# The flow leaves scan_en free, so that its net is buffered as a tree and the shift paths are
+# repaired too, but no path from it is timed: the sign-off modes hold it by case analysis.
+proc free_scan_enable {} {
+    unset_case_analysis [get_ports scan_en]
+    set_false_path -from [get_ports scan_en]
+}
