@@ -42,6 +42,20 @@ TOP_SLEW_MARGIN  ?= 29
 # resistance, this gave -274 ps against -378 ps with the platform's mean wire.
 TOP_WIRE_LAYERS  ?= M6 M7
 
+# Clock trees and routing
+# The trunk's buffers stand at most 100 um apart, since at 150 um the slew at the next
+# buffer reached 180 ps at global route. The partition's mean register latency, from the
+# routed partition, enters the balance of the top's trees. The layer adjustment of 0.15
+# left 9 overflowed edges at global route, against 1,447 at 0.25.
+TOP_TRUNK_STEP   ?= 100
+TOP_CLOCK_SLEW   ?= 70
+TOP_CLOCK_SKEW   ?= 40
+TOP_HOLD_MARGIN  ?= 6
+TOP_LAYER_ADJUST ?= 0.15
+TOP_PART_LATENCY ?= $(TOP_PART_ABSTRACT)/register_latency_SS.txt
+TOP_PART_GDS     ?= $(BUILD)/ctm_partition/final/ctm_partition.gds
+
+export TOP_TRUNK_STEP TOP_CLOCK_SLEW TOP_CLOCK_SKEW TOP_HOLD_MARGIN TOP_LAYER_ADJUST TOP_PART_LATENCY TOP_PART_GDS
 export TOP_WIRE_LAYERS THREADS TOP TOP_BUILD TOP_SDC TOP_SDC_SHIFT TOP_SYNTH_DIR TOP_PART_LEF TOP_PART_LIB
 export TOP_EAST_PIN_PITCH TOP_DIE_WIDTH TOP_DIE_HEIGHT TOP_CHANNEL TOP_EAST_COLUMN TOP_HALO TOP_REGFILE_GAP TOP_BUMP_PITCH
 export TOP_TAP_DISTANCE TOP_CORE_CHAINS TOP_INGEST_CHAINS TOP_CHAIN_MAX TOP_SCAN_SKIP TOP_DENSITY TOP_SLEW_MARGIN
@@ -57,7 +71,8 @@ $(TOP_STAMPS)/$(1).sha: FORCE $(2)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(TOP) $(1): inputs changed"; fi
 endef
 
-TOP_COMMON := $(TOP_SCRIPTS)/setup.tcl $(TOP_PART_LEF) $(TOP_PART_LIB)
+TOP_PART_LIBS := $(foreach corner,SS FF TT,$(TOP_PART_ABSTRACT)/ctm_partition_$(corner).lib)
+TOP_COMMON := $(TOP_SCRIPTS)/setup.tcl flow/reports.tcl flow/clock_arrival.tcl $(TOP_PART_LEF) $(TOP_PART_LIBS)
 TOP_OUTLINE := $(TOP_DIE_WIDTH) $(TOP_DIE_HEIGHT) $(TOP_CHANNEL) $(TOP_EAST_COLUMN) $(TOP_EAST_PIN_PITCH) $(TOP_HALO) $(TOP_REGFILE_GAP)
 
 $(eval $(call top_stamp,synth,$(TOP_RTL) $(TOP_SDC) $(TOP_SYNTH_SCRIPT) $(TOP_PART_LIB),$(THREADS)))
@@ -67,8 +82,18 @@ $(eval $(call top_stamp,grid,$(TOP_BUILD)/2_scan.odb $(TOP_COMMON) $(TOP_SCRIPTS
 $(eval $(call top_stamp,taps,$(TOP_BUILD)/3_grid.odb $(TOP_COMMON) $(TOP_SCRIPTS)/taps.tcl,$(TOP_TAP_DISTANCE) $(TOP_HALO)))
 $(eval $(call top_stamp,place,$(TOP_BUILD)/4_taps.odb $(TOP_SDC) $(TOP_COMMON) $(TOP_SCRIPTS)/place.tcl $(TOP_SCRIPTS)/scan_stitch.tcl,\
   $(TOP_CORE_CHAINS) $(TOP_INGEST_CHAINS) $(TOP_CHAIN_MAX) $(TOP_DENSITY) $(TOP_SLEW_MARGIN) $(TOP_WIRE_LAYERS) $(THREADS)))
+$(eval $(call top_stamp,cts,$(TOP_BUILD)/5_place.odb $(TOP_SDC) $(TOP_COMMON) $(TOP_SCRIPTS)/cts.tcl $(TOP_PART_LATENCY),\
+  $(TOP_TRUNK_STEP) $(TOP_CLOCK_SLEW) $(TOP_CLOCK_SKEW) $(TOP_HOLD_MARGIN) $(TOP_SLEW_MARGIN) $(THREADS)))
+$(eval $(call top_stamp,groute,$(TOP_BUILD)/6_cts.odb $(TOP_SDC) $(TOP_COMMON) $(TOP_SCRIPTS)/global_route.tcl,\
+  $(TOP_HOLD_MARGIN) $(TOP_SLEW_MARGIN) $(TOP_LAYER_ADJUST) $(THREADS)))
+$(eval $(call top_stamp,route,$(TOP_BUILD)/7_groute.odb $(TOP_SDC) $(TOP_COMMON) $(TOP_SCRIPTS)/detailed_route.tcl,\
+  $(TOP_LAYER_ADJUST) $(THREADS)))
+$(eval $(call top_stamp,abstract,$(TOP_BUILD)/final/$(TOP).odb $(TOP_SDC) $(TOP_COMMON) $(TOP_SCRIPTS)/abstract.tcl,$(THREADS)))
+$(eval $(call top_stamp,final,$(TOP_BUILD)/8_route.odb $(TOP_SDC) $(TOP_COMMON) $(TOP_SCRIPTS)/finish.tcl $(TOP_PART_GDS),\
+  $(TOP_HOLD_MARGIN) $(TOP_SLEW_MARGIN) $(THREADS)))
 
-.PHONY: top-synth top-floorplan top-scan top-grid top-taps top-place top-picture top-clean
+.PHONY: top-synth top-floorplan top-scan top-grid top-taps top-place top-cts top-groute top-route top-final top-abstract
+.PHONY: top-picture top-clean
 
 top-synth: $(TOP_SYNTH_DIR)/$(TOP).v
 top-floorplan: $(TOP_BUILD)/1_floorplan.odb
@@ -76,6 +101,11 @@ top-scan: $(TOP_BUILD)/2_scan.odb
 top-grid: $(TOP_BUILD)/3_grid.odb
 top-taps: $(TOP_BUILD)/4_taps.odb
 top-place: $(TOP_BUILD)/5_place.odb
+top-cts: $(TOP_BUILD)/6_cts.odb
+top-groute: $(TOP_BUILD)/7_groute.odb
+top-route: $(TOP_BUILD)/8_route.odb
+top-final: $(TOP_BUILD)/final/$(TOP).odb
+top-abstract: $(TOP_BUILD)/abstract/$(TOP).lef
 top-picture: $(TOP_BUILD)/$(TOP)_placed.png
 
 # synthesis
@@ -88,7 +118,7 @@ $(TOP_SYNTH_DIR)/$(TOP).v: $(TOP_STAMPS)/synth.sha
 define top_stage
 $(TOP_BUILD)/$(2).odb: $(TOP_STAMPS)/$(3).sha
 	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
-	/usr/bin/time -v -o $(TOP_BUILD)/logs/$(2).time $$(call layout,$(TOP_SCRIPTS)/$(1).tcl,$(TOP_BUILD)/logs/$(2).log)
+	/usr/bin/time -v -o $(TOP_BUILD)/logs/$(3).time $$(call layout,$(TOP_SCRIPTS)/$(1).tcl,$(TOP_BUILD)/logs/$(3).log)
 endef
 
 $(eval $(call top_stage,floorplan,1_floorplan,floorplan))
@@ -96,6 +126,26 @@ $(eval $(call top_stage,scan_swap,2_scan,scan))
 $(eval $(call top_stage,power_grid,3_grid,grid))
 $(eval $(call top_stage,taps,4_taps,taps))
 $(eval $(call top_stage,place,5_place,place))
+$(eval $(call top_stage,cts,6_cts,cts))
+$(eval $(call top_stage,global_route,7_groute,groute))
+$(eval $(call top_stage,detailed_route,8_route,route))
+$(eval $(call top_stage,finish,final/$(TOP),final))
+
+# The top's views for chip integration, from constraints without the driving cell, one
+# corner a session, as for the partition
+$(TOP_BUILD)/abstract/$(TOP)_abstract.sdc: $(TOP_SDC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(TOP_BUILD)/abstract/$(TOP).lef: $(TOP_STAMPS)/abstract.sha $(TOP_BUILD)/abstract/$(TOP)_abstract.sdc
+	@mkdir -p $(TOP_BUILD)/logs
+	set -e; for corner in SS FF TT; do \
+	  CORNER=$$corner ABSTRACT_SDC=$(TOP_BUILD)/abstract/$(TOP)_abstract.sdc \
+	    $(call layout,$(TOP_SCRIPTS)/abstract.tcl,$(TOP_BUILD)/logs/abstract_$$corner.log); \
+	done
+
+$(TOP_BUILD)/final/$(TOP).gds $(TOP_BUILD)/final/$(TOP).v $(TOP_BUILD)/final/$(TOP).spef: $(TOP_BUILD)/final/$(TOP).odb ;
+$(addprefix $(TOP_BUILD)/abstract/,$(TOP)_SS.lib $(TOP)_FF.lib $(TOP)_TT.lib): $(TOP_BUILD)/abstract/$(TOP).lef ;
 
 $(TOP_BUILD)/$(TOP)_placed.png: $(TOP_BUILD)/5_place.odb $(TOP_SCRIPTS)/picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) $(TOP_SCRIPTS)/picture.tcl \
@@ -114,11 +164,11 @@ top-check: $(TOP_BUILD)/5_place.odb
 	  status=$$?; cat $(TOP_BUILD)/reports/check_floorplan.rpt || status=1; exit $$status
 
 # Flow gate on the top's last checkpoint
-# The last stage moves on as the flow grows. From the clock tree on, the clock tree setting
-# is 1 so that clocks are propagated, and a routed checkpoint also needs the violation
-# report that its routing stage writes.
-TOP_LAST_STAGE ?= 5_place
-TOP_CLOCK_TREE ?= 0
+# The gate reads the final checkpoint with clocks propagated, and the router's violation
+# report of the routed design.
+TOP_LAST_STAGE ?= final/$(TOP)
+TOP_CLOCK_TREE ?= 1
+TOP_DRC_REPORT ?= $(TOP_BUILD)/reports/final_drc.rpt
 PENDING        ?= signoff/pending
 
 top-gate: $(TOP_BUILD)/$(TOP_LAST_STAGE).odb
@@ -126,7 +176,7 @@ top-gate: $(TOP_BUILD)/$(TOP_LAST_STAGE).odb
 	@rm -f $(TOP_BUILD)/reports/gate.rpt
 	GATE_LEVEL=top GATE_DESIGN=$(TOP) GATE_CHECKPOINT=$< \
 	  GATE_SDC_FUNC=$(TOP_SDC) GATE_SDC_SHIFT=$(TOP_SDC_SHIFT) GATE_CLOCK_TREE=$(TOP_CLOCK_TREE) \
-	  GATE_DRC_REPORT=$(TOP_BUILD)/reports/$(TOP_LAST_STAGE)_drc.rpt GATE_PENDING=$(PENDING) \
+	  GATE_DRC_REPORT=$(TOP_DRC_REPORT) GATE_PENDING=$(PENDING) \
 	  GATE_REPORT=$(TOP_BUILD)/reports/gate.rpt \
 	  $(call layout,flow/check_flow.tcl,$(TOP_BUILD)/logs/gate.log); \
 	  status=$$?; cat $(TOP_BUILD)/reports/gate.rpt || status=1; exit $$status

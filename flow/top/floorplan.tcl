@@ -80,13 +80,17 @@ set gap $::env(TOP_REGFILE_GAP)
 
 set strip_y(north) [expr {$core_y0 + floor(($core_y1 - $regfile_height - $core_y0) / 0.27) * 0.27}]
 set strip_y(south) $core_y0
+# The second pair stands a whole number of 0.432 um (the common pitch of the sites and the
+# M3 and M5 tracks) from the first, so that both pairs' M4 pins meet the tracks alike. At 44.72
+# um the second pair's pins left 817 router faults at their corners.
+set pair_step [expr {ceil((2 * $regfile_width + 2 * $gap) / 0.432) * 0.432}]
 foreach inst $regfiles {
     set name [$inst getName]
     if {![regexp {(?:fifo|link)\D{0,3}(\d)} $name -> link] || ![regexp {u_(lo|hi)\.} $name -> half]} {
         error "cannot tell the link and half of regfile $name"
     }
     set row [expr {$link < 2 ? "north" : "south"}]
-    set pair_x [expr {$core_x0 + $gap + ($link % 2) * (2 * $regfile_width + 2 * $gap)}]
+    set pair_x [expr {$core_x0 + $gap + ($link % 2) * $pair_step}]
     if {$half eq "lo"} {
         set x $pair_x
         set orient MY

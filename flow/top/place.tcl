@@ -9,8 +9,7 @@ set block [ord::get_db_block]
 set density $::env(TOP_DENSITY)
 set start [clock seconds]
 
-# The flow leaves scan_en free, so that its net is buffered and the shift paths are repaired too.
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 
 # Port buffers
 buffer_ports

@@ -128,6 +128,7 @@ proc nearest_order {insts} {
 }
 
 set chain_max $::env(TOP_CHAIN_MAX)
+set chain_report [open $::build/reports/scan_chains.rpt w]
 set plan [list clk_core $::env(TOP_CORE_CHAINS) 48 clk_ingest $::env(TOP_INGEST_CHAINS) [expr {48 + $::env(TOP_CORE_CHAINS)}]]
 foreach {clock chains first_port} $plan {
     set ring {}
@@ -151,6 +152,7 @@ foreach {clock chains first_port} $plan {
         }
         drive_port "scan_out\[$port\]" $net
         puts "scan chain $port: $clock, [llength $members] flops"
+        puts $chain_report "chain $port: [llength $members] flops, scan_in\[$port\] to scan_out\[$port\], $clock"
     }
 }
 
@@ -163,8 +165,10 @@ foreach part {0 1 2 3} {
         set port [expr {12 * $part + $bit}]
         attach [$inst findITerm "scan_in\[$bit\]"] [port_net "scan_in\[$port\]"]
         drive_port "scan_out\[$port\]" [output_net [$inst findITerm "scan_out\[$bit\]"]]
+        puts $chain_report "scan_in\[$port\] to scan_out\[$port\] through chain $bit of u_part$part"
     }
 }
+close $chain_report
 
 # Tie cells left without a load go.
 foreach inst [$block getInsts] {

@@ -1,0 +1,61 @@
+# Timing repair on extracted wires, fill, and the final views of oilbird_ctm
+
+set lib_corners {SS FF}
+source flow/top/setup.tcl
+load_stage 8_route
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+free_scan_enable
+set_propagated_clock [all_clocks]
+set_layout_rules
+set rules $platform/rcx_patterns.rules
+set_extraction_rules_file $rules
+
+# A few long branches of the trees break the 90 ps clock slew limit once routed.
+repair_clock_tree -max_slew $::env(TOP_CLOCK_SLEW) -extract_args [list -ext_model_file $rules]
+
+repair_routed_timing -hold_margin $::env(TOP_HOLD_MARGIN) -extract_args [list -ext_model_file $rules] \
+    -design_args [list -slew_margin $::env(TOP_SLEW_MARGIN) -cap_margin 10]
+
+# fillers and decaps of each threshold voltage in use
+set fillers {}
+foreach vt {R L} {
+    foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fillers ${name}_ASAP7_75t_$vt
+    }
+}
+filler_placement $fillers
+global_connect
+check_placement
+set wiring_faults [check_wiring]
+detailed_route -check_only -output_drc $build/reports/final_drc.rpt
+
+set final $build/final
+file mkdir $final
+write_db $final/$::env(TOP).odb
+write_def $final/$::env(TOP).def
+write_verilog $final/$::env(TOP).v
+write_sdc $final/$::env(TOP).sdc
+
+extract_parasitics -for_timing -ext_model_file $rules
+write_spef $final/$::env(TOP).spef
+report_data_slew $build/reports/final_slew.rpt
+report_to final_setup.rpt { report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 }
+report_to final_hold.rpt {
+    report_checks -path_delay min -group_path_count 10 -corner FF -digits 1
+    report_checks -path_delay min -group_path_count 10 -corner SS -digits 1
+}
+report_to final_summary.rpt {
+    puts "wiring faults: $wiring_faults"
+    report_worst_slack -max -digits 1
+    report_tns -digits 1
+    report_checks -path_delay min -corner SS -format end -digits 1
+    report_checks -path_delay min -corner FF -format end -digits 1
+    report_clock_skew -digits 1
+    report_clock_latency -digits 1
+    report_check_types -max_slew -max_capacitance -violators -digits 1
+    report_design_area
+}
+
+write_gds -tech $platform/KLayout/asap7.lyt -allow_empty {fake.*} \
+    -cells [concat [glob $platform/gds/asap7sc7p5t_28_*_220121a.gds] [list $::env(TOP_PART_GDS)]] $final/$::env(TOP).gds
