@@ -87,6 +87,12 @@ signoff-part: part-final part-abstract
 signoff-top: top-final
 	signoff run signoff/oilbird_ctm.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 
+# The project's own checks of what sign-off does not measure, each run even after one fails
+OWN_CHECKS ?= scan-shift-part scan-shift-top reset-xcheck flat-timing clock-targets
+
+own-checks:
+	@status=0; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { status=1; echo "own check $$check: FAIL"; }; done; exit $$status
+
 # Hand-off views of both levels: GDS, LEF, Liberty of each corner, netlist, SPEF and SDC
 HANDOFF := $(BUILD)/handoff
 

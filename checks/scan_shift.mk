@@ -1,7 +1,7 @@
 # Scan shift simulation of every chain of each level's netlist
 
 BUILD        ?= build
-THREADS      ?= 4
+SCAN_THREADS ?= 4
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 SCAN_BUILD        := $(BUILD)/checks/scan
@@ -48,7 +48,7 @@ $(SCAN_BUILD)/$(1)/obj/scan_shift: $(SCAN_BUILD)/$(1)/inputs.sha
 	@rm -rf $(SCAN_BUILD)/$(1)/obj
 	@echo "scan $(1): building the shift simulation of $(3)"
 	@/usr/bin/time -f '%e s, %M kB' -o $(SCAN_BUILD)/$(1)/build.time \
-	  verilator --cc --exe --build -j $(THREADS) --prefix Vscan --top-module $(basename $(notdir $(2))) \
+	  verilator --cc --exe --build -j $(SCAN_THREADS) --prefix Vscan --top-module $(basename $(notdir $(2))) \
 	    --x-assign unique --x-initial unique -Wno-fatal -Wno-lint -Wno-style \
 	    -Mdir $(SCAN_BUILD)/$(1)/obj -o scan_shift \
 	    $(SCAN_HARNESS) $(2) $(SCAN_BUILD)/cells.v $(SCAN_MACROS) $(3) > $(SCAN_BUILD)/$(1)/build.log 2>&1 \

@@ -2,9 +2,9 @@ Oilbird-CTM design review
 =========================
 
 The block plan was reviewed before any design work, against the requirements,
-by reviewers who had no part in it. They worked concrete cases through the
-plan step by step, recomputed its budgets, and reported only faults that they
-could show with a failing case. The first round gave thirteen findings (DR-1
+in a review kept apart from its writing. The review worked concrete cases
+through the plan step by step, recomputed its budgets, and reported only faults
+that it could show with a failing case. The first round gave thirteen findings (DR-1
 to DR-13). A second round on the revised plan gave six more (R2-1 to R2-6),
 whose fixes are in the interface specification. The plan was changed for
 every finding, and no requirement was eased.
@@ -196,7 +196,7 @@ checks of the layout flow and the protocol models.
        ready high through ``_last`` and counts the packet as dropped.
      - malformed
 
-The reviewers also checked and found sound the bank mapping (a unique bank
+The review also checked and found sound the bank mapping (a unique bank
 and address for every word, with conflict-free writes and reads), the
 512-cycle write and read of a full tile, the BAQ input rates, the staggered
 block order, the FIFO depth, LANES = 4, scan shift with synchronous resets,

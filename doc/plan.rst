@@ -250,6 +250,32 @@ paths, our own script reads the slew at every pin of the clock tree (buffers,
 gates and clock pins) on the final layout at each corner and mode, and
 ``make signoff`` must fail where one is over.
 
+The trees as built
+~~~~~~~~~~~~~~~~~~
+
+In the partition the tree builder starts at the root clock gate and aims at
+70 ps of slew at the registers and 40 ps of skew. Left to itself it gave the
+16 macros a short tree of their own, about 200 ps ahead of the registers,
+which would have cost the write path that much setup. The macros' clock pins
+are therefore taken off before the tree is built, and each macro then gets a
+leaf buffer of its own beside its clock pin, fed from the net that feeds the
+nearest register leaf. The macros are clocked with the registers around them,
+not early.
+
+At the top the trunk is placed by the flow script. Buffers (BUFx24) stand at
+most 100 um apart from the south pin up the middle channel to the centre and
+on to the north and south strips, where a BUFx8 beside each partition's clock
+pin drives it. At 150 um apart, the slew at the next buffer reached 180 ps at
+global route. The top's own registers hang on one tree for each region (the
+two strips, the east column and the channels), rooted at the centre of its
+loads and fed from the nearest point of the trunk. Chains of delay buffers in
+front of the region roots and the partition pin buffers bring all registers to
+one mean arrival, because the builder pads the top's trees to the partitions'
+slowest edge. The resulting insertion is about 770 ps at SS, over the 650 ps
+limit (see the run records); the trunk alone takes about 300 ps to the
+partition pins and the region trees 400 to 450 ps behind it, against the 250 ps
+and 300 ps planned.
+
 Port budgets
 ------------
 

@@ -119,7 +119,7 @@ part-check: $(PART_BUILD)/5_place.odb
 	$(call layout,flow/check_floorplan.tcl,$(PART_BUILD)/logs/check_floorplan.log); \
 	  status=$$?; grep -v -e '^read ' -e '^\[INFO' -e '^generated-by' $(PART_BUILD)/logs/check_floorplan.log; exit $$status
 
-part-picture: $(PART_BUILD)/5_place.odb
+part-picture: $(PART_BUILD)/final/$(PART).odb
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) $(PART_SCRIPTS)/picture.tcl > $(PART_BUILD)/logs/picture.log 2>&1
 
 part-clean:

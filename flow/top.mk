@@ -106,7 +106,7 @@ top-groute: $(TOP_BUILD)/7_groute.odb
 top-route: $(TOP_BUILD)/8_route.odb
 top-final: $(TOP_BUILD)/final/$(TOP).odb
 top-abstract: $(TOP_BUILD)/abstract/$(TOP).lef
-top-picture: $(TOP_BUILD)/$(TOP)_placed.png
+top-picture: $(TOP_BUILD)/$(TOP)_routed.png
 
 # synthesis
 $(TOP_SYNTH_DIR)/$(TOP).v: $(TOP_STAMPS)/synth.sha
@@ -147,7 +147,7 @@ $(TOP_BUILD)/abstract/$(TOP).lef: $(TOP_STAMPS)/abstract.sha $(TOP_BUILD)/abstra
 $(TOP_BUILD)/final/$(TOP).gds $(TOP_BUILD)/final/$(TOP).v $(TOP_BUILD)/final/$(TOP).spef: $(TOP_BUILD)/final/$(TOP).odb ;
 $(addprefix $(TOP_BUILD)/abstract/,$(TOP)_SS.lib $(TOP)_FF.lib $(TOP)_TT.lib): $(TOP_BUILD)/abstract/$(TOP).lef ;
 
-$(TOP_BUILD)/$(TOP)_placed.png: $(TOP_BUILD)/5_place.odb $(TOP_SCRIPTS)/picture.tcl
+$(TOP_BUILD)/$(TOP)_routed.png: $(TOP_BUILD)/final/$(TOP).odb $(TOP_SCRIPTS)/picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) $(TOP_SCRIPTS)/picture.tcl \
 	  > $(TOP_BUILD)/logs/picture.log 2>&1
 

@@ -1,4 +1,4 @@
-# Picture of the placed top, drawn from its DEF
+# Picture of the routed top, drawn from its final DEF
 
 set platform $::env(PLATFORM_DIR)
 set build $::env(TOP_BUILD)
@@ -9,10 +9,10 @@ foreach vt {R L} {
 }
 read_lef $platform/lef/fakeregfile_128x64.lef
 read_lef $::env(TOP_PART_LEF)
-read_def $build/5_place.def
+read_def $build/final/oilbird_ctm.def
 
-# Supply and signal wires are left out, so that the partitions, regfiles and cells show. Cells are
-# drawn only where they span a pixel or more, hence the fine resolution.
-save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-    -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
-    $build/oilbird_ctm_placed.png
+# Supply wires and fill are left out, so that the partitions, regfiles, signal wires and the
+# clock trunk show.
+save_image -resolution 0.7 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {Misc/Instances/Names false} \
+    $build/oilbird_ctm_routed.png
