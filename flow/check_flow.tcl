@@ -46,6 +46,10 @@ foreach net [$block getNets] {
 }
 set clock_tree [expr {$routed || $::env(GATE_CLOCK_TREE)}]
 
+# Behind a built tree the port budgets count from the registers' mean clock arrival, which
+# the constraints take only when they are told that the tree is there.
+if {$clock_tree} { set ::clock_tree_built 1 }
+
 # Constraints
 # Each mode is read with errors stopping the read. Every get_* that matches nothing and every
 # constraint left with an empty list prints a warning, and those warnings are counted as
@@ -56,6 +60,7 @@ set modes {}
 foreach mode {func shift} {
     set sdc $::env(GATE_SDC_[string toupper $mode])
     set_mode $mode
+    define_scene ${mode}_slow -mode $mode -liberty $libraries
     if {[catch { with_output_to_variable text { read_sdc $sdc } } error]} {
         broken "$mode constraints ($sdc) stop at an error: $error"
         continue
@@ -65,6 +70,10 @@ foreach mode {func shift} {
     foreach line [split $text "\n"] {
         if {[regexp {not found\.?$|does nothing|there is no } $line]} {
             lappend unmatched [string trim $line]
+        } elseif {[string match *STA-3793* $line]} {
+            # Tied partition pins are told by the first timing update, which the port budgets
+            # of the constraints start; it is no fault of the constraints.
+            continue
         } elseif {[regexp -nocase {^\[?(warning|error)} $line]} {
             lappend warnings [string trim $line]
         }
@@ -75,7 +84,6 @@ foreach mode {func shift} {
     if {[llength $warnings]} {
         finding [mode_key $mode sdc_warning] "[llength $warnings] warnings in $sdc, first: [lindex $warnings 0]"
     }
-    define_scene ${mode}_slow -mode $mode -liberty $libraries
     lappend modes $mode
     if {$clock_tree} { set_propagated_clock [all_clocks] }
 }
