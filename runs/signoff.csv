@@ -1,0 +1,18 @@
+name,figure,value
+ctm_partition,bench_idle_end_ns,2720.21
+ctm_partition,bench_idle_start_ns,1656.71
+ctm_partition,bench_load_end_ns,1514.2
+ctm_partition,bench_load_start_ns,425.175
+ctm_partition,bench_sustained_rate_pct,99.93
+ctm_partition,cell_area_um2,7521.5
+ctm_partition,core_area_um2,26888.9
+ctm_partition,die_area_um2,28344.1
+ctm_partition,excepted_endpoints,0
+ctm_partition,exceptions,2
+ctm_partition,hold_slack_ns,0.011259
+ctm_partition,period_ns,0.709
+ctm_partition,power_mw,103.331
+ctm_partition,setup_slack_ns,0.00113
+ctm_partition,synth_cells,39491
+ctm_partition,timed_endpoints,36684
+ctm_partition,wire_length_um,405378
