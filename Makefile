@@ -60,7 +60,7 @@ ci-early-top: top-place
 
 ci-equiv: ci-flow part-equiv top-equiv
 
-ci-floorplan-check: ci-flow part-check top-check
+ci-floorplan-check: ci-flow part-check top-check top-sources-check
 
 ci-gate: ci-flow part-gate top-gate
 

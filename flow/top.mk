@@ -180,3 +180,10 @@ top-gate: $(TOP_BUILD)/$(TOP_LAST_STAGE).odb
 	  GATE_REPORT=$(TOP_BUILD)/reports/gate.rpt \
 	  $(call layout,flow/check_flow.tcl,$(TOP_BUILD)/logs/gate.log); \
 	  status=$$?; cat $(TOP_BUILD)/reports/gate.rpt || status=1; exit $$status
+
+# The sign-off configuration reads a committed copy of the bump points that the grid stage
+# writes; the two must agree.
+.PHONY: top-sources-check
+top-sources-check: $(TOP_BUILD)/3_grid.odb
+	@diff <(tail -n +2 $(TOP_BUILD)/power_sources.toml) <(tail -n +3 signoff/oilbird_ctm_power_sources.toml) \
+	  && echo "power sources: signoff/oilbird_ctm_power_sources.toml agrees with the grid stage"

@@ -1,4 +1,4 @@
-include = "signoff/oilbird_ctm.limits.toml"
+include = ["signoff/oilbird_ctm.limits.toml", "signoff/oilbird_ctm_power_sources.toml"]
 design = "designs/oilbird_ctm.json"
 
 [files]
