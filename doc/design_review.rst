@@ -82,7 +82,8 @@ checks of the layout flow and the protocol models.
        strap, so check_power_grid fails and IR cannot be measured.
      - high
      - M5 straps over the whole core, connected to M2 and M6.
-     - check_power_grid in the flow gate at placement (CI)
+     - check_power_grid in the flow gate (CI); grid and IR checks of the
+       partition's sign-off run (0.35% drop against 1.0%, commit 225f5b5)
    * - DR-7
      - An SDFHx1 driving a 5 fF macro input gives 94 to 98 ps of slew at SS,
        over the flight limit of 90 ps. With placement frozen, 640 nets at
@@ -92,7 +93,9 @@ checks of the layout flow and the protocol models.
      - Every macro input is driven by a BUFx2 or stronger cell. The base
        flow repairs data slew to about 85 ps at SS and hold with margin,
        while the base constraints keep 120 ps.
-     - slew histogram at placement
+     - slew histogram at placement and after routing at SS: 6 nets over
+       85 ps and 4 over 90 ps in the partition, 52 and 15 at the top, where
+       the count takes in some clock-tree nets (runs of commit 225f5b5)
    * - DR-8
      - Read A reaches the 512-bit rotator register at the end of cycle 1 and
        read B overwrites it at the end of cycle 2, but the beat of A's odd
@@ -109,13 +112,15 @@ checks of the layout flow and the protocol models.
      - medium
      - Channels of 14 um (the pairs take about 196 of the 207 um). Gaps too
        narrow for taps are blocked, and every row segment must have a tap.
-     - partition floorplan check (CI)
+     - partition floorplan check (CI) and the placement check of the
+       partition's sign-off run (commit 225f5b5)
    * - DR-10
      - Both macros of a pair have their signal pins on the west edge at M4,
        so two R0 macros cannot face one channel.
      - medium
      - The west macro of each pair is placed MY and the east one R0.
-     - partition floorplan check (CI)
+     - partition floorplan check (CI) and the placement check of the
+       partition's sign-off run (commit 225f5b5)
    * - DR-11
      - Every read touches all eight banks, so each bank's last read of a 16
        by 256 tile falls in cycle 508 or 509 of 512, while the next writer
@@ -203,3 +208,9 @@ block order, the FIFO depth, LANES = 4, scan shift with synchronous resets,
 the outlines, the pin and track counts, the read path, the port budgets, the
 clock insertion (tight between the levels), the hold-buffer area, the idle
 power and the planned cell counts.
+
+The clock insertion against the 650 ps budget is measured on the routed
+design by ``make clock-targets``. The partition's own tree takes 285 ps at SS
+behind its clock pin, but across both levels the latest register sees
+1,006 ps at SS and 763 ps at TT (runs of commit 225f5b5), so the budget is
+missed at the top; see the run record of the clock trees.

@@ -734,3 +734,21 @@ twice its plan, because every hop between the strips needs register slices
 at both ends. Buffered wire in the strips cost about 100 ps per 100 um in the
 placed top, not the 60 ps assumed above, so a hop between the strips takes a
 whole cycle.
+
+The routed runs changed two more. The clock insertion is about 770 ps at SS
+at both levels' registers, against the 550 ps planned: the trunk takes about
+300 ps to the partition pins and the top's trees 400 to 450 ps behind it,
+because the top's registers spread over the whole die. The partition alone
+meets every target and signs off. The top misses setup by about 270 ps, most
+of it on the hops from a parser in one strip to the link switch's arbiter of a
+partition in the other strip, which the RTL still closes in one cycle.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit c44a928, the last commit that changed ``rtl/``.
+The routed runs of both levels, the sign-off runs and the coverage figures
+come from that RTL. A later change needs a reason from a report, a review or
+a failing test, and its own record. The first such reason is already known:
+the top's timing report asks for a two-entry slice on each link's copy for the
+far strip, with two more core scan chains for its flops.

@@ -4,9 +4,9 @@ Runs
 Each row is one run that decided something; the records beside this file give
 the paths and the reasoning. Slack is at SS with 5% derates and 21 ps of setup
 uncertainty; clocks are ideal until a clock tree is built. Cell area is that of
-the standard cells after the stage, macros left out. No run has a clock tree,
-a detailed route or hold repair yet, so hold, overflow and DRC are not
-measured (-).
+the standard cells after the stage, macros left out. Runs before the clock
+tree have no hold, overflow or DRC figure (-). Overflow counts the global
+route's edges over the capacity left after the layer adjustment.
 
 .. list-table::
    :header-rows: 1
@@ -151,6 +151,66 @@ measured (-).
      - -
      - 7,304
      - partition_placement
+   * - Routed, macros on their own tree (56a9e4d)
+     - ctm_partition
+     - GDS
+     - +2.9
+     - 0
+     - +9.9 FF
+     - 21 edges
+     - 13
+     - 7,495
+     - clock_tree_and_routing
+   * - Macro rows apart, port buffers, scan_en tree (262afe9)
+     - ctm_partition
+     - GDS, SIGNOFF PASS
+     - +1.1
+     - 0
+     - +11.3 FF
+     - 27 edges
+     - 0
+     - 7,522
+     - clock_tree_and_routing
+   * - Trunk and region trees, layer adjustment 0.25
+     - oilbird_ctm
+     - global route (stopped on overflow)
+     - -
+     - -
+     - -
+     - 1,447 edges
+     - -
+     - -
+     - clock_tree_and_routing
+   * - Channels kept free of logic
+     - oilbird_ctm
+     - global route
+     - -471.1
+     - -903.9
+     - -
+     - 2,787 edges
+     - -
+     - -
+     - clock_tree_and_routing
+   * - Layer adjustment 0.15, first regfile alignment
+     - oilbird_ctm
+     - detailed route
+     - -303.2
+     - -140.9
+     - met
+     - 9 edges
+     - 817
+     - -
+     - clock_tree_and_routing
+   * - Regfile pairs on the 0.432 um pitch (165bd17)
+     - oilbird_ctm
+     - GDS
+     - -273.6
+     - -218.6
+     - met
+     - 68 edges
+     - 0
+     - -
+     - clock_tree_and_routing
 
 Function runs
 -------------
