@@ -89,3 +89,29 @@ driver = "BUFx4_ASAP7_75t_R"
 [[timing.port]]
 name = "scan_en"
 driver = "BUFx4_ASAP7_75t_R"
+
+# Crossings between clk_ingest and clk_core, all inside the ingest FIFOs and the reset logic
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo*.consumed_gray", "u_fifo*.packet_gray", "u_fifo*.read_gray"]
+reason = "Gray-coded counts of each ingest FIFO, every bit into a two-stage synchronizer of the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo*.length_entry"]
+to = ["u_fifo*.packet_length", "u_fifo*.packet_overlong", "u_fifo*.remaining"]
+reason = "the packet lengths are written on the ingest side and read on the core side only after the synchronized count of completed packets has passed the entry, so the entry holds still while it is read"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ingest_n"]
+to = ["u_reset.u_ingest_in_core.stage1", "u_reset.u_ingest_in_core.stage2", "u_reset.u_ingest_in_ingest.stage1", "u_reset.u_ingest_in_ingest.stage2"]
+modes = ["func"]
+reason = "the ingest reset pin enters only the reset synchronizers of both clocks; the logic takes their registered outputs"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_reset.u_core_in_core.stage1", "u_reset.u_core_in_core.stage2", "u_reset.u_core_in_ingest.stage1", "u_reset.u_core_in_ingest.stage2"]
+modes = ["func"]
+reason = "the core reset pin enters only the reset synchronizers of both clocks; the logic takes their registered outputs"
