@@ -17,6 +17,7 @@ all: part-place
 include tools/tools.mk
 include flow/partition.mk
 -include flow/top.mk
+include checks/targets.mk
 include tools/equiv.mk
 include tools/sim.mk
 include checks/flat.mk
@@ -88,7 +89,7 @@ signoff-top: top-final
 	signoff run signoff/oilbird_ctm.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 
 # The project's own checks of what sign-off does not measure, each run even after one fails
-OWN_CHECKS ?= scan-shift-part scan-shift-top reset-xcheck flat-timing clock-targets
+OWN_CHECKS ?= scan-shift-part scan-shift-top reset-xcheck flat-timing clock-targets checks
 
 own-checks:
 	@status=0; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { status=1; echo "own check $$check: FAIL"; }; done; exit $$status
