@@ -66,7 +66,8 @@ for {set bank 0} {$bank < 8} {incr bank} {
     if {abs($west_y - $east_y) > 0.001} { miss "bank $bank halves at different heights" }
     set facing [expr {$east_x1 - $west_x2}]
     if {abs($facing - $channel) > 0.01} { miss [format "bank %d channel %.3f um, not %.1f" $bank $facing $channel] }
-    if {$west_y > [um [$core yMin]] + 42.0 + 0.01} { miss "bank $bank lies off the south edge" }
+    # the upper macro row stands one macro height and the 2.16 um row gap above the lower one
+    if {$west_y > [um [$core yMin]] + 42.0 + 2.16 + 0.01} { miss "bank $bank lies off the south edge" }
     lappend gaps [list $west_y $west_x1 $east_x2]
 }
 
