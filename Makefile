@@ -92,7 +92,7 @@ signoff-top: top-final
 OWN_CHECKS ?= scan-shift-part scan-shift-top reset-xcheck flat-timing clock-targets checks
 
 own-checks:
-	@status=0; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { status=1; echo "own check $$check: FAIL"; }; done; exit $$status
+	@status=0; for check in $(OWN_CHECKS); do $(MAKE) -k --no-print-directory $$check || { status=1; echo "own check $$check: FAIL"; }; done; exit $$status
 
 # Hand-off views of both levels: GDS, LEF, Liberty of each corner, netlist, SPEF and SDC
 HANDOFF := $(BUILD)/handoff
