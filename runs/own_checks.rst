@@ -233,6 +233,46 @@ CHECK_PART_DB=build/checks/placed/ctm_partition/5_place.odb`` and ``N`` for
 
 The top-level idle check failed on its own, as shown above.
 
+Readings on the routed layouts
+------------------------------
+
+``make checks`` on the final layouts of the build of commit 225f5b5 (the
+same layouts that sign-off judged), with parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - ``ctm_partition``
+     - ``oilbird_ctm``
+   * - Utilization at the floorplan
+     - 63%, held to +/- 1 point (partition only)
+     - 62.8%
+     - 68.4%, no target
+   * - Utilization routed
+     - reported only
+     - 69.8%
+     - 71.9%
+   * - Hold buffers
+     - under 7% of cell area
+     - 2,065, 169.8 um2, 2.26%
+     - 19,887, 1,606.6 um2, **10.39%, fails**
+   * - SLVT cells
+     - at most 32%
+     - 8,682 of 54,499 (15.9%)
+     - none of 110,114
+   * - Idle cell power against full load, TT
+     - at most 15%
+     - 0.204 mW against 36.951 mW (0.6%)
+     - 26.505 mW against 247.463 mW (10.7%)
+
+The top's hold buffers pad paths between registers whose clocks arrive far
+apart: the top's gated branches come up to 200 ps after its other registers
+(see the clock-tree record). The idle figure at the top fell from 18.4% at
+placement to 10.7% routed, because the full-load power grew with the clock
+tree and the wires far more than the idle power did.
+
 Not checked
 -----------
 

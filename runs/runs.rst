@@ -236,6 +236,18 @@ Function runs
    * - Mutants after the added tests
      - top 26 of 30 and 19 of 20; partition 27 of 30 and 19 of 20
      - first_integration
+   * - Sign-off of ctm_partition, routed (262afe9 flow)
+     - SIGNOFF PASS, 27 checks passed
+     - signoff_ctm_partition.txt
+   * - Sign-off of oilbird_ctm, routed (165bd17 flow, crossings listed)
+     - fails slack, electrical and clocks; power and IR cannot run (locked macro power at the top); the rest passes
+     - signoff_oilbird_ctm.txt
+   * - Scan shift, every chain
+     - partition 12 chains, top 64 chains, flush and pattern pass
+     - scan_and_reset_checks
+   * - Four-state reset
+     - no control output unknown after reset
+     - scan_and_reset_checks
    * - Protocol models
      - messages 15.7 million states in 145 s, scheduler 2.3 million in 25 s, no error; each seeded fault caught
      - the protocol model notes in doc/

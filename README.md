@@ -8,7 +8,7 @@ four polarizations to one of four 256-bit output ports. It is built in ASAP7 at
 1.41 GHz as a top level, `oilbird_ctm`, holding one hardened partition,
 `ctm_partition`, placed four times (one per polarization), with 72 SRAMs in all.
 
-![Placed top level](runs/oilbird_ctm_placed.png)
+![Routed top level](runs/oilbird_ctm_routed.png)
 
 The specification is in [doc/interface.rst](doc/interface.rst) (ports, formats,
 registers and the outcome wherever requests meet) and [doc/plan.rst](doc/plan.rst)
@@ -19,39 +19,47 @@ registers and the outcome wherever requests meet) and [doc/plan.rst](doc/plan.rs
 
 ## Status
 
-The figures come from commit 89e7eda and the runs named beside them
-(records in [runs/](runs/runs.rst)). Nothing is signed off yet: no level has
-a clock tree, a detailed route or a sign-off run, so the sign-off command has
-not judged timing, power, IR drop, DRC or LVS. Open items stand in
-`signoff/pending`.
+Both levels are routed at full size to GDS. The partition is signed off
+(SIGNOFF PASS). The top is not: its setup misses by about 270 ps, and its
+clock insertion, skew across levels and clock slew miss their targets. Every
+miss stands in `signoff/pending` with its figure. The RTL is frozen at commit
+c44a928. The figures come from the build of commit 225f5b5 and the runs named
+beside them (records in [runs/](runs/runs.rst)).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| Core clock | 709 ps at SS, 5% OCV, 21 ps uncertainty | partition: WNS +0.3 ps at placement, ideal clocks | partition_placement |
-| | | top: WNS -79 ps at placement with wires estimated on M6 and M7, -226 ps by the flow gate's estimate with the platform's mean wire, -236 ps at global route (open) | top_placement |
-| Ingest clock | 800 ps | top: WNS +74.7 ps at placement, +5.3 ps by the flow gate | top_placement |
+| Core clock, partition | 709 ps at SS, 5% OCV, 21 ps uncertainty | setup +1.1 ps, hold +11.3 ps at FF and +21.2 ps at SS | partition sign-off |
+| Core clock, top | as above | setup -316 ps at SS in sign-off (2,008 endpoints), -85 ps at TT; -274 ps by the flow's own extraction; hold -13 ps at FF on five scan-in port paths (open) | top sign-off, clock_tree_and_routing |
+| Ingest clock | 800 ps | top: +49.7 ps by the flow gate on the routed top | flow gate |
+| Flat timing across levels | setup and hold met | setup -273.6 ps (top) and -63.2 ps (u_part2), hold -6.6 ps SS and -8.7 ps FF at the top's ports (open) | make flat-timing |
+| Clock insertion | at most 650 ps | partition 285 ps behind its pin; 1,006 ps at SS and 763 ps at TT across levels (open) | make clock-targets |
+| Clock skew | 60 ps in a partition, 120 ps across levels | 31.9 ps in each copy; 209 ps at SS across levels (open) | make clock-targets |
+| Clock slew | 90 ps at every clock-tree pin | partition 47 ps; top 121 ps (clk_core) and 128 ps (clk_ingest) on three branch nets (open) | make clock-targets |
+| Data slew | 120 ps (90 flight), repaired to 85 ps | partition 6 nets over 85 ps, 4 over 90 ps; top 52 and 15 (clock-tree nets counted too) | flow reports |
+| Static IR drop | 1.0% partition, 2.0% top | partition 0.35%; top not measured, since the locked limits give a macro power to a macro that only the partition holds (open) | partition sign-off, top sign-off |
+| Hold buffers | under 7% of cell area | partition 2.26%; top 10.39% (19,887 buffers, open) | make checks |
+| SLVT share | at most 32% of cells | partition 15.9%; top 0% | make checks |
+| Idle power | at most 15% of full load | partition 0.6%; top 10.7% (the top and all four partitions as routed netlists); cells at TT | make checks |
+| Utilization | 63% starting (partition) | 62.8% at the floorplan, 69.8% routed; top 68.4% and 71.9% (no target) | make checks |
+| Scan | every chain shifts | partition 12 chains, top 64 chains pass flush and pattern | make scan-shift-part, scan-shift-top |
+| Reset | no control output unknown after reset | passes | make reset-xcheck |
 | Sustained rate | at least 99% (4-bit, 8 lanes) | 99.93% | bench, workload |
-| Bypass | link-bound, no beat lost | passes | bench, bypass |
-| Testbench | every run passes | 12 of 12 in Verilator and in the simulator | bench |
-| Mutants | 85% of 30, 70% of 20 in control | top 27/30 and 19/20, partition 27/30 and 19/20 | CI of f0f8f4b |
-| Coverage (from RTL freeze on) | 90% of lines and branches | lines 99.0%, branches 97.8% at the top, all runs (not yet in CI; no RTL freeze) | sign-off coverage check, commit 7d8e676 |
-| Protocol models | no error within five minutes | no error; 145 s and 25 s | make model |
-| Equivalence of the placed netlists | proved | both levels proved equal to their RTL | CI |
-| Cells, partition | 62,000 planned, 124,000 ceiling | 39,507 at synthesis (LANES = 8) | partition_placement |
-| Cells, top | 30,000 planned, 60,000 ceiling | 59,463 at synthesis, twice the plan (register slices) | top_placement |
-| Partition utilization | 63% at the start | 63.0% at the floorplan, 69% placed | partition_placement |
-| Scan | chains of at most 1,000 flops in one domain | partition 12 of 701, top 14 core and 2 ingest | floorplan checks |
-| Data slew | 120 ps (90 flight), repaired to 85 ps | partition: 1 net over 85 ps and 90 ps (91.9 ps); top: 0 electrical faults | partition_placement |
-| Setup and hold after the tree, insertion, skew, clock slew | 650 ps, 60 and 120 ps, 90 ps | not measured: no clock tree yet | |
-| Hold buffers, SLVT share, idle power, IR drop | 7%, 32%, 15%, 1% and 2% | not measured: no routed layout yet | |
+| Testbench | every run passes | 12 of 12, in Verilator and the simulator; on the routed netlists in sign-off | bench, gatesim |
+| Coverage | 90% of lines and branches | 98.9% of lines and 96.8% of branches; no exclusion; passes at both levels | sign-off of each level |
+| Mutants | 85% of 30, 70% of 20 in control | partition 90% and 95%; top passes | sign-off of each level |
+| Equivalence | routed netlists equal to the RTL | both proved EQUIVALENT by make part-equiv and top-equiv (18 s each), and the partition in sign-off | CI |
+| Router faults and DRC | none | partition 0 and 0; top 0 router faults and the sign-off routing check passes; the top's DRC was still running at this commit | sign-off |
+| Cells | 62,000 per partition and 30,000 at the top, planned | 39,491 and 59,463 at synthesis; 54,499 placed in a partition | sign-off |
 | Flight ECO | both revisions sign off | not started | |
 
-Closed: the specification, the plan and its review table, both protocol
-models, the full-size RTL, the reference model and testbench, mutants at both
-levels, both levels placed at full size with scan, the floorplan and flow
-checks, and equivalence of the placed netlists. Open: the top's placed timing
-(-79 ps against -35 ps at placement, -236 ps at global route), the clock trees, routing, GDS, sign-off of either
-level, coverage and RTL freeze, the hand-off views and the flight ECO.
+Closed: the specification and its review, both protocol models, the full-size
+RTL and its testbench, the partition from synthesis to GDS with SIGNOFF PASS,
+the top routed to GDS merged with the partitions' GDS, the scan shift and
+four-state reset checks, the flat-timing and clock-target scripts, the
+hand-off views, coverage in CI and RTL freeze. Open: the top's setup, the
+clock insertion, skew and slew across levels, the flat hold at the top's
+ports, the top's sign-off items listed in `signoff/pending`, and the flight
+ECO.
 
 ## Building and testing
 
@@ -59,25 +67,30 @@ The test command, which CI runs on every landing, is
 
     make -k ci
 
-It runs the sign-off command's lock, design and bench checks at both levels, the
-layout flow at full size as far as each level goes, the early sign-off of each
-placed level, the floorplan and scan checks, the flow gate (slack, constraints,
-macros, supplies, routing) and the equivalence of the placed netlists against the
-RTL. Other targets:
+It runs the sign-off command's lock, design, bench, mutants and coverage checks
+at both levels, the layout flow at full size through detailed routing and the
+final views at both levels, the early sign-off of each placed level, the
+floorplan and scan checks, the flow gate (slack, constraints, macros, supplies,
+routing) on the routed levels and the equivalence of the routed netlists
+against the RTL. Other targets:
 
 | target | what it does |
 |---|---|
+| `make signoff` | every level rebuilt to GDS and judged by `signoff run`, one at a time, then the own checks and the hand-off views; fails where any fails |
+| `make own-checks` | scan shift, four-state reset, flat timing, clock targets, utilization, hold-buffer area, SLVT share and idle power |
+| `make handoff` | GDS, LEF, Liberty of each corner, netlist, SPEF and SDC of both levels in `build/handoff/` |
 | `make bench` | the testbench's runs in Verilator |
 | `make bench-sim` | the same runs in the four-state simulator |
 | `make model` | the two protocol models (installs rumur; outside CI) |
-| `make part-place`, `make top-place` | each level through placement, one checkpoint a stage under `build/` |
-| `make part-abstract` | the partition's LEF and one Liberty view per corner for the top |
-| `make part-check`, `make top-check` | floorplan and scan targets of the placed level |
+| `make part-final`, `make top-final` | each level to GDS, one checkpoint a stage under `build/` |
+| `make part-abstract`, `make top-abstract` | a level's LEF and one Liberty view a corner |
 | `make part-gate`, `make top-gate` | slack, constraints, macros and supplies against `signoff/pending` |
-| `make part-equiv`, `make top-equiv` | equivalence of the placed netlist against the RTL |
+| `make part-equiv`, `make top-equiv` | equivalence of the routed netlist against the RTL |
 
-A stage is redone when the content of its inputs changes. `build/` may be a link
-to a cache folder; CI starts with it empty.
+A stage is redone when the content of its inputs changes. The layout stages
+run with four threads (`THREADS`), and their results repeat at that count;
+another count rebuilds every stage. `build/` may be a link to a cache folder;
+CI starts with it empty.
 
 ## Tools
 
@@ -92,13 +105,14 @@ off.
 | folder | contents |
 |---|---|
 | `rtl/` | the RTL, one module per file; `rtl/macros/` holds the SRAM models for simulation |
-| `tb/` | the self-checking top-level testbench and its run script |
+| `tb/` | the self-checking top-level testbench, its run script and the reset bench |
 | `model/` | the reference model, the case generator and the protocol models |
 | `tests/cases/` | generated test inputs and expected outputs |
 | `constraints/` | SDC by level and mode |
-| `flow/` | the layout scripts, one per stage, and the checks |
+| `flow/` | the layout scripts, one per stage, and the flow's own checks |
+| `checks/` | the project's checks of what sign-off does not measure |
 | `tools/` | everything that names the tools |
 | `signoff/` | sign-off configurations, locked limits and open items |
 | `designs/` | the design descriptions that sign-off reads |
-| `runs/` | the table of runs and the records of runs that decided something |
+| `runs/` | the table of runs, the records of runs that decided something, sign-off excerpts and figures |
 | `doc/` | specification, plan, review and integration notes |
