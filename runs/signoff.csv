@@ -16,3 +16,21 @@ ctm_partition,setup_slack_ns,0.00113
 ctm_partition,synth_cells,39491
 ctm_partition,timed_endpoints,36684
 ctm_partition,wire_length_um,405378
+oilbird_ctm,bench_idle_end_ns,2720.21
+oilbird_ctm,bench_idle_start_ns,1656.71
+oilbird_ctm,bench_load_end_ns,1514.2
+oilbird_ctm,bench_load_start_ns,425.175
+oilbird_ctm,bench_sustained_rate_pct,99.93
+oilbird_ctm,cell_area_um2,15469.3
+oilbird_ctm,core_area_um2,182260
+oilbird_ctm,die_area_um2,184240
+oilbird_ctm,excepted_endpoints,832
+oilbird_ctm,exceptions,18
+oilbird_ctm,hold_slack_ns,-0.013235
+oilbird_ctm,max_delays_ns,0.709
+oilbird_ctm,multicycles,3
+oilbird_ctm,period_ns,0.709
+oilbird_ctm,setup_slack_ns,-0.316478
+oilbird_ctm,synth_cells,60481
+oilbird_ctm,timed_endpoints,67234
+oilbird_ctm,wire_length_um,1.49199e+06

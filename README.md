@@ -20,8 +20,10 @@ registers and the outcome wherever requests meet) and [doc/plan.rst](doc/plan.rs
 ## Status
 
 Both levels are routed at full size to GDS. The partition is signed off
-(SIGNOFF PASS). The top is not: its setup misses by about 270 ps, and its
-clock insertion, skew across levels and clock slew miss their targets. Every
+(SIGNOFF PASS). The top is not (SIGNOFF FAIL: 24 checks pass, and slack,
+clocks, electrical, power and IR fail): its setup misses by about 300 ps, its
+clock insertion, skew across levels and clock slew miss their targets, and its
+power and IR drop cannot be measured under the locked limits. Every
 miss stands in `signoff/pending` with its figure. The RTL is frozen at commit
 c44a928. The figures come from the build of commit 225f5b5 and the runs named
 beside them (records in [runs/](runs/runs.rst)).
@@ -48,7 +50,7 @@ beside them (records in [runs/](runs/runs.rst)).
 | Coverage | 90% of lines and branches | 98.9% of lines and 96.8% of branches; no exclusion; passes at both levels | sign-off of each level |
 | Mutants | 85% of 30, 70% of 20 in control | partition 90% and 95%; top passes | sign-off of each level |
 | Equivalence | routed netlists equal to the RTL | both proved EQUIVALENT by make part-equiv and top-equiv (18 s each), and the partition in sign-off | CI |
-| Router faults and DRC | none | partition 0 and 0; top 0 router faults and the sign-off routing check passes; the top's DRC was still running at this commit | sign-off |
+| Router faults and DRC | none | partition 0 and 0; top 0 router faults, DRC passes on the 376 of 1,880 windows that the command samples | sign-off of each level |
 | Cells | 62,000 per partition and 30,000 at the top, planned | 39,491 and 59,463 at synthesis; 54,499 placed in a partition | sign-off |
 | Flight ECO | both revisions sign off | not started | |
 
