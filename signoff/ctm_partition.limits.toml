@@ -26,3 +26,7 @@ macro_mw.fakeram_256x64 = 3.0
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+[[goal]]
+figure = "die_area_um2"
+max = 28400

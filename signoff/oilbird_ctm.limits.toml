@@ -44,7 +44,6 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
 [power]
-macro_mw.fakeram_256x64 = 3.0
 macro_mw.fakeregfile_128x64 = 2.0
 
 [routing]
