@@ -16,6 +16,7 @@ all: part-place
 
 include tools/tools.mk
 include flow/partition.mk
+include flow/partition_flight.mk
 -include flow/top.mk
 include checks/targets.mk
 include tools/equiv.mk

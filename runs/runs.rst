@@ -211,6 +211,16 @@ route's edges over the capacity left after the layer adjustment.
      - 0
      - -
      - clock_tree_and_routing
+   * - Flight ECO on the routed base, 10 ps hold uncertainty and 90 ps data slew
+     - ctm_partition
+     - GDS, flight sign-off checks pass (partial run)
+     - +1.1
+     - 0
+     - +6.3 FF
+     - 3 edges
+     - 0
+     - 7,521
+     - eco_flight_partition
 
 Function runs
 -------------
