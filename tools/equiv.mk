@@ -39,6 +39,19 @@ part-equiv: $(PART_NETLIST) $(SYNTH_DIR)/$(PART).v tools/eqcheck_partition.yaml 
 	$(call eq_job,tools/eqcheck_partition.yaml,$(PART_EQ_LIBS)) > $$work/job.yaml; \
 	set +e; $(call eq_run,$$work,$(CURDIR)/$(PART_BUILD)/logs/eqcheck.time)
 
+# partition, flight revision: the ECO's netlist against the same frozen RTL
+.PHONY: part-flight-equiv
+FLIGHT_NETLIST ?= $(FLIGHT_BUILD)/final/$(PART).v
+
+part-flight-equiv: $(FLIGHT_NETLIST) $(SYNTH_DIR)/$(PART).v tools/eqcheck_partition.yaml tools/eqcheck_drop_ports.py
+	@set -e; mkdir -p $(FLIGHT_BUILD)/logs; work=$$(realpath -m $(FLIGHT_BUILD))/eqcheck; rm -rf $$work; mkdir -p $$work/in; \
+	$(REF_TOOL) --top $(PART) $(addprefix --lib ,$(PART_EQ_LIBS)) --remove-port scan_out \
+	  --findings $$work/in/ref.findings -o $$work/in/ref.v $(PART_RTL) > $$work/ref.log 2>&1 || { tail -n 20 $$work/ref.log; exit 1; }; \
+	python3 tools/eqcheck_drop_ports.py $(FLIGHT_NETLIST) $$work/in/net.v scan_out; \
+	cp -r $(SYNTH_DIR)/stages $$work/in/stages; \
+	$(call eq_job,tools/eqcheck_partition.yaml,$(PART_EQ_LIBS)) > $$work/job.yaml; \
+	set +e; $(call eq_run,$$work,$(CURDIR)/$(FLIGHT_BUILD)/logs/eqcheck.time)
+
 # top: two clocks, the partitions and regfiles compared at their pins
 ifdef TOP_BUILD
 TOP_NETLIST ?= $(TOP_BUILD)/final/$(TOP).v
