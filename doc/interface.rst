@@ -486,11 +486,11 @@ Test mode
      - 1
      - Scan shift enable. Held at 0 in functional mode.
    * - ``scan_in``
-     - 64
-     - Chain inputs. Bits 12i to 12i+11 feed partition i, bits 48 to 61 the
-       top's core chains and bits 62 and 63 the top's ingest chains.
+     - 68
+     - Chain inputs. Bits 12i to 12i+11 feed partition i, bits 48 to 65 the
+       top's core chains and bits 66 and 67 the top's ingest chains.
    * - ``scan_out``
-     - 64
+     - 68
      - Chain outputs, numbered as ``scan_in``.
 
 Chains are stitched after synthesis. Each stays within one clock domain, with

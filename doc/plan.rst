@@ -44,13 +44,14 @@ crossbar gathers block b of all four polarizations for output port b.
        fill transfers for dropped pulses, status requests and the link's drop
        counter.
    * - top
-     - ``ctm_link_switch``
+     - ``ctm_link_switch``, ``ctm_link_hop`` (x4)
      - Offers each partition whole packets of its base tile and the next,
-       round-robin between the eligible links.
+       round-robin between the eligible links. Each link reaches the other
+       strip through a hop of four credited entries.
    * - top
      - ``ctm_crossbar``, ``ctm_out_stage`` (x4)
      - One arbiter per port that grants only blocks of the port's current
-       tile, status responses on port 0 between blocks, skid buffers.
+       tile, status responses on port 0 between blocks, output registers.
    * - top
      - ``ctm_reset_ctrl``
      - Reset synchronizers for both domains, the registered holds and the
@@ -335,6 +336,89 @@ to about 395 ps once the 5% derate is added, so the long strip nets should be
 routed on M6 and M7, or buffered with LVT cells, which brings them to about
 330 ps.
 
+Pipelining at the top
+---------------------
+
+A hop between the strips is 300 to 450 um of buffered wire, and at about
+100 ps per 100 um it takes most of a cycle by itself. Every such hop therefore
+runs from a flop to a flop, with no mux or gate at either end beyond the
+capturing flop's own hold mux and reset, which local flops drive. The
+crossbar's arbiters decide on registered terms, and the ``out*`` pins come
+straight from flops.
+
+Each parser hands its packets over from an output register with a skid
+register behind it (``ctm_link_slice``). The output register feeds the two
+arbiters in its own strip and also drives the wire to the other strip. There
+each link has a hop (``ctm_link_hop``) of four entries beside the far
+arbiters, and the sender keeps a credit for each entry. The slice decides one
+cycle ahead to send a word, when a credit is free, so the word, its two
+requests and one valid bit per entry all leave flops. The entries load
+whenever they are free and take the word only when their valid bit comes. When
+an arbiter takes an entry, its credit goes back through a flop at each end.
+From a send to the next send on the same credit takes four cycles, so four
+entries keep a packet at one word a cycle. A far arbiter then picks among its
+two links' slices and two hops' heads, all local flops.
+
+The order on a link stays as in the frozen RTL. A far packet leaves the link
+only when its first word may enter the partition (its tile is in the window),
+exactly as it would have been granted there. A packet for the link's own strip
+is offered only once every far word has been taken and every credit is back,
+so it never reaches its partition ahead of a far packet sent before it on the
+same link. For example, if link 0 sends a packet to ``u_part2`` and then one to
+``u_part0``, the second waits at the slice until ``u_part2``'s arbiter has
+taken the last word of the first from the hop, and two cycles more for the
+credit to come back.
+
+The crossbar puts a next register between each partition's landing slice and
+its head register. With each of them it registers, for every port, whether
+its beat may start a block there, formed against the port's tile and sent
+polarizations as registered one cycle earlier. A port picks between a
+partition's next and head terms by the head's own load, so it still takes a
+block in the cycle after the previous one ends, even from a partition that is
+just ending a block on another port. The terms see the port's state one cycle
+late, which matters only in the first cycle of a block, and every data block is
+32 beats or more. Each output stage is an output register with a skid
+register, so the ``out*`` pins come straight from flops. ``out*_valid`` is a
+flop that holds the core hold of the next cycle, so it falls on the same edge
+as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Cycles added
+   * - Ingest to a partition in the link's own strip
+     - 0
+   * - Ingest to a partition in the other strip
+     - 2 for a packet's first word when it goes straight into the output
+       register, 1 when it comes from the skid register, and the packet's
+       other words follow one a cycle
+   * - Packet after a far packet on the same link
+     - waits until the far packet's last word has been taken, and 2 more
+       cycles for its credit
+   * - Partition output to the ``out*`` pins
+     - 1 (the next register)
+   * - Status response to ``out0``
+     - 0
+
+The change added 3,804 flops at synthesis, all in the core domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Flops added
+   * - ``ctm_link_hop`` (x4)
+     - 2,676
+   * - ``ctm_crossbar``, next registers and terms
+     - 1,144
+   * - ``ctm_crossbar``, registered port state
+     - 48
+   * - ``ctm_link_slice`` (x4), no output select copies
+     - -32
+   * - ``ctm_out_stage`` (x4) and the top's hold copies
+     - -32
+
 Read path
 ---------
 
@@ -481,9 +565,9 @@ Edge      Ports                                                       Pins
 ========  ==========================================================  =====
 West      ``ingest0`` to ``ingest3`` (131 each)                       524
 East      ``out0`` to ``out3`` (277 each) and ``out0_status``         1,109
-South     clocks, resets, ``scan_en``, ``scan_in``, ``scan_out``      133
+South     clocks, resets, ``scan_en``, ``scan_in``, ``scan_out``      141
 North     none                                                        0
-Total                                                                 1,766
+Total                                                                 1,774
 ========  ==========================================================  =====
 
 At 0.192 um a link's 131 pins take 25 um, which fits beside its FIFO within
@@ -583,13 +667,16 @@ and never end on a synchronizer's first stage.
 Level                Chains  Top ``scan_in`` bits    Domain      Flops at most
 ===================  ======  ======================  ==========  ============
 ``ctm_partition`` i  12      12i to 12i+11           core        12,000
-``oilbird_ctm``      14      48 to 61                core        14,000
-``oilbird_ctm``      2       62 and 63               ingest      2,000
+``oilbird_ctm``      18      48 to 65                core        18,000
+``oilbird_ctm``      2       66 and 67               ingest      2,000
 ===================  ======  ======================  ==========  ============
 
 The first plan had eight chains a partition and six core chains at the top.
 First synthesis gave 8,405 flops in a partition and about 9,500 core flops at
-the top, which did not fit, so the chains were widened to the figures above.
+the top, which did not fit, so the chains were widened to 14 core chains. The
+pipelining of the top's long hops (see Pipelining at the top) brought the
+top's core flops from 13,840 to 17,644, so the top now has 18 core chains of
+at most 981 flops and the scan ports are 68 bits wide.
 
 Each partition's chains are brought straight to top pins, so no chain crosses
 a level or a domain and none needs a lockup latch. At first synthesis we
@@ -739,9 +826,11 @@ The routed runs changed two more. The clock insertion is about 770 ps at SS
 at both levels' registers, against the 550 ps planned: the trunk takes about
 300 ps to the partition pins and the top's trees 400 to 450 ps behind it,
 because the top's registers spread over the whole die. The partition alone
-meets every target and signs off. The top misses setup by about 270 ps, most
+meets every target and signs off. The top missed setup by about 270 ps, most
 of it on the hops from a parser in one strip to the link switch's arbiter of a
-partition in the other strip, which the RTL still closes in one cycle.
+partition in the other strip, which the frozen RTL closed in one cycle. The
+RTL now pipelines those hops and the crossbar's decisions (see Pipelining at
+the top). The top has not been laid out again since.
 
 RTL freeze
 ----------
@@ -749,6 +838,8 @@ RTL freeze
 The RTL is frozen at commit c44a928, the last commit that changed ``rtl/``.
 The routed runs of both levels, the sign-off runs and the coverage figures
 come from that RTL. A later change needs a reason from a report, a review or
-a failing test, and its own record. The first such reason is already known:
-the top's timing report asks for a two-entry slice on each link's copy for the
-far strip, with two more core scan chains for its flops.
+a failing test, and its own record. The first such change came from the top's
+timing report. It pipelines the hops between the strips, the crossbar's grant
+decisions and the output stages, and widens the top's scan ports for four
+more core chains (section Pipelining at the top, and the run record of the
+top's pipelining).

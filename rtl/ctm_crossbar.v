@@ -1,10 +1,11 @@
 // Block-granular crossbar from the four partitions to the four output ports.
 // Each port's arbiter grants only a partition whose head beat starts a block for this port
 // and for the port's current tile, holds the grant to the block's last beat, and moves to the
-// next tile once all four polarizations have passed. Requests look at the beat that each head
-// register holds after the edge, so a port takes the next block in the cycle after the last
-// beat of the previous one, even when that block comes from a partition that is just ending a
-// block on another port. On port 0 a waiting status response goes ahead of the next block.
+// next tile once all four polarizations have passed. Behind each partition's landing slice
+// sit a next and a head register, each with a registered term per port that says whether its
+// beat may start a block there, so a port picks among flops and still takes the next block in
+// the cycle after the last beat of the previous one. On port 0 a waiting status response goes
+// ahead of the next block.
 module ctm_crossbar (
     input  wire          clk,
     input  wire          rst_n,
@@ -30,21 +31,20 @@ module ctm_crossbar (
     localparam PART_WIDTH = 277;
     localparam PORT_WIDTH = 276;
 
-    // Partition port registers
+    // Registered port state that the partitions' terms are formed against (the tile that a
+    // port serves and the polarizations that it has sent once its open block has passed)
+    wire [7:0] port_tile [0:3];
+    wire [3:0] port_sent [0:3];
+
+    // Partition head registers, and the terms that the ports pick from
     wire [3:0]            head_valid;
-    wire [3:0]            head_ready;
+    wire [3:0]            head_pop;
+    wire [3:0]            head_take;
     wire [PART_WIDTH-1:0] head_word [0:3];
     wire [3:0]            head_last;
     wire [1:0]            head_pol [0:3];
-
-    wire [1:0]            head_block [0:3];
-    wire [7:0]            head_tile [0:3];
-
-    wire [3:0]            landing_take;
-    wire [3:0]            landing_present;
-    wire [1:0]            landing_block [0:3];
-    wire [7:0]            landing_tile [0:3];
-    wire [1:0]            landing_pol [0:3];
+    wire [3:0]            head_request [0:3];
+    wire [3:0]            next_request [0:3];
 
     genvar part;
     generate
@@ -93,40 +93,85 @@ module ctm_crossbar (
                 .out_data  (landing_word)
             );
 
-            // A head register follows the landing register, so the beat that the arbiters
-            // look ahead to is always in a local flop and the wires from the partitions
-            // still end in registers.
+            // Next and head registers. A beat reaches the head register one cycle after the
+            // landing slice, so the terms of the beat behind the head are always in flops by
+            // the time the head's last beat leaves.
+            reg                  next_valid;
+            reg [PART_WIDTH-1:0] next_word;
+            reg [3:0]            next_request_q;
             reg                  head_valid_q;
             reg [PART_WIDTH-1:0] head_word_q;
+            reg [3:0]            head_request_q;
 
-            assign landing_ready = head_ready[part] | ~head_valid_q;
+            wire take_head = ~head_valid_q | head_pop[part];
+            wire take_next = ~next_valid | take_head;
+
+            assign landing_ready = take_next;
 
             always @(posedge clk) begin
                 if (!rst_n) begin
+                    next_valid <= 1'b0;
                     head_valid_q <= 1'b0;
-                end else if (landing_ready) begin
-                    head_valid_q <= landing_valid;
+                end else begin
+                    if (take_next) begin
+                        next_valid <= landing_valid;
+                    end
+                    if (take_head) begin
+                        head_valid_q <= next_valid;
+                    end
                 end
             end
 
             always @(posedge clk) begin
-                if (landing_ready) begin
-                    head_word_q <= landing_word;
+                if (take_next) begin
+                    next_word <= landing_word;
+                end
+                if (take_head) begin
+                    head_word_q <= next_word;
+                end
+            end
+
+            // A beat may start a block on a port when the block is for that port, of the tile
+            // that the port serves once its open block has passed, and of a polarization not
+            // yet sent in that tile
+            wire [3:0] landing_eligible;
+            wire [3:0] next_eligible;
+            wire [3:0] head_eligible;
+
+            genvar term;
+            for (term = 0; term < 4; term = term + 1) begin : g_term
+                assign landing_eligible[term] = landing_valid
+                                              & (landing_word[258:257] == term)
+                                              & (landing_word[266:259] == port_tile[term])
+                                              & ~port_sent[term][landing_word[268:267]];
+                assign next_eligible[term] = next_valid
+                                           & (next_word[258:257] == term)
+                                           & (next_word[266:259] == port_tile[term])
+                                           & ~port_sent[term][next_word[268:267]];
+                assign head_eligible[term] = head_valid_q
+                                           & (head_word_q[258:257] == term)
+                                           & (head_word_q[266:259] == port_tile[term])
+                                           & ~port_sent[term][head_word_q[268:267]];
+            end
+
+            // Each term describes the beat that its register holds after the edge
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    next_request_q <= 4'd0;
+                    head_request_q <= 4'd0;
+                end else begin
+                    next_request_q <= take_next ? landing_eligible : next_eligible;
+                    head_request_q <= take_head ? next_eligible : head_eligible;
                 end
             end
 
             assign head_valid[part] = head_valid_q;
+            assign head_take[part] = take_head;
             assign head_word[part] = head_word_q;
-            assign landing_take[part] = landing_ready;
-            assign landing_present[part] = landing_valid;
-            assign landing_block[part] = landing_word[258:257];
-            assign landing_tile[part] = landing_word[266:259];
-            assign landing_pol[part] = landing_word[268:267];
-
-            assign head_last[part] = head_word[part][256];
-            assign head_pol[part] = head_word[part][268:267];
-            assign head_block[part] = head_word[part][258:257];
-            assign head_tile[part] = head_word[part][266:259];
+            assign head_request[part] = head_request_q;
+            assign next_request[part] = next_request_q;
+            assign head_last[part] = head_word_q[256];
+            assign head_pol[part] = head_word_q[268:267];
         end
     endgenerate
 
@@ -142,6 +187,8 @@ module ctm_crossbar (
             reg [7:0] tile;
             reg [7:0] tile_next;
             reg [3:0] sent;
+            reg [7:0] tile_wanted;
+            reg [3:0] sent_wanted;
 
             wire       block_open = grant != 4'd0;
             wire       busy = block_open | status_grant;
@@ -150,35 +197,40 @@ module ctm_crossbar (
             wire       transfer = current_valid & port_ready[port];
             wire       block_end = transfer & current_last;
 
-            // Tile state once the current block has passed. The granted head's pol is
-            // only used at the block's last transfer, when that head is valid.
+            // Tile state once the open block has passed. The granted head's pol is steady
+            // through its block.
             wire [1:0] current_pol = ({2{grant[0]}} & head_pol[0])
                                    | ({2{grant[1]}} & head_pol[1])
                                    | ({2{grant[2]}} & head_pol[2])
                                    | ({2{grant[3]}} & head_pol[3]);
-            wire [3:0] sent_after = sent | (4'd1 << current_pol);
+            wire [3:0] sent_after = sent | (block_open ? (4'd1 << current_pol) : 4'd0);
             wire       tile_done = block_open & (sent_after == 4'hF);
-            wire [3:0] want_sent = tile_done ? 4'h0 : (block_open ? sent_after : sent);
+            wire [3:0] want_sent = tile_done ? 4'h0 : sent_after;
 
-            // Requests are formed for both beats that a head can hold after the edge, the
-            // landing register's and its own, and the head's ready picks one late. The
-            // comparisons then stay off the path from the output stages' readies.
-            reg [3:0] landing_request;
-            reg [3:0] head_request;
+            // The partitions see this state one cycle late. That can only matter for a
+            // decision in the first cycle of a block, and every data block is 32 beats or more,
+            // while a status response adds no polarization.
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    tile_wanted <= 8'd0;
+                    sent_wanted <= 4'h0;
+                end else begin
+                    tile_wanted <= tile_done ? tile_next : tile;
+                    sent_wanted <= want_sent;
+                end
+            end
+
+            assign port_tile[port] = tile_wanted;
+            assign port_sent[port] = sent_wanted;
+
+            // A partition's request is the term of the beat that its head register holds
+            // after the edge, picked late by the head's own load
             reg [3:0] request;
             integer   index;
 
             always @(*) begin
                 for (index = 0; index < 4; index = index + 1) begin
-                    landing_request[index] = landing_present[index]
-                                           & (landing_block[index] == port)
-                                           & (tile_done ? (landing_tile[index] == tile_next) : (landing_tile[index] == tile))
-                                           & ~want_sent[landing_pol[index]];
-                    head_request[index] = head_valid[index]
-                                        & (head_block[index] == port)
-                                        & (tile_done ? (head_tile[index] == tile_next) : (head_tile[index] == tile))
-                                        & ~want_sent[head_pol[index]];
-                    request[index] = (landing_take[index] ? landing_request[index] : head_request[index])
+                    request[index] = (head_take[index] ? next_request[index][port] : head_request[index][port])
                                    & ~grant[index];
                 end
             end
@@ -242,7 +294,7 @@ module ctm_crossbar (
         end
     endgenerate
 
-    assign head_ready = ready_by_port[0] | ready_by_port[1] | ready_by_port[2] | ready_by_port[3];
+    assign head_pop = ready_by_port[0] | ready_by_port[1] | ready_by_port[2] | ready_by_port[3];
     assign status_ready = status_by_port[0];
 
 endmodule

@@ -1,9 +1,13 @@
-// Parser-side register slice of one link, two entries deep with a registered ready, built
-// like ctm_skid_buffer. With each entry it also registers which partition may take the
-// packet, from the packet's tile and its own copy of the tile bases, so the link switch
-// arbitrates on flops and no window arithmetic sits at the far end of the wire. The request
-// of a waiting entry is worked out again every cycle, because the bases move on.
-module ctm_link_slice (
+// Parser-side register slice of one link. An output register with a skid register behind
+// it hands the word to the link switch straight from flops, and the ready that the parser
+// sees is the skid register's flag. With each word the slice registers which partition may
+// take the packet, from the packet's tile and its own copy of the tile bases, again in every
+// cycle that the word waits, because the bases move on. A word for the other strip is sent
+// from the output register in a cycle of its own, chosen a cycle ahead when the hop has a
+// free entry, and leaves the register at the end of that cycle.
+module ctm_link_slice #(
+    parameter [3:0] FAR_PARTS = 4'b1100
+) (
     input  wire         clk,
     input  wire         rst_n,
     input  wire [31:0]  tile_base,
@@ -12,11 +16,13 @@ module ctm_link_slice (
     output wire         in_ready,
     input  wire [158:0] in_word,
 
-    output reg          out_valid,
+    output wire         out_valid,
     input  wire         out_ready,
-    output reg  [158:0] out_word,
-    output reg  [158:0] out_word_south,
-    output reg  [3:0]   out_request
+    output wire [158:0] out_word,
+    output wire [3:0]   out_request,
+
+    input  wire         far_credit,
+    output wire         far_send
 );
 
     // Word fields: data [127:0], last, fill, tile [137:130], restart [148], first [156:149],
@@ -59,73 +65,78 @@ module ctm_link_slice (
         base <= tile_base;
     end
 
-    // Entries, loaded whenever free
-    reg [1:0]   entry_valid;
-    reg         write_pointer;
-    reg         read_pointer;
-    reg [2:0]   select;
-    reg [2:0]   select_south;
-    reg [158:0] entry_word [0:1];
-    reg [3:0]   entry_request [0:1];
+    // Output and skid registers
+    reg         main_valid;
+    reg         skid_valid;
+    reg [158:0] main_word;
+    reg [158:0] skid_word;
+    reg [3:0]   main_request;
+    reg [3:0]   skid_request;
 
-    assign in_ready = ~(entry_valid[0] & entry_valid[1]);
+    // Far sends
+    reg         sending;
+    reg         far_open;
 
-    wire push = in_valid & in_ready;
-    wire pop = out_valid & out_ready;
+    assign in_ready = ~skid_valid;
+    assign out_valid = main_valid;
+    assign out_word = main_word;
+    assign out_request = main_request;
+
+    wire push = in_valid & ~skid_valid;
+    wire pop = main_valid & (out_ready | sending);
+    wire advance = pop | ~main_valid;
+    wire main_valid_next = advance ? (skid_valid | push) : 1'b1;
+
+    // A far packet, once its first word has gone, sends every following word without a new
+    // request. A first word is sent only on the request registered with it, so one that goes
+    // straight from the input into the output register waits there a cycle.
+    wire far_open_next = sending ? ~main_word[128] : far_open;
+    wire main_far = (main_request & FAR_PARTS) != 4'd0;
+    wire skid_far = (skid_request & FAR_PARTS) != 4'd0;
+    wire far_first_next = advance ? (skid_valid & skid_far) : main_far;
+
+    assign far_send = far_credit & main_valid_next & (far_open_next | far_first_next);
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            entry_valid <= 2'b00;
-            write_pointer <= 1'b0;
-            read_pointer <= 1'b0;
-            select <= 3'd0;
-            select_south <= 3'd0;
+            main_valid <= 1'b0;
+            skid_valid <= 1'b0;
+            sending <= 1'b0;
+            far_open <= 1'b0;
         end else begin
-            if (push) begin
-                entry_valid[write_pointer] <= 1'b1;
-                write_pointer <= ~write_pointer;
+            main_valid <= main_valid_next;
+            if (advance) begin
+                skid_valid <= 1'b0;
+            end else if (push) begin
+                skid_valid <= 1'b1;
             end
-            if (pop) begin
-                entry_valid[read_pointer] <= 1'b0;
-                read_pointer <= ~read_pointer;
-                select <= ~select;
-                select_south <= ~select_south;
-            end
+            sending <= far_send;
+            far_open <= far_open_next;
         end
     end
 
-    // The request of a held entry is worked out again every cycle
+    // Requests of held words are worked out again every cycle
     wire [3:0] in_request = window_request(in_word, base);
-    wire [3:0] held_request_0 = window_request(entry_word[0], base);
-    wire [3:0] held_request_1 = window_request(entry_word[1], base);
+    wire [3:0] main_held_request = window_request(main_word, base);
+    wire [3:0] skid_held_request = window_request(skid_word, base);
 
     always @(posedge clk) begin
-        if (!entry_valid[0]) begin
-            entry_word[0] <= in_word;
-            entry_request[0] <= in_request;
+        if (advance) begin
+            main_word <= skid_valid ? skid_word : in_word;
+            main_request <= skid_valid ? skid_held_request : in_request;
         end else begin
-            entry_request[0] <= held_request_0;
-        end
-        if (!entry_valid[1]) begin
-            entry_word[1] <= in_word;
-            entry_request[1] <= in_request;
-        end else begin
-            entry_request[1] <= held_request_1;
+            main_request <= main_held_request;
         end
     end
 
-    // Output select, with a copy of the read pointer for each third of the word. The word
-    // goes out twice, once toward the partitions of the north strip and once toward the
-    // south strip, so that each copy takes a direct route rather than one common buffer tree.
-    always @(*) begin
-        out_word_south[63:0] = select_south[0] ? entry_word[1][63:0] : entry_word[0][63:0];
-        out_word_south[127:64] = select_south[1] ? entry_word[1][127:64] : entry_word[0][127:64];
-        out_word_south[158:128] = select_south[2] ? entry_word[1][158:128] : entry_word[0][158:128];
-        out_valid = entry_valid[read_pointer];
-        out_word[63:0] = select[0] ? entry_word[1][63:0] : entry_word[0][63:0];
-        out_word[127:64] = select[1] ? entry_word[1][127:64] : entry_word[0][127:64];
-        out_word[158:128] = select[2] ? entry_word[1][158:128] : entry_word[0][158:128];
-        out_request = select[2] ? entry_request[1] : entry_request[0];
+    // The skid register loads whenever it is free, so the input valid only sets its flag
+    always @(posedge clk) begin
+        if (!skid_valid) begin
+            skid_word <= in_word;
+            skid_request <= in_request;
+        end else begin
+            skid_request <= skid_held_request;
+        end
     end
 
 endmodule

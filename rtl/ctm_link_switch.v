@@ -1,10 +1,10 @@
 // Link switch from the four parsers to the four partitions.
 // Each parser hands over its packets from a register slice that also says which partition
-// may take the head packet. Each partition has a round-robin arbiter that grants one link for
-// a whole packet (a fill transfer counts as a packet) into a slice behind it. The partitions
-// on the east side, which are far from every link, get a second slice beside their input
-// pins. Every long hop runs from flop to flop, and the readies that come back land only on
-// the slices' enables.
+// may take the head packet. Each partition has a round-robin arbiter beside its strip's links
+// that grants one link for a whole packet (a fill transfer counts as a packet) into a slice
+// behind it. A link reaches the arbiters of the other strip through a hop of its own, so
+// every arbiter chooses among local flops. The partitions on the east side, which are far
+// from every link, get a second slice beside their input pins.
 module ctm_link_switch (
     input  wire         clk,
     input  wire         rst_n,
@@ -23,7 +23,8 @@ module ctm_link_switch (
     input  wire [3:0]   link_restart,
     input  wire [31:0]  link_first,
     input  wire [15:0]  link_request,
-    input  wire [627:0] link_word_south,
+    input  wire [3:0]   link_far_send,
+    output wire [3:0]   link_far_credit,
 
     output wire [3:0]   part_valid,
     input  wire [3:0]   part_ready,
@@ -64,14 +65,61 @@ module ctm_link_switch (
         end
     endgenerate
 
+    // Hops to the other strip. Links 0 and 1 feed partitions 2 and 3 from the north strip, and
+    // links 2 and 3 feed partitions 0 and 1 from the south strip.
+    wire [3:0]       link_home;
+    wire [3:0]       far_valid;
+    wire [3:0]       far_ready;
+    wire [WIDTH-1:0] far_word [0:3];
+    wire [1:0]       far_request [0:3];
+
+    genvar hop;
+    generate
+        for (hop = 0; hop < 4; hop = hop + 1) begin : g_hop
+            wire [1:0] send_request = (hop < 2) ? link_request[4 * hop + 2 +: 2] : link_request[4 * hop +: 2];
+
+            ctm_link_hop #(.WIDTH(WIDTH)) u_hop (
+                .clk          (clk),
+                .rst_n        (rst_n),
+                .send         (link_far_send[hop]),
+                .credit       (link_far_credit[hop]),
+                .home         (link_home[hop]),
+                .send_word    (link_word[hop]),
+                .send_request (send_request),
+                .out_valid    (far_valid[hop]),
+                .out_ready    (far_ready[hop]),
+                .out_word     (far_word[hop]),
+                .out_request  (far_request[hop])
+            );
+        end
+    endgenerate
+
     // Per-partition arbiters
     wire [3:0] ready_by_part [0:3];
 
     genvar part;
     generate
         for (part = 0; part < 4; part = part + 1) begin : g_part
-            wire [3:0] request = link_valid & {link_request[12 + part], link_request[8 + part],
-                                               link_request[4 + part], link_request[part]};
+            // Sources in the arbiter's own strip are the links' slices, the others the hops'
+            // far ends. A link offers a packet in its own strip only once every word that it
+            // sent to the other strip has been taken there, so no packet passes one ahead of
+            // it on the same link.
+            wire [3:0]       source_valid;
+            wire [3:0]       request;
+            wire [WIDTH-1:0] source_word [0:3];
+
+            genvar source;
+            for (source = 0; source < 4; source = source + 1) begin : g_source
+                if ((source < 2) == (part < 2)) begin : g_own
+                    assign source_valid[source] = link_valid[source];
+                    assign request[source] = link_valid[source] & link_request[4 * source + part] & link_home[source];
+                    assign source_word[source] = link_word[source];
+                end else begin : g_other
+                    assign source_valid[source] = far_valid[source];
+                    assign request[source] = far_valid[source] & far_request[source][part % 2];
+                    assign source_word[source] = far_word[source];
+                end
+            end
 
             // Round-robin pick from the link after the last grant
             reg       busy;
@@ -95,16 +143,11 @@ module ctm_link_switch (
             end
 
             wire             middle_ready;
-            wire             middle_valid = busy & ((select & link_valid) != 4'd0);
-            // Partitions 2 and 3 take the links' south copies
-            wire [WIDTH-1:0] word_0 = (part < 2) ? link_word[0] : link_word_south[0 +: WIDTH];
-            wire [WIDTH-1:0] word_1 = (part < 2) ? link_word[1] : link_word_south[WIDTH +: WIDTH];
-            wire [WIDTH-1:0] word_2 = (part < 2) ? link_word[2] : link_word_south[2 * WIDTH +: WIDTH];
-            wire [WIDTH-1:0] word_3 = (part < 2) ? link_word[3] : link_word_south[3 * WIDTH +: WIDTH];
-            wire [WIDTH-1:0] middle_word = ({WIDTH{select[0]}} & word_0)
-                                         | ({WIDTH{select[1]}} & word_1)
-                                         | ({WIDTH{select[2]}} & word_2)
-                                         | ({WIDTH{select[3]}} & word_3);
+            wire             middle_valid = busy & ((select & source_valid) != 4'd0);
+            wire [WIDTH-1:0] middle_word = ({WIDTH{select[0]}} & source_word[0])
+                                         | ({WIDTH{select[1]}} & source_word[1])
+                                         | ({WIDTH{select[2]}} & source_word[2])
+                                         | ({WIDTH{select[3]}} & source_word[3]);
             wire             middle_done = middle_valid & middle_ready & middle_word[128];
 
             // The grant is held to the packet's last transfer, and select is cleared with it
@@ -178,12 +221,18 @@ module ctm_link_switch (
         end
     endgenerate
 
-    // A link's ready comes from at most one arbiter, the one that holds its packet
+    // A link's ready comes from at most one arbiter of its own strip, the one that holds its
+    // packet, and a hop's from one arbiter of the far strip
     genvar ready_link;
     generate
         for (ready_link = 0; ready_link < 4; ready_link = ready_link + 1) begin : g_ready
-            assign link_ready[ready_link] = ready_by_part[0][ready_link] | ready_by_part[1][ready_link]
-                                          | ready_by_part[2][ready_link] | ready_by_part[3][ready_link];
+            if (ready_link < 2) begin : g_north
+                assign link_ready[ready_link] = ready_by_part[0][ready_link] | ready_by_part[1][ready_link];
+                assign far_ready[ready_link] = ready_by_part[2][ready_link] | ready_by_part[3][ready_link];
+            end else begin : g_south
+                assign link_ready[ready_link] = ready_by_part[2][ready_link] | ready_by_part[3][ready_link];
+                assign far_ready[ready_link] = ready_by_part[0][ready_link] | ready_by_part[1][ready_link];
+            end
         end
     endgenerate
 

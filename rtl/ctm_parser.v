@@ -4,7 +4,9 @@
 // the header stripped, dropped ones are skipped beat by beat and, where the header was
 // readable, replaced by one fill transfer. Configuration packets load the link's own
 // register and status requests are passed to the status queue.
-module ctm_parser (
+module ctm_parser #(
+    parameter [3:0] FAR_PARTS = 4'b1100
+) (
     input  wire         clk,
     input  wire         rst_n,
     input  wire         ingest_rst_n,
@@ -32,7 +34,8 @@ module ctm_parser (
     output wire         out_restart,
     output wire [7:0]   out_first,
     output wire [3:0]   out_request,
-    output wire [156:0] out_word_south,
+    input  wire         far_credit,
+    output wire         far_send,
 
     output reg          status_request,
     input  wire         status_answer,
@@ -295,17 +298,20 @@ module ctm_parser (
     end
 
     // Output slice toward the link switch. Its ready is a flop, so the switch's ready lands
-    // only on the slice's enables and never reaches the packet state or the FIFO.
+    // only on the slice's enables and never reaches the packet state or the FIFO. The word
+    // is formed from the state alone, so the ready stays off the data path.
+    wire         fill_state = state == S_FILL;
     wire [158:0] out_word;
-    wire [158:0] slice_word_south;
 
-    ctm_link_slice u_slice (
-        .clk            (clk),
-        .rst_n          (rst_n),
-        .tile_base      (tile_base),
-        .in_valid       (forward_load | fill_load),
-        .in_ready       (out_free),
-        .in_word        ({packet_dest,
+    ctm_link_slice #(
+        .FAR_PARTS (FAR_PARTS)
+    ) u_slice (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .tile_base   (tile_base),
+        .in_valid    (forward_load | fill_load),
+        .in_ready    (out_free),
+        .in_word     ({packet_dest,
                        packet_first,
                        packet_restart,
                        packet_mode,
@@ -314,14 +320,15 @@ module ctm_parser (
                        packet_pol,
                        packet_pulse,
                        packet_tile,
-                       fill_load,
-                       fill_load | beat_last,
-                       fill_load ? 128'd0 : beat_data}),
-        .out_valid      (out_valid),
-        .out_ready      (out_ready),
-        .out_word       (out_word),
-        .out_word_south (slice_word_south),
-        .out_request    (out_request)
+                       fill_state,
+                       fill_state | beat_last,
+                       fill_state ? 128'd0 : beat_data}),
+        .out_valid   (out_valid),
+        .out_ready   (out_ready),
+        .out_word    (out_word),
+        .out_request (out_request),
+        .far_credit  (far_credit),
+        .far_send    (far_send)
     );
 
     assign out_data = out_word[127:0];
@@ -335,7 +342,6 @@ module ctm_parser (
     assign out_mode = out_word[147:146];
     assign out_restart = out_word[148];
     assign out_first = out_word[156:149];
-    assign out_word_south = slice_word_south[156:0];
 
     assign busy = (state != S_HEAD) | out_valid | drop_pending;
 

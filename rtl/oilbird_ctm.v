@@ -59,8 +59,8 @@ module oilbird_ctm (
     output wire [7:0]   out3_fill,
 
     input  wire         scan_en,
-    input  wire [63:0]  scan_in,
-    output wire [63:0]  scan_out
+    input  wire [67:0]  scan_in,
+    output wire [67:0]  scan_out
 );
 
     // Resets
@@ -97,7 +97,6 @@ module oilbird_ctm (
     reg       status_rst_n;
     reg       crossbar_rst_n;
     reg [3:0] out_rst_n;
-    reg [3:0] out_hold_n;
 
     always @(posedge clk_core) begin
         link_rst_n <= {4{core_rst_n}};
@@ -107,7 +106,6 @@ module oilbird_ctm (
         status_rst_n <= core_rst_n;
         crossbar_rst_n <= core_rst_n;
         out_rst_n <= {4{core_rst_n}};
-        out_hold_n <= {4{core_hold_n}};
     end
 
     // Link signals
@@ -136,7 +134,8 @@ module oilbird_ctm (
     wire [3:0]   link_restart;
     wire [31:0]  link_first;
     wire [15:0]  link_request;
-    wire [627:0] link_word_south;
+    wire [3:0]   link_far_send;
+    wire [3:0]   link_far_credit;
     wire [31:0]  part_tile_base;
 
     // Tile bases, registered beside the partitions and once more on the way to the parsers.
@@ -186,7 +185,9 @@ module oilbird_ctm (
         .busy          (fifo_busy[0])
     );
 
-    ctm_parser u_parser0 (
+    ctm_parser #(
+        .FAR_PARTS (4'b1100)
+    ) u_parser0 (
         .clk            (link_clk[0]),
         .rst_n          (link_rst_n[0]),
         .ingest_rst_n   (link_ingest_rst_n[0]),
@@ -211,7 +212,8 @@ module oilbird_ctm (
         .out_restart    (link_restart[0]),
         .out_first      (link_first[7:0]),
         .out_request    (link_request[3:0]),
-        .out_word_south (link_word_south[156:0]),
+        .far_credit     (link_far_credit[0]),
+        .far_send       (link_far_send[0]),
         .status_request (status_request[0]),
         .status_answer  (status_answer[0]),
         .status_dropped (status_dropped[0]),
@@ -251,7 +253,9 @@ module oilbird_ctm (
         .busy          (fifo_busy[1])
     );
 
-    ctm_parser u_parser1 (
+    ctm_parser #(
+        .FAR_PARTS (4'b1100)
+    ) u_parser1 (
         .clk            (link_clk[1]),
         .rst_n          (link_rst_n[1]),
         .ingest_rst_n   (link_ingest_rst_n[1]),
@@ -276,7 +280,8 @@ module oilbird_ctm (
         .out_restart    (link_restart[1]),
         .out_first      (link_first[15:8]),
         .out_request    (link_request[7:4]),
-        .out_word_south (link_word_south[313:157]),
+        .far_credit     (link_far_credit[1]),
+        .far_send       (link_far_send[1]),
         .status_request (status_request[1]),
         .status_answer  (status_answer[1]),
         .status_dropped (status_dropped[1]),
@@ -316,7 +321,9 @@ module oilbird_ctm (
         .busy          (fifo_busy[2])
     );
 
-    ctm_parser u_parser2 (
+    ctm_parser #(
+        .FAR_PARTS (4'b0011)
+    ) u_parser2 (
         .clk            (link_clk[2]),
         .rst_n          (link_rst_n[2]),
         .ingest_rst_n   (link_ingest_rst_n[2]),
@@ -341,7 +348,8 @@ module oilbird_ctm (
         .out_restart    (link_restart[2]),
         .out_first      (link_first[23:16]),
         .out_request    (link_request[11:8]),
-        .out_word_south (link_word_south[470:314]),
+        .far_credit     (link_far_credit[2]),
+        .far_send       (link_far_send[2]),
         .status_request (status_request[2]),
         .status_answer  (status_answer[2]),
         .status_dropped (status_dropped[2]),
@@ -381,7 +389,9 @@ module oilbird_ctm (
         .busy          (fifo_busy[3])
     );
 
-    ctm_parser u_parser3 (
+    ctm_parser #(
+        .FAR_PARTS (4'b0011)
+    ) u_parser3 (
         .clk            (link_clk[3]),
         .rst_n          (link_rst_n[3]),
         .ingest_rst_n   (link_ingest_rst_n[3]),
@@ -406,7 +416,8 @@ module oilbird_ctm (
         .out_restart    (link_restart[3]),
         .out_first      (link_first[31:24]),
         .out_request    (link_request[15:12]),
-        .out_word_south (link_word_south[627:471]),
+        .far_credit     (link_far_credit[3]),
+        .far_send       (link_far_send[3]),
         .status_request (status_request[3]),
         .status_answer  (status_answer[3]),
         .status_dropped (status_dropped[3]),
@@ -447,7 +458,8 @@ module oilbird_ctm (
         .link_restart    (link_restart),
         .link_first      (link_first),
         .link_request    (link_request),
-        .link_word_south (link_word_south),
+        .link_far_send   (link_far_send),
+        .link_far_credit (link_far_credit),
         .part_valid      (part_in_valid),
         .part_ready      (part_in_ready),
         .part_data       (part_in_data),
@@ -613,7 +625,7 @@ module oilbird_ctm (
     );
 
     // The top's own chains are stitched after synthesis
-    assign scan_out[63:48] = 16'd0;
+    assign scan_out[67:48] = 20'd0;
 
     // Status
     wire         status_valid;
@@ -681,7 +693,7 @@ module oilbird_ctm (
     ctm_out_stage u_out0 (
         .clk              (out_clk[0]),
         .rst_n            (out_rst_n[0]),
-        .hold_n           (out_hold_n[0]),
+        .hold_next_n      (core_hold_n),
         .in_valid         (port_valid[0]),
         .in_ready         (port_ready[0]),
         .in_word          (port_word[275:0]),
@@ -709,7 +721,7 @@ module oilbird_ctm (
     ctm_out_stage u_out1 (
         .clk              (out_clk[1]),
         .rst_n            (out_rst_n[1]),
-        .hold_n           (out_hold_n[1]),
+        .hold_next_n      (core_hold_n),
         .in_valid         (port_valid[1]),
         .in_ready         (port_ready[1]),
         .in_word          (port_word[551:276]),
@@ -737,7 +749,7 @@ module oilbird_ctm (
     ctm_out_stage u_out2 (
         .clk              (out_clk[2]),
         .rst_n            (out_rst_n[2]),
-        .hold_n           (out_hold_n[2]),
+        .hold_next_n      (core_hold_n),
         .in_valid         (port_valid[2]),
         .in_ready         (port_ready[2]),
         .in_word          (port_word[827:552]),
@@ -765,7 +777,7 @@ module oilbird_ctm (
     ctm_out_stage u_out3 (
         .clk              (out_clk[3]),
         .rst_n            (out_rst_n[3]),
-        .hold_n           (out_hold_n[3]),
+        .hold_next_n      (core_hold_n),
         .in_valid         (port_valid[3]),
         .in_ready         (port_ready[3]),
         .in_word          (port_word[1103:828]),
