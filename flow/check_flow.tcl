@@ -92,7 +92,7 @@ foreach mode {func shift} {
 # Should extraction fail, the slack below rests on placement estimates and the gate fails.
 set extracted 0
 if {$routed} {
-    if {[catch { extract_parasitics -ext_model_file $platform/rcx_patterns.rules } error]} {
+    if {[catch { extract_for_timing $platform/rcx_patterns.rules } error]} {
         broken "extraction failed ($error), slack is from placement estimates"
     } else {
         set extracted 1

@@ -45,7 +45,7 @@ $(PART_STAMPS)/$(1).sha: FORCE $(2)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
-PART_COMMON := $(PART_SCRIPTS)/setup.tcl flow/reports.tcl flow/clock_arrival.tcl
+PART_COMMON := $(PART_SCRIPTS)/setup.tcl flow/reports.tcl flow/clock_arrival.tcl tools/layout_steps.tcl
 
 $(eval $(call part_stamp,synth,$(PART_RTL) $(PART_SDC) $(PART_SYNTH_SCRIPT)))
 $(eval $(call part_stamp,floorplan,$(SYNTH_DIR)/$(PART).v $(PART_SDC) $(PART_COMMON) $(PART_SCRIPTS)/floorplan.tcl))

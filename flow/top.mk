@@ -28,10 +28,12 @@ TOP_REGFILE_GAP  ?= 14
 
 # Power grid
 TOP_BUMP_PITCH   ?= 40
+TOP_BUMP_PAD     ?= 16
+TOP_STRAP_PITCH  ?= 8
 
 # Placement
 TOP_TAP_DISTANCE ?= 25
-TOP_CORE_CHAINS  ?= 14
+TOP_CORE_CHAINS  ?= 18
 TOP_INGEST_CHAINS ?= 2
 TOP_CHAIN_MAX    ?= 1000
 TOP_SCAN_SKIP    ?= *.stage1* *.stage2*
@@ -57,7 +59,7 @@ TOP_PART_GDS     ?= $(BUILD)/ctm_partition/final/ctm_partition.gds
 
 export TOP_TRUNK_STEP TOP_CLOCK_SLEW TOP_CLOCK_SKEW TOP_HOLD_MARGIN TOP_LAYER_ADJUST TOP_PART_LATENCY TOP_PART_GDS
 export TOP_WIRE_LAYERS THREADS TOP TOP_BUILD TOP_SDC TOP_SDC_SHIFT TOP_SYNTH_DIR TOP_PART_LEF TOP_PART_LIB
-export TOP_EAST_PIN_PITCH TOP_DIE_WIDTH TOP_DIE_HEIGHT TOP_CHANNEL TOP_EAST_COLUMN TOP_HALO TOP_REGFILE_GAP TOP_BUMP_PITCH
+export TOP_EAST_PIN_PITCH TOP_DIE_WIDTH TOP_DIE_HEIGHT TOP_CHANNEL TOP_EAST_COLUMN TOP_HALO TOP_REGFILE_GAP TOP_BUMP_PITCH TOP_BUMP_PAD TOP_STRAP_PITCH
 export TOP_TAP_DISTANCE TOP_CORE_CHAINS TOP_INGEST_CHAINS TOP_CHAIN_MAX TOP_SCAN_SKIP TOP_DENSITY TOP_SLEW_MARGIN
 export TOP_RTL := $(TOP_RTL)
 
@@ -72,13 +74,13 @@ $(TOP_STAMPS)/$(1).sha: FORCE $(2)
 endef
 
 TOP_PART_LIBS := $(foreach corner,SS FF TT,$(TOP_PART_ABSTRACT)/ctm_partition_$(corner).lib)
-TOP_COMMON := $(TOP_SCRIPTS)/setup.tcl flow/reports.tcl flow/clock_arrival.tcl $(TOP_PART_LEF) $(TOP_PART_LIBS)
+TOP_COMMON := $(TOP_SCRIPTS)/setup.tcl flow/reports.tcl flow/clock_arrival.tcl tools/layout_steps.tcl $(TOP_PART_LEF) $(TOP_PART_LIBS)
 TOP_OUTLINE := $(TOP_DIE_WIDTH) $(TOP_DIE_HEIGHT) $(TOP_CHANNEL) $(TOP_EAST_COLUMN) $(TOP_EAST_PIN_PITCH) $(TOP_HALO) $(TOP_REGFILE_GAP)
 
 $(eval $(call top_stamp,synth,$(TOP_RTL) $(TOP_SDC) $(TOP_SYNTH_SCRIPT) $(TOP_PART_LIB),$(THREADS)))
 $(eval $(call top_stamp,floorplan,$(TOP_SYNTH_DIR)/$(TOP).v $(TOP_SDC) $(TOP_COMMON) $(TOP_SCRIPTS)/floorplan.tcl,$(TOP_OUTLINE)))
 $(eval $(call top_stamp,scan,$(TOP_BUILD)/1_floorplan.odb $(TOP_COMMON) $(TOP_SCRIPTS)/scan_swap.tcl,$(TOP_SCAN_SKIP)))
-$(eval $(call top_stamp,grid,$(TOP_BUILD)/2_scan.odb $(TOP_COMMON) $(TOP_SCRIPTS)/power_grid.tcl,$(TOP_BUMP_PITCH)))
+$(eval $(call top_stamp,grid,$(TOP_BUILD)/2_scan.odb $(TOP_COMMON) $(TOP_SCRIPTS)/power_grid.tcl,$(TOP_BUMP_PITCH) $(TOP_BUMP_PAD) $(TOP_STRAP_PITCH)))
 $(eval $(call top_stamp,taps,$(TOP_BUILD)/3_grid.odb $(TOP_COMMON) $(TOP_SCRIPTS)/taps.tcl,$(TOP_TAP_DISTANCE) $(TOP_HALO)))
 $(eval $(call top_stamp,place,$(TOP_BUILD)/4_taps.odb $(TOP_SDC) $(TOP_COMMON) $(TOP_SCRIPTS)/place.tcl $(TOP_SCRIPTS)/scan_stitch.tcl,\
   $(TOP_CORE_CHAINS) $(TOP_INGEST_CHAINS) $(TOP_CHAIN_MAX) $(TOP_DENSITY) $(TOP_SLEW_MARGIN) $(TOP_WIRE_LAYERS) $(THREADS)))

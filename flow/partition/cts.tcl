@@ -23,9 +23,8 @@ foreach inst [$block getInsts] {
     lappend macro_clock_pins $pin
 }
 
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R \
-    -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
-    -max_slew $::env(PART_CLOCK_SLEW) -max_skew $::env(PART_CLOCK_SKEW) -apply_ndr root_only
+build_clock_trees $::env(PART_CLOCK_SLEW) $::env(PART_CLOCK_SKEW) -root_buf BUFx12f_ASAP7_75t_R \
+    -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} -apply_ndr root_only
 
 set leaf_drivers {}
 foreach inst [$block getInsts] {

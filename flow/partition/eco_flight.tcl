@@ -13,7 +13,7 @@ set_extraction_rules_file $rules
 file mkdir $build/reports
 
 # base under the flight constraints
-extract_parasitics -for_timing -ext_model_file $rules
+extract_for_timing $rules
 report_data_slew $build/reports/flight_before_slew.rpt
 report_to flight_before.rpt {
     report_worst_slack -max -digits 1
@@ -129,8 +129,8 @@ foreach vt {R L SL} {
 filler_placement $fillers
 global_connect
 check_placement
-set wiring_faults [check_wiring]
-detailed_route -check_only -output_drc $build/reports/final_drc.rpt
+set wiring_faults [wiring_fault_count]
+write_route_drc $build/reports/final_drc.rpt
 
 set final $build/final
 file mkdir $final
@@ -139,7 +139,7 @@ write_def $final/$::env(PART).def
 write_verilog $final/$::env(PART).v
 write_sdc $final/$::env(PART).sdc
 
-extract_parasitics -for_timing -ext_model_file $rules
+extract_for_timing $rules
 write_spef $final/$::env(PART).spef
 report_data_slew $build/reports/final_slew.rpt
 report_to final_setup.rpt { report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 }
@@ -159,5 +159,5 @@ report_to final_summary.rpt {
     report_design_area
 }
 
-write_gds -tech $platform/KLayout/asap7.lyt -allow_empty {fakeram.*} \
-    -cells [glob $platform/gds/asap7sc7p5t_28_*_220121a.gds] $final/$::env(PART).gds
+write_layout_gds $platform/KLayout/asap7.lyt {fakeram.*} \
+    [glob $platform/gds/asap7sc7p5t_28_*_220121a.gds] $final/$::env(PART).gds

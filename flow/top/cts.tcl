@@ -10,8 +10,8 @@ set_wire_rc -clock -layers {M6 M7}
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
-set trunk_master [$db findMaster BUFx24_ASAP7_75t_R]
-set leaf_master [$db findMaster BUFx8_ASAP7_75t_R]
+set trunk_master [$db findMaster BUFx24_ASAP7_75t_SL]
+set leaf_master [$db findMaster BUFx16f_ASAP7_75t_SL]
 set delay_master [$db findMaster BUFx4_ASAP7_75t_R]
 set trunk_step [expr {round($::env(TOP_TRUNK_STEP) * $dbu)}]
 set core_box [$block getCoreArea]
@@ -52,6 +52,66 @@ proc add_run {prefix x0 y0 x1 y1 input} {
     }
     return $net
 }
+
+# Clock gates at the leaves
+# Each of the top's clock gates drives registers spread over a strip or more, so a tree
+# behind a single gate would sit below a gate clocked near the root, and its registers
+# would come late. Each gate is copied once for every cluster of its registers, and the
+# copy stands beside its cluster, so that a gated register is one cell deeper than an
+# ungated one. Clusters are the registers of one square of the grid below, taken in
+# order of x in groups of at most gate_fanout.
+set gate_grid [expr {round(20.0 * $dbu)}]
+set gate_fanout 24
+set gate_master [$db findMaster ICGx4_ASAP7_75t_R]
+set gate_copies 0
+set core_net [[$block findBTerm clk_core] getNet]
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    if {[[$gate findITerm CLK] getNet] ne $core_net} continue
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set cells {}
+    foreach iterm [$gated_net getITerms] {
+        if {[$iterm getInst] eq $gate} continue
+        lassign [centre_of [[$iterm getInst] getBBox]] x y
+        dict lappend cells "[expr {$x / $gate_grid}] [expr {$y / $gate_grid}]" [list $x $y $iterm]
+    }
+    set index 0
+    dict for {cell sinks} $cells {
+        set sinks [lsort -integer -index 0 $sinks]
+        for {set first 0} {$first < [llength $sinks]} {incr first $gate_fanout} {
+            set group [lrange $sinks $first [expr {$first + $gate_fanout - 1}]]
+            set gate_x 0
+            set gate_y 0
+            foreach sink $group {
+                incr gate_x [lindex $sink 0]
+                incr gate_y [lindex $sink 1]
+            }
+            set name [$gate getName]_leaf_$index
+            set copy [odb::dbInst_create $block $gate_master $name]
+            set copy_net [odb::dbNet_create $block ${name}_clk]
+            $copy_net setSigType CLOCK
+            foreach pin {CLK ENA SE} {
+                [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            [$copy findITerm GCLK] connect $copy_net
+            foreach sink $group {
+                set iterm [lindex $sink 2]
+                $iterm disconnect
+                $iterm connect $copy_net
+            }
+            $copy setLocation [expr {$gate_x / [llength $group]}] [expr {$gate_y / [llength $group]}]
+            $copy setPlacementStatus PLACED
+            incr index
+        }
+    }
+    puts "[$gate getName]: [llength [$gated_net getITerms]] loads left, $index copies"
+    incr gate_copies $index
+    foreach pin {CLK ENA SE GCLK} { [$gate findITerm $pin] disconnect }
+    odb::dbInst_destroy $gate
+    odb::dbNet_destroy $gated_net
+}
+puts "clock gates: $gate_copies leaf copies"
+detailed_placement
 
 # Loads taken off the port nets: partition clock pins, regfile clock pins, and the rest
 set core_net [[$block findBTerm clk_core] getNet]
@@ -164,14 +224,53 @@ foreach region $regions {
     puts "clk_core region $region: $count loads, root at [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]"
 }
 
+# Ingest trunk
+# clk_ingest enters at the south-west corner. Its trunk runs up the west column to the height
+# of the middle channel and splits there toward the FIFOs at the west ends of both strips, so
+# that the north and the south FIFOs are the same distance from the port. Left to the tree
+# builder, the north FIFOs hung on one long branch whose slew reached 125 ps.
+foreach side {north south} { set ingest_loads($side) {} }
+foreach iterm [$ingest_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[[[$iterm getInst] getMaster] getName] eq "fakeregfile_128x64"} continue
+    lassign [centre_of [[$iterm getInst] getBBox]] x y
+    lappend ingest_loads([expr {$y > $centre_y ? "north" : "south"}]) [list $iterm $x $y]
+}
+lassign [centre_of [[$block findBTerm clk_ingest] getBBox]] ingest_x ingest_y
+set west_x [expr {[lindex $part_xs 0] / 2 - [$trunk_master getWidth] / 2}]
+set net [add_buffer clk_ingest_root $trunk_master $ingest_x [expr {$ingest_y + $row_height}] $ingest_net]
+set ingest_centre [add_run clk_ingest_up $west_x [expr {$ingest_y + $row_height}] $west_x $centre_y $net]
+foreach side {north south} {
+    set count [llength $ingest_loads($side)]
+    set x [expr {round([tcl::mathop::+ 0 {*}[lmap load $ingest_loads($side) { lindex $load 1 }]] / double($count))}]
+    set y [expr {round([tcl::mathop::+ 0 {*}[lmap load $ingest_loads($side) { lindex $load 2 }]] / double($count))}]
+    set net [add_run clk_ingest_$side $west_x $centre_y $west_x $y $ingest_centre]
+    set net [add_run clk_ingest_${side}_strip $west_x $y $x $y $net]
+    set root_net [add_buffer clk_logic_ingest_$side $leaf_master $x $y $net]
+    foreach load $ingest_loads($side) {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $root_net
+    }
+    puts "clk_ingest $side: $count loads, root at [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]"
+}
+
+# The trunk's wires take twice the width and spacing, which halves their resistance.
+# They are held to M6 and M7, whose resistance is the lowest of the signal layers.
+create_ndr -name clock_trunk -width *2 -spacing *2
+foreach name $hand_buffers {
+    assign_ndr -ndr clock_trunk -net ${name}_net
+    hold_net_layers M6-M7 [get_nets ${name}_net]
+}
+
 detailed_placement
 set trunk_buffers [lsearch -all -inline -not -glob $hand_buffers clk_logic_*]
 set_dont_touch [get_cells $trunk_buffers]
-set_dont_touch [concat [get_nets [lmap name $trunk_buffers { string cat $name _net }]] [get_nets [$core_net getName]]]
+set_dont_touch [concat [get_nets [lmap name $trunk_buffers { string cat $name _net }]] [get_nets [list [$core_net getName] [$ingest_net getName]]]]
 
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R \
-    -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
-    -max_slew $::env(TOP_CLOCK_SLEW) -max_skew $::env(TOP_CLOCK_SKEW) -apply_ndr root_only
+build_clock_trees $::env(TOP_CLOCK_SLEW) $::env(TOP_CLOCK_SKEW) -root_buf BUFx12f_ASAP7_75t_SL \
+    -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+    -apply_ndr root_only -distance_between_buffers 60
 
 # Regfile clock pins
 # Each regfile clock pin gets a leaf buffer of its own beside it, fed from the net that feeds

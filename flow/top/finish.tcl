@@ -12,14 +12,13 @@ set rules $platform/rcx_patterns.rules
 set_extraction_rules_file $rules
 
 # A few long branches of the trees break the 90 ps clock slew limit once routed.
-repair_clock_tree -max_slew $::env(TOP_CLOCK_SLEW) -extract_args [list -ext_model_file $rules]
+even_routed_clock_trees $::env(TOP_CLOCK_SLEW) $rules
 
-repair_routed_timing -hold_margin $::env(TOP_HOLD_MARGIN) -extract_args [list -ext_model_file $rules] \
-    -design_args [list -slew_margin $::env(TOP_SLEW_MARGIN) -cap_margin 10]
+repair_routed_design $::env(TOP_HOLD_MARGIN) $::env(TOP_SLEW_MARGIN) $rules
 
 # fillers and decaps of each threshold voltage in use
 set fillers {}
-foreach vt {R L} {
+foreach vt {R L SL} {
     foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
         lappend fillers ${name}_ASAP7_75t_$vt
     }
@@ -27,8 +26,8 @@ foreach vt {R L} {
 filler_placement $fillers
 global_connect
 check_placement
-set wiring_faults [check_wiring]
-detailed_route -check_only -output_drc $build/reports/final_drc.rpt
+set wiring_faults [wiring_fault_count]
+write_route_drc $build/reports/final_drc.rpt
 
 set final $build/final
 file mkdir $final
@@ -37,7 +36,7 @@ write_def $final/$::env(TOP).def
 write_verilog $final/$::env(TOP).v
 write_sdc $final/$::env(TOP).sdc
 
-extract_parasitics -for_timing -ext_model_file $rules
+extract_for_timing $rules
 write_spef $final/$::env(TOP).spef
 report_data_slew $build/reports/final_slew.rpt
 report_to final_setup.rpt { report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 }
@@ -57,5 +56,5 @@ report_to final_summary.rpt {
     report_design_area
 }
 
-write_gds -tech $platform/KLayout/asap7.lyt -allow_empty {fake.*} \
-    -cells [concat [glob $platform/gds/asap7sc7p5t_28_*_220121a.gds] [list $::env(TOP_PART_GDS)]] $final/$::env(TOP).gds
+write_layout_gds $platform/KLayout/asap7.lyt {fake.*} \
+    [concat [glob $platform/gds/asap7sc7p5t_28_*_220121a.gds] [list $::env(TOP_PART_GDS)]] $final/$::env(TOP).gds

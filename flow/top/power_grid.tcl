@@ -22,11 +22,14 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 5.112 -pitch 10.8 -off
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
 
 # Bump mesh
-# Each rail's bumps sit 40 um apart on the M9 straps, where they cross the M8 straps of the same rail.
+# M8 and M9 carry power alone, so their straps stand dense: each rail has a 1.6 um strap every
+# strap_pitch on both layers, and a bump pad sits over a crossing of its rail's straps. At 40 um
+# between a rail's straps the straps themselves took most of the drop (10.5% at the top).
 set bump_pitch $::env(TOP_BUMP_PITCH)
-set half_pitch [expr {$bump_pitch / 2.0}]
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing [expr {$half_pitch - 1.6}] -pitch $bump_pitch -offset [expr {$half_pitch / 2}]
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$half_pitch - 1.6}] -pitch $bump_pitch -offset [expr {$half_pitch / 2}]
+set strap_pitch $::env(TOP_STRAP_PITCH)
+set strap_offset [expr {$strap_pitch / 4.0}]
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing [expr {$strap_pitch / 2.0 - 1.6}] -pitch $strap_pitch -offset $strap_offset
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$strap_pitch / 2.0 - 1.6}] -pitch $strap_pitch -offset $strap_offset
 
 # Vias above M6 get wider cut pitches than pdngen's default, which break the via spacing rules.
 add_pdn_connect -grid core -layers {M1 M2}
@@ -57,7 +60,9 @@ foreach net {VDD VSS} {
 }
 
 # Bump points
-# Written as sign-off's power sources: one point where each M9 strap crosses an M8 strap of its rail.
+# Each rail's bumps stand bump_pitch apart in both directions, the two rails' arrays a half pitch
+# apart on the diagonal and centred on the die. A bump is a pad of bump_pad um across, so
+# sign-off's power sources are every crossing of the rail's M9 and M8 straps under the pad.
 proc strap_centres {net layer} {
     set centres {}
     foreach swire [[$::block findNet $net] getSWires] {
@@ -73,19 +78,63 @@ proc strap_centres {net layer} {
     lsort -real -unique $centres
 }
 
+# Bump centres along one side of the die: the two rails take turns on a lattice of half the bump
+# pitch, centred on the die, so each rail's array is bump_pitch apart and the rails' arrays sit
+# half a pitch apart on the diagonal.
+proc bump_centres {length rail} {
+    set step [expr {$::bump_pitch / 2.0}]
+    set count [expr {int(floor(($length - $::bump_pad) / $step)) + 1}]
+    set first [expr {($length - ($count - 1) * $step) / 2.0}]
+    set centres {}
+    for {set index $rail} {$index < $count} {incr index 2} {
+        lappend centres [expr {$first + $index * $step}]
+    }
+    return $centres
+}
+
+# A bump stands centred on the strap of its rail nearest to its place in the array.
+proc nearest {centres value} {
+    set best [lindex $centres 0]
+    foreach centre $centres {
+        if {abs($centre - $value) < abs($best - $value)} { set best $centre }
+    }
+    return $best
+}
+
+set bump_pad $::env(TOP_BUMP_PAD)
+set die [$block getDieArea]
+set die_width [expr {[$die dx] / double($dbu)}]
+set die_height [expr {[$die dy] / double($dbu)}]
+set rail_index(VDD) 0
+set rail_index(VSS) 1
+
 set sources [open $build/power_sources.toml w]
-puts $sources "# bump points of oilbird_ctm, $bump_pitch um apart on each rail"
+puts $sources "# bump points of oilbird_ctm: pads of $bump_pad um, $bump_pitch um apart on each rail"
 puts $sources "\[power\]"
 foreach net {VDD VSS} {
+    set strap_xs [strap_centres $net M9]
+    set strap_ys [strap_centres $net M8]
     set points {}
-    foreach x [strap_centres $net M9] {
-        foreach y [strap_centres $net M8] {
-            lappend points [format {["M9", %.3f, %.3f]} $x $y]
+    set bumps 0
+    foreach bump_x [bump_centres $die_width $rail_index($net)] {
+        set bump_x [nearest $strap_xs $bump_x]
+        foreach bump_y [bump_centres $die_height $rail_index($net)] {
+            set bump_y [nearest $strap_ys $bump_y]
+            set under 0
+            foreach x $strap_xs {
+                if {abs($x - $bump_x) > $bump_pad / 2.0 + 0.01} continue
+                foreach y $strap_ys {
+                    if {abs($y - $bump_y) > $bump_pad / 2.0 + 0.01} continue
+                    lappend points [format {["M9", %.3f, %.3f]} $x $y]
+                    incr under
+                }
+            }
+            if {$under == 0} { error "no $net strap crossing under the bump at $bump_x $bump_y" }
+            incr bumps
         }
     }
-    if {![llength $points]} { error "no bump point on $net" }
     puts $sources "sources.$net = \[[join $points {, }]\]"
-    puts "$net: [llength $points] bump points"
+    puts "$net: $bumps bumps, [llength $points] source points"
 }
 close $sources
 

@@ -11,7 +11,7 @@ if {![info exists lib_corners]} { set lib_corners [list $corner] }
 if {[llength $lib_corners] > 1} { define_corners {*}$lib_corners }
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L} {
+foreach vt {R L SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 read_lef $platform/lef/fakeregfile_128x64.lef
@@ -20,7 +20,7 @@ read_lef $::env(TOP_PART_LEF)
 # The regfile's view is typical only and stands in for every corner. The partition has a
 # view of each corner.
 proc read_corner_libraries {lib_corner args} {
-    foreach vt {RVT LVT} {
+    foreach vt {RVT LVT SLVT} {
         foreach group [list INVBUF_${vt}_${lib_corner}_nldm_220122.lib.gz AO_${vt}_${lib_corner}_nldm_211120.lib.gz \
                            OA_${vt}_${lib_corner}_nldm_211120.lib.gz SIMPLE_${vt}_${lib_corner}_nldm_211120.lib.gz \
                            SEQ_${vt}_${lib_corner}_nldm_220123.lib] {
@@ -64,6 +64,7 @@ proc report_to {name command} {
 }
 
 source flow/reports.tcl
+source tools/layout_steps.tcl
 
 # The flow leaves scan_en free, so that its net is buffered as a tree and the shift paths are
 # repaired too, but no path from it is timed: the sign-off modes hold it by case analysis.
