@@ -56,6 +56,7 @@ proc report_to {name command} {
 }
 
 source flow/reports.tcl
+source tools/layout_steps.tcl
 
 # The flow leaves scan_en free, so that its net is buffered as a tree and the shift paths are
 # repaired too, but no path from it is timed: the sign-off modes hold it by case analysis.
