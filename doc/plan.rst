@@ -263,19 +263,64 @@ leaf buffer of its own beside its clock pin, fed from the net that feeds the
 nearest register leaf. The macros are clocked with the registers around them,
 not early.
 
-At the top the trunk is placed by the flow script. Buffers (BUFx24) stand at
-most 100 um apart from the south pin up the middle channel to the centre and
-on to the north and south strips, where a BUFx8 beside each partition's clock
-pin drives it. At 150 um apart, the slew at the next buffer reached 180 ps at
-global route. The top's own registers hang on one tree for each region (the
-two strips, the east column and the channels), rooted at the centre of its
-loads and fed from the nearest point of the trunk. Chains of delay buffers in
-front of the region roots and the partition pin buffers bring all registers to
-one mean arrival, because the builder pads the top's trees to the partitions'
-slowest edge. The resulting insertion is about 770 ps at SS, over the 650 ps
-limit (see the run records); the trunk alone takes about 300 ps to the
-partition pins and the region trees 400 to 450 ps behind it, against the 250 ps
-and 300 ps planned.
+At the top the trunk is placed by the flow script. SLVT BUFx24 buffers stand
+at most 100 um apart from the south pin up the middle channel to the centre and
+on to the north and south strips, where a BUFx16f beside each partition's clock
+pin drives it. The trunk's wires have twice the width and spacing of a signal
+wire and are held to M6 and M7. At 150 um apart, the slew at the next buffer
+reached 180 ps at global route.
+
+The top's own registers hang on one tree for each region (the two strips, the
+two columns and the channels), rooted at the centre of its loads and fed from
+the nearest point of the trunk. The top's eight clock gates each drive
+registers spread over a strip or more. Behind a single gate, those registers
+sat on a second tree below a gate that was clocked near the root, and arrived
+up to 200 ps after the rest. Each gate is therefore copied once for every
+cluster of at most 24 of its registers (the registers in one 20 um square of a
+grid), and each copy stands beside its cluster as a leaf of its region's tree.
+A gated register is then one cell deeper than a free one. The eight gates
+became 378 copies. ``clk_ingest`` has a trunk of its own up the west column to
+the height of the middle channel, where it splits toward the FIFOs at the west
+ends of both strips, so that both sets of FIFOs are the same distance from the
+port.
+
+The budget is set by the partition. Its tree takes 278 to 292 ps behind its
+clock pin (mean 292 ps over its registers), so with the trunk at about 210 ps
+to the partition pins every partition register arrives near 500 ps. The top's
+region trees bring their registers to about 430 ps, and a chain of two delay
+buffers in front of each region root moves them to the partitions' mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at SS
+     - Budget
+     - After the clock tree (estimate)
+     - Routed (``make clock-targets``)
+   * - ``clk_core`` at the partition clock pins
+     - 250 ps
+     - 210 ps
+     - -
+   * - ``clk_core`` at any register or macro
+     - 650 ps
+     - 494 to 545 ps
+     - 457 to 594 ps
+   * - Skew across levels
+     - 120 ps
+     - about 50 ps
+     - 71 ps
+   * - Skew within a partition
+     - 60 ps
+     - -
+     - 32 ps
+   * - ``clk_ingest`` at any register or regfile
+     - 650 ps
+     - 327 to 340 ps
+     - 362 to 430 ps
+
+The first routed top, with one tree behind each gate and delay chains to match
+the builder's padding, took 694 to 1,006 ps, with 209 ps of skew across levels
+(see the run records).
 
 Port budgets
 ------------
@@ -375,9 +420,11 @@ its beat may start a block there, formed against the port's tile and sent
 polarizations as registered one cycle earlier. A port picks between a
 partition's next and head terms by the head's own load, so it still takes a
 block in the cycle after the previous one ends, even from a partition that is
-just ending a block on another port. The terms see the port's state one cycle
-late, which matters only in the first cycle of a block, and every data block is
-32 beats or more. Each output stage is an output register with a skid
+just ending a block on another port. The port's state passes two registers
+(the port's own, then the partition's terms), so the terms see it two cycles
+late. That matters only in the first two cycles of a block, when no decision is
+taken, because every data block is 32 beats or more and a status response adds
+no polarization. Each output stage is an output register with a skid
 register, so the ``out*`` pins come straight from flops. ``out*_valid`` is a
 flop that holds the core hold of the next cycle, so it falls on the same edge
 as before.
@@ -580,8 +627,14 @@ In the partition, M1 and M2 carry the rails. M5 straps run over the whole
 core, crossing the rails over the cells and reaching the macros' M4 supply
 pins, and M6 straps form the partition's supply pins. At the top, M7 straps
 join the partitions' M6 pins and the top's own rows, and a mesh on M8 and M9
-is fed from bump points on a 40 um grid for each rail. These points are the
-top's power sources in sign-off.
+carries the current from the bumps. M8 and M9 carry power alone, so each rail
+has a 1.6 um strap every 8 um on both layers. Each rail's bumps stand on a
+40 um grid, the two rails' grids half a pitch apart on the diagonal and
+centred on the die, and each bump is a 16 um pad. Sign-off's power sources are
+the crossings of the rail's M9 and M8 straps under each pad, nine to a bump.
+With one strap of each rail every 40 um and one source point a bump, the top's
+drop was 10.5% (VDD) and 9.4% (VSS), almost all of it in the straps between a
+bump and the partitions' pins.
 
 The static drop limit of 3% per rail is split between the levels, because
 the partition's grid hangs from the top's and their drops add.
