@@ -10,9 +10,13 @@ proc even_routed_clock_trees {max_slew rules} {
     repair_clock_tree -max_slew $max_slew -extract_args [list -ext_model_file $rules]
 }
 
-# Setup, hold and electrical repair on the routed design, on extracted wires
-proc repair_routed_design {hold_margin slew_margin rules} {
-    repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rules] \
+# Setup, hold and electrical repair on the routed design, on extracted wires. Options may add
+# a setup margin and more rounds.
+proc repair_routed_design {hold_margin slew_margin rules {setup_margin {}} {more {}}} {
+    set options {}
+    if {$setup_margin ne ""} { lappend options -setup_margin $setup_margin }
+    if {$more ne ""} { lappend options -all_gains -more_rounds }
+    repair_routed_timing {*}$options -hold_margin $hold_margin -extract_args [list -ext_model_file $rules] \
         -design_args [list -slew_margin $slew_margin -cap_margin 10]
 }
 
