@@ -269,7 +269,7 @@ set_dont_touch [get_cells $trunk_buffers]
 set_dont_touch [concat [get_nets [lmap name $trunk_buffers { string cat $name _net }]] [get_nets [list [$core_net getName] [$ingest_net getName]]]]
 
 build_clock_trees $::env(TOP_CLOCK_SLEW) $::env(TOP_CLOCK_SKEW) -root_buf BUFx12f_ASAP7_75t_SL \
-    -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+    -buf_list {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
     -apply_ndr root_only -distance_between_buffers 60
 
 # Regfile clock pins

@@ -14,7 +14,9 @@ set_extraction_rules_file $rules
 # A few long branches of the trees break the 90 ps clock slew limit once routed.
 even_routed_clock_trees $::env(TOP_CLOCK_SLEW) $rules
 
-repair_routed_design $::env(TOP_HOLD_MARGIN) $::env(TOP_SLEW_MARGIN) $rules
+# A narrow miss is worth every round: the repair then also shortens late nets that go round
+# and moves the clocks of late registers.
+repair_routed_design $::env(TOP_HOLD_MARGIN) $::env(TOP_SLEW_MARGIN) $rules {} all_gains
 
 # fillers and decaps of each threshold voltage in use
 set fillers {}

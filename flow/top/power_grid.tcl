@@ -40,17 +40,34 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Partitions
+# Over each partition the M7 straps of the two rails run in pairs, 0.96 um wide and 0.6 um apart,
+# one pair every 10.8 um, as many as the core grid has. A pair stands over the middle of the
+# partition, where sign-off's drop analysis draws each partition supply pin's current. The
+# wider straps take two cuts across in each via to an M6 pin.
+set part_width [expr {[[[ord::get_db] findMaster ctm_partition] getWidth] / double($dbu)}]
+set pair_offset [expr {fmod($part_width / 2.0 - 0.78, 10.8)}]
 define_pdn_grid -name partition -macro -cells ctm_partition -voltage_domains CORE \
     -halo [list $::env(TOP_HALO) $::env(TOP_HALO) $::env(TOP_HALO) $::env(TOP_HALO)]
+add_pdn_stripe -grid partition -layer M7 -width 0.96 -spacing 0.6 -pitch 10.8 -offset $pair_offset
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid partition -layers {M7 M8} -cut_pitch {0.08 0.08}
 
 # Regfiles
 # Their supply pins are M4 bars across the macro, so they get M5 straps of their own. Their grid
 # has no halo, because with one the rails in the rows beside a regfile got no via up.
+# Over each regfile the rails also get M6 straps every 2.16 um and a pair of M7 straps in the
+# middle, so that its current and that of the FIFO logic around it reach M8 within the macro's
+# own width; with the core grid alone (one M7 strap of a rail every 10.8 um) the regfiles at the
+# west ends of the strips read 13 to 22 mV of drop.
 define_pdn_grid -name regfile -macro -cells fakeregfile_128x64 -voltage_domains CORE -halo {0 0 0 0}
+set regfile_width [expr {[[[ord::get_db] findMaster fakeregfile_128x64] getWidth] / double($dbu)}]
 add_pdn_stripe -grid regfile -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.5
+add_pdn_stripe -grid regfile -layer M6 -width 0.288 -spacing 0.792 -pitch 2.16 -offset 0.5
+add_pdn_stripe -grid regfile -layer M7 -width 0.96 -spacing 0.6 -pitch 10.8 -offset [expr {$regfile_width / 2.0 - 0.78}]
 add_pdn_connect -grid regfile -layers {M4 M5}
 add_pdn_connect -grid regfile -layers {M5 M6}
+add_pdn_connect -grid regfile -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid regfile -layers {M7 M8} -cut_pitch {0.08 0.08}
 
 pdngen
 
