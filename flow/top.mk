@@ -52,7 +52,10 @@ TOP_WIRE_LAYERS  ?= M6 M7
 TOP_TRUNK_STEP   ?= 100
 TOP_CLOCK_SLEW   ?= 70
 TOP_CLOCK_SKEW   ?= 40
-TOP_HOLD_MARGIN  ?= 6
+# Sign-off read hold 9 ps short at FF on the ingest inputs where the flow, with a 6 ps margin,
+# read it met: the port's reference register differs between the two. 15 ps also leaves room
+# for the flight revision's 10 ps of hold uncertainty.
+TOP_HOLD_MARGIN  ?= 15
 TOP_LAYER_ADJUST ?= 0.15
 TOP_PART_LATENCY ?= $(TOP_PART_ABSTRACT)/register_latency_SS.txt
 TOP_PART_GDS     ?= $(BUILD)/ctm_partition/final/ctm_partition.gds

@@ -211,6 +211,36 @@ route's edges over the capacity left after the layer adjustment.
      - 0
      - -
      - clock_tree_and_routing
+   * - Clock trees rebuilt: gate copies at the leaves, SLVT trunk, ingest trunk (frozen RTL)
+     - oilbird_ctm
+     - GDS, sign-off slack
+     - -108.9
+     - -27.5
+     - -5.6 FF
+     - 134 edges
+     - 0
+     - -
+     - top_closure
+   * - Pipelined RTL (7b0c1ec), rebuilt trees, denser bump mesh (2493c8a)
+     - oilbird_ctm
+     - GDS, sign-off slack
+     - -22.5
+     - -0.59
+     - met
+     - 9 edges
+     - 0
+     - 15,682
+     - top_closure
+   * - Placement guide for the hops' far entries
+     - oilbird_ctm
+     - global route (stopped on overflow)
+     - -131.4 at placement
+     - -3.6
+     - -
+     - failed
+     - -
+     - -
+     - top_closure
    * - Flight ECO on the routed base, 10 ps hold uncertainty and 90 ps data slew
      - ctm_partition
      - GDS, flight sign-off checks pass (partial run)

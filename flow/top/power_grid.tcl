@@ -40,15 +40,15 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Partitions
-# Over each partition the M7 straps of the two rails run in pairs, 0.96 um wide and 0.6 um apart,
-# one pair every 10.8 um, as many as the core grid has. A pair stands over the middle of the
-# partition, where sign-off's drop analysis draws each partition supply pin's current. The
-# wider straps take two cuts across in each via to an M6 pin.
+# Over each partition the M7 straps of the two rails run in pairs 0.656 um apart, one pair every
+# 10.8 um, as many as the core grid has. A pair stands over the middle of the partition, where
+# sign-off's drop analysis draws each partition supply pin's current. 0.544 um is the widest
+# strap that M7's width table allows.
 set part_width [expr {[[[ord::get_db] findMaster ctm_partition] getWidth] / double($dbu)}]
-set pair_offset [expr {fmod($part_width / 2.0 - 0.78, 10.8)}]
+set pair_offset [expr {fmod($part_width / 2.0 - 0.6, 10.8)}]
 define_pdn_grid -name partition -macro -cells ctm_partition -voltage_domains CORE \
     -halo [list $::env(TOP_HALO) $::env(TOP_HALO) $::env(TOP_HALO) $::env(TOP_HALO)]
-add_pdn_stripe -grid partition -layer M7 -width 0.96 -spacing 0.6 -pitch 10.8 -offset $pair_offset
+add_pdn_stripe -grid partition -layer M7 -width 0.544 -spacing 0.656 -pitch 10.8 -offset $pair_offset
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid partition -layers {M7 M8} -cut_pitch {0.08 0.08}
 
@@ -63,7 +63,7 @@ define_pdn_grid -name regfile -macro -cells fakeregfile_128x64 -voltage_domains 
 set regfile_width [expr {[[[ord::get_db] findMaster fakeregfile_128x64] getWidth] / double($dbu)}]
 add_pdn_stripe -grid regfile -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.5
 add_pdn_stripe -grid regfile -layer M6 -width 0.288 -spacing 0.792 -pitch 2.16 -offset 0.5
-add_pdn_stripe -grid regfile -layer M7 -width 0.96 -spacing 0.6 -pitch 10.8 -offset [expr {$regfile_width / 2.0 - 0.78}]
+add_pdn_stripe -grid regfile -layer M7 -width 0.544 -spacing 0.656 -pitch 10.8 -offset [expr {$regfile_width / 2.0 - 0.6}]
 add_pdn_connect -grid regfile -layers {M4 M5}
 add_pdn_connect -grid regfile -layers {M5 M6}
 add_pdn_connect -grid regfile -layers {M6 M7} -cut_pitch {0.34 0.08}
