@@ -55,15 +55,13 @@ part-flight-equiv: $(FLIGHT_NETLIST) $(SYNTH_DIR)/$(PART).v tools/eqcheck_partit
 # top: two clocks, the partitions and regfiles compared at their pins
 ifdef TOP_BUILD
 TOP_NETLIST ?= $(TOP_BUILD)/final/$(TOP).v
-TOP_EQ_LIBS := $(call eq_cell_libs,RVT LVT) $(EQ_LIB_DIR)/fakeregfile_128x64.lib
+TOP_EQ_LIBS := $(call eq_cell_libs,RVT LVT SLVT) $(EQ_LIB_DIR)/fakeregfile_128x64.lib
 
 $(TOP_BUILD)/5_place.v: $(TOP_BUILD)/5_place.odb $(TOP_SCRIPTS)/netlist.tcl
 	$(call layout,$(TOP_SCRIPTS)/netlist.tcl,$(TOP_BUILD)/logs/netlist.log)
 
 # The partition's timing view names its pins for both designs. A box file from the reference
-# beside it would shadow that cell, so the reference is read alone. The job lets an x of the
-# reference take any value, because the ingest FIFO reads past the end of its three-entry
-# queue, and under the stricter setting the search found no answer in ten minutes.
+# beside it would shadow that cell, so the reference is read alone.
 top-equiv: $(TOP_NETLIST) $(TOP_SYNTH_DIR)/$(TOP).v $(TOP_PART_LIB) tools/eqcheck_top.yaml tools/eqcheck_drop_ports.py
 	@set -e; mkdir -p $(TOP_BUILD)/logs; work=$$(realpath -m $(TOP_BUILD))/eqcheck; rm -rf $$work; mkdir -p $$work/in; \
 	$(REF_TOOL) --top $(TOP) $(addprefix --lib ,$(TOP_EQ_LIBS)) --blackbox ctm_partition --remove-port scan_out \

@@ -5,6 +5,10 @@ SIM_BUILD   := $(BUILD)/sim
 SIM_RUNS    ?= workload modes bypass reset_core reset_ingest reset_min config_change port_stall link_pause malformed status gated_reset
 SIM_CELLS   := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
+# $(call sim_scan,RTL): the scan width that the top's RTL declares, for the reset bench's ports
+sim_scan = -D SCAN_CHAINS=$$(( $$(sed -n 's/.*input *wire *\[\([0-9]*\):0\] *scan_in\b.*/\1/p' \
+  $(filter %/oilbird_ctm.v,$(1)) | head -n 1) + 1 ))
+
 .PHONY: bench-sim
 bench-sim:
 	@mkdir -p $(SIM_BUILD)
@@ -28,7 +32,7 @@ reset-xcheck:
 	@mkdir -p $(RESET_XCHECK_BUILD)
 	@ls $(RESET_XCHECK_RTL) $(SIM_CELLS) tb/reset_xcheck.sv > $(RESET_XCHECK_BUILD)/files.f
 	@start=$$(date +%s.%N); \
-	timeout 900 $(SIM_TOOL) sim -f $(RESET_XCHECK_BUILD)/files.f --top reset_xcheck --seed 1 --threads $(THREADS) \
+	timeout 900 $(SIM_TOOL) sim -f $(RESET_XCHECK_BUILD)/files.f $(call sim_scan,$(RESET_XCHECK_RTL)) --top reset_xcheck --seed 1 --threads $(THREADS) \
 	  > $(RESET_XCHECK_BUILD)/reset_xcheck.log 2>&1; code=$$?; \
 	seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	grep -E '^(FAULT|released)' $(RESET_XCHECK_BUILD)/reset_xcheck.log; \
