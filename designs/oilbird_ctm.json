@@ -11,6 +11,7 @@
     "rtl/ctm_config.v",
     "rtl/ctm_link_switch.v",
     "rtl/ctm_link_slice.v",
+    "rtl/ctm_link_hop.v",
     "rtl/ctm_crossbar.v",
     "rtl/ctm_out_stage.v",
     "rtl/ctm_skid_buffer.v",

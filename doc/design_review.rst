@@ -214,3 +214,102 @@ design by ``make clock-targets``. The partition's own tree takes 285 ps at SS
 behind its clock pin, but across both levels the latest register sees
 1,006 ps at SS and 763 ps at TT (runs of commit 225f5b5), so the budget is
 missed at the top; see the run record of the clock trees.
+
+Review of the first full pass
+-----------------------------
+
+Verification reviewed the testbench, the scan checks, the equivalence jobs and
+the mutants that survived sign-off against the interface specification. The
+runs are recorded in the verification findings under ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - FP-1
+     - A scan flop whose scan enable stays high in functional mode takes
+       ``scan_in`` on every edge, and the two-cycle multicycle paths from
+       ``scan_in`` then hide a real one-cycle path. Flush and pattern still
+       pass: a partition netlist with the first flop of chain 3 tied so
+       shifted all 701 flops correctly.
+     - medium
+     - The scan shift simulation adds a functional hold. Three copies from one
+       state run with ``scan_en`` low for 1 and 64 cycles, one of them with
+       every ``scan_in`` bit toggling, and every chain and the outputs are
+       compared. The paths to ``scan_out`` end at the ports, which nothing
+       inside reads, so the specification must say that ``scan_out`` carries
+       data only in shift mode.
+     - ``make scan-shift-part``, ``make scan-shift-top`` (hold column); the
+       broken copy fails
+   * - FP-2
+     - The top's equivalence job let an x of the RTL take any value, so a
+       netlist that differs wherever the RTL gives x would still be proved
+       equal.
+     - low
+     - The setting is removed, since the ingest FIFO no longer reads past its
+       queue. The 64-bit top is proved equal without it.
+     - ``make top-equiv`` on the 64-bit top (17 s). The 68-bit top gives no
+       answer in 30 minutes, with the setting or without it (open).
+   * - FP-3
+     - With the first stage of the core domain's synchronizer of
+       ``rst_ingest_n`` stuck at 1 (top mutant 15), the hold ends one core
+       cycle early, and every run passed.
+     - medium
+     - The testbench fails a port that leaves the hold on one of the first
+       four edges of its clock after both reset pins are high: two
+       synchronizer stages, the output register and the hold register.
+     - reset_ingest (catches mutant 15), and every release in every run
+   * - FP-4
+     - With bit 0 of ``u_fifo2``'s decoded count of consumed packets stuck at
+       0 (top mutant 12), ``ingest2_ready`` falls one packet early whenever
+       the count read back is odd. The specification gives no FIFO depth, so
+       no test can tell.
+     - low
+     - None yet. A depth rule for the specification and a case that fills a
+       link behind a waiting packet are proposed.
+     - open
+   * - FP-5
+     - A busy signal stuck high (top mutant 95, partition mutant 21) or the
+       test enable inverted at the partition's clock gate (partition mutant
+       10) keeps a gate open. Only power changes, except that with busy stuck
+       high the partition takes the first beat of a packet one cycle sooner.
+     - low
+     - None in the testbench, because the specification gives no bound on
+       closing a gate and the sign-off bench may not reach inside the design.
+       A bound for the plan and an own check are proposed.
+     - idle power (``make checks``), on the design as built
+   * - FP-6
+     - The clock inverted at partition 3's clock gate (top mutant 23) runs the
+       partition on the falling edge. Its ports are registered on both sides,
+       so in simulation the partition only answers half a cycle sooner.
+     - low
+     - None, since this is a timing fault. Half-cycle paths at the partition's
+       ports fail static timing.
+     - slack in sign-off, for a netlist
+   * - FP-7
+     - The unpacker reloads a pulse's mode, length and tag on every group
+       instead of its first (partition mutant 91), and the write packer sets
+       ``advance`` in reset instead of clearing it (partition mutant 6). No
+       run noticed either.
+     - low
+     - None, because both are equivalent. The tile control pads a cut pulse
+       to its full length, so every beat that a group reads belongs to the
+       current pulse and carries the same fields. ``advance`` is 1 after the
+       first edge out of reset either way, and in reset it enables only
+       registers that are reset or hold data that no valid flag marks.
+     - record of the verification findings
+   * - FP-8
+     - The scan checks and both benches declared 64 scan bits, and the shift
+       harness refused more than 64 chains, so the 68-bit top would not have
+       been checked.
+     - medium
+     - The wrappers take the chain count from the netlist, up to 128 chains.
+       The testbench ties the scan ports off at any width, and the reset bench
+       takes the width from the RTL.
+     - ``make scan-shift-top`` on the 64-bit netlist and on the 68-bit
+       netlist of 07:44

@@ -1,6 +1,11 @@
 // Four-state check that no output of oilbird_ctm is unknown after the minimum reset from power-up
 `timescale 1ns / 1ps
 
+// Width of the scan ports; make reset-xcheck passes the RTL's own
+`ifndef SCAN_CHAINS
+`define SCAN_CHAINS 64
+`endif
+
 module reset_xcheck;
 
   localparam real RESET_NS = 12.8;
@@ -24,8 +29,8 @@ module reset_xcheck;
   logic [7:0] out_fill [4];
   logic out0_status;
   logic scan_en;
-  logic [63:0] scan_in;
-  logic [63:0] scan_out;
+  logic [`SCAN_CHAINS-1:0] scan_in;
+  logic [`SCAN_CHAINS-1:0] scan_out;
 
   oilbird_ctm dut (
     .clk_core(clk_core),

@@ -13,6 +13,9 @@ module tb_oilbird_ctm;
   // The reset holds are registers behind each synchronizer's output register, so a port may
   // still complete a transfer on the first two edges of its clock after a reset pin falls.
   localparam int HOLD_EDGES = 2;
+  // Release also passes the synchronizer's two stages, so a port stays in the hold on the first
+  // four edges of its clock after both pins are high, and may leave it from the fifth.
+  localparam int RELEASE_EDGES = HOLD_EDGES + 2;
 
   // record kinds written by model/gen_cases.py
   localparam int LINK_BEAT = 0;
@@ -49,8 +52,6 @@ module tb_oilbird_ctm;
   logic [7:0] out_fill [4];
   logic out0_status;
   logic scan_en;
-  logic [63:0] scan_in;
-  logic [63:0] scan_out;
 
   oilbird_ctm dut (
     .clk_core(clk_core),
@@ -103,8 +104,9 @@ module tb_oilbird_ctm;
     .out3_tile(out_tile[3]),
     .out3_fill(out_fill[3]),
     .scan_en(scan_en),
-    .scan_in(scan_in),
-    .scan_out(scan_out)
+    // tied low and left open, so that the bench takes any scan width
+    .scan_in('0),
+    .scan_out()
   );
 
   // run settings
@@ -137,6 +139,8 @@ module tb_oilbird_ctm;
   int ingest_epoch;
   int core_reset_edges;
   int ingest_reset_edges;
+  int core_release_edges;
+  int ingest_release_edges;
 
   // port checkers
   int group_ptr [4];
@@ -230,7 +234,6 @@ module tb_oilbird_ctm;
     rst_core_n = 1'b0;
     rst_ingest_n = 1'b0;
     scan_en = 1'b0;
-    scan_in = '0;
     started = 0;
     finished = 0;
     errors = 0;
@@ -243,6 +246,8 @@ module tb_oilbird_ctm;
     ingest_epoch = 0;
     core_reset_edges = 0;
     ingest_reset_edges = 0;
+    core_release_edges = 0;
+    ingest_release_edges = 0;
     data_beats = 0;
     load_start_cycle = -1;
     load_end_cycle = -1;
@@ -493,14 +498,23 @@ module tb_oilbird_ctm;
 
   // reset hold on the links
   always @(posedge clk_ingest) begin
-    if (rst_core_n && rst_ingest_n)
+    if (rst_core_n && rst_ingest_n) begin
       ingest_reset_edges = 0;
-    else
+      if (ingest_release_edges <= RELEASE_EDGES)
+        ingest_release_edges++;
+    end else begin
       ingest_reset_edges++;
+      ingest_release_edges = 0;
+    end
     if (started && !finished && ingest_reset_edges > HOLD_EDGES) begin
       for (int k = 0; k < 4; k++)
         if (ingest_ready[k] !== 1'b0)
           report($sformatf("ingest%0d_ready high %0d cycles into a reset", k, ingest_reset_edges));
+    end
+    if (started && !finished && ingest_release_edges >= 1 && ingest_release_edges <= RELEASE_EDGES) begin
+      for (int k = 0; k < 4; k++)
+        if (ingest_ready[k] === 1'b1)
+          report($sformatf("ingest%0d_ready high on edge %0d after the resets end", k, ingest_release_edges));
     end
   end
 
@@ -654,10 +668,14 @@ module tb_oilbird_ctm;
   endtask
 
   always @(posedge clk_core) begin
-    if (rst_core_n && rst_ingest_n)
+    if (rst_core_n && rst_ingest_n) begin
       core_reset_edges = 0;
-    else
+      if (core_release_edges <= RELEASE_EDGES)
+        core_release_edges++;
+    end else begin
       core_reset_edges++;
+      core_release_edges = 0;
+    end
     if (started && !finished) begin
       for (int k = 0; k < 4; k++) begin
         logic [19:0] tags;
@@ -667,6 +685,8 @@ module tb_oilbird_ctm;
           report($sformatf("out%0d_valid unknown", k));
         if (core_reset_edges > HOLD_EDGES && out_valid[k] === 1'b1)
           report($sformatf("out%0d_valid high %0d cycles into a reset", k, core_reset_edges));
+        if (core_release_edges >= 1 && core_release_edges <= RELEASE_EDGES && out_valid[k] === 1'b1)
+          report($sformatf("out%0d_valid high on edge %0d after the resets end", k, core_release_edges));
         // a beat held back by an ingest reset must come back unchanged, and a core reset drops it
         holding = 0;
         if (pending[k] && pending_core[k] == core_epoch) begin
