@@ -442,6 +442,7 @@ report_to cts_balance.rpt {
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 free_scan_enable
+tighten_ingest_hold $::env(TOP_INGEST_HOLD_MARGIN)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -6,6 +6,7 @@ load_stage 8_route
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 free_scan_enable
+tighten_ingest_hold $::env(TOP_INGEST_HOLD_MARGIN)
 set_propagated_clock [all_clocks]
 set_layout_rules
 set rules $platform/rcx_patterns.rules

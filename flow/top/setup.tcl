@@ -66,6 +66,15 @@ proc report_to {name command} {
 source flow/reports.tcl
 source tools/layout_steps.tcl
 
+# Sign-off measures each ingest input from the register nearest to the mean clock arrival as it
+# finds it, which can be another register than the flow's pick: on one layout it read hold 9 ps
+# short at FF where the flow read it met. From the clock tree on, the flow repairs the ingest
+# inputs' hold as if their data came margin ps earlier.
+proc tighten_ingest_hold {margin} {
+    set outside [at_mean_arrival clk_ingest]
+    set_input_delay {*}$outside -min [expr {-$margin}] [get_ports {ingest*_valid ingest*_data[*] ingest*_last}]
+}
+
 # The flow leaves scan_en free, so that its net is buffered as a tree and the shift paths are
 # repaired too, but no path from it is timed: the sign-off modes hold it by case analysis.
 proc free_scan_enable {} {
