@@ -121,6 +121,8 @@ foreach mode $modes {
         set objects {}
         foreach line [split $text "\n"] {
             if {[string trim $line] eq ""} continue
+            # the timer's own notes, such as the estimator's on closed layers, are no findings
+            if {[regexp {^\[INFO [A-Z]+-\d+\]} $line]} continue
             if {[regexp {There (?:is|are) (\d+) } $line -> number]} {
                 incr count $number
             } elseif {[regexp {^\s} $line]} {

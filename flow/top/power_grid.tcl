@@ -55,19 +55,10 @@ add_pdn_connect -grid partition -layers {M7 M8} -cut_pitch {0.08 0.08}
 # Regfiles
 # Their supply pins are M4 bars across the macro, so they get M5 straps of their own. Their grid
 # has no halo, because with one the rails in the rows beside a regfile got no via up.
-# Over each regfile the rails also get M6 straps every 2.16 um and a pair of M7 straps in the
-# middle, so that its current and that of the FIFO logic around it reach M8 within the macro's
-# own width; with the core grid alone (one M7 strap of a rail every 10.8 um) the regfiles at the
-# west ends of the strips read 13 to 22 mV of drop.
 define_pdn_grid -name regfile -macro -cells fakeregfile_128x64 -voltage_domains CORE -halo {0 0 0 0}
-set regfile_width [expr {[[[ord::get_db] findMaster fakeregfile_128x64] getWidth] / double($dbu)}]
 add_pdn_stripe -grid regfile -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.5
-add_pdn_stripe -grid regfile -layer M6 -width 0.288 -spacing 0.792 -pitch 2.16 -offset 0.5
-add_pdn_stripe -grid regfile -layer M7 -width 0.544 -spacing 0.656 -pitch 10.8 -offset [expr {$regfile_width / 2.0 - 0.6}]
 add_pdn_connect -grid regfile -layers {M4 M5}
 add_pdn_connect -grid regfile -layers {M5 M6}
-add_pdn_connect -grid regfile -layers {M6 M7} -cut_pitch {0.34 0.08}
-add_pdn_connect -grid regfile -layers {M7 M8} -cut_pitch {0.08 0.08}
 
 pdngen
 
