@@ -61,12 +61,19 @@ $(TOP_BUILD)/5_place.v: $(TOP_BUILD)/5_place.odb $(TOP_SCRIPTS)/netlist.tcl
 	$(call layout,$(TOP_SCRIPTS)/netlist.tcl,$(TOP_BUILD)/logs/netlist.log)
 
 # The partition's timing view names its pins for both designs. A box file from the reference
-# beside it would shadow that cell, so the reference is read alone.
-top-equiv: $(TOP_NETLIST) $(TOP_SYNTH_DIR)/$(TOP).v $(TOP_PART_LIB) tools/eqcheck_top.yaml tools/eqcheck_drop_ports.py
+# beside it would shadow that cell, so the reference is read alone. The copies of each clock
+# gate that the clock tree stage made are joined first, once their inputs are shown to be the
+# same (flow/top/equiv_netlist.tcl): with the copies apart, the search found no answer in
+# 30 minutes, while the placed netlist, before the copies, proved in one.
+TOP_EQUIV_DB ?= $(TOP_BUILD)/final/$(TOP).odb
+
+top-equiv: $(TOP_EQUIV_DB) $(TOP_SYNTH_DIR)/$(TOP).v $(TOP_PART_LIB) tools/eqcheck_top.yaml tools/eqcheck_drop_ports.py
 	@set -e; mkdir -p $(TOP_BUILD)/logs; work=$$(realpath -m $(TOP_BUILD))/eqcheck; rm -rf $$work; mkdir -p $$work/in; \
 	$(REF_TOOL) --top $(TOP) $(addprefix --lib ,$(TOP_EQ_LIBS)) --blackbox ctm_partition --remove-port scan_out \
 	  --findings $$work/in/ref.findings -o $$work/in/ref.v $(TOP_RTL) > $$work/ref.log 2>&1 || { tail -n 20 $$work/ref.log; exit 1; }; \
-	python3 tools/eqcheck_drop_ports.py $(TOP_NETLIST) $$work/in/net.v scan_out; \
+	EQUIV_DB=$(TOP_EQUIV_DB) EQUIV_NETLIST=$(TOP_BUILD)/eqcheck_joined.v \
+	  $(call layout,$(TOP_SCRIPTS)/equiv_netlist.tcl,$(TOP_BUILD)/logs/equiv_netlist.log) || { tail -n 5 $(TOP_BUILD)/logs/equiv_netlist.log; exit 1; }; \
+	python3 tools/eqcheck_drop_ports.py $(TOP_BUILD)/eqcheck_joined.v $$work/in/net.v scan_out; \
 	cp -r $(TOP_SYNTH_DIR)/stages $$work/in/stages; \
 	cp $(TOP_PART_LIB) $$work/in/ctm_partition.lib; \
 	$(call eq_job,tools/eqcheck_top.yaml,$(TOP_EQ_LIBS) in/ctm_partition.lib) > $$work/job.yaml; \
