@@ -20,48 +20,52 @@ registers and the outcome wherever requests meet) and [doc/plan.rst](doc/plan.rs
 ## Status
 
 Both levels are routed at full size to GDS. The partition is signed off
-(SIGNOFF PASS). The top is not (SIGNOFF FAIL: 24 checks pass, and slack,
-clocks, electrical, power and IR fail): its setup misses by about 300 ps, its
-clock insertion, skew across levels and clock slew miss their targets, and its
-power and IR drop cannot be measured under the locked limits. Every
-miss stands in `signoff/pending` with its figure. The RTL is frozen at commit
-c44a928. The figures come from the build of commit 225f5b5 and the runs named
-beside them (records in [runs/](runs/runs.rst)).
+(SIGNOFF PASS, layout unchanged since that run) and has a flight revision.
+The top is not signed off. Its clock trees were rebuilt to a budget, its long
+hops pipelined in the RTL and its bump mesh made denser; it now misses setup
+by tens of picoseconds on the hops between the strips and its drop is just
+over the 2% share at two partitions' supply pins. Every miss stands in
+`signoff/pending` with its figure. The RTL was frozen at c44a928 and changed
+after that only for the pipelining that the timing report asked for
+(7b0c1ec). Figures of the top come from the build of commit eb69b71 (layout unchanged
+since) and the runs named beside them (records in [runs/](runs/runs.rst)); the
+top's whole sign-off was not run again on this layout: slack, electrical,
+clocks, power and IR were, one check set at a time.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | Core clock, partition | 709 ps at SS, 5% OCV, 21 ps uncertainty | setup +1.1 ps, hold +11.3 ps at FF and +21.2 ps at SS | partition sign-off |
-| Core clock, top | as above | setup -316 ps at SS in sign-off (2,008 endpoints), -85 ps at TT; -274 ps by the flow's own extraction; hold -13 ps at FF on five scan-in port paths (open) | top sign-off, clock_tree_and_routing |
-| Ingest clock | 800 ps | top: +49.7 ps by the flow gate on the routed top | flow gate |
-| Flat timing across levels | setup and hold met | setup -273.6 ps (top) and -63.2 ps (u_part2), hold -6.6 ps SS and -8.7 ps FF at the top's ports (open) | make flat-timing |
-| Clock insertion | at most 650 ps | partition 285 ps behind its pin; 1,006 ps at SS and 763 ps at TT across levels (open) | make clock-targets |
-| Clock skew | 60 ps in a partition, 120 ps across levels | 31.9 ps in each copy; 209 ps at SS across levels (open) | make clock-targets |
-| Clock slew | 90 ps at every clock-tree pin | partition 47 ps; top 121 ps (clk_core) and 128 ps (clk_ingest) on three branch nets (open) | make clock-targets |
-| Data slew | 120 ps (90 flight), repaired to 85 ps | partition 6 nets over 85 ps, 4 over 90 ps; top 52 and 15 (clock-tree nets counted too) | flow reports |
-| Static IR drop | 1.0% partition, 2.0% top | partition 0.35%; top not measured, since the locked limits give a macro power to a macro that only the partition holds (open) | partition sign-off, top sign-off |
-| Hold buffers | under 7% of cell area | partition 2.26%; top 10.39% (19,887 buffers, open) | make checks |
-| SLVT share | at most 32% of cells | partition 15.9%; top 0% | make checks |
-| Idle power | at most 15% of full load | partition 0.6%; top 10.7% (the top and all four partitions as routed netlists); cells at TT | make checks |
-| Utilization | 63% starting (partition) | 62.8% at the floorplan, 69.8% routed; top 68.4% and 71.9% (no target) | make checks |
-| Scan | every chain shifts | partition 12 chains, top 64 chains pass flush and pattern | make scan-shift-part, scan-shift-top |
-| Reset | no control output unknown after reset | passes | make reset-xcheck |
+| Core clock, top | as above | setup -21.9 ps at SS over 48 endpoints (hops to the far arbiters), hold -1.7 ps at FF on one scan_in path, TT met (open; the first routed top: -316 ps over 2,008) | top sign-off, slack only |
+| Ingest clock | 800 ps | output setup -12.6 ps at `ingest0_ready` from the ingest hold register; inputs met (open) | top sign-off, slack only |
+| Flat timing across levels | setup and hold met | partitions +7.3 ps setup (flat, -1.4 ps alone), top -16.5 ps on 2 endpoints; hold met at SS and FF (open) | make flat-timing |
+| Clock insertion | at most 650 ps | 610 ps at SS (was 1,006); partition 278-292 ps behind its pin | make clock-targets |
+| Clock skew | 60 ps in a partition, 120 ps across levels | 31.9 ps in each copy; 80.7 ps across levels (was 209); port registers up to 48 ps from their mean in sign-off (open) | make clock-targets, top sign-off clocks |
+| Clock slew | 90 ps at every clock-tree pin | 72.9 ps (clk_core), 62.5 ps (clk_ingest) | make clock-targets |
+| Data slew | 120 ps (90 flight) | top: electrical passes in sign-off (13 of 13); partition flight 80 ps | top sign-off, flight ECO |
+| Static IR drop | 1.0% partition, 2.0% top | partition 0.35%; top 2.82% VDD at the west partitions' pins and 3.20% VSS at a regfile (was 10.55%; open) | partition sign-off, top sign-off power and ir |
+| Hold buffers | under 7% of cell area | partition 2.26%; top 3.86% (was 10.39%) | make checks |
+| SLVT share | at most 32% of cells | partition 15.9%; top 10.8% | make checks |
+| Idle power | at most 15% of full load | partition 0.6%; top 10.7% (frozen RTL; not rerun on the pipelined top) | make checks |
+| Utilization | 63% starting (partition) | 62.8% at the floorplan, 69.8% routed; top 69.1% and 72.0% (no target) | make checks |
+| Scan | every chain shifts, and holds with scan_en low | partition 12 chains; top 68 chains on an earlier layout of the pipelined RTL (flush, pattern and hold) | make scan-shift-part, scan-shift-top |
+| Reset | no control output unknown after reset | passes on the pipelined RTL | make reset-xcheck |
 | Sustained rate | at least 99% (4-bit, 8 lanes) | 99.93% | bench, workload |
-| Testbench | every run passes | 12 of 12, in Verilator and the simulator; on the routed netlists in sign-off | bench, gatesim |
-| Coverage | 90% of lines and branches | 98.9% of lines and 96.8% of branches; no exclusion; passes at both levels | sign-off of each level |
-| Mutants | 85% of 30, 70% of 20 in control | partition 90% and 95%; top passes | sign-off of each level |
-| Equivalence | routed netlists equal to the RTL | both proved EQUIVALENT by make part-equiv and top-equiv (18 s each), and the partition in sign-off | CI |
-| Router faults and DRC | none | partition 0 and 0; top 0 router faults, DRC passes on the 376 of 1,880 windows that the command samples | sign-off of each level |
-| Cells | 62,000 per partition and 30,000 at the top, planned | 39,491 and 59,463 at synthesis; 54,499 placed in a partition | sign-off |
-| Flight ECO | both revisions sign off | not started | |
+| Testbench | every run passes | 12 of 12 on the pipelined RTL, in Verilator and the simulator | bench |
+| Coverage | 90% of lines and branches | 98.9% of lines and 96.8% of branches (frozen RTL) | sign-off of each level |
+| Mutants | 85% of 30, 70% of 20 in control | partition 90% and 95%; top 93.3% and 95% on the pipelined RTL | sign-off bench and mutants |
+| Equivalence | routed netlists equal to the RTL | partition and its flight revision EQUIVALENT; routed top EQUIVALENT once each clock gate's copies are joined (about a minute) | make part-equiv, part-flight-equiv, top-equiv |
+| Router faults and DRC | none | 0 router faults at both levels; DRC passes on the windows sampled (partition all, top 376 of 1,880, first routed top) | sign-off of each level |
+| Cells | 62,000 per partition and 30,000 at the top, planned | 39,491 and 67,129 at synthesis; 54,499 placed in a partition | sign-off, synthesis |
+| Flight ECO | both revisions sign off | partition: 6 buffers added, 6 cells resized, slew 80 ps, hold +6.3 ps at FF with 10 ps; flight checks pass (partial run). Top: scripted, see runs | eco_flight_partition, eco_flight_top |
 
 Closed: the specification and its review, both protocol models, the full-size
-RTL and its testbench, the partition from synthesis to GDS with SIGNOFF PASS,
-the top routed to GDS merged with the partitions' GDS, the scan shift and
-four-state reset checks, the flat-timing and clock-target scripts, the
-hand-off views, coverage in CI and RTL freeze. Open: the top's setup, the
-clock insertion, skew and slew across levels, the flat hold at the top's
-ports, the top's sign-off items listed in `signoff/pending`, and the flight
-ECO.
+RTL and its testbench, the partition from synthesis to GDS with SIGNOFF PASS
+and its flight ECO, the top's clock insertion, skew, clock slew and hold-buffer
+area, the scan shift and four-state reset checks, the flat-timing and
+clock-target scripts and the hand-off views. Open: the top's setup on the hops
+to the far arbiters, its hold and output setup at the ingest ports, its IR drop
+at two partitions' supply pins, a whole sign-off run of the top and both
+flight revisions, and the items in `signoff/pending`.
 
 ## Building and testing
 
