@@ -634,7 +634,12 @@ centred on the die, and each bump is a 16 um pad. Sign-off's power sources are
 the crossings of the rail's M9 and M8 straps under each pad, nine to a bump.
 With one strap of each rail every 40 um and one source point a bump, the top's
 drop was 10.5% (VDD) and 9.4% (VSS), almost all of it in the straps between a
-bump and the partitions' pins.
+bump and the partitions' pins. Over each partition the M7 straps of the two
+rails now run in pairs, one pair every 10.8 um and one over the middle of the
+partition, because sign-off draws each partition supply pin's current at the
+middle of the pin. The drop is then 2.8% (VDD, at the west partitions' pins,
+20 um from the nearest bump of the rail) and 3.2% (VSS, at a regfile in the
+south-west corner), over the top's 2.0% share (see the run records).
 
 The static drop limit of 3% per rail is split between the levels, because
 the partition's grid hangs from the top's and their drops add.

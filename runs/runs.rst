@@ -241,6 +241,16 @@ route's edges over the capacity left after the layer adjustment.
      - -
      - -
      - top_closure
+   * - Paired M7 over the partitions, ingest inputs tightened (eb69b71)
+     - oilbird_ctm
+     - GDS, sign-off slack, electrical, IR
+     - -21.9
+     - -0.32
+     - -1.7 FF
+     - 9 edges
+     - 0
+     - 15,682
+     - top_closure
    * - Flight ECO on the routed base, 10 ps hold uncertainty and 90 ps data slew
      - ctm_partition
      - GDS, flight sign-off checks pass (partial run)

@@ -106,8 +106,23 @@ bump is a 16 um pad whose nine strap crossings are the sources:
 Outside the partitions the drop fell to 2 to 4 mV, and to 12 to 22 mV at the
 regfiles at the west ends of the strips. The partitions read their drop at
 the middle of each M6 supply pin, about 5 um from the nearest M7 strap of the
-rail. The M7 straps over each partition now run in pairs of 0.96 um, one pair
-over its middle, and the regfiles get M6 and M7 straps of their own.
+rail. The M7 straps over each partition now run in pairs, one pair over its
+middle. A first try with 0.96 um straps and M6/M7 straps over the regfiles
+read 2.56% (VDD) and under 2% (VSS), but M7 only allows widths up to 0.544 um,
+and the regfiles' straps put V6 cuts too close to the core grid's (eight faults
+in the router's check). With 0.544 um pairs and the regfiles' own straps taken
+out again:
+
+::
+
+    FAIL  ir  fail drop/VDD: 2.8244 % (at most 2), 19.8 mV at u_part2 (114.924, 119.523)
+              fail drop/VSS: 3.196 % (at most 2), 22.4 mV at u_fifo2.u_lo.u_macro (19.246, 17.664)
+
+The partitions' drop follows the distance to the nearest bump of the rail:
+the VSS bumps stand over the west partitions' middle and read 12.7 mV there,
+the VDD bumps 20 um away read 17.9 mV. With the rails' bump arrays half a pitch
+apart, no shift of the arrays brings both rails within 5 um of all four
+partitions' middles.
 
 .. list-table::
    :header-rows: 1
@@ -121,3 +136,51 @@ over its middle, and the regfiles get M6 and M7 straps of their own.
    * - M8/M9 every 8 um a rail, 16 um pads
      - 3.90%
      - 3.82%
+   * - as above, 0.96 um M7 pairs, regfile M6/M7 straps (not legal)
+     - 2.56%
+     - under 2%
+   * - 0.544 um M7 pairs over the partitions (eb69b71)
+     - 2.82%
+     - 3.20%
+
+Hold and the last layout
+------------------------
+
+On the layout with the paired grid, sign-off read hold 9 ps short at FF on
+242 ingest inputs, which the flow had read met: sign-off measures each input
+from the register nearest to the mean clock arrival, and picked another one
+than the flow. A hold margin of 15 ps everywhere took the hold buffers to
+7.57% of the cell area (limit 7%), so only the ingest inputs are now repaired
+as if their data came 15 ps earlier. On the last layout (eb69b71):
+
+::
+
+    PASS  electrical   13 of 13 items passed
+    OPEN  slack        38 of 42 items passed
+      fail setup/func/SS: -0.021939 ns, u_link_switch.g_hop[2].u_hop.word_select[0][2]$_DFFE_PP_/QN to
+           u_link_switch.g_part[1].u_middle.entry_data[0][39]$_DFFE_PP_/D; 48 of 40394 endpoints miss
+      fail output_setup/func/SS: -0.012632 ns, u_reset.ingest_hold_n$_DFF_P_/QN to ingest0_ready
+      fail hold/func/FF: -0.001654 ns, scan_in[66] to u_fifo2.input_data[0]$_DFF_P_/SI; 1 of 40314
+
+``make clock-targets`` passes (insertion 610 ps, skew across levels 80.7 ps,
+clock slew 72.9 ps), hold buffers take 3.86% and SLVT 10.8% of the cells, and
+flat timing reads setup -16.5 ps on two top endpoints with hold met.
+
+Equivalence
+-----------
+
+The routed top with the copies of its clock gates found no answer in
+30 minutes (INCONCLUSIVE, with and without ``golden_x``), where its placed
+netlist proved in about a minute. The same netlist with each gate's copies
+joined into the RTL's instance, after a check that every copy takes its
+clock, enable and test enable from the same drivers through buffers, proved
+EQUIVALENT in 22 s. The check was seen to fail on a copy given another
+enable.
+
+Not run
+-------
+
+The top's whole sign-off (DRC, LVS, antennas, gate-level simulation,
+crossings and the rest) was not run again on these layouts; DRC last ran on
+the first routed top. The scan shift check ran on 68 chains of an earlier
+layout of the pipelined RTL.
