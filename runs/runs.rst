@@ -247,9 +247,9 @@ route's edges over the capacity left after the layer adjustment.
      - -21.9
      - -0.32
      - -1.7 FF
-     - 9 edges
+     - 2 edges
      - 0
-     - 15,682
+     - 15,825
      - top_closure
    * - Flight ECO on the routed base, 10 ps hold uncertainty and 90 ps data slew
      - ctm_partition
