@@ -39,7 +39,7 @@ clocks, power and IR were, one check set at a time.
 | Ingest clock | 800 ps | output setup -12.6 ps at `ingest0_ready` from the ingest hold register; inputs met (open) | top sign-off, slack only |
 | Flat timing across levels | setup and hold met | partitions +7.3 ps setup (flat, -1.4 ps alone), top -16.5 ps on 2 endpoints; hold met at SS and FF (open) | make flat-timing |
 | Clock insertion | at most 650 ps | 610 ps at SS (was 1,006); partition 278-292 ps behind its pin | make clock-targets |
-| Clock skew | 60 ps in a partition, 120 ps across levels | 31.9 ps in each copy; 80.7 ps across levels (was 209); port registers up to 48 ps from their mean in sign-off (open) | make clock-targets, top sign-off clocks |
+| Clock skew | 60 ps in a partition, 120 ps across levels | 31.9 ps in each copy; 80.7 ps across levels (was 209); ingest port registers up to 43.1 ps from their mean in sign-off, limit 40 ps (open); out ports pass | make clock-targets, top sign-off clocks |
 | Clock slew | 90 ps at every clock-tree pin | 72.9 ps (clk_core), 62.5 ps (clk_ingest) | make clock-targets |
 | Data slew | 120 ps (90 flight) | top: electrical passes in sign-off (13 of 13); partition flight 80 ps | top sign-off, flight ECO |
 | Static IR drop | 1.0% partition, 2.0% top | partition 0.35%; top 2.82% VDD at the west partitions' pins and 3.20% VSS at a regfile (was 10.55%; open) | partition sign-off, top sign-off power and ir |
