@@ -182,5 +182,5 @@ Not run
 
 The top's whole sign-off (DRC, LVS, antennas, gate-level simulation,
 crossings and the rest) was not run again on these layouts; DRC last ran on
-the first routed top. The scan shift check ran on 68 chains of an earlier
-layout of the pipelined RTL.
+the first routed top. ``make scan-shift-top`` passes on the last layout (68 chains, flush,
+pattern and holds with ``scan_en`` low).

@@ -47,7 +47,7 @@ clocks, power and IR were, one check set at a time.
 | SLVT share | at most 32% of cells | partition 15.9%; top 10.8% | make checks |
 | Idle power | at most 15% of full load | partition 0.6%; top 10.7% (frozen RTL; not rerun on the pipelined top) | make checks |
 | Utilization | 63% starting (partition) | 62.8% at the floorplan, 69.8% routed; top 69.1% and 72.0% (no target) | make checks |
-| Scan | every chain shifts, and holds with scan_en low | partition 12 chains; top 68 chains on an earlier layout of the pipelined RTL (flush, pattern and hold) | make scan-shift-part, scan-shift-top |
+| Scan | every chain shifts, and holds with scan_en low | partition 12 chains; top 68 chains (flush, pattern and holds of 1 and 64 cycles) | make scan-shift-part, scan-shift-top |
 | Reset | no control output unknown after reset | passes on the pipelined RTL | make reset-xcheck |
 | Sustained rate | at least 99% (4-bit, 8 lanes) | 99.93% | bench, workload |
 | Testbench | every run passes | 12 of 12 on the pipelined RTL, in Verilator and the simulator | bench |
