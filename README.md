@@ -20,7 +20,9 @@ registers and the outcome wherever requests meet) and [doc/plan.rst](doc/plan.rs
 ## Status
 
 Both levels are routed at full size to GDS. The partition is signed off
-(SIGNOFF PASS, layout unchanged since that run) and has a flight revision.
+(SIGNOFF PASS, layout unchanged since that run) and has a flight revision; the
+flow gate, which now times on the layout tool's extraction, reads it 8.2 ps
+short where sign-off reads +1.1 ps, and that reading is listed.
 The top is not signed off. Its clock trees were rebuilt to a budget, its long
 hops pipelined in the RTL and its bump mesh made denser; it now misses setup
 by tens of picoseconds on the hops between the strips and its drop is just
