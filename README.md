@@ -47,7 +47,7 @@ clocks, power and IR were, one check set at a time.
 | Static IR drop | 1.0% partition, 2.0% top | partition 0.35%; top 2.82% VDD at the west partitions' pins and 3.20% VSS at a regfile (was 10.55%; open) | partition sign-off, top sign-off power and ir |
 | Hold buffers | under 7% of cell area | partition 2.26%; top 3.86% (was 10.39%) | make checks |
 | SLVT share | at most 32% of cells | partition 15.9%; top 10.8% | make checks |
-| Idle power | at most 15% of full load | partition 0.6%; top 10.7% (frozen RTL; not rerun on the pipelined top) | make checks |
+| Idle power | at most 15% of full load | partition 0.6%; top 15.1% (37.9 of 251.5 mW at TT; 10.7% before the clock gates were copied to the leaves, open) | make checks |
 | Utilization | 63% starting (partition) | 62.8% at the floorplan, 69.8% routed; top 69.1% and 72.0% (no target) | make checks |
 | Scan | every chain shifts, and holds with scan_en low | partition 12 chains; top 68 chains (flush, pattern and holds of 1 and 64 cycles) | make scan-shift-part, scan-shift-top |
 | Reset | no control output unknown after reset | passes on the pipelined RTL | make reset-xcheck |
@@ -65,9 +65,10 @@ RTL and its testbench, the partition from synthesis to GDS with SIGNOFF PASS
 and its flight ECO, the top's clock insertion, skew, clock slew and hold-buffer
 area, the scan shift and four-state reset checks, the flat-timing and
 clock-target scripts and the hand-off views. Open: the top's setup on the hops
-to the far arbiters, its hold and output setup at the ingest ports, its IR drop
-at two partitions' supply pins, a whole sign-off run of the top and both
-flight revisions, and the items in `signoff/pending`.
+to the far arbiters, its output setup at `ingest0_ready` and one scan-in hold
+path, the ingest port registers' skew, its IR drop, its idle power (15.1%), a
+whole sign-off run of the top, the top's flight ECO and both revisions'
+whole sign-off, and the items in `signoff/pending`.
 
 ## Building and testing
 
