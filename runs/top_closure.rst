@@ -164,7 +164,15 @@ as if their data came 15 ps earlier. On the last layout (eb69b71):
 
 ``make clock-targets`` passes (insertion 610 ps, skew across levels 80.7 ps,
 clock slew 72.9 ps), hold buffers take 3.86% and SLVT 10.8% of the cells, and
-flat timing reads setup -16.5 ps on two top endpoints with hold met.
+flat timing reads setup -16.5 ps on two top endpoints with hold met. Idle
+power, however, went from 10.7% to 15.1% of full load (limit 15%): with the
+gates at the leaves, the region trees above the 378 copies now run while the
+links and output stages are idle.
+
+::
+
+    idle  cells 37.871 mW (internal 27.888, switching 8.962, leakage 1.021), macros 36.181 mW
+    idle / full-load cell power 15.1%, limit 15%
 
 Equivalence
 -----------
