@@ -188,7 +188,17 @@ enable.
 Not run
 -------
 
-The top's whole sign-off (DRC, LVS, antennas, gate-level simulation,
-crossings and the rest) was not run again on these layouts; DRC last ran on
-the first routed top. ``make scan-shift-top`` passes on the last layout (68 chains, flush,
+The top's whole sign-off (LVS, antennas, gate-level simulation, crossings
+and the rest) was not run again on these layouts. Sign-off's DRC ran once on
+the layout of b38987e, with the paired M7 over the partitions and the
+regfiles' own M6/M7 straps:
+
+::
+
+    FAIL  drc  3 of 4 items passed, 9460 s
+      fail rule/V6.S.1-2-3: 4 of 'Min. spacing between V6 : 45nm' at (89.31, 34.88) in oilbird_ctm, ...
+
+These are the four cuts at a regfile's corner that the router's check also
+found; the regfiles' straps were taken out in eb69b71, and DRC was not run
+again on that layout. ``make scan-shift-top`` passes on the last layout (68 chains, flush,
 pattern and holds with ``scan_en`` low).
