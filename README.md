@@ -25,8 +25,8 @@ flow gate, which now times on the layout tool's extraction, reads it 8.2 ps
 short where sign-off reads +1.1 ps, and that reading is listed.
 The top is not signed off. Its clock trees were rebuilt to a budget, its long
 hops pipelined in the RTL and its bump mesh made denser; it now misses setup
-by tens of picoseconds on the hops between the strips and its drop is just
-over the 2% share at two partitions' supply pins. Every miss stands in
+by about 22 ps on the hops between the strips, its drop is over the 2% share
+(2.8% and 3.2%) and its idle power just over 15%. Every miss stands in
 `signoff/pending` with its figure. The RTL was frozen at c44a928 and changed
 after that only for the pipelining that the timing report asked for
 (7b0c1ec). Figures of the top come from the build of commit eb69b71 (layout unchanged
@@ -56,9 +56,9 @@ clocks, power and IR were, one check set at a time.
 | Coverage | 90% of lines and branches | 98.9% of lines and 96.8% of branches (frozen RTL) | sign-off of each level |
 | Mutants | 85% of 30, 70% of 20 in control | partition 90% and 95%; top 93.3% and 95% on the pipelined RTL | sign-off bench and mutants |
 | Equivalence | routed netlists equal to the RTL | partition and its flight revision EQUIVALENT; routed top EQUIVALENT once each clock gate's copies are joined (about a minute) | make part-equiv, part-flight-equiv, top-equiv |
-| Router faults and DRC | none | 0 router faults at both levels; DRC passes on the windows sampled (partition all, top 376 of 1,880, first routed top) | sign-off of each level |
+| Router faults and DRC | none | 0 router faults at both levels; partition DRC passes; top: sign-off DRC on the layout before the last found four V6 cuts at a regfile's corner, which the last layout removed (not rerun) | sign-off of each level, top drc |
 | Cells | 62,000 per partition and 30,000 at the top, planned | 39,491 and 67,129 at synthesis; 54,499 placed in a partition | sign-off, synthesis |
-| Flight ECO | both revisions sign off | partition: 6 buffers added, 6 cells resized, slew 80 ps, hold +6.3 ps at FF with 10 ps; flight checks pass (partial run). Top: scripted, see runs | eco_flight_partition, eco_flight_top |
+| Flight ECO | both revisions sign off | partition: 6 buffers added, 6 cells resized, slew 80 ps, hold +6.3 ps at FF with 10 ps; flight checks pass (partial run). Top: not done (open) | eco_flight_partition |
 
 Closed: the specification and its review, both protocol models, the full-size
 RTL and its testbench, the partition from synthesis to GDS with SIGNOFF PASS
