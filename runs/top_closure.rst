@@ -183,7 +183,10 @@ netlist proved in about a minute. The same netlist with each gate's copies
 joined into the RTL's instance, after a check that every copy takes its
 clock, enable and test enable from the same drivers through buffers, proved
 EQUIVALENT in 22 s. The check was seen to fail on a copy given another
-enable.
+enable. On an earlier layout (07:44) the join refused one copy whose enable
+repair had given a second driver (``u_gate_link2.u_icg_leaf_37/ENA`` from
+``_114463_/Y`` against ``remap38175/Y``), so a later layout may need the join
+to follow logically equal drivers, or repair to leave the gates' enables alone.
 
 Not run
 -------
