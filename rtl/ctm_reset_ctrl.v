@@ -13,7 +13,7 @@ module ctm_reset_ctrl (
 
     output reg        ingest_rst_n,
     output reg        ingest_write_rst_n,
-    output reg        ingest_hold_n
+    output reg  [3:0] ingest_hold_n
 );
 
     wire core_in_core_n;
@@ -79,8 +79,9 @@ module ctm_reset_ctrl (
     // The ingest hold is released one cycle after the write side so that the FIFO read
     // side, which sees the same release through its own synchronizer, is already running
     // when the first packet is published. Assertion still takes effect on the first edge.
+    // Each port has its own copy, which is placed beside its ready pin.
     always @(posedge clk_ingest) begin
-        ingest_hold_n <= ingest_hold_stage_n & ingest_in_ingest_n & core_in_ingest_n;
+        ingest_hold_n <= {4{ingest_hold_stage_n & ingest_in_ingest_n & core_in_ingest_n}};
     end
 
 endmodule

@@ -70,7 +70,7 @@ module oilbird_ctm (
     wire       core_hold_n;
     wire       ingest_rst_n;
     wire       ingest_write_rst_n;
-    wire       ingest_hold_n;
+    wire [3:0] ingest_hold_n;
     wire [3:0] part_rst_n;
 
     ctm_reset_ctrl u_reset (
@@ -170,7 +170,7 @@ module oilbird_ctm (
         .clk_link      (link_clk[0]),
         .ingest_rst_n  (ingest_rst_n),
         .write_rst_n   (ingest_write_rst_n),
-        .hold_n        (ingest_hold_n),
+        .hold_n        (ingest_hold_n[0]),
         .read_rst_n    (link_read_rst_n[0]),
         .ingest_valid  (ingest0_valid),
         .ingest_ready  (ingest0_ready),
@@ -238,7 +238,7 @@ module oilbird_ctm (
         .clk_link      (link_clk[1]),
         .ingest_rst_n  (ingest_rst_n),
         .write_rst_n   (ingest_write_rst_n),
-        .hold_n        (ingest_hold_n),
+        .hold_n        (ingest_hold_n[1]),
         .read_rst_n    (link_read_rst_n[1]),
         .ingest_valid  (ingest1_valid),
         .ingest_ready  (ingest1_ready),
@@ -306,7 +306,7 @@ module oilbird_ctm (
         .clk_link      (link_clk[2]),
         .ingest_rst_n  (ingest_rst_n),
         .write_rst_n   (ingest_write_rst_n),
-        .hold_n        (ingest_hold_n),
+        .hold_n        (ingest_hold_n[2]),
         .read_rst_n    (link_read_rst_n[2]),
         .ingest_valid  (ingest2_valid),
         .ingest_ready  (ingest2_ready),
@@ -374,7 +374,7 @@ module oilbird_ctm (
         .clk_link      (link_clk[3]),
         .ingest_rst_n  (ingest_rst_n),
         .write_rst_n   (ingest_write_rst_n),
-        .hold_n        (ingest_hold_n),
+        .hold_n        (ingest_hold_n[3]),
         .read_rst_n    (link_read_rst_n[3]),
         .ingest_valid  (ingest3_valid),
         .ingest_ready  (ingest3_ready),
