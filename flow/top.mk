@@ -29,7 +29,9 @@ TOP_REGFILE_GAP  ?= 14
 # Power grid
 TOP_BUMP_PITCH   ?= 40
 TOP_BUMP_PAD     ?= 16
-TOP_STRAP_PITCH  ?= 8
+TOP_BUMP_SHIFT   ?= 5
+TOP_STRAP_PITCH  ?= 6
+TOP_STRAP_WIDTH  ?= 2.0
 
 # Placement
 TOP_TAP_DISTANCE ?= 25
@@ -57,12 +59,13 @@ TOP_HOLD_MARGIN  ?= 6
 # ingest inputs, which sign-off read 9 ps short, get it (flow/top/setup.tcl).
 TOP_INGEST_HOLD_MARGIN ?= 15
 TOP_LAYER_ADJUST ?= 0.15
+TOP_SETUP_ROUNDS ?= 4
 TOP_PART_LATENCY ?= $(TOP_PART_ABSTRACT)/register_latency_SS.txt
 TOP_PART_GDS     ?= $(BUILD)/ctm_partition/final/ctm_partition.gds
 
-export TOP_TRUNK_STEP TOP_CLOCK_SLEW TOP_CLOCK_SKEW TOP_HOLD_MARGIN TOP_INGEST_HOLD_MARGIN TOP_LAYER_ADJUST TOP_PART_LATENCY TOP_PART_GDS
+export TOP_SETUP_ROUNDS TOP_TRUNK_STEP TOP_CLOCK_SLEW TOP_CLOCK_SKEW TOP_HOLD_MARGIN TOP_INGEST_HOLD_MARGIN TOP_LAYER_ADJUST TOP_PART_LATENCY TOP_PART_GDS
 export TOP_WIRE_LAYERS THREADS TOP TOP_BUILD TOP_SDC TOP_SDC_SHIFT TOP_SYNTH_DIR TOP_PART_LEF TOP_PART_LIB
-export TOP_EAST_PIN_PITCH TOP_DIE_WIDTH TOP_DIE_HEIGHT TOP_CHANNEL TOP_EAST_COLUMN TOP_HALO TOP_REGFILE_GAP TOP_BUMP_PITCH TOP_BUMP_PAD TOP_STRAP_PITCH
+export TOP_EAST_PIN_PITCH TOP_DIE_WIDTH TOP_DIE_HEIGHT TOP_CHANNEL TOP_EAST_COLUMN TOP_HALO TOP_REGFILE_GAP TOP_BUMP_PITCH TOP_BUMP_PAD TOP_BUMP_SHIFT TOP_STRAP_PITCH TOP_STRAP_WIDTH
 export TOP_TAP_DISTANCE TOP_CORE_CHAINS TOP_INGEST_CHAINS TOP_CHAIN_MAX TOP_SCAN_SKIP TOP_DENSITY TOP_SLEW_MARGIN
 export TOP_RTL := $(TOP_RTL)
 
@@ -83,7 +86,7 @@ TOP_OUTLINE := $(TOP_DIE_WIDTH) $(TOP_DIE_HEIGHT) $(TOP_CHANNEL) $(TOP_EAST_COLU
 $(eval $(call top_stamp,synth,$(TOP_RTL) $(TOP_SDC) $(TOP_SYNTH_SCRIPT) $(TOP_PART_LIB),$(THREADS)))
 $(eval $(call top_stamp,floorplan,$(TOP_SYNTH_DIR)/$(TOP).v $(TOP_SDC) $(TOP_COMMON) $(TOP_SCRIPTS)/floorplan.tcl,$(TOP_OUTLINE)))
 $(eval $(call top_stamp,scan,$(TOP_BUILD)/1_floorplan.odb $(TOP_COMMON) $(TOP_SCRIPTS)/scan_swap.tcl,$(TOP_SCAN_SKIP)))
-$(eval $(call top_stamp,grid,$(TOP_BUILD)/2_scan.odb $(TOP_COMMON) $(TOP_SCRIPTS)/power_grid.tcl,$(TOP_BUMP_PITCH) $(TOP_BUMP_PAD) $(TOP_STRAP_PITCH)))
+$(eval $(call top_stamp,grid,$(TOP_BUILD)/2_scan.odb $(TOP_COMMON) $(TOP_SCRIPTS)/power_grid.tcl,$(TOP_BUMP_PITCH) $(TOP_BUMP_PAD) $(TOP_BUMP_SHIFT) $(TOP_STRAP_PITCH) $(TOP_STRAP_WIDTH)))
 $(eval $(call top_stamp,taps,$(TOP_BUILD)/3_grid.odb $(TOP_COMMON) $(TOP_SCRIPTS)/taps.tcl,$(TOP_TAP_DISTANCE) $(TOP_HALO)))
 $(eval $(call top_stamp,place,$(TOP_BUILD)/4_taps.odb $(TOP_SDC) $(TOP_COMMON) $(TOP_SCRIPTS)/place.tcl $(TOP_SCRIPTS)/scan_stitch.tcl,\
   $(TOP_CORE_CHAINS) $(TOP_INGEST_CHAINS) $(TOP_CHAIN_MAX) $(TOP_DENSITY) $(TOP_SLEW_MARGIN) $(TOP_WIRE_LAYERS) $(THREADS)))
@@ -94,8 +97,9 @@ $(eval $(call top_stamp,groute,$(TOP_BUILD)/6_cts.odb $(TOP_SDC) $(TOP_COMMON) $
 $(eval $(call top_stamp,route,$(TOP_BUILD)/7_groute.odb $(TOP_SDC) $(TOP_COMMON) $(TOP_SCRIPTS)/detailed_route.tcl,\
   $(TOP_LAYER_ADJUST) $(THREADS)))
 $(eval $(call top_stamp,abstract,$(TOP_BUILD)/final/$(TOP).odb $(TOP_SDC) $(TOP_COMMON) $(TOP_SCRIPTS)/abstract.tcl,$(THREADS)))
-$(eval $(call top_stamp,final,$(TOP_BUILD)/8_route.odb $(TOP_SDC) $(TOP_COMMON) $(TOP_SCRIPTS)/finish.tcl $(TOP_PART_GDS),\
-  $(TOP_HOLD_MARGIN) $(TOP_INGEST_HOLD_MARGIN) $(TOP_SLEW_MARGIN) $(THREADS)))
+$(eval $(call top_stamp,final,$(TOP_BUILD)/8_route.odb $(TOP_SDC) $(TOP_COMMON) $(TOP_SCRIPTS)/finish.tcl $(TOP_PART_GDS) \
+  $(TOP_SCRIPTS)/eco_steps.tcl $(TOP_SCRIPTS)/extract.tcl,\
+  $(TOP_HOLD_MARGIN) $(TOP_INGEST_HOLD_MARGIN) $(TOP_SLEW_MARGIN) $(TOP_SETUP_ROUNDS) $(THREADS)))
 
 .PHONY: top-synth top-floorplan top-scan top-grid top-taps top-place top-cts top-groute top-route top-final top-abstract
 .PHONY: top-picture top-clean

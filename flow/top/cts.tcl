@@ -59,15 +59,33 @@ proc add_run {prefix x0 y0 x1 y1 input} {
 # would come late. Each gate is copied once for every cluster of its registers, and the
 # copy stands beside its cluster, so that a gated register is one cell deeper than an
 # ungated one. Clusters are the registers of one square of the grid below, taken in
-# order of x in groups of at most gate_fanout.
-set gate_grid [expr {round(20.0 * $dbu)}]
-set gate_fanout 24
+# order of x in groups of at most gate_fanout. Each copy's clock pin runs in idle, and at
+# 20 um and 24 registers the 358 copies and their share of the region trees drew about 1.3 mW
+# of the top's idle power, so the clusters are 30 um squares of up to 48 registers.
+set gate_grid [expr {round(30.0 * $dbu)}]
+set gate_fanout 48
 set gate_master [$db findMaster ICGx4_ASAP7_75t_R]
 set gate_copies 0
 set core_net [[$block findBTerm clk_core] getNet]
+set enable_master [$db findMaster BUFx12f_ASAP7_75t_SL]
 foreach gate [$block getInsts] {
     if {![string match ICG* [[$gate getMaster] getName]]} continue
     if {[[$gate findITerm CLK] getNet] ne $core_net} continue
+
+    # The copies share one enable buffer, which timing repair may not rebuild. A repair that
+    # rebuilt the enable logic once gave some copies an enable of their own, and the
+    # equivalence job's join of the copies, which wants one enable source, refused the netlist.
+    set enable_pin [$gate findITerm ENA]
+    set enable_net [$enable_pin getNet]
+    set enable_buffer [odb::dbInst_create $block $enable_master [$gate getName]_enable]
+    set buffered_net [odb::dbNet_create $block [$gate getName]_enable_net]
+    [$enable_buffer findITerm A] connect $enable_net
+    [$enable_buffer findITerm Y] connect $buffered_net
+    $enable_pin disconnect
+    $enable_pin connect $buffered_net
+    $enable_buffer setLocation {*}[$gate getLocation]
+    $enable_buffer setPlacementStatus PLACED
+    $enable_buffer setDoNotTouch 1
     set gated_net [[$gate findITerm GCLK] getNet]
     set cells {}
     foreach iterm [$gated_net getITerms] {
@@ -430,6 +448,68 @@ for {set round 0} {$round < 2} {incr round} {
     detailed_placement
     estimate_parasitics -placement
 }
+
+# Useful skew
+# The input slices of the arbiters of partitions 0 and 1 take words from the south strip's hops,
+# 300 to 420 um away, and missed setup by up to 53 ps, with their clock 80 ps ahead of the hops'
+# read pointers, while their own outputs had 90 and 300 ps to spare. Their registers are clocked one delay buffer
+# later, an LVT one, since with the RVT buffer (33 ps) they were the latest registers of the
+# block, 0.9 ps over the 650 ps insertion limit. The link switch's reset register, whose loads
+# span both strips, missed setup by 10 ps at the hops' far read pointers, so it is clocked from
+# one level higher in its tree.
+proc delay_registers {pattern prefix master} {
+    set groups {}
+    foreach inst [$::block getInsts] {
+        if {![string match $pattern [string map {\\ {}} [$inst getName]]]} continue
+        set iterm [$inst findITerm CLK]
+        dict lappend groups [[$iterm getNet] getName] $iterm
+    }
+    if {[dict size $groups] == 0} { error "useful skew: no register matches $pattern" }
+
+    # A delay buffer drives at most eight registers, since one driving a whole leaf left 98 ps
+    # of clock slew.
+    set index 0
+    dict for {net_name iterms} $groups {
+        set sinks [lsort -integer -index 0 [lmap iterm $iterms {
+            concat [centre_of [[$iterm getInst] getBBox]] [list $iterm]
+        }]]
+        for {set first 0} {$first < [llength $sinks]} {incr first 8} {
+            set group [lrange $sinks $first [expr {$first + 7}]]
+            set x 0
+            set y 0
+            foreach sink $group {
+                incr x [lindex $sink 0]
+                incr y [lindex $sink 1]
+            }
+            set count [llength $group]
+            set net [add_buffer ${prefix}_$index $master [expr {$x / $count}] [expr {$y / $count}] [$::block findNet $net_name]]
+            foreach sink $group {
+                set iterm [lindex $sink 2]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            incr index
+        }
+    }
+    puts "useful skew: $pattern, $index delay buffers on [dict size $groups] leaves"
+}
+proc advance_register {name} {
+    set clock_pin [[$::block findInst $name] findITerm CLK]
+    set net [$clock_pin getNet]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set input [[$iterm getInst] findITerm A]
+        if {$input eq "NULL"} { error "useful skew: $name hangs from a cell without input A" }
+        $clock_pin disconnect
+        $clock_pin connect [$input getNet]
+        puts "useful skew: $name moved ahead of [[$iterm getInst] getName]"
+    }
+}
+delay_registers {u_link_switch.g_part\[[01]\].u_middle.entry_data*} clk_skew_middle [$db findMaster BUFx4_ASAP7_75t_L]
+advance_register {switch_rst_n$_DFF_P_}
+detailed_placement
+estimate_parasitics -placement
+
 set_dont_touch [get_cells $hand_buffers]
 report_to cts_balance.rpt {
     puts [format "partition registers %.1f ps, of which %.1f ps inside the partition (SS, late)" [partition_arrival] $part_latency]

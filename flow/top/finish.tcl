@@ -19,6 +19,46 @@ even_routed_clock_trees $::env(TOP_CLOCK_SLEW) $rules
 # and moves the clocks of late registers.
 repair_routed_design $::env(TOP_HOLD_MARGIN) $::env(TOP_SLEW_MARGIN) $rules {} all_gains
 
+# Setup rounds on sign-off's parasitics
+# The routed repair times on the layout tool's own extraction, which read 23 ps more setup
+# slack than sign-off on the hops, the parsers' slices and the link clock gates' enables. Each
+# round times on OpenROAD's extraction, sizes and buffers the late paths with partitions,
+# regfiles and clock trees left as they are, and routes the changed nets anew.
+source flow/top/eco_steps.tcl
+set_global_routing_layer_adjustment M2-M7 $::env(TOP_LAYER_ADJUST)
+set block [ord::get_db_block]
+set frozen [frozen_cells $block 0]
+# Sizing down in these rounds left data nets over the slew limit (192 ps at a scan input), and a
+# slew repair in each round took the total negative slack from -0.7 to -2.8 ns, so the rounds
+# size up only, and the drivers of any data net left over its limit are sized up once they end.
+for {set round 1} {$round <= $::env(TOP_SETUP_ROUNDS)} {incr round} {
+    extract_by_openroad
+    report_to setup_round_$round.rpt {
+        report_worst_slack -max -digits 1
+        report_tns -digits 1
+        report_check_types -max_slew -violators -digits 1
+    }
+    set worst [get_property [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1] 0] slack]
+    if {$worst >= 0} break
+    set before [instance_state $block]
+    foreach inst $frozen { $inst setDoNotTouch 1 }
+    global_route -start_incremental
+    repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_size_down
+    repair_hold_misses $::env(TOP_HOLD_MARGIN)
+    foreach inst $frozen { $inst setDoNotTouch 0 }
+    route_changes $block $before $build/reports/setup_round_${round}_drc.rpt
+}
+extract_by_openroad
+set before [instance_state $block]
+global_route -start_incremental
+set resized [upsize_slew_drivers]
+puts "slew repair: [llength $resized] drivers resized"
+if {[llength $resized] > 0} {
+    route_changes $block $before $build/reports/setup_slew_drc.rpt
+} else {
+    global_route -end_incremental
+}
+
 # fillers and decaps of each threshold voltage in use
 set fillers {}
 foreach vt {R L SL} {
@@ -39,8 +79,8 @@ write_def $final/$::env(TOP).def
 write_verilog $final/$::env(TOP).v
 write_sdc $final/$::env(TOP).sdc
 
-extract_for_timing $rules
-write_spef $final/$::env(TOP).spef
+extract_by_openroad
+file copy -force $::env(EXTRACT_SPEF) $final/$::env(TOP).spef
 report_data_slew $build/reports/final_slew.rpt
 report_to final_setup.rpt { report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 }
 report_to final_hold.rpt {

@@ -22,14 +22,17 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 5.112 -pitch 10.8 -off
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
 
 # Bump mesh
-# M8 and M9 carry power alone, so their straps stand dense: each rail has a 1.6 um strap every
+# M8 and M9 carry power alone, so their straps stand dense: each rail has a strap every
 # strap_pitch on both layers, and a bump pad sits over a crossing of its rail's straps. At 40 um
-# between a rail's straps the straps themselves took most of the drop (10.5% at the top).
+# between a rail's straps the straps themselves took most of the drop (10.5% at the top). The
+# partitions' current crosses up to 15 um of straps to the nearest bump, so the straps are 2 um
+# wide, the widest that M8 and M9 take, 1 um apart, the spacing of wide metal.
 set bump_pitch $::env(TOP_BUMP_PITCH)
 set strap_pitch $::env(TOP_STRAP_PITCH)
-set strap_offset [expr {$strap_pitch / 4.0}]
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing [expr {$strap_pitch / 2.0 - 1.6}] -pitch $strap_pitch -offset $strap_offset
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$strap_pitch / 2.0 - 1.6}] -pitch $strap_pitch -offset $strap_offset
+set strap_width $::env(TOP_STRAP_WIDTH)
+set strap_offset [expr {$strap_pitch / 4.0 - $strap_width / 2.0}]
+add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing [expr {$strap_pitch / 2.0 - $strap_width}] -pitch $strap_pitch -offset $strap_offset
+add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing [expr {$strap_pitch / 2.0 - $strap_width}] -pitch $strap_pitch -offset $strap_offset
 
 # Vias above M6 get wider cut pitches than pdngen's default, which break the via spacing rules.
 add_pdn_connect -grid core -layers {M1 M2}
@@ -41,14 +44,18 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Partitions
 # Over each partition the M7 straps of the two rails run in pairs 0.656 um apart, one pair every
-# 10.8 um, as many as the core grid has. A pair stands over the middle of the partition, where
-# sign-off's drop analysis draws each partition supply pin's current. 0.544 um is the widest
-# strap that M7's width table allows.
+# 10.8 um, as many as the core grid has. Sign-off's drop analysis draws each partition supply
+# pin's current at its middle, so three pairs stand side by side over the middle of the
+# partition, where one pair alone took the whole current (five pairs read 0.04% less drop than
+# three and took more of M7 from the wires that cross the partition). 0.544 um is the widest strap that
+# M7's width table allows.
 set part_width [expr {[[[ord::get_db] findMaster ctm_partition] getWidth] / double($dbu)}]
 set pair_offset [expr {fmod($part_width / 2.0 - 0.6, 10.8)}]
 define_pdn_grid -name partition -macro -cells ctm_partition -voltage_domains CORE \
     -halo [list $::env(TOP_HALO) $::env(TOP_HALO) $::env(TOP_HALO) $::env(TOP_HALO)]
 add_pdn_stripe -grid partition -layer M7 -width 0.544 -spacing 0.656 -pitch 10.8 -offset $pair_offset
+add_pdn_stripe -grid partition -layer M7 -width 0.544 -spacing 0.656 -pitch 4.8 \
+    -offset [expr {$part_width / 2.0 - 0.6 - 2.4}] -number_of_straps 2
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid partition -layers {M7 M8} -cut_pitch {0.08 0.08}
 
@@ -87,12 +94,17 @@ proc strap_centres {net layer} {
 }
 
 # Bump centres along one side of the die: the two rails take turns on a lattice of half the bump
-# pitch, centred on the die, so each rail's array is bump_pitch apart and the rails' arrays sit
-# half a pitch apart on the diagonal.
-proc bump_centres {length rail} {
+# pitch, centred on the die, so each rail's array is bump_pitch apart. The rails alternate along
+# each row and share the rows, so both have a row at the top and the bottom edge. With the rails'
+# arrays half a pitch apart on the diagonal, VSS had no bump within 18 um of the regfiles at those
+# edges, and its drop there reached 2.5%. Sign-off draws each partition's current at its
+# centre (x 114.9 and 325.0 um), and the columns stand bump_shift east of the die's middle, so
+# that every partition centre is within 15 um of a VDD column and 5 um of a VSS column (20 and
+# 10 um when centred).
+proc bump_centres {length rail {shift 0.0}} {
     set step [expr {$::bump_pitch / 2.0}]
-    set count [expr {int(floor(($length - $::bump_pad) / $step)) + 1}]
-    set first [expr {($length - ($count - 1) * $step) / 2.0}]
+    set count [expr {int(floor(($length - $::bump_pad - 2.0 * abs($shift)) / $step)) + 1}]
+    set first [expr {($length - ($count - 1) * $step) / 2.0 + $shift}]
     set centres {}
     for {set index $rail} {$index < $count} {incr index 2} {
         lappend centres [expr {$first + $index * $step}]
@@ -110,6 +122,7 @@ proc nearest {centres value} {
 }
 
 set bump_pad $::env(TOP_BUMP_PAD)
+set bump_shift $::env(TOP_BUMP_SHIFT)
 set die [$block getDieArea]
 set die_width [expr {[$die dx] / double($dbu)}]
 set die_height [expr {[$die dy] / double($dbu)}]
@@ -124,9 +137,9 @@ foreach net {VDD VSS} {
     set strap_ys [strap_centres $net M8]
     set points {}
     set bumps 0
-    foreach bump_x [bump_centres $die_width $rail_index($net)] {
+    foreach bump_x [bump_centres $die_width $rail_index($net) $bump_shift] {
         set bump_x [nearest $strap_xs $bump_x]
-        foreach bump_y [bump_centres $die_height $rail_index($net)] {
+        foreach bump_y [bump_centres $die_height 0] {
             set bump_y [nearest $strap_ys $bump_y]
             set under 0
             foreach x $strap_xs {

@@ -1,0 +1,141 @@
+# Steps of the ECOs on the routed top, shared by the base's last setup rounds and the flight ECO
+
+# The flow's own extraction read up to 28 ps less slew than sign-off on the long hops between
+# the strips (rebuffer17862/A, 62.8 against 90.5 ps), and 23 ps more setup slack. The ECOs
+# therefore time on OpenROAD's extraction of a DEF written for the purpose, with the vias'
+# resistance that sign-off also counts, and that agrees with sign-off to a tenth of a picosecond.
+proc extract_by_openroad {} {
+    file mkdir $::build/extract
+    set ::env(EXTRACT_DEF) $::build/extract/$::env(TOP).def
+    set ::env(EXTRACT_SPEF) $::build/extract/$::env(TOP).spef
+    write_def $::env(EXTRACT_DEF)
+    exec openroad -no_splash -exit -threads $::env(THREADS) flow/top/extract.tcl > $::build/logs/extract.log 2>@1
+    foreach corner {SS FF} { read_spef -corner $corner $::env(EXTRACT_SPEF) }
+}
+
+# Instances by name, with cell, place and status
+proc instance_state {block} {
+    set state [dict create]
+    foreach inst [$block getInsts] {
+        dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+    }
+    return $state
+}
+
+# Hold is repaired only if an end misses the margin, as in the partition, because the repair
+# would also pad every end that meets it narrowly. Returns the worst hold slack found.
+proc repair_hold_misses {margin} {
+    set worst [get_property [lindex [find_timing_paths -path_delay min -sort_by_slack -group_path_count 1] 0] slack]
+    if {$worst < $margin} {
+        repair_timing -hold -hold_margin $margin
+    }
+    return $worst
+}
+
+# Slew repair sizes down the drivers of the nets that it buffers. On the first try that cost
+# 125 ps of setup (load_slew33572, a BUFx12f on the middle channel, became a BUFx2), so cells
+# that drive a path within the given slack of failing keep their size while it runs. Returns them.
+proc keep_critical_drivers {slack} {
+    set kept {}
+    foreach pin [get_pins -hierarchical -filter "direction==output"] {
+        if {[get_property $pin slack_max] > $slack} continue
+        set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+        if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+        $inst setDoNotTouch 1
+        lappend kept $inst
+    }
+    return $kept
+}
+
+# Legalizes the cells that changed since the state given, with every other cell locked, and
+# routes their nets anew. Returns the number of nets rerouted.
+proc route_changes {block before drc_report} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name]} continue
+        lassign [dict get $before $name] master location status
+        if {$status eq "PLACED" && [[$inst getMaster] getName] eq $master} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+
+    # The touched nets lose their wires, so that the router lays them anew from the new guides.
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name]} {
+            lassign [dict get $before $name] master location status
+            if {[[$inst getMaster] getName] eq $master && [$inst getLocation] eq $location} continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+        }
+    }
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental -congestion_report_file $::build/reports/congestion.rpt
+
+    detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+    return [dict size $touched]
+}
+
+# Cells that an ECO leaves as they are: partitions, regfiles and every cell that drives a clock
+# net (the trunk, the copied clock gates and the branch buffers), and registers if asked
+proc frozen_cells {block with_registers} {
+    set frozen {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || ($with_registers && [$master isSequential])} { lappend frozen $inst }
+    }
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { lappend frozen [$iterm getInst] }
+        }
+    }
+    lmap inst [lsort -unique $frozen] { if {[$inst isDoNotTouch]} continue; set inst }
+}
+
+# Each data net over its slew limit gets a driver of the next larger size of the same threshold
+# voltage, and no buffer, since a slew repair with buffers after the setup rounds lost 50 ps of
+# setup there. Returns the cells resized.
+proc upsize_slew_drivers {} {
+    with_output_to_variable text { report_check_types -max_slew -violators -digits 1 }
+    set resized {}
+    foreach line [split $text "\n"] {
+        if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin_name]} continue
+        set pin [sta::find_pin $pin_name]
+        if {$pin eq "NULL" || $pin eq ""} { error "slew repair: no pin $pin_name" }
+        set net [get_nets -of_objects $pin]
+        set db_net [[ord::get_db_block] findNet [string map [list "\[" "\\\[" "\]" "\\\]"] [get_full_name $net]]]
+        if {$db_net ne "NULL" && [$db_net getSigType] eq "CLOCK"} continue
+        set driver [get_pins -of_objects $net -filter "direction==output"]
+        if {[llength $driver] != 1} continue
+        set cell [get_cells -of_objects $driver]
+        set master [get_lib_cells -of_objects $cell]
+        set name [get_name $master]
+        set suffix [lindex [split $name _] end]
+        set area [get_property $master area]
+        set best ""
+        foreach candidate [sta::find_equiv_cells $master] {
+            set candidate_name [get_name $candidate]
+            if {[lindex [split $candidate_name _] end] ne $suffix} continue
+            if {[string match {*x1p*} $candidate_name] || [string match {*xp*} $candidate_name]} continue
+            set candidate_area [get_property $candidate area]
+            if {$candidate_area <= $area} continue
+            if {$best eq "" || $candidate_area < [get_property $best area]} { set best $candidate }
+        }
+        if {$best eq "" || [lsearch -exact $resized [get_full_name $cell]] >= 0} continue
+        replace_cell $cell [get_name $best]
+        lappend resized [get_full_name $cell]
+    }
+    return $resized
+}
+
