@@ -18,6 +18,7 @@ include tools/tools.mk
 include flow/partition.mk
 include flow/partition_flight.mk
 -include flow/top.mk
+include flow/top_flight.mk
 include checks/targets.mk
 include tools/equiv.mk
 include tools/sim.mk

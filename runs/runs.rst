@@ -261,6 +261,26 @@ route's edges over the capacity left after the layer adjustment.
      - 0
      - 7,521
      - eco_flight_partition
+   * - Flight ECO on a copy of the routed top of 07:44, flight partition's views
+     - oilbird_ctm
+     - GDS, flight sign-off checks (partial run): setup fails as in the base
+     - -16.2
+     - -0.57
+     - +7.6 FF
+     - -
+     - 0
+     - 16,076
+     - eco_flight_top
+   * - Flight ECO on the routed top of 0f33794, flight partition's views
+     - oilbird_ctm
+     - GDS, equivalence and frozen places; flight sign-off not run
+     - -20.5 (flow)
+     - -0.24
+     - +9.2 FF
+     - -
+     - 0
+     - -
+     - eco_flight_top
 
 Function runs
 -------------

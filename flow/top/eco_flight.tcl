@@ -1,0 +1,140 @@
+# Flight ECO of oilbird_ctm on the routed base: 10 ps of hold uncertainty, 90 ps on data nets
+
+set lib_corners {SS FF}
+source flow/top/setup.tcl
+read_db $::env(FLIGHT_BASE)
+set ::clock_tree_built 1
+read_sdc $::env(FLIGHT_SDC)
+free_scan_enable
+set_propagated_clock [all_clocks]
+set_layout_rules
+set_global_routing_layer_adjustment M2-M7 $::env(TOP_LAYER_ADJUST)
+set rules $platform/rcx_patterns.rules
+set_extraction_rules_file $rules
+file mkdir $build/reports $build/extract
+
+source flow/top/eco_steps.tcl
+
+# base under the flight constraints
+extract_by_openroad
+report_data_slew $build/reports/flight_before_slew.rpt
+report_to flight_before.rpt {
+    report_worst_slack -max -digits 1
+    report_tns -digits 1
+    report_checks -path_delay min -corner SS -format end -digits 1
+    report_checks -path_delay min -corner FF -format end -digits 1
+    report_check_types -max_slew -max_capacitance -violators -digits 1
+}
+
+set block [ord::get_db_block]
+set start [instance_state $block]
+set start_cells 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE"} { incr start_cells }
+}
+
+# Registers, macros, partitions and the clock trees are frozen.
+set frozen [frozen_cells $block 1]
+
+# slew and hold
+remove_fillers
+foreach inst $frozen { $inst setDoNotTouch 1 }
+global_route -start_incremental
+set kept [keep_critical_drivers $::env(FLIGHT_KEEP_SLACK)]
+repair_design -slew_margin $::env(FLIGHT_SLEW_MARGIN) -cap_margin 10
+foreach inst $kept { $inst setDoNotTouch 0 }
+set worst_hold [repair_hold_misses $::env(FLIGHT_HOLD_MARGIN)]
+foreach inst $frozen { $inst setDoNotTouch 0 }
+set rerouted [route_changes $block $start $build/reports/flight_route_drc.rpt]
+
+# sizing rounds on the extracted wires
+# The new buffers and the rerouted hops between the strips are slower than their estimate, so
+# setup is won back by sizing alone, after another slew repair for the rerouted wires. Each
+# round gains less, and the third resized 8 cells.
+for {set round 1} {$round <= $::env(FLIGHT_SIZING_ROUNDS)} {incr round} {
+    extract_by_openroad
+    report_to flight_sizing_$round.rpt {
+        report_worst_slack -max -digits 1
+        report_tns -digits 1
+        report_check_types -max_slew -violators -digits 1
+    }
+    set before [instance_state $block]
+    foreach inst $frozen { $inst setDoNotTouch 1 }
+    global_route -start_incremental
+    set kept [keep_critical_drivers $::env(FLIGHT_KEEP_SLACK)]
+    repair_design -slew_margin $::env(FLIGHT_SLEW_MARGIN) -cap_margin 10
+    foreach inst $kept { $inst setDoNotTouch 0 }
+    repair_hold_misses $::env(FLIGHT_HOLD_MARGIN)
+    repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_last_gasp
+    foreach inst $frozen { $inst setDoNotTouch 0 }
+    incr rerouted [route_changes $block $before $build/reports/flight_route_sizing_${round}_drc.rpt]
+}
+
+# changes against the base
+set added {}
+set resized {}
+set moved {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start $name]} {
+        lappend added $name
+        continue
+    }
+    lassign [dict get $start $name] master location status
+    if {[[$inst getMaster] getName] ne $master} { lappend resized $name }
+    if {[$inst getLocation] ne $location} { lappend moved $name }
+}
+report_to flight_changes.rpt {
+    puts "core cells in the base: $start_cells"
+    puts [format "worst hold before repair: %.1f ps, margin %s ps" $worst_hold $::env(FLIGHT_HOLD_MARGIN)]
+    foreach {kind names} [list added $added resized $resized moved $moved] {
+        puts [format "%-8s %5d  %.2f%%" $kind [llength $names] [expr {100.0 * [llength $names] / $start_cells}]]
+    }
+    puts "nets rerouted: $rerouted"
+    foreach {kind names} [list added $added resized $resized moved $moved] {
+        foreach name [lsort $names] { puts "$kind $name [[[$block findInst $name] getMaster] getName]" }
+    }
+}
+
+# fillers and decaps of each threshold voltage in use
+set fillers {}
+foreach vt {R L SL} {
+    foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fillers ${name}_ASAP7_75t_$vt
+    }
+}
+filler_placement $fillers
+global_connect
+check_placement
+set wiring_faults [wiring_fault_count]
+write_route_drc $build/reports/final_drc.rpt
+
+set final $build/final
+file mkdir $final
+write_db $final/$::env(TOP).odb
+write_def $final/$::env(TOP).def
+write_verilog $final/$::env(TOP).v
+write_sdc $final/$::env(TOP).sdc
+
+extract_by_openroad
+file copy -force $::env(EXTRACT_SPEF) $final/$::env(TOP).spef
+report_data_slew $build/reports/final_slew.rpt
+report_to final_setup.rpt { report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 }
+report_to final_hold.rpt {
+    report_checks -path_delay min -group_path_count 10 -corner FF -digits 1
+    report_checks -path_delay min -group_path_count 10 -corner SS -digits 1
+}
+report_to final_summary.rpt {
+    puts "wiring faults: $wiring_faults"
+    report_worst_slack -max -digits 1
+    report_tns -digits 1
+    report_checks -path_delay min -corner SS -format end -digits 1
+    report_checks -path_delay min -corner FF -format end -digits 1
+    report_clock_skew -digits 1
+    report_clock_latency -digits 1
+    report_check_types -max_slew -max_capacitance -violators -digits 1
+    report_design_area
+}
+
+write_layout_gds $platform/KLayout/asap7.lyt {fake.*} \
+    [concat [glob $platform/gds/asap7sc7p5t_28_*_220121a.gds] [list $::env(TOP_PART_GDS)]] $final/$::env(TOP).gds
