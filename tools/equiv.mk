@@ -78,4 +78,21 @@ top-equiv: $(TOP_EQUIV_DB) $(TOP_SYNTH_DIR)/$(TOP).v $(TOP_PART_LIB) tools/eqche
 	cp $(TOP_PART_LIB) $$work/in/ctm_partition.lib; \
 	$(call eq_job,tools/eqcheck_top.yaml,$(TOP_EQ_LIBS) in/ctm_partition.lib) > $$work/job.yaml; \
 	set +e; $(call eq_run,$$work,$(CURDIR)/$(TOP_BUILD)/logs/eqcheck.time)
+
+# top, flight revision: the ECO's netlist, with each clock gate's copies joined as for the base,
+# against the same frozen RTL, and with the flight partition's view as the box
+.PHONY: top-flight-equiv
+TOP_FLIGHT_EQUIV_DB ?= $(TOP_FLIGHT_BUILD)/final/$(TOP).odb
+
+top-flight-equiv: $(TOP_FLIGHT_EQUIV_DB) $(TOP_SYNTH_DIR)/$(TOP).v $(TOP_FLIGHT_PART_LIB) tools/eqcheck_top.yaml tools/eqcheck_drop_ports.py
+	@set -e; mkdir -p $(TOP_FLIGHT_BUILD)/logs; work=$$(realpath -m $(TOP_FLIGHT_BUILD))/eqcheck; rm -rf $$work; mkdir -p $$work/in; \
+	$(REF_TOOL) --top $(TOP) $(addprefix --lib ,$(TOP_EQ_LIBS)) --blackbox ctm_partition --remove-port scan_out \
+	  --findings $$work/in/ref.findings -o $$work/in/ref.v $(TOP_RTL) > $$work/ref.log 2>&1 || { tail -n 20 $$work/ref.log; exit 1; }; \
+	$(TOP_FLIGHT_ENV) EQUIV_DB=$(TOP_FLIGHT_EQUIV_DB) EQUIV_NETLIST=$(TOP_FLIGHT_BUILD)/eqcheck_joined.v \
+	  $(call layout,$(TOP_SCRIPTS)/equiv_netlist.tcl,$(TOP_FLIGHT_BUILD)/logs/equiv_netlist.log) || { tail -n 5 $(TOP_FLIGHT_BUILD)/logs/equiv_netlist.log; exit 1; }; \
+	python3 tools/eqcheck_drop_ports.py $(TOP_FLIGHT_BUILD)/eqcheck_joined.v $$work/in/net.v scan_out; \
+	cp -r $(TOP_SYNTH_DIR)/stages $$work/in/stages; \
+	cp $(TOP_FLIGHT_PART_LIB) $$work/in/ctm_partition.lib; \
+	$(call eq_job,tools/eqcheck_top.yaml,$(TOP_EQ_LIBS) in/ctm_partition.lib) > $$work/job.yaml; \
+	set +e; $(call eq_run,$$work,$(CURDIR)/$(TOP_FLIGHT_BUILD)/logs/eqcheck.time)
 endif
