@@ -154,7 +154,10 @@ Power
 
 The block has one supply, VDD, and one ground, VSS. It is fed from bump
 points on a 40 um grid for each rail on its M9 and M8 mesh, and the chip's
-bumps must land on that grid. Inside, M7 straps carry the supply to the four
+bumps must land on that grid. The rails share the rows (y = 16 to 376 um) and
+alternate along each row 20 um apart (VDD at x = 20 to 460 um, VSS at x = 40
+to 440 um), each bump a 16 um pad over a crossing of its rail's straps.
+``signoff/oilbird_ctm_power_sources.toml`` lists the exact points. Inside, M7 straps carry the supply to the four
 partitions and the top's rows. The static drop inside the block is held to 3%
 of the supply per rail (2.0% at the top and 1.0% in the partitions), from the
 bumps down. Any drop in the package and the bumps comes on top.

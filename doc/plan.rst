@@ -279,7 +279,16 @@ up to 200 ps after the rest. Each gate is therefore copied once for every
 cluster of at most 24 of its registers (the registers in one 20 um square of a
 grid), and each copy stands beside its cluster as a leaf of its region's tree.
 A gated register is then one cell deeper than a free one. The eight gates
-became 378 copies. ``clk_ingest`` has a trunk of its own up the west column to
+became 378 copies. Each copy's clock pin runs while the block idles, so the
+clusters were later made 30 um squares of up to 48 registers, which gives
+about 200 copies. The copies of a gate share one enable buffer that timing
+repair leaves alone, so that they keep one enable source.
+
+Two groups of registers sit off the balanced tree on purpose. The input slices
+of the arbiters of partitions 0 and 1 take words from the south strip's hops,
+300 to 420 um away, while their own outputs have 90 ps or more to spare, so
+they are clocked one LVT buffer (about 25 ps) later. The link switch's reset
+register, whose loads span both strips, is clocked one level earlier. ``clk_ingest`` has a trunk of its own up the west column to
 the height of the middle channel, where it splits toward the FIFOs at the west
 ends of both strips, so that both sets of FIFOs are the same distance from the
 port.
@@ -304,11 +313,11 @@ buffers in front of each region root moves them to the partitions' mean.
    * - ``clk_core`` at any register or macro
      - 650 ps
      - 494 to 545 ps
-     - 457 to 594 ps
+     - 488 to 669 ps (over at a regfile's read clock)
    * - Skew across levels
      - 120 ps
      - about 50 ps
-     - 71 ps
+     - 110 ps
    * - Skew within a partition
      - 60 ps
      - -
@@ -316,8 +325,12 @@ buffers in front of each region root moves them to the partitions' mean.
    * - ``clk_ingest`` at any register or regfile
      - 650 ps
      - 327 to 340 ps
-     - 362 to 430 ps
+     - 345 to 426 ps
 
+The routed figures are those of the layout of commit 0f33794. With the larger
+leaf clusters a gate copy drives up to 48 registers and a regfile's read clock
+through a buffer level of its own, and one regfile's read clock came 19 ps over
+the 650 ps limit; the layout before, with clusters of 24, took 457 to 594 ps.
 The first routed top, with one tree behind each gate and delay chains to match
 the builder's padding, took 694 to 1,006 ps, with 209 ps of skew across levels
 (see the run records).
@@ -427,7 +440,10 @@ taken, because every data block is 32 beats or more and a status response adds
 no polarization. Each output stage is an output register with a skid
 register, so the ``out*`` pins come straight from flops. ``out*_valid`` is a
 flop that holds the core hold of the next cycle, so it falls on the same edge
-as before.
+as before. Each ingest port has its own copy of the ingest hold register,
+placed beside its ready pin, because one register driving all four ready pins
+from the middle of the west column missed the output budget by 12.6 ps. The
+copies take the same value on the same edge.
 
 .. list-table::
    :header-rows: 1
@@ -628,18 +644,25 @@ core, crossing the rails over the cells and reaching the macros' M4 supply
 pins, and M6 straps form the partition's supply pins. At the top, M7 straps
 join the partitions' M6 pins and the top's own rows, and a mesh on M8 and M9
 carries the current from the bumps. M8 and M9 carry power alone, so each rail
-has a 1.6 um strap every 8 um on both layers. Each rail's bumps stand on a
-40 um grid, the two rails' grids half a pitch apart on the diagonal and
-centred on the die, and each bump is a 16 um pad. Sign-off's power sources are
-the crossings of the rail's M9 and M8 straps under each pad, nine to a bump.
-With one strap of each rail every 40 um and one source point a bump, the top's
-drop was 10.5% (VDD) and 9.4% (VSS), almost all of it in the straps between a
-bump and the partitions' pins. Over each partition the M7 straps of the two
-rails now run in pairs, one pair every 10.8 um and one over the middle of the
-partition, because sign-off draws each partition supply pin's current at the
-middle of the pin. The drop is then 2.8% (VDD, at the west partitions' pins,
-20 um from the nearest bump of the rail) and 3.2% (VSS, at a regfile in the
-south-west corner), over the top's 2.0% share (see the run records).
+has a 2 um strap (the widest those layers take) every 6 um on both layers, 1 um
+from the other rail's. Each rail's bumps stand on a 40 um grid, and each bump
+is a 16 um pad. The two rails share the rows (y = 16, 56, ... 376 um) and
+alternate along each row 20 um apart, the columns starting 5 um east of the
+die's centre line (VDD at x = 20, 60, ... 460 um, VSS at x = 40, 80, ... 440
+um), each moved to the nearest crossing of its rail's straps. Sign-off's power
+sources are the crossings of the rail's M9 and M8 straps under each pad, nine
+to a bump.
+
+Sign-off draws each partition supply pin's current at the middle of the pin,
+and the middles of all of a partition's pins lie on its centre line (x = 114.9
+and 325.0 um). Over each partition the M7 straps of the two rails therefore
+run in pairs, one pair every 10.8 um and three pairs side by side over the
+middle, and the bump columns stand so that each partition's centre line is
+within 15 um of a VDD column and 5 um of a VSS column. The regfiles at the top
+and bottom edges of the west column were 18 um from the nearest VSS bump while
+the rails' grids were half a pitch apart on the diagonal, which the shared
+rows remove. The steps from a 10.5% drop with one strap of each rail every
+40 um to the present grid are in the run records.
 
 The static drop limit of 3% per rail is split between the levels, because
 the partition's grid hangs from the top's and their drops add.
