@@ -261,6 +261,66 @@ route's edges over the capacity left after the layer adjustment.
      - 0
      - 7,521
      - eco_flight_partition
+   * - Top, hold copies, RVT delay on partitions 0/1 slices, enable drivers kept (run 1)
+     - oilbird_ctm
+     - GDS, sign-off slack and electrical
+     - -21.7
+     - -0.58
+     - +9.6 FF
+     - 143
+     - 0
+     - -
+     - top_setup_rounds
+   * - Top, 0.544 um M6 straps (run 2)
+     - oilbird_ctm
+     - global route stopped on congestion
+     - -
+     - -
+     - -
+     - 632 tracks over 115%
+     - -
+     - -
+     - top_setup_rounds
+   * - Top, 48-register clusters, setup rounds on OpenROAD's extraction (run 3)
+     - oilbird_ctm
+     - GDS, sign-off slack and electrical, clock targets
+     - -1.5
+     - -0.002
+     - +11.9 FF
+     - -
+     - 0
+     - -
+     - top_setup_rounds
+   * - Top, no delay buffers, kept enable buffers, slew repair in rounds (run 4)
+     - oilbird_ctm
+     - GDS (flow)
+     - -53.1
+     - -4.6
+     - -
+     - -
+     - 0
+     - -
+     - top_setup_rounds
+   * - Top, LVT delay on all four arbiters' slices (run 5)
+     - oilbird_ctm
+     - GDS (flow)
+     - -54.2
+     - -2.9
+     - -
+     - 295
+     - 0
+     - -
+     - top_setup_rounds
+   * - Top of 0f33794: LVT delay on partitions 0/1 slices, three M7 pairs, rounds size up only (run 6)
+     - oilbird_ctm
+     - GDS, sign-off slack, electrical, power, ir, clocks
+     - -15.7
+     - -0.21
+     - +6.8 FF
+     - 6
+     - 0
+     - -
+     - top_setup_rounds
    * - Flight ECO on a copy of the routed top of 07:44, flight partition's views
      - oilbird_ctm
      - GDS, flight sign-off checks (partial run): setup fails as in the base

@@ -155,3 +155,63 @@ and 13.1 mW in the clock network (11.5 mW in the region trees, all SLVT). The
 rise from 10.7% came mostly from the registers that the pipelining added, not
 from the copies. Larger clusters (30 um, 48 registers) were estimated to save
 0.34 to 0.60 mW, and were taken in run 3.
+
+Sign-off of the layout of 0f33794
+---------------------------------
+
+``signoff run signoff/oilbird_ctm.toml -j 4`` with ``--only slack,electrical``,
+``--only power,ir`` and ``--only clocks``, each with its own ``--out``:
+
+.. code-block:: text
+
+   slack setup/func/SS fail -0.015732 ns (at least 0), u_link_switch.g_hop[2].u_hop.word_select[0][0]$_DFFE_PP_/QN
+         to u_link_switch.g_part[1].u_middle.entry_data[0][57]$_DFFE_PP_/D; 59 of 40245 endpoints miss, by 0.213 ns in all
+   slack output_setup/func/SS pass 0.099064 ns (at least 0), u_fifo3.ready_q$_DFF_P_/QN to ingest3_ready
+   slack hold/func/FF pass 0.006753 ns (at least 0)
+   electrical: passes
+   ir drop/VDD pass 1.9444 % (at most 2), 13.6 mV at u_part3 (324.972, 119.523)
+   ir drop/VSS fail 2.384 % (at most 2), 16.7 mV at u_fifo0.u_lo.u_macro (19.246, 373.536)
+   clocks: 13 of 16 items pass
+   port_skew/func/SS/clk_core fail 0.043573 ns (at most 0.03545), u_parser0.u_slice.main_word[131]$_DFFE_PP_/CLK
+         at 0.5277, mean 0.5713; 4 of 1155 port registers over (TT and FF alike)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off, SS)
+     - eb69b71
+     - 0f33794
+   * - Setup
+     - -21.9 ps, 48 endpoints, 0.32 ns in all
+     - -15.7 ps, 59 endpoints, 0.21 ns in all
+   * - Output setup
+     - -12.6 ps at ``ingest0_ready``
+     - +99 ps
+   * - Hold at FF
+     - -1.7 ps at one ``scan_in`` path
+     - +6.8 ps
+   * - Static drop VDD / VSS
+     - 2.82% / 3.20%
+     - 1.94% / 2.38%
+   * - ``make clock-targets``: insertion, skew across levels, clock slew
+     - 610 ps, 80.7 ps, 72.9 ps
+     - 669.4 ps (a regfile's read clock), 110.3 ps, 97.3 ps (``clk_trunk_up_2/A``)
+   * - Hold buffers, SLVT share
+     - 3.86%, 10.8%
+     - 3.64%, 11.7%
+   * - Idle power, share of full load (``make checks``)
+     - 15.1% (37.9 of 251.5 mW)
+     - 15.04% (37.53 of 249.57 mW)
+
+The flow gate reads the core clock at -8.2 ps and the ingest clock at -2.4 ps
+on this layout, both listed in ``signoff/pending``. The routed top and its flight
+revision are EQUIVALENT with the gate copies joined.
+
+The clock targets that the last layout met and this one misses have two
+causes that we read but did not mend in this pass. With clusters of up to 48
+registers the tree builder put a buffer level under some gate copies, and the
+regfile ``u_fifo1.u_lo`` reads on such a copy's clock, 19 ps over the limit. The
+slew at the trunk's second buffer rose from under 73 ps to 97.3 ps with no
+change to the trunk script; the setup rounds route the changed nets again
+around the trunk, and the denser M8 straps above it add capacitance to every
+M7 wire, so either may be the cause.

@@ -4,7 +4,7 @@ set platform $::env(PLATFORM_DIR)
 set build $::env(TOP_BUILD)
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L} {
+foreach vt {R L SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 read_lef $platform/lef/fakeregfile_128x64.lef
