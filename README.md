@@ -32,7 +32,7 @@ drop (0f33794). It misses setup by 15.7 ps over 59 endpoints (was 21.9 ps over
 over at one regfile read clock and one trunk segment. Every miss stands in
 `signoff/pending` with its figure. The top's flight revision is built by its
 ECO and proved equivalent, but not yet signed off. Figures of the top come from
-the build of commit 0f33794 (layout unchanged since) and the runs named beside
+the build of commit 0f33794 (layout unchanged since; a clean-clone CI run of bd95f61 rebuilt its final DEF byte for byte) and the runs named beside
 them (records in [runs/](runs/runs.rst)); the top's whole sign-off was not run
 on this layout: slack, electrical, clocks, power and IR were, one check set at
 a time.
@@ -52,8 +52,8 @@ a time.
 | SLVT share | at most 32% of cells | partition 15.9%; top 11.7% | make checks |
 | Idle power | at most 15% of full load | partition 0.6%; top 15.04% (37.53 of 249.57 mW at TT; 15.1% before; open) | make checks |
 | Utilization | 63% starting (partition) | 62.8% at the floorplan, 69.8% routed; top 69.1% and 72.1% (no target) | make checks |
-| Scan | every chain shifts, and holds with scan_en low | partition 12 chains; top 68 chains (flush, pattern and holds of 1 and 64 cycles) on the layout before; not run on this layout | make scan-shift-part, scan-shift-top |
-| Reset | no control output unknown after reset | passes on the pipelined RTL (not rerun after the hold copies) | make reset-xcheck |
+| Scan | every chain shifts, and holds with scan_en low | partition 12 chains; top 68 chains on this layout (flush, pattern and holds of 1 and 64 cycles) | make scan-shift-part, scan-shift-top |
+| Reset | no control output unknown after reset | passes on the RTL of 4633929 | make reset-xcheck |
 | Sustained rate | at least 99% (4-bit, 8 lanes) | 99.93% | bench, workload |
 | Testbench | every run passes | 12 of 12 on the RTL of 4633929, in Verilator | bench, sign-off bench |
 | Coverage | 90% of lines and branches | top 99.2% of lines and 98.1% of branches on the RTL of 4633929; partition 98.9% and 96.8% (frozen RTL) | sign-off of each level |
