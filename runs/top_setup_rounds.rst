@@ -199,6 +199,9 @@ Sign-off of the layout of 0f33794
    * - Hold buffers, SLVT share
      - 3.86%, 10.8%
      - 3.64%, 11.7%
+   * - Flat timing, setup and hold (``make flat-timing``)
+     - -16.5 ps setup, hold met
+     - -15.8 ps setup over 58 endpoints, hold +6.7 ps at FF
    * - Idle power, share of full load (``make checks``)
      - 15.1% (37.9 of 251.5 mW)
      - 15.04% (37.53 of 249.57 mW)

@@ -42,7 +42,7 @@ a time.
 | Core clock, partition | 709 ps at SS, 5% OCV, 21 ps uncertainty | setup +1.1 ps, hold +11.3 ps at FF and +21.2 ps at SS | partition sign-off |
 | Core clock, top | as above | setup -15.7 ps at SS over 59 endpoints (hops into partition 1's arbiter slices, parser slices); hold +6.8 ps at FF; TT met (open; the first routed top: -316 ps over 2,008) | top sign-off, slack |
 | Ingest clock | 800 ps | output setup met (+99 ps at `ingest3_ready`, was -12.6 ps); input -0.9 ps at `ingest2_data[30]` (open) | top sign-off, slack |
-| Flat timing across levels | setup and hold met | not run on this layout; the layout before: partitions +7.3 ps, top -16.5 ps on 2 endpoints, hold met (open) | make flat-timing |
+| Flat timing across levels | setup and hold met | setup -15.8 ps at SS over 58 endpoints (the top's own misses), hold met flat (+6.7 ps at FF); partitions alone -1.4 ps (open) | make flat-timing |
 | Clock insertion | at most 650 ps | 669.4 ps at SS at `u_fifo1.u_lo` read clock behind a gate copy of 48 registers (open; 610 ps on the layout before); registers 488 ps and later; partition 278-292 ps behind its pin | make clock-targets |
 | Clock skew | 60 ps in a partition, 120 ps across levels | 31.9 ps in each copy; 110.3 ps across levels; sign-off clocks 13 of 16: ingest port registers pass (43.1 ps before), core port registers up to 43.6 ps from their mean at `u_parser0.u_slice`, limit 35.45 ps (open) | make clock-targets, top sign-off clocks |
 | Clock slew | 90 ps at every clock-tree pin | 97.3 ps at `clk_trunk_up_2/A` at SS (open; 72.9 ps on the layout before); clk_ingest 79.5 ps | make clock-targets |
