@@ -11,19 +11,15 @@ the partition of the committed flow. Figures are at SS unless stated.
 Why the routed top missed setup
 -------------------------------
 
-The layout tool's ``report_failing_paths`` on the routed top, with sign-off's
-SS parasitics read in, put every one of the 48 failing endpoints at the input
-slices of the arbiters of partitions 0 and 1 (``u_middle.entry_data``), fed
-from the read pointers of the south strip's hops, 400 um away. Logic was
-131 ps of each path and wire and buffers 419 ps, but the launch clock came
-42 to 58 ps after the capture clock. The same report gave the slices' own
-outputs 93 ps (partition 0) and 301 ps (partition 1) of slack.
-
-.. code-block:: text
-
-   register                                     start_register                              slack  skew   logic  buffer  wire   distance
-   u_link_switch.g_part[1].u_middle.entry_data  u_link_switch.g_hop[2].u_hop.word_select[0]  -22.6  -42.4  131.0  294.9  124.0  400.7
-   part1 middle entry -> any   +300.7 ps   (u_middle.entry_data -> g_far.u_edge.entry_data)
+The layout tool's report of failing paths by register, on the routed top with
+sign-off's SS parasitics read in, put every one of the 48 failing endpoints at
+the input slices of the arbiters of partitions 0 and 1
+(``u_middle.entry_data``), fed from the read pointers of the south strip's
+hops, 400 um away. On the worst (-22.6 ps, from ``g_hop[2]``'s
+``word_select``) logic took 131 ps, buffers 295 ps and wire 124 ps, and the
+launch clock came 42 ps after the capture clock (58 ps on others). The same
+timing gave the slices' own outputs 93 ps (partition 0) and 301 ps (partition
+1) of slack.
 
 The ingest ready ports were late because one hold register drove all four
 ready pins from the middle of the west column (four buffers, 160 ps). The RTL
@@ -59,10 +55,10 @@ Runs
        launch registers in another region's tree
    * - 2
      - M6 straps of the core grid at 0.544 um (from the drop probes below)
-     - stopped at global route: ``2% of the die asks for more than detailed
-       routing can fill, up to 125% near (214.3, 204.1) um``, the middle
-       channel between ``u_part0`` and ``u_part1``, whose pins the wider straps
-       crowd. The straps went back to 0.288 um
+     - stopped at global route on congestion: 2% of the die asked for more
+       tracks than detailed routing has, up to 125% at (214, 204) um, the
+       middle channel between ``u_part0`` and ``u_part1``, whose pins the wider
+       straps crowd. The straps went back to 0.288 um
    * - 3
      - leaf clusters of 30 um and 48 registers (208 clock gate copies, was
        358); setup rounds on OpenROAD's extraction; enable drivers free again
