@@ -73,13 +73,15 @@ ci: ci-function ci-flow ci-floorplan-check ci-gate ci-early ci-equiv
 FORCE:
 
 # Sign-off
-# Every level is rebuilt to GDS and judged one at a time, the partition first, since the
-# top's run reads the partition's. The project's own checks follow, and every step runs
-# even after one has failed; the target fails at the end.
+# Every level of both revisions is rebuilt to GDS, the ECOs included, and judged one at a time:
+# the partition before the top, since the top's run reads the partition's views, and the base
+# before the flight revision, whose ECO starts from the routed base. The project's own checks of
+# both revisions and the hand-off views follow. Every step runs even after one has failed, and
+# the target fails at the end.
 SIGNOFF_RECORD ?= --record
-SIGNOFF_STEPS  ?= signoff-part signoff-top own-checks handoff
+SIGNOFF_STEPS  ?= signoff-part signoff-top signoff-part-flight signoff-top-flight own-checks own-checks-flight handoff
 
-.PHONY: signoff signoff-part signoff-top own-checks handoff
+.PHONY: signoff signoff-part signoff-top signoff-part-flight signoff-top-flight own-checks own-checks-flight handoff
 
 signoff:
 	@status=0; for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory $$step || status=1; done; exit $$status
@@ -90,20 +92,60 @@ signoff-part: part-final part-abstract
 signoff-top: top-final
 	signoff run signoff/oilbird_ctm.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 
+signoff-part-flight: part-flight part-flight-abstract
+	signoff run signoff/ctm_partition_flight.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
+
+signoff-top-flight: top-flight
+	signoff run signoff/oilbird_ctm_flight.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
+
 # The project's own checks of what sign-off does not measure, each run even after one fails
 OWN_CHECKS ?= scan-shift-part scan-shift-top reset-xcheck flat-timing clock-targets checks
 
 own-checks:
 	@status=0; for check in $(OWN_CHECKS); do $(MAKE) -k --no-print-directory $$check || { status=1; echo "own check $$check: FAIL"; }; done; exit $$status
 
-# Hand-off views of both levels: GDS, LEF, Liberty of each corner, netlist, SPEF and SDC
+# The same checks on the flight layouts and constraints, with reports under build/checks_flight.
+# The ECO keeps the RTL, the floorplan and the scan chains of the base, so the four-state reset
+# check runs with the base only, and the starting utilization and the chain lists are the base's.
+CHECKS_FLIGHT := $(BUILD)/checks_flight
+
+FLIGHT_CHECK_INPUTS := CHECKS_BUILD=$(CHECKS_FLIGHT) CHECK_SDC_TAG=_flight \
+  CHECK_PART_DB=$(FLIGHT_BUILD)/final/$(PART).odb CHECK_PART_NETLIST=$(FLIGHT_BUILD)/final/$(PART).v \
+  CHECK_PART_SPEF=$(FLIGHT_BUILD)/final/$(PART).spef \
+  CHECK_TOP_DB=$(TOP_FLIGHT_BUILD)/final/$(TOP).odb CHECK_TOP_NETLIST=$(TOP_FLIGHT_BUILD)/final/$(TOP).v \
+  CHECK_TOP_SPEF=$(TOP_FLIGHT_BUILD)/final/$(TOP).spef \
+  FLAT_SDC_TAG=_flight FLAT_PART_FINAL=$(FLIGHT_BUILD)/final FLAT_TOP_FINAL=$(TOP_FLIGHT_BUILD)/final \
+  FLAT_PART_ABSTRACT=$(FLIGHT_BUILD)/abstract FLAT_OUT=$(CHECKS_FLIGHT)/flat CLOCK_OUT=$(CHECKS_FLIGHT)/clock \
+  SCAN_BUILD=$(CHECKS_FLIGHT)/scan SCAN_PART_NETLIST=$(FLIGHT_BUILD)/final/$(PART).v \
+  SCAN_TOP_NETLIST=$(TOP_FLIGHT_BUILD)/final/$(TOP).v
+
+own-checks-flight:
+	@$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(filter-out reset-xcheck,$(OWN_CHECKS))" $(FLIGHT_CHECK_INPUTS)
+
+# Hand-off views of both levels and both revisions: GDS (the top's merged with its partition's),
+# LEF, Liberty of each corner, netlist, SPEF and SDC, in build/handoff/<revision>/<level>
 HANDOFF := $(BUILD)/handoff
 
-handoff: part-final part-abstract top-final top-abstract
+# $(call handoff_views,LEVEL_BUILD,DESIGN,FOLDER)
+handoff_views = cp $(addprefix $(1)/final/$(2).,gds v spef) $(1)/abstract/$(2).lef \
+  $(foreach corner,SS FF TT,$(1)/abstract/$(2)_$(corner).lib) $(3)/
+
+# The flight constraints source their base file by its path in the repository, so each goes out
+# as the base file followed by the flight lines.
+# $(call handoff_flight_sdc,BASE_SDC,FLIGHT_SDC,FOLDER)
+handoff_flight_sdc = { cat $(1) && grep -v '^source constraints/' $(2); } > $(3)/$(notdir $(2))
+
+handoff: part-final part-abstract top-final top-abstract part-flight part-flight-abstract top-flight top-flight-abstract
 	@rm -rf $(HANDOFF)
-	@mkdir -p $(HANDOFF)/$(PART) $(HANDOFF)/$(TOP)
-	cp $(addprefix $(PART_BUILD)/final/$(PART).,gds v spef) $(PART_BUILD)/abstract/$(PART).lef \
-	  $(foreach corner,SS FF TT,$(PART_BUILD)/abstract/$(PART)_$(corner).lib) $(PART_SDC) $(PART_SDC_SHIFT) $(HANDOFF)/$(PART)/
-	cp $(addprefix $(TOP_BUILD)/final/$(TOP).,gds v spef) $(TOP_BUILD)/abstract/$(TOP).lef \
-	  $(foreach corner,SS FF TT,$(TOP_BUILD)/abstract/$(TOP)_$(corner).lib) $(TOP_SDC) $(TOP_SDC_SHIFT) $(HANDOFF)/$(TOP)/
-	@cd $(HANDOFF) && sha256sum */* > manifest.sha256 && cat manifest.sha256
+	@mkdir -p $(foreach revision,base flight,$(HANDOFF)/$(revision)/$(PART) $(HANDOFF)/$(revision)/$(TOP))
+	$(call handoff_views,$(PART_BUILD),$(PART),$(HANDOFF)/base/$(PART))
+	cp $(PART_SDC) $(PART_SDC_SHIFT) $(HANDOFF)/base/$(PART)/
+	$(call handoff_views,$(TOP_BUILD),$(TOP),$(HANDOFF)/base/$(TOP))
+	cp $(TOP_SDC) $(TOP_SDC_SHIFT) $(HANDOFF)/base/$(TOP)/
+	$(call handoff_views,$(FLIGHT_BUILD),$(PART),$(HANDOFF)/flight/$(PART))
+	$(call handoff_flight_sdc,$(PART_SDC),$(FLIGHT_SDC),$(HANDOFF)/flight/$(PART))
+	$(call handoff_flight_sdc,$(PART_SDC_SHIFT),$(FLIGHT_SDC_SHIFT),$(HANDOFF)/flight/$(PART))
+	$(call handoff_views,$(TOP_FLIGHT_BUILD),$(TOP),$(HANDOFF)/flight/$(TOP))
+	$(call handoff_flight_sdc,$(TOP_SDC),$(TOP_FLIGHT_SDC),$(HANDOFF)/flight/$(TOP))
+	$(call handoff_flight_sdc,$(TOP_SDC_SHIFT),$(TOP_FLIGHT_SDC_SHIFT),$(HANDOFF)/flight/$(TOP))
+	@cd $(HANDOFF) && sha256sum */*/* > manifest.sha256 && cat manifest.sha256

@@ -9,6 +9,9 @@ FLAT_TOP_NETLIST   ?= $(FLAT_TOP_FINAL)/oilbird_ctm.v
 FLAT_TOP_SPEF      ?= $(FLAT_TOP_FINAL)/oilbird_ctm.spef
 FLAT_PART_ABSTRACT ?= $(BUILD)/ctm_partition/abstract
 
+# Constraints: constraints/<design><tag>_<mode>.sdc, with _flight for the flight revision
+FLAT_SDC_TAG ?=
+
 # Drivers that a SPEF may leave without parasitics, counted for each SPEF read
 FLAT_UNANNOTATED_MAX ?= 0
 
@@ -27,7 +30,7 @@ CLOCK_MACRO_LEAD_MAX   ?= 40
 CLOCK_SLEW_MAX         ?= 90
 CLOCK_OUT              ?= $(BUILD)/checks/clock
 
-export FLAT_PART_NETLIST FLAT_PART_SPEF FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_PART_ABSTRACT FLAT_UNANNOTATED_MAX
+export FLAT_PART_NETLIST FLAT_PART_SPEF FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_PART_ABSTRACT FLAT_UNANNOTATED_MAX FLAT_SDC_TAG
 export CLOCK_INSERTION_MAX CLOCK_SKEW_PARTITION_MAX CLOCK_SKEW_LEVELS_MAX CLOCK_MACRO_LEAD_MAX CLOCK_SLEW_MAX
 
 .PHONY: flat-timing clock-targets

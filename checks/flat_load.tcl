@@ -45,7 +45,22 @@ switch $view {
     }
     default { stop "no view named $view (flat, partition or top)" }
 }
-set sdc constraints/${design}_$mode.sdc
+
+# Constraints of the revision
+# FLAT_SDC_TAG is empty for the base and _flight for the flight revision. It picks both the
+# view's own file and the partition's file, whose SRAM derates the flat view takes.
+set sdc_tag [expr {[info exists ::env(FLAT_SDC_TAG)] ? $::env(FLAT_SDC_TAG) : ""}]
+
+proc revision_sdc {design} {
+    set file constraints/${design}${::sdc_tag}_$::mode.sdc
+    if {![file readable $file]} {
+        stop "no constraints $file for FLAT_SDC_TAG '$::sdc_tag' ($design, $::mode)"
+    }
+    return $file
+}
+
+set sdc [revision_sdc $design]
+if {$view eq "flat"} { set part_sdc [revision_sdc ctm_partition] }
 
 set needed [concat $netlists [list $sdc]]
 if {$view eq "top"} {
@@ -163,12 +178,24 @@ set_propagated_clock [all_clocks]
 # SRAM derates of the partition
 # The top's SDC sees the partition as a block, so in the flat view the SRAMs inside it would get
 # only the derate of the cells. We take the lines that derate them from the partition's own SDC.
-if {$view eq "flat"} {
-    set part_sdc constraints/ctm_partition_$mode.sdc
-    if {![file readable $part_sdc]} { stop "cannot read $part_sdc" }
-    set file [open $part_sdc]
-    set derates [lsearch -all -inline -regexp [split [read $file] "\n"] {^set_timing_derate .*get_lib_cells}]
+# A flight file sources its base file, whose lines are read in its place.
+proc sdc_lines {path} {
+    set file [open $path]
+    set lines {}
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {^source\s+(constraints/\S+)} $line -> included]} {
+            if {![file readable $included]} { stop "$path sources $included, which cannot be read" }
+            lappend lines {*}[sdc_lines $included]
+        } else {
+            lappend lines $line
+        }
+    }
     close $file
+    return $lines
+}
+
+if {$view eq "flat"} {
+    set derates [lsearch -all -inline -regexp [sdc_lines $part_sdc] {^set_timing_derate .*get_lib_cells}]
     if {![llength $derates]} { stop "$part_sdc derates no library cell" }
     foreach line $derates {
         if {[catch { eval $line } error]} { stop "$part_sdc: $line: $error" }

@@ -14,6 +14,9 @@ CHECK_TOP_DB         ?= $(TOP_BUILD)/final/$(TOP).odb
 CHECK_TOP_NETLIST    ?= $(TOP_BUILD)/final/$(TOP).v
 CHECK_TOP_SPEF       ?= $(TOP_BUILD)/final/$(TOP).spef
 
+# Constraints of idle power: constraints/<level><tag>_func.sdc, with _flight for the flight revision
+CHECK_SDC_TAG ?=
+
 # Limits
 UTILIZATION_TOLERANCE ?= 1.0
 HOLD_PATTERNS         ?= hold*
@@ -114,7 +117,7 @@ $(CHECKS_BUILD)/$(TOP)/activity/windows.txt: $(CHECKS_BUILD)/$(TOP)/activity.sha
 # $(call idle_power,LEVEL,NETLISTS,SCOPE,SPEF,BLOCK_SPEF)
 define idle_power
 	@rm -f $(CHECKS_BUILD)/$(1)/idle_power.rpt
-	@POWER_PLATFORM=$(PLATFORM_DIR) POWER_NETLISTS='$(2)' POWER_TOP=$(1) POWER_SDC=constraints/$(1)_func.sdc \
+	@POWER_PLATFORM=$(PLATFORM_DIR) POWER_NETLISTS='$(2)' POWER_TOP=$(1) POWER_SDC=constraints/$(1)$(CHECK_SDC_TAG)_func.sdc \
 	  POWER_SPEF=$(4) POWER_BLOCK_SPEF=$(5) POWER_SCOPE=$(3) \
 	  POWER_LOAD_SAIF=$(CHECKS_BUILD)/$(1)/activity/load.saif POWER_IDLE_SAIF=$(CHECKS_BUILD)/$(1)/activity/idle.saif \
 	  POWER_LIMIT=$(IDLE_POWER_LIMIT) POWER_MIN_ANNOTATED=$(IDLE_MIN_ANNOTATED) \

@@ -89,9 +89,11 @@ against the RTL. Other targets:
 
 | target | what it does |
 |---|---|
-| `make signoff` | every level rebuilt to GDS and judged by `signoff run`, one at a time, then the own checks and the hand-off views; fails where any fails |
-| `make own-checks` | scan shift, four-state reset, flat timing, clock targets, utilization, hold-buffer area, SLVT share and idle power |
-| `make handoff` | GDS, LEF, Liberty of each corner, netlist, SPEF and SDC of both levels in `build/handoff/` |
+| `make signoff` | both levels of both revisions rebuilt to GDS, the flight ECOs included, and judged by `signoff run` one at a time (partition, top, flight partition, flight top), then the own checks of both revisions and the hand-off views; every step runs, and the target fails at the end if any failed |
+| `make signoff-part`, `make signoff-top`, `make signoff-part-flight`, `make signoff-top-flight` | one level of one revision rebuilt and judged by `signoff run` |
+| `make own-checks` | scan shift, four-state reset, flat timing, clock targets, utilization, hold-buffer area, SLVT share and idle power of the base, reports in `build/checks/` |
+| `make own-checks-flight` | the same checks on the flight layouts and the flight constraints, reports in `build/checks_flight/` (the reset check reads the RTL, which the ECOs leave alone, so it runs with the base only) |
+| `make handoff` | GDS (the top's merged with its partition), LEF, Liberty of each corner, netlist, SPEF and SDC of both levels and both revisions in `build/handoff/<revision>/<level>/` (`base` or `flight`), with one SHA-256 manifest over all of them |
 | `make bench` | the testbench's runs in Verilator |
 | `make bench-sim` | the same runs in the four-state simulator |
 | `make model` | the two protocol models (installs rumur; outside CI) |
@@ -100,6 +102,12 @@ against the RTL. Other targets:
 | `make part-gate`, `make top-gate` | slack, constraints, macros and supplies against `signoff/pending` |
 | `make part-equiv`, `make top-equiv` | equivalence of the routed netlist against the RTL |
 | `make part-flight`, `make top-flight` | each level's flight revision by its ECO on the routed base, with `-abstract`, `-gate`, `-equiv` and `-places` targets of its own |
+
+The flight SDCs source their base file by its path in the repository, so
+the hand-off writes each as the base file followed by the flight lines. Any check
+can be pointed at other inputs with its make variables (`CHECK_*`, `FLAT_*`,
+`CLOCK_*`, `SCAN_*`, `CHECKS_BUILD`), and `FLAT_SDC_TAG=_flight` makes flat
+timing and clock targets read `constraints/<design>_flight_<mode>.sdc`.
 
 A stage is redone when the content of its inputs changes. The layout stages
 run with four threads (`THREADS`), and their results repeat at that count;
