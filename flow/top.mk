@@ -28,6 +28,8 @@ TOP_REGFILE_GAP  ?= 14
 
 # Power grid
 TOP_BUMP_PITCH   ?= 40
+TOP_M6_PITCH     ?= 10.8
+TOP_M7_PITCH     ?= 5.4
 TOP_BUMP_PAD     ?= 16
 TOP_BUMP_SHIFT   ?= 5
 TOP_STRAP_PITCH  ?= 6
@@ -47,25 +49,38 @@ TOP_SLEW_MARGIN  ?= 29
 TOP_WIRE_LAYERS  ?= M6 M7
 
 # Clock trees and routing
-# The trunk's buffers stand at most 100 um apart, since at 150 um the slew at the next
-# buffer reached 180 ps at global route. The partition's mean register latency, from the
+# The trunk's buffers stand at most 100 um apart, since at 150 um the slew at the next buffer
+# reached 180 ps at global route. Its root stands 15 um up the middle channel from the pin, so
+# the run to the centre takes two segments of about 90 um. With 98 um segments the routed
+# slew reached 97 ps at SS, since the router draws the trunk at the least width (see the clock
+# tree stage), and a third buffer would add about 19 ps to every insertion delay. The
+# partition's mean register latency, from the
 # routed partition, enters the balance of the top's trees. The layer adjustment of 0.15
 # left 9 overflowed edges at global route, against 1,447 at 0.25.
 TOP_TRUNK_STEP   ?= 100
+TOP_TRUNK_RISE   ?= 15
 TOP_CLOCK_SLEW   ?= 70
 TOP_CLOCK_SKEW   ?= 40
 TOP_HOLD_MARGIN  ?= 6
+# The output ports' hold is repaired 5 ps further, so that the flight revision, whose hold
+# uncertainty is 5 ps larger, finds them met with its own 6 ps margin. With none the flight ECO
+# added 6.2% of the cells (limit 4%), over half of them on the output ports; with 11 ps for every
+# path the setup rounds ended at -35.6 ps, against -14.6 ps.
+TOP_OUTPUT_HOLD_MARGIN ?= 5
 # A hold margin of 15 ps everywhere took the hold buffers to 7.57% of the cell area, so only the
 # ingest inputs, which sign-off read 9 ps short, get it (flow/top/setup.tcl).
 TOP_INGEST_HOLD_MARGIN ?= 15
 TOP_LAYER_ADJUST ?= 0.15
 TOP_SETUP_ROUNDS ?= 4
+# A hold buffer on a late path goes in the setup rounds when the hold slack through it is at
+# least this much (ps): its own 12 ps or so at FF, the hold margin and 12 ps to spare.
+TOP_HOLD_KEEP    ?= 30
 TOP_PART_LATENCY ?= $(TOP_PART_ABSTRACT)/register_latency_SS.txt
 TOP_PART_GDS     ?= $(BUILD)/ctm_partition/final/ctm_partition.gds
 
-export TOP_SETUP_ROUNDS TOP_TRUNK_STEP TOP_CLOCK_SLEW TOP_CLOCK_SKEW TOP_HOLD_MARGIN TOP_INGEST_HOLD_MARGIN TOP_LAYER_ADJUST TOP_PART_LATENCY TOP_PART_GDS
+export TOP_SETUP_ROUNDS TOP_HOLD_KEEP TOP_OUTPUT_HOLD_MARGIN TOP_TRUNK_STEP TOP_TRUNK_RISE TOP_CLOCK_SLEW TOP_CLOCK_SKEW TOP_HOLD_MARGIN TOP_INGEST_HOLD_MARGIN TOP_LAYER_ADJUST TOP_PART_LATENCY TOP_PART_GDS
 export TOP_WIRE_LAYERS THREADS TOP TOP_BUILD TOP_SDC TOP_SDC_SHIFT TOP_SYNTH_DIR TOP_PART_LEF TOP_PART_LIB
-export TOP_EAST_PIN_PITCH TOP_DIE_WIDTH TOP_DIE_HEIGHT TOP_CHANNEL TOP_EAST_COLUMN TOP_HALO TOP_REGFILE_GAP TOP_BUMP_PITCH TOP_BUMP_PAD TOP_BUMP_SHIFT TOP_STRAP_PITCH TOP_STRAP_WIDTH
+export TOP_EAST_PIN_PITCH TOP_DIE_WIDTH TOP_DIE_HEIGHT TOP_CHANNEL TOP_EAST_COLUMN TOP_HALO TOP_REGFILE_GAP TOP_M6_PITCH TOP_M7_PITCH TOP_BUMP_PITCH TOP_BUMP_PAD TOP_BUMP_SHIFT TOP_STRAP_PITCH TOP_STRAP_WIDTH
 export TOP_TAP_DISTANCE TOP_CORE_CHAINS TOP_INGEST_CHAINS TOP_CHAIN_MAX TOP_SCAN_SKIP TOP_DENSITY TOP_SLEW_MARGIN
 export TOP_RTL := $(TOP_RTL)
 
@@ -86,20 +101,20 @@ TOP_OUTLINE := $(TOP_DIE_WIDTH) $(TOP_DIE_HEIGHT) $(TOP_CHANNEL) $(TOP_EAST_COLU
 $(eval $(call top_stamp,synth,$(TOP_RTL) $(TOP_SDC) $(TOP_SYNTH_SCRIPT) $(TOP_PART_LIB),$(THREADS)))
 $(eval $(call top_stamp,floorplan,$(TOP_SYNTH_DIR)/$(TOP).v $(TOP_SDC) $(TOP_COMMON) $(TOP_SCRIPTS)/floorplan.tcl,$(TOP_OUTLINE)))
 $(eval $(call top_stamp,scan,$(TOP_BUILD)/1_floorplan.odb $(TOP_COMMON) $(TOP_SCRIPTS)/scan_swap.tcl,$(TOP_SCAN_SKIP)))
-$(eval $(call top_stamp,grid,$(TOP_BUILD)/2_scan.odb $(TOP_COMMON) $(TOP_SCRIPTS)/power_grid.tcl,$(TOP_BUMP_PITCH) $(TOP_BUMP_PAD) $(TOP_BUMP_SHIFT) $(TOP_STRAP_PITCH) $(TOP_STRAP_WIDTH)))
+$(eval $(call top_stamp,grid,$(TOP_BUILD)/2_scan.odb $(TOP_COMMON) $(TOP_SCRIPTS)/power_grid.tcl,$(TOP_M6_PITCH) $(TOP_M7_PITCH) $(TOP_BUMP_PITCH) $(TOP_BUMP_PAD) $(TOP_BUMP_SHIFT) $(TOP_STRAP_PITCH) $(TOP_STRAP_WIDTH)))
 $(eval $(call top_stamp,taps,$(TOP_BUILD)/3_grid.odb $(TOP_COMMON) $(TOP_SCRIPTS)/taps.tcl,$(TOP_TAP_DISTANCE) $(TOP_HALO)))
 $(eval $(call top_stamp,place,$(TOP_BUILD)/4_taps.odb $(TOP_SDC) $(TOP_COMMON) $(TOP_SCRIPTS)/place.tcl $(TOP_SCRIPTS)/scan_stitch.tcl,\
   $(TOP_CORE_CHAINS) $(TOP_INGEST_CHAINS) $(TOP_CHAIN_MAX) $(TOP_DENSITY) $(TOP_SLEW_MARGIN) $(TOP_WIRE_LAYERS) $(THREADS)))
 $(eval $(call top_stamp,cts,$(TOP_BUILD)/5_place.odb $(TOP_SDC) $(TOP_COMMON) $(TOP_SCRIPTS)/cts.tcl $(TOP_PART_LATENCY),\
-  $(TOP_TRUNK_STEP) $(TOP_CLOCK_SLEW) $(TOP_CLOCK_SKEW) $(TOP_HOLD_MARGIN) $(TOP_INGEST_HOLD_MARGIN) $(TOP_SLEW_MARGIN) $(THREADS)))
+  $(TOP_TRUNK_STEP) $(TOP_TRUNK_RISE) $(TOP_CLOCK_SLEW) $(TOP_CLOCK_SKEW) $(TOP_HOLD_MARGIN) $(TOP_INGEST_HOLD_MARGIN) $(TOP_OUTPUT_HOLD_MARGIN) $(TOP_SLEW_MARGIN) $(THREADS)))
 $(eval $(call top_stamp,groute,$(TOP_BUILD)/6_cts.odb $(TOP_SDC) $(TOP_COMMON) $(TOP_SCRIPTS)/global_route.tcl,\
-  $(TOP_HOLD_MARGIN) $(TOP_INGEST_HOLD_MARGIN) $(TOP_SLEW_MARGIN) $(TOP_LAYER_ADJUST) $(THREADS)))
+  $(TOP_HOLD_MARGIN) $(TOP_INGEST_HOLD_MARGIN) $(TOP_OUTPUT_HOLD_MARGIN) $(TOP_SLEW_MARGIN) $(TOP_LAYER_ADJUST) $(THREADS)))
 $(eval $(call top_stamp,route,$(TOP_BUILD)/7_groute.odb $(TOP_SDC) $(TOP_COMMON) $(TOP_SCRIPTS)/detailed_route.tcl,\
   $(TOP_LAYER_ADJUST) $(THREADS)))
 $(eval $(call top_stamp,abstract,$(TOP_BUILD)/final/$(TOP).odb $(TOP_SDC) $(TOP_COMMON) $(TOP_SCRIPTS)/abstract.tcl,$(THREADS)))
 $(eval $(call top_stamp,final,$(TOP_BUILD)/8_route.odb $(TOP_SDC) $(TOP_COMMON) $(TOP_SCRIPTS)/finish.tcl $(TOP_PART_GDS) \
   $(TOP_SCRIPTS)/eco_steps.tcl $(TOP_SCRIPTS)/extract.tcl,\
-  $(TOP_HOLD_MARGIN) $(TOP_INGEST_HOLD_MARGIN) $(TOP_SLEW_MARGIN) $(TOP_SETUP_ROUNDS) $(THREADS)))
+  $(TOP_HOLD_MARGIN) $(TOP_INGEST_HOLD_MARGIN) $(TOP_OUTPUT_HOLD_MARGIN) $(TOP_SLEW_MARGIN) $(TOP_SETUP_ROUNDS) $(TOP_HOLD_KEEP) $(THREADS)))
 
 .PHONY: top-synth top-floorplan top-scan top-grid top-taps top-place top-cts top-groute top-route top-final top-abstract
 .PHONY: top-picture top-clean

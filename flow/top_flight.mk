@@ -17,7 +17,7 @@ TOP_FLIGHT_PART_GDS  := $(FLIGHT_BUILD)/final/$(PART).gds
 # within 100 ps of failing keep their size during slew repair, and sizing rounds on the extracted
 # wires follow.
 TOP_FLIGHT_SLEW_MARGIN   ?= 6
-TOP_FLIGHT_HOLD_MARGIN   ?= $(TOP_HOLD_MARGIN)
+TOP_FLIGHT_HOLD_MARGIN   ?= 6
 TOP_FLIGHT_KEEP_SLACK    ?= 100
 TOP_FLIGHT_SIZING_ROUNDS ?= 3
 

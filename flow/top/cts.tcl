@@ -12,6 +12,9 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set trunk_master [$db findMaster BUFx24_ASAP7_75t_SL]
 set leaf_master [$db findMaster BUFx16f_ASAP7_75t_SL]
+# The trees of the top's own registers run in idle, and their LVT cells took 0.33 mW off the
+# idle power against SLVT ones, in a power run of a layout with its cells swapped.
+set region_master [$db findMaster BUFx16f_ASAP7_75t_L]
 set delay_master [$db findMaster BUFx4_ASAP7_75t_R]
 set trunk_step [expr {round($::env(TOP_TRUNK_STEP) * $dbu)}]
 set core_box [$block getCoreArea]
@@ -91,6 +94,14 @@ foreach gate [$block getInsts] {
     foreach iterm [$gated_net getITerms] {
         if {[$iterm getInst] eq $gate} continue
         lassign [centre_of [[$iterm getInst] getBBox]] x y
+        # A regfile's clock pin takes a copy of its own, beside the pin. In a cluster of up to 48
+        # registers it sat two tree levels below the copy, and its read clock came 669 ps
+        # after the port at SS, over the 650 ps insertion limit.
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            lassign [centre_of [$iterm getBBox]] x y
+            dict lappend cells "macro [[$iterm getInst] getName]" [list $x $y $iterm]
+            continue
+        }
         dict lappend cells "[expr {$x / $gate_grid}] [expr {$y / $gate_grid}]" [list $x $y $iterm]
     }
     set index 0
@@ -180,8 +191,12 @@ set centre_y [expr {([lindex $part_ys 1] + [lindex $part_ys 2]) / 2}]
 set north_y [expr {[lindex $part_ys 3] + 2 * $row_height}]
 set south_y [expr {[lindex $part_ys 0] - 3 * $row_height}]
 
-set net [add_buffer clk_trunk_root $trunk_master $port_x [expr {$port_y + $row_height}] $core_net]
-set net [add_run clk_trunk_up $port_x [expr {$port_y + $row_height}] $middle_x $centre_y $net]
+# The root stands trunk_rise up the channel from the pin, so that the run above it splits into
+# two segments of about 90 um. With the root beside the pin the segments were 98 um, and the
+# second one's slew reached 97 ps at SS, over the 90 ps limit.
+set root_y [expr {$port_y + round($::env(TOP_TRUNK_RISE) * $dbu)}]
+set net [add_buffer clk_trunk_root $trunk_master $port_x $root_y $core_net]
+set net [add_run clk_trunk_up $port_x $root_y $middle_x $centre_y $net]
 set centre_net $net
 set branch(north) [add_run clk_trunk_north $middle_x $centre_y $middle_x $north_y $centre_net]
 set branch(south) [add_run clk_trunk_south $middle_x $centre_y $middle_x $south_y $centre_net]
@@ -236,7 +251,7 @@ foreach region $regions {
     if {$region in {north south}} { set y [lindex $tap($region) 2] }
     lassign $tap($region) net tap_x tap_y
     set net [add_run clk_feed_$region $tap_x $tap_y $x $y $net]
-    set root_net [add_buffer clk_logic_$region $leaf_master $x $y $net]
+    set root_net [add_buffer clk_logic_$region $region_master $x $y $net]
     foreach iterm $loads($region) { $iterm connect $root_net }
     lappend logic_roots $region
     puts "clk_core region $region: $count loads, root at [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]"
@@ -264,7 +279,7 @@ foreach side {north south} {
     set y [expr {round([tcl::mathop::+ 0 {*}[lmap load $ingest_loads($side) { lindex $load 2 }]] / double($count))}]
     set net [add_run clk_ingest_$side $west_x $centre_y $west_x $y $ingest_centre]
     set net [add_run clk_ingest_${side}_strip $west_x $y $x $y $net]
-    set root_net [add_buffer clk_logic_ingest_$side $leaf_master $x $y $net]
+    set root_net [add_buffer clk_logic_ingest_$side $region_master $x $y $net]
     foreach load $ingest_loads($side) {
         set iterm [lindex $load 0]
         $iterm disconnect
@@ -273,8 +288,12 @@ foreach side {north south} {
     puts "clk_ingest $side: $count loads, root at [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]"
 }
 
-# The trunk's wires take twice the width and spacing, which halves their resistance.
-# They are held to M6 and M7, whose resistance is the lowest of the signal layers.
+# The trunk's wires ask for twice the width and spacing, and are held to M6 and M7, whose
+# resistance is the lowest of the signal layers. The router draws them at the least width all
+# the same: its log says that wide rules on M2 to M7 keep the least width, since the cuts
+# under them would have to be as wide as the metal, and 0.064 um is not in the width table of
+# M6 and M7 (0.032, 0.16, 0.288 and up). So the trunk's buffer step, not the rule, bounds the
+# slew of its segments.
 create_ndr -name clock_trunk -width *2 -spacing *2
 foreach name $hand_buffers {
     assign_ndr -ndr clock_trunk -net ${name}_net
@@ -286,8 +305,8 @@ set trunk_buffers [lsearch -all -inline -not -glob $hand_buffers clk_logic_*]
 set_dont_touch [get_cells $trunk_buffers]
 set_dont_touch [concat [get_nets [lmap name $trunk_buffers { string cat $name _net }]] [get_nets [list [$core_net getName] [$ingest_net getName]]]]
 
-build_clock_trees $::env(TOP_CLOCK_SLEW) $::env(TOP_CLOCK_SKEW) -root_buf BUFx12f_ASAP7_75t_SL \
-    -buf_list {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+build_clock_trees $::env(TOP_CLOCK_SLEW) $::env(TOP_CLOCK_SKEW) -root_buf BUFx12f_ASAP7_75t_L \
+    -buf_list {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -apply_ndr root_only -distance_between_buffers 60
 
 # Regfile clock pins
@@ -336,7 +355,7 @@ foreach entry $regfile_pins {
     }
     set macro_box [[$pin getInst] getBBox]
     set bx [expr {$x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? [$macro_box xMin] - 4 * $site_width - [$leaf_master getWidth] : [$macro_box xMax] + 4 * $site_width}]
-    set net [add_buffer clk_regfile_$index $leaf_master $bx $y [[$best findITerm A] getNet]]
+    set net [add_buffer clk_regfile_$index $region_master $bx $y [[$best findITerm A] getNet]]
     $pin connect $net
     puts "[[$pin getInst] getName]/[[$pin getMTerm] getName] on clk_regfile_$index, fed like [$best getName]"
     incr index
@@ -510,6 +529,7 @@ advance_register {switch_rst_n$_DFF_P_}
 detailed_placement
 estimate_parasitics -placement
 
+
 set_dont_touch [get_cells $hand_buffers]
 report_to cts_balance.rpt {
     puts [format "partition registers %.1f ps, of which %.1f ps inside the partition (SS, late)" [partition_arrival] $part_latency]
@@ -523,6 +543,7 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 free_scan_enable
 tighten_ingest_hold $::env(TOP_INGEST_HOLD_MARGIN)
+tighten_output_hold $::env(TOP_OUTPUT_HOLD_MARGIN)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -105,7 +105,23 @@ proc frozen_cells {block with_registers} {
 
 # Each data net over its slew limit gets a driver of the next larger size of the same threshold
 # voltage, and no buffer, since a slew repair with buffers after the setup rounds lost 50 ps of
-# setup there. Returns the cells resized.
+# setup there. A net whose driver is already the largest (a BUFx24 left one 142 ps wire to a
+# single load on one layout) gets one buffer of the driver's kind halfway to its loads. Returns
+# the cells resized and added.
+proc split_slow_net {driver net master} {
+    set loads [get_pins -of_objects $net -filter "direction==input"]
+    set xs {}
+    set ys {}
+    foreach pin [concat [list $driver] $loads] {
+        lassign [sta::pin_location $pin] x y
+        lappend xs [expr {$x * 1e6}]
+        lappend ys [expr {$y * 1e6}]
+    }
+    set x [expr {([::tcl::mathfunc::min {*}$xs] + [::tcl::mathfunc::max {*}$xs]) / 2.0}]
+    set y [expr {([::tcl::mathfunc::min {*}$ys] + [::tcl::mathfunc::max {*}$ys]) / 2.0}]
+    insert_buffer -buffer_cell $master -load_pins $loads -location [list $x $y] -buffer_name slew_split
+}
+
 proc upsize_slew_drivers {} {
     with_output_to_variable text { report_check_types -max_slew -violators -digits 1 }
     set resized {}
@@ -132,10 +148,33 @@ proc upsize_slew_drivers {} {
             if {$candidate_area <= $area} continue
             if {$best eq "" || $candidate_area < [get_property $best area]} { set best $candidate }
         }
-        if {$best eq "" || [lsearch -exact $resized [get_full_name $cell]] >= 0} continue
+        if {[lsearch -exact $resized [get_full_name $cell]] >= 0} continue
+        if {$best eq ""} {
+            lappend resized [get_full_name [split_slow_net $driver $net $name]]
+            continue
+        }
         replace_cell $cell [get_name $best]
         lappend resized [get_full_name $cell]
     }
     return $resized
 }
 
+# Hold buffers that the clock tree and global route stages put on a path that now misses setup,
+# where the hold slack through them stays over keep ps without them. The stages before routing
+# time the input ports' hold from another reference register than the routed layout does: on
+# one layout they left five hold buffers (about 150 ps at SS) on out2_ready, whose routed hold
+# slack was then 56 ps at FF. Each removal is timed before the next. Returns the count.
+proc remove_surplus_hold_buffers {setup_below keep} {
+    set removed 0
+    foreach cell [get_cells -quiet hold*] {
+        set output [get_pins -of_objects $cell -filter "direction==output"]
+        set setup [get_property $output slack_max]
+        if {![string is double -strict $setup] || $setup >= $setup_below} continue
+        set input [get_pins -of_objects $cell -filter "direction==input"]
+        set hold [get_property $input slack_min]
+        if {![string is double -strict $hold] || $hold < $keep} continue
+        remove_buffers $cell
+        incr removed
+    }
+    return $removed
+}

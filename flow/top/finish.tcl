@@ -7,6 +7,11 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 free_scan_enable
 tighten_ingest_hold $::env(TOP_INGEST_HOLD_MARGIN)
+tighten_output_hold $::env(TOP_OUTPUT_HOLD_MARGIN)
+# The scan inputs of the ingest clock's two chains take the same margin: sign-off read the hold
+# of scan_in[66] 2.5 ps short at FF on a layout whose flow met it.
+set_input_delay {*}[at_mean_arrival clk_ingest] -min [expr {-$::env(TOP_INGEST_HOLD_MARGIN)}] \
+    [get_ports {scan_in[66] scan_in[67]}]
 set_propagated_clock [all_clocks]
 set_layout_rules
 set rules $platform/rcx_patterns.rules
@@ -43,6 +48,7 @@ for {set round 1} {$round <= $::env(TOP_SETUP_ROUNDS)} {incr round} {
     set before [instance_state $block]
     foreach inst $frozen { $inst setDoNotTouch 1 }
     global_route -start_incremental
+    puts "setup round $round: [remove_surplus_hold_buffers 0 $::env(TOP_HOLD_KEEP)] surplus hold buffers removed"
     repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_size_down
     repair_hold_misses $::env(TOP_HOLD_MARGIN)
     foreach inst $frozen { $inst setDoNotTouch 0 }
@@ -51,8 +57,9 @@ for {set round 1} {$round <= $::env(TOP_SETUP_ROUNDS)} {incr round} {
 extract_by_openroad
 set before [instance_state $block]
 global_route -start_incremental
-set resized [upsize_slew_drivers]
-puts "slew repair: [llength $resized] drivers resized"
+# A second pass splits the nets that stay over with their driver already the largest.
+set resized [concat [upsize_slew_drivers] [upsize_slew_drivers]]
+puts "slew repair: [llength $resized] drivers resized or nets split"
 if {[llength $resized] > 0} {
     route_changes $block $before $build/reports/setup_slew_drc.rpt
 } else {

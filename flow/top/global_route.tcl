@@ -7,6 +7,7 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 free_scan_enable
 tighten_ingest_hold $::env(TOP_INGEST_HOLD_MARGIN)
+tighten_output_hold $::env(TOP_OUTPUT_HOLD_MARGIN)
 set_propagated_clock [all_clocks]
 set_layout_rules
 set_global_routing_layer_adjustment M2-M7 $::env(TOP_LAYER_ADJUST)

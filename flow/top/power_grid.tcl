@@ -14,12 +14,21 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
 # The M6 straps stop at the partitions, whose own M6 pins take their place under the M7 straps.
+# Each rail has an M7 strap every 5.4 um. With one every 10.8 um the VSS drop at the corner
+# regfiles was 2.38% (limit 2.0%): no VSS strap crossed them, so their current ran sideways
+# through the M6 straps to the M7 straps beside them. Sign-off's drop script on that layout
+# with the grid redrawn read 1.62% (VDD 1.93%) with M7 at 5.4 um. Denser M6 did as well for
+# the drop (1.42% at 5.4 um, 1.90% at 7.2 um) but took tracks from the strips' long horizontal
+# hops: at global route, with the same clock trees, the worst setup slack was -34 ps with M6 at
+# 7.2 um and -12 ps with M7 at 5.4 um.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.04 -pitch 4.32 -offset 1.5
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 5.112 -pitch 10.8 -offset 1.5
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+set m6_pitch $::env(TOP_M6_PITCH)
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing [expr {$m6_pitch / 2.0 - 0.288}] -pitch $m6_pitch -offset 1.5
+set m7_pitch $::env(TOP_M7_PITCH)
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr {$m7_pitch / 2.0 - 0.544}] -pitch $m7_pitch -offset 2.0
 
 # Bump mesh
 # M8 and M9 carry power alone, so their straps stand dense: each rail has a strap every

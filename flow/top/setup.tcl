@@ -75,6 +75,14 @@ proc tighten_ingest_hold {margin} {
     set_input_delay {*}$outside -min [expr {-$margin}] [get_ports {ingest*_valid ingest*_data[*] ingest*_last}]
 }
 
+# The output ports carry the flight revision's extra 5 ps of hold uncertainty from the clock tree
+# on, so that its ECO need not buffer them.
+proc tighten_output_hold {margin} {
+    set outside [at_mean_arrival clk_core]
+    set_output_delay {*}$outside -min [expr {-$margin}] \
+        [get_ports {out*_valid out*_data[*] out*_last out*_pol[*] out*_tile[*] out*_fill[*] out0_status}]
+}
+
 # The flow leaves scan_en free, so that its net is buffered as a tree and the shift paths are
 # repaired too, but no path from it is timed: the sign-off modes hold it by case analysis.
 proc free_scan_enable {} {
