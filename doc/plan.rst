@@ -266,9 +266,14 @@ not early.
 At the top the trunk is placed by the flow script. SLVT BUFx24 buffers stand
 at most 100 um apart from the south pin up the middle channel to the centre and
 on to the north and south strips, where a BUFx16f beside each partition's clock
-pin drives it. The trunk's wires have twice the width and spacing of a signal
-wire and are held to M6 and M7. At 150 um apart, the slew at the next buffer
-reached 180 ps at global route.
+pin drives it. The trunk's wires are held to M6 and M7. They ask for twice the
+width and spacing of a signal wire, but the router draws them at the least
+width, because 0.064 um is not in M6's and M7's table of widths and a wider
+wire would need cuts as wide as the metal. So the buffer spacing alone bounds
+the slew. At 150 um apart the slew at the next buffer reached 180 ps at global
+route, and the two 98 um segments up the middle channel reached 97 ps once
+routed. The root therefore stands 15 um up the channel from the pin, and the
+run above it takes two segments of about 90 um.
 
 The top's own registers hang on one tree for each region (the two strips, the
 two columns and the channels), rooted at the centre of its loads and fed from
@@ -281,8 +286,12 @@ grid), and each copy stands beside its cluster as a leaf of its region's tree.
 A gated register is then one cell deeper than a free one. The eight gates
 became 378 copies. Each copy's clock pin runs while the block idles, so the
 clusters were later made 30 um squares of up to 48 registers, which gives
-about 200 copies. The copies of a gate share one enable buffer that timing
-repair leaves alone, so that they keep one enable source.
+about 200 copies. A gated regfile clock pin takes a copy of its own beside the
+pin: in a cluster of 48 registers it sat two tree levels below its copy and
+its read clock came 669 ps after the port. The copies of a gate share one
+enable buffer that timing repair leaves alone, so that they keep one enable
+source. The region trees use LVT buffers, since they run while the block idles
+and LVT took 0.33 mW off the idle power against SLVT.
 
 Two groups of registers sit off the balanced tree on purpose. The input slices
 of the arbiters of partitions 0 and 1 take words from the south strip's hops,
@@ -661,8 +670,13 @@ middle, and the bump columns stand so that each partition's centre line is
 within 15 um of a VDD column and 5 um of a VSS column. The regfiles at the top
 and bottom edges of the west column were 18 um from the nearest VSS bump while
 the rails' grids were half a pitch apart on the diagonal, which the shared
-rows remove. The steps from a 10.5% drop with one strap of each rail every
-40 um to the present grid are in the run records.
+rows remove. Outside the partitions each rail has an M7 strap every 5.4 um.
+With one every 10.8 um no VSS strap crossed the corner regfiles (each is
+8.4 um wide), their current ran sideways through the M6 straps to the M7
+straps beside them, and the VSS drop there was 2.38%. Denser M6 straps cut the
+drop as well but took tracks from the strips' long hops. The steps from a
+10.5% drop with one strap of each rail every 40 um to the present grid are in
+the run records.
 
 The static drop limit of 3% per rail is split between the levels, because
 the partition's grid hangs from the top's and their drops add.
@@ -828,6 +842,15 @@ buffer on each in the ECO would take half of a partition's allowance. The base
 flow therefore repairs hold against the flight's 10 ps of uncertainty from
 the start. We also keep about 5% of whitespace spread through the placement
 after routing, for the cells that the ECO adds.
+
+At the top the flow repairs hold with a 6 ps margin, and the output ports with
+5 ps more, so that the flight revision finds them met. With the same margin
+everywhere the top's flight ECO added 6.2% of the cells (limit 4%), over half
+of them in chains before the 1,109 output pins; with 11 ps everywhere the base
+lost 21 ps of setup to hold buffers on late paths. Repair before routing times
+an input's hold from a reference register picked on estimated wires, so the
+last stage takes out hold buffers on late paths that keep 30 ps of hold slack
+without them.
 
 Targets
 -------

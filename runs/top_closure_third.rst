@@ -1,0 +1,148 @@
+Top closure, third pass: trunk, regfile clocks, M7 grid, idle trees, hold buffers
+===================================================================================
+
+The layout of 0f33794 left six classes open at the top: setup (-15.7 ps at SS
+over 59 endpoints), the VSS drop (2.38%), the core port registers' skew
+(43.6 ps), the clock-tree slew at ``clk_trunk_up_2/A`` (97.3 ps), the insertion
+delay at ``u_fifo1.u_lo``'s read clock (669.4 ps) and the idle power (15.04%).
+This pass read the cause of each on that layout, tried the fixes on copies
+where a copy could answer, and put the ones that held into the flow. Every top
+run rebuilt from the stage that changed, at 4 threads, on the partition of the
+committed flow. Figures are at SS unless stated.
+
+Causes read on the layout of 0f33794
+------------------------------------
+
+Trunk slew. The trunk's two segments up the middle channel are 98 um each.
+The router wrote every trunk wire at the least width (its log: wide rules on
+M2 to M7 keep the least width, and 0.064 um is not in M6's and M7's width
+table), so the non-default rule had no effect, and the second segment, with
+29 fF against the first one's 22 fF, reached 97 ps.
+
+Regfile read clock. ``u_fifo1.u_lo``'s read clock is gated by a link clock
+gate. Since the leaf clusters grew to 48 registers, the gate copy that took the
+regfile drove a two-level tree of its own, and the read clock arrived 669 ps
+after the port, 116 ps after the mean.
+
+VSS drop. The worst nodes were the four regfiles at each west corner
+(16.7 mV at ``u_fifo0.u_lo`` and ``u_fifo2.u_lo``). No VSS M7 strap crossed
+them: the straps stood 1 um outside each macro, so their current ran sideways
+through the three 0.288 um M6 straps over them.
+
+Port skew. Tracing each port through buffers on the routed netlist put the
+worst core port registers at the scan chains' ends:
+``u_parser0.u_slice.main_word[131]`` drives ``scan_out[61]``, and the next
+three (``u_status.stale_q[24]`` at ``scan_in[59]``,
+``u_parser0.u_slice.main_word[136]`` at ``scan_out[60]`` and
+``u_parser1.packet_dest[0]`` at ``scan_out[64]``) are chain ends too. They are
+clocked like the rest of the top, about 45 ps ahead of the out-port registers,
+which make most of the 1,155 and sit one gate copy deeper.
+
+Idle power. The power run on a copy of the netlist with cells swapped, on the
+same SPEF and activity, read 14.93% with the region trees' buffers (clock tree
+buffers, region roots and regfile clock buffers) in LVT, 14.90% with the trunk
+too, and 14.98% with the leaf buffers alone, against 15.04%.
+
+Drop probes
+-----------
+
+Sign-off's own drop script (the VSS and VDD scripts of its last run) was run on
+copies of that run's layout with the grid taken out and drawn again with
+other settings. These are probes, not sign-off figures; the first row
+reproduces sign-off's 2.38% to a hundredth.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - VSS drop
+     - VDD drop
+   * - as built (M6 0.288 um and M7 0.544 um, both every 10.8 um)
+     - 2.39%
+     - 1.94% (sign-off)
+   * - M6 0.416 um
+     - 2.02%
+     -
+   * - M6 0.544 um
+     - 1.78%
+     -
+   * - M6 0.160 um every 5.4 um
+     - 2.01%
+     -
+   * - M6 every 7.2 um
+     - 1.90%
+     - 1.94%
+   * - M6 every 5.4 um
+     - 1.42%
+     - 1.94%
+   * - M7 every 5.4 um
+     - 1.62%
+     - 1.93%
+   * - M6 and M7 straps in the regfiles' own grid
+     - no result: the drop script found the regfiles' VSS pins unconnected
+     -
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Result
+   * - 10
+     - trunk root 15 um up the channel (two 90 um segments); a gate copy of its
+       own for each gated regfile clock pin; M6 every 5.4 um; parsers' output
+       slices one LVT delay buffer later; chain ends more than 20 ps early at
+       the clock tree stage delayed
+     - clock slew 75.4 ps and regfile lag 90.1 ps, both met; insertion
+       668.8 ps and skew across levels 130.9 ps at the delayed parser slices;
+       no chain end was 20 ps early at the clock tree stage, so none was
+       delayed. Sign-off setup -35.2 ps over about 700 endpoints: five hold
+       buffers on ``out2_ready`` (150 ps) whose hold slack was then 56 ps at
+       FF, the hops 30 ps slower than before, the parser slices -24 ps.
+       The slice delay and the chain-end step were taken out
+   * - grid trials to global route
+     - the flow of run 10 without the slice delay, with M6 every 7.2 um, or
+       M7 every 5.4 um and M6 as before
+     - M6 every 7.2 um: 7 overflowed edges, worst slack -34.1 ps (TNS
+       -0.72 ns); M7 every 5.4 um: 8 edges, -12.2 ps (TNS -0.02 ns). Denser
+       M6 takes tracks from the hops, so the grid has M7 every 5.4 um
+   * - 11
+     - M7 every 5.4 um; region trees in LVT; the setup rounds take out hold
+       buffers on late paths whose hold slack stays 30 ps or more without
+       them
+     - global route 14 edges, -34.7 ps; setup rounds -25.7, -14.6, -14.6,
+       -14.6 ps (4 hold buffers taken out). Clock targets: insertion 653.0 ps
+       at ``u_link_switch.g_part[0].u_middle`` (limit 650), clock slew
+       84.6 ps, skew across levels 105.7 ps, regfile lag 92.0 ps. Sign-off
+       setup -14.3 ps over 83 endpoints (0.37 ns in all), hold -2.5 ps at FF
+       at ``scan_in[66]``, one data net at 142 ps (limit 120) whose driver
+       was already a BUFx24
+   * - 12
+     - the ingest clock's scan inputs take the ingest inputs' 15 ps hold
+       margin in the last stage; a data net over its slew limit whose driver
+       is the largest gets a buffer halfway to its loads (last stage only)
+     - setup rounds -25.7, -14.6, -14.6, -16.9 ps. The halfway buffers of the
+       two nets that cross partition 2 from the south strip to the middle
+       channel were legalized back to the strip, and the nets stayed at 130
+       and 131 ps. The flight ECO on run 11 added 6.2% of the cells and
+       resized 0.5% (limit 4%): worst hold before it -16.1 ps at
+       ``out2_data[18]``, and 3,424 of its 6,353 buffers in chains before
+       output pins
+   * - 13
+     - hold margin 11 ps everywhere (from the clock tree stage), for the
+       flight's 5 ps of extra uncertainty
+     - global route -58.4 ps; setup rounds -35.7, -35.6, -35.6, -35.6 ps with
+       no hold buffer to take out. Stopped in the last stage
+   * - 14
+     - hold margin 6 ps, and 5 ps more on the output ports only
+     - global route 9 edges, -58.6 ps; setup rounds -26.1, -18.8, -18.8 ps; no
+       data net over its limit in the flow's reading (worst 96.3 ps). This is
+       the layout of 5e38060; its figures follow
+
+On the hold buffers: in a session on run 10's routed layout, taking out the
+26 hold buffers that qualified moved the four ``out*_ready`` ports' setup
+slack from -34.7 to -40.2 ps to +5.0 to +9.8 ps, with their hold slack at
++25 to +47 ps.
