@@ -318,15 +318,15 @@ buffers in front of each region root moves them to the partitions' mean.
    * - ``clk_core`` at the partition clock pins
      - 250 ps
      - 210 ps
-     - -
+     - 282 to 287 ps
    * - ``clk_core`` at any register or macro
      - 650 ps
      - 494 to 545 ps
-     - 488 to 669 ps (over at a regfile's read clock)
+     - 465 to 663 ps (over at the arbiters' input slices)
    * - Skew across levels
      - 120 ps
      - about 50 ps
-     - 110 ps
+     - 133 ps (over)
    * - Skew within a partition
      - 60 ps
      - -
@@ -334,12 +334,15 @@ buffers in front of each region root moves them to the partitions' mean.
    * - ``clk_ingest`` at any register or regfile
      - 650 ps
      - 327 to 340 ps
-     - 345 to 426 ps
+     - 389 to 508 ps
 
-The routed figures are those of the layout of commit 0f33794. With the larger
-leaf clusters a gate copy drives up to 48 registers and a regfile's read clock
-through a buffer level of its own, and one regfile's read clock came 19 ps over
-the 650 ps limit; the layout before, with clusters of 24, took 457 to 594 ps.
+The routed figures are those of the layout of commit 5e38060. Its latest
+registers are the arbiters' input slices, which are clocked one LVT buffer
+late on purpose for the hops' setup and came 13 ps over the insertion limit,
+and the earliest are the parsers' slices, so the two also set the skew across
+levels. The layout of 0f33794 took 488 to 669 ps, its latest being a regfile's
+read clock two levels below a gate copy of 48 registers; the layout before,
+with clusters of 24, took 457 to 594 ps.
 The first routed top, with one tree behind each gate and delay chains to match
 the builder's padding, took 694 to 1,006 ps, with 209 ps of skew across levels
 (see the run records).
