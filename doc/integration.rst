@@ -64,7 +64,9 @@ Clocks and budgets
    * - Driver and load at the ports
      - BUFx4_ASAP7_75t_R, 4 fF
    * - Clock insertion inside the block
-     - 550 ps planned at SS, 650 ps at most
+     - 650 ps at most at SS; routed (layout of 5e38060): ``clk_core`` 282 to
+       287 ps at the partition clock pins, 465 to 663 ps at the registers and
+       regfiles, ``clk_ingest`` 389 to 508 ps
 
 The budgets count from the mean clock arrival at the block's port registers.
 The block's timing views carry its insertion delay, so the chip's clock tree
@@ -165,8 +167,24 @@ bumps down. Any drop in the package and the bumps comes on top.
 For power the macros are counted at 3 mW for each of the 64
 ``fakeram_256x64`` and 2 mW for each of the eight ``fakeregfile_128x64``,
 208 mW in all. With ingest quiet and the configuration held, the block gates
-its partitions and output stages and draws at most 15% of its full-load cell
-power.
+its partitions and output stages, and its cells should draw at most 15% of
+their full-load power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - At TT, layout of 5e38060
+     - Cells
+     - Macros
+   * - Full load (the testbench's load window)
+     - 250.8 mW
+     - 307.2 mW
+   * - Idle (ingest quiet, configuration held)
+     - 38.1 mW (15.2%, over the 15% target)
+     - 36.2 mW
+
+The figures come from the project's idle power check on the routed netlist
+with the activity of a gate-level run of the testbench.
 
 Hand-off views
 --------------
@@ -204,13 +222,56 @@ The chip needs the views of ``oilbird_ctm``. The partition's views are
 included for flat timing across the levels. The partition's abstract for the
 top's own flow is written to ``build/ctm_partition/abstract/``.
 
-Not done yet
+Flight revision
+---------------
+
+The flight lot's aging and total-dose derating arrives after netlist freeze,
+so the block comes in two revisions with the same RTL, floorplan, pins,
+macros, clock tree and flop placement. The flight revision is an ECO at each
+level on the base's routed database, which adds and resizes cells for hold
+and data slew only. Its constraints (``constraints/*_flight_*.sdc``) add 5 ps
+of hold uncertainty (10 ps in all) and hold data transitions to 90 ps; every
+other figure is the base's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Command
+     - Output
+   * - Base, both levels
+     - ``make top-final``
+     - ``build/ctm_partition/final``, ``build/oilbird_ctm/final``
+   * - Flight ECO of the partition
+     - ``make part-flight part-flight-abstract``
+     - ``build/ctm_partition_flight/``
+   * - Flight ECO of the top, with the flight partition's views
+     - ``make top-flight top-flight-abstract``
+     - ``build/oilbird_ctm_flight/``
+   * - Views of both revisions
+     - ``make handoff``
+     - ``build/handoff/base/`` and ``build/handoff/flight/``
+
+The flight partition changed 0.02% of its cells and signs off. The top's ECO
+on the layout of 5e38060 added 1.78% of the cells and resized 0.28%, and
+moved none of its registers or macros; its routed netlist is equivalent to
+the RTL. The flight views differ from the base's in the delays of the
+buffers added and the cells resized. The flight SDCs in the hand-off are the
+base file followed by the flight lines.
+
+What was run
 ------------
 
-- The ``handoff`` target, so none of the views above exists yet.
-- Clock trees and routing of either level, and the figures that depend on
-  them (insertion, skew, clock slew, hold, IR drop, idle power).
-- Placed timing of the top: clk_core misses 709 ps by 92 ps at placement and
-  by 274 ps at global route (the run records, top placement).
-- Sign-off of either level beyond its early run.
-- The flight ECO and its sign-off.
+On the layout of 5e38060 (the top) and the partition that signs off:
+
+- The partition's whole sign-off passes in both revisions.
+- The top's whole sign-off was run on the base. It fails setup at SS by
+  18.7 ps over 90 endpoints and the core port registers' skew (43.9 ps
+  against 35.45 ps); hold, output setup, data slew, power, the static drop
+  (VDD 1.93%, VSS 1.61%), LVS, equivalence and the function checks pass.
+  These are listed in ``signoff/pending``, so the block is not signed off.
+- The top's flight revision was judged on its frozen figures, goals, slack
+  and electrical checks only.
+- The project's own checks (clock targets, flat timing, hold buffers, SLVT
+  share, idle power, scan shift and the four-state reset) and their figures
+  are in the README's table, with the run that made each.

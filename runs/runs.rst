@@ -341,6 +341,76 @@ route's edges over the capacity left after the layer adjustment.
      - 0
      - -
      - eco_flight_top
+   * - Top, trunk root, regfile gate copies, M6 every 5.4 um, parser slices delayed (run 10)
+     - oilbird_ctm
+     - GDS, sign-off slack and electrical, clock targets
+     - -35.2
+     - -
+     - -
+     - 40
+     - 0
+     - -
+     - top_closure_third
+   * - Top, grid trials: M6 every 7.2 um; M7 every 5.4 um
+     - oilbird_ctm
+     - global route
+     - -34.1; -12.2
+     - -0.72; -0.02
+     - -
+     - 7; 8
+     - -
+     - -
+     - top_closure_third
+   * - Top, M7 every 5.4 um, LVT region trees, surplus hold buffers out (run 11)
+     - oilbird_ctm
+     - GDS, sign-off (stopped after slack, electrical and equivalence), clock targets
+     - -14.3
+     - -0.37
+     - -2.5 FF
+     - 14
+     - 0
+     - -
+     - top_closure_third
+   * - Flight ECO on run 11
+     - oilbird_ctm
+     - GDS (flow): 6.2% added, 0.5% resized
+     - -42.3 (flow)
+     - -2.42
+     - met
+     - -
+     - 0
+     - -
+     - top_closure_third
+   * - Top, scan inputs' hold margin, slew split (run 12); hold margin 11 ps (run 13, stopped)
+     - oilbird_ctm
+     - GDS (flow); last stage
+     - -16.9; -35.6 (flow)
+     - -0.28; -0.46
+     - -
+     - -
+     - 0
+     - -
+     - top_closure_third
+   * - Top of 5e38060: hold margin 6 ps, 5 ps more on the outputs (run 14)
+     - oilbird_ctm
+     - GDS, whole sign-off, clock targets, checks
+     - -18.7
+     - -0.43
+     - met
+     - 9
+     - 0
+     - 15,774 (std cells)
+     - top_closure_third, signoff_oilbird_ctm.txt
+   * - Flight ECO on the top of 5e38060
+     - oilbird_ctm
+     - GDS, equivalence, frozen places, flight sign-off (lock, placement, frozen, goals, slack, electrical)
+     - -18.7
+     - -0.51
+     - +5.8 (10 ps unc.)
+     - -
+     - 0
+     - 15,919
+     - top_closure_third
 
 Function runs
 -------------

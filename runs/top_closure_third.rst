@@ -146,3 +146,83 @@ On the hold buffers: in a session on run 10's routed layout, taking out the
 26 hold buffers that qualified moved the four ``out*_ready`` ports' setup
 slack from -34.7 to -40.2 ps to +5.0 to +9.8 ps, with their hold slack at
 +25 to +47 ps.
+
+The layout of 5e38060
+---------------------
+
+The top's whole sign-off on this layout (``signoff run
+signoff/oilbird_ctm.toml -j 10 --record``, output in
+``signoff_oilbird_ctm.txt``):
+
+::
+
+    OPEN  slack        41 of 42 items passed
+          fail setup/func/SS: -0.018673 ns (at least 0), u_link_switch.g_hop[2].u_hop.read_select[2]$_DFFE_PP_/QN
+          to u_link_switch.g_hop[2].u_hop.word_select[1][0]$_DFFE_PP_/D; 90 of 40259 endpoints miss, by 0.4298 ns in all
+    PASS  electrical   13 of 13 items passed
+    OPEN  clocks       13 of 16 items passed
+          fail port_skew/func/SS/clk_core: 0.043923 ns (at most 0.03545), u_parser0.u_slice.main_word[132]$_DFFE_PP_/CLK
+    FAIL  ir           2 of 3 items passed
+          fail pending/*: nothing fails under the pending row oilbird_ctm:ir: remove the row
+
+The drop itself passed (VDD 1.93%, VSS 1.61%, as the probe foretold); the
+check failed on the pending row of the layout before, which this pass then
+removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Layout of 0f33794
+     - Layout of 5e38060
+   * - Setup at SS (sign-off)
+     - -15.7 ps, 59 endpoints, 0.21 ns
+     - -18.7 ps, 90 endpoints, 0.43 ns
+   * - Hold at FF (sign-off)
+     - +6.8 ps
+     - met
+   * - Data slew (sign-off electrical)
+     - passes
+     - passes (flow's worst 96.3 ps)
+   * - Static drop VDD / VSS
+     - 1.94% / 2.38%
+     - 1.93% / 1.61%
+   * - Core port registers' skew
+     - 43.6 ps
+     - 43.9 ps
+   * - Insertion at SS
+     - 488 to 669.4 ps (regfile read clock)
+     - 465 to 662.8 ps (arbiters' input slices)
+   * - Skew across levels
+     - 110.3 ps
+     - 133.1 ps
+   * - Clock slew
+     - 97.3 ps
+     - 77.7 ps
+   * - Hold buffers
+     - 3.64%
+     - 2.98%
+   * - SLVT share
+     - 11.7%
+     - 11.2%
+   * - Idle power
+     - 15.04%
+     - 15.21%
+   * - Flight ECO
+     - 1.19% added, 0.20% resized
+     - 1.78% added, 0.28% resized, 0.003% moved
+
+The idle power rose where the probe said it would fall. The probe swapped the
+cells of an existing tree, while the clock tree builder, given LVT buffers,
+built a new one with 785 buffers (629 leaves) instead of 628 (482), and the
+clock cells' idle power went from 12.9 to 13.5 mW. The region trees should go
+back to SLVT, with the leaf clusters or the gating as the lever.
+
+The flight ECO on this layout found the worst hold at 10 ps of uncertainty
++2.9 ps before its repair (-16.1 ps on run 11), added 1,826 cells and resized
+291 of 102,735, moved 3 and no register or macro (``make top-flight-places``:
+19,660 registers and 12 macros, none moved). ``make top-flight-equiv``:
+EQUIVALENT. Its sign-off run of the frozen, goals, slack and electrical
+checks: goals 2.01% added or resized and 0.003% moved (the third goal needs
+the bench, which that run left out), setup -18.7 ps over 109 endpoints as in
+the base, hold +5.8 ps, electrical passed.
