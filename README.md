@@ -19,60 +19,63 @@ registers and the outcome wherever requests meet) and [doc/plan.rst](doc/plan.rs
 
 ## Status
 
-Both levels are routed at full size to GDS. The partition is signed off
-(SIGNOFF PASS, layout unchanged since that run) and has a flight revision; the
-flow gate, which times on the layout tool's extraction, reads it 8.2 ps short
-where sign-off reads +1.1 ps, and that reading is listed. The top is not signed
-off. Since the last landing its ingest hold register was copied per port in the
-RTL (4633929), its routed stage ends with setup rounds timed on the same
-extraction as sign-off, the arbiters' input slices of partitions 0 and 1 are
-clocked later on purpose, and its bump map and straps were redrawn for the
-drop (0f33794). It misses setup by 15.7 ps over 59 endpoints (was 21.9 ps over
-48), and its clock insertion and trunk slew, which the last layout met, are now
-over at one regfile read clock and one trunk segment. Every miss stands in
-`signoff/pending` with its figure. The top's flight revision is built by its
-ECO and proved equivalent, but not yet signed off. Figures of the top come from
-the build of commit 0f33794 (layout unchanged since; a clean-clone CI run of bd95f61 rebuilt its final DEF byte for byte) and the runs named beside
-them (records in [runs/](runs/runs.rst)); the top's whole sign-off was not run
-on this layout: slack, electrical, clocks, power and IR were, one check set at
-a time.
+Both levels are routed at full size to GDS in both revisions. The partition
+signs off in both: its base (SIGNOFF PASS, layout unchanged since that run)
+and its flight revision (SIGNOFF PASS, whole run of 3adf549). The top is not
+signed off. This pass redrew its trunk root, gave each gated regfile clock a
+gate copy of its own, put an M7 strap of each rail every 5.4 um outside the
+partitions, built the region trees in LVT (which raised the idle power; see the table), and made the last stage take out
+hold buffers that sit on late paths and keep 30 ps of hold slack without
+them (5e38060). On that layout the top's whole sign-off passes hold, output
+setup, data slew, power, the static drop (VDD 1.93%, VSS 1.61%), LVS,
+equivalence and the function checks, and misses setup by 18.7 ps over 90
+endpoints and the core port registers' skew by 8.5 ps. Its clock insertion
+and skew across levels are over at the arbiters' input slices, which are
+clocked late on purpose for the hops. The top's flight ECO adds 1.78% of the
+cells, resizes 0.28% and moves no register or macro, is equivalent to the
+RTL, and misses setup as the base does. Every miss stands in
+`signoff/pending` with its figure. Figures of the top come from the build of
+commit 5e38060 (later commits change documents, records and pending rows
+only) and the runs named beside them (records in [runs/](runs/runs.rst)).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | Core clock, partition | 709 ps at SS, 5% OCV, 21 ps uncertainty | setup +1.1 ps, hold +11.3 ps at FF and +21.2 ps at SS | partition sign-off |
-| Core clock, top | as above | setup -15.7 ps at SS over 59 endpoints (hops into partition 1's arbiter slices, parser slices); hold +6.8 ps at FF; TT met (open; the first routed top: -316 ps over 2,008) | top sign-off, slack |
-| Ingest clock | 800 ps | output setup met (+99 ps at `ingest3_ready`, was -12.6 ps); input -0.9 ps at `ingest2_data[30]` (open) | top sign-off, slack |
-| Flat timing across levels | setup and hold met | setup -15.8 ps at SS over 58 endpoints (the top's own misses), hold met flat (+6.7 ps at FF); partitions alone -1.4 ps (open) | make flat-timing |
-| Clock insertion | at most 650 ps | 669.4 ps at SS at `u_fifo1.u_lo` read clock behind a gate copy of 48 registers (open; 610 ps on the layout before); registers 488 ps and later; partition 278-292 ps behind its pin | make clock-targets |
-| Clock skew | 60 ps in a partition, 120 ps across levels | 31.9 ps in each copy; 110.3 ps across levels; sign-off clocks 13 of 16: ingest port registers pass (43.1 ps before), core port registers up to 43.6 ps from their mean at `u_parser0.u_slice`, limit 35.45 ps (open) | make clock-targets, top sign-off clocks |
-| Clock slew | 90 ps at every clock-tree pin | 97.3 ps at `clk_trunk_up_2/A` at SS (open; 72.9 ps on the layout before); clk_ingest 79.5 ps | make clock-targets |
-| Data slew | 120 ps (90 flight) | top: electrical passes in sign-off; partition flight 80 ps; top flight 2 nets at 117-119 ps (open) | top sign-off, flight ECOs |
-| Static IR drop | 1.0% partition, 2.0% top | partition 0.35%; top VDD 1.94% (was 2.82%), VSS 2.38% at the north-west regfile (was 3.20%; open) | partition sign-off, top sign-off power and ir |
-| Hold buffers | under 7% of cell area | partition 2.26%; top 3.64% | make checks |
-| SLVT share | at most 32% of cells | partition 15.9%; top 11.7% | make checks |
-| Idle power | at most 15% of full load | partition 0.6%; top 15.04% (37.53 of 249.57 mW at TT; 15.1% before; open) | make checks |
+| Core clock, top | as above | setup -18.7 ps at SS over 90 endpoints, 0.43 ns in all (inside the hop `g_hop[2]`, the output slices behind `out0_ready` and `out1_ready`, the parsers' slices, the hops into the arbiters' slices; open; -15.7 ps over 59 on the layout before); hold, TT and output setup met | top sign-off, slack |
+| Ingest clock | 800 ps | met (input -0.9 ps on the layout before) | top sign-off, slack |
+| Flat timing across levels | setup and hold met | setup -19.0 ps at SS over 97 endpoints, all the top's own (the partitions' paths +7.3 ps flat), hold met flat (+25.1 ps at SS, +7.9 ps at FF); partitions alone -1.4 ps (open) | make flat-timing |
+| Clock insertion | at most 650 ps | 465 to 662.8 ps at SS, over at the arbiters' input slices, which are clocked one LVT buffer late for the hops (open; the regfile read clock, 669.4 ps before, now passes); partition pins 282-287 ps; clk_ingest 389-508 ps | make clock-targets |
+| Clock skew | 60 ps in a partition, 120 ps across levels | 31.9 ps in each copy; 133.1 ps across levels, between those slices and the parsers' slices (open); sign-off clocks 13 of 16: core port registers up to 43.9 ps from their mean at scan chain ends, limit 35.45 ps (open) | make clock-targets, top sign-off clocks |
+| Clock slew | 90 ps at every clock-tree pin | 77.7 ps at SS (97.3 ps at the trunk before); clk_ingest 81.1 ps | make clock-targets |
+| Data slew | 120 ps (90 flight) | top: electrical passes in sign-off (worst 96.3 ps); partition flight 80 ps; top flight passes sign-off's electrical check | sign-off electrical of each |
+| Static IR drop | 1.0% partition, 2.0% top | partition 0.35%; top VDD 1.93%, VSS 1.61% (2.38% before the M7 straps) | partition and top sign-off, ir |
+| Hold buffers | under 7% of cell area | partition 2.26%; top 2.98%; top flight 4.19% | make checks, own-checks-flight |
+| SLVT share | at most 32% of cells | partition 15.9%; top 11.2% | make checks |
+| Idle power | at most 15% of full load | partition 0.6%; top 15.21% (38.13 of 250.78 mW at TT; open). The LVT region trees, which a power run of the layout before with its cells swapped put at 0.33 mW less, led the clock tree builder to 785 buffers instead of 628, and the clock cells' idle power rose from 12.9 to 13.5 mW (15.04% before) | make checks |
 | Utilization | 63% starting (partition) | 62.8% at the floorplan, 69.8% routed; top 69.1% and 72.1% (no target) | make checks |
-| Scan | every chain shifts, and holds with scan_en low | partition 12 chains; top 68 chains on this layout (flush, pattern and holds of 1 and 64 cycles) | make scan-shift-part, scan-shift-top |
-| Reset | no control output unknown after reset | passes on the RTL of 4633929 | make reset-xcheck |
+| Scan | every chain shifts, and holds with scan_en low | partition 12 chains; top 68 chains on the layout of 5e38060 (flush, pattern and holds of 1 and 64 cycles) | make scan-shift-part, scan-shift-top |
+| Reset | no control output unknown after reset | passes on the RTL of 4633929, unchanged since | make reset-xcheck |
 | Sustained rate | at least 99% (4-bit, 8 lanes) | 99.93% | bench, workload |
-| Testbench | every run passes | 12 of 12 on the RTL of 4633929, in Verilator | bench, sign-off bench |
-| Coverage | 90% of lines and branches | top 99.2% of lines and 98.1% of branches on the RTL of 4633929; partition 98.9% and 96.8% (frozen RTL) | sign-off of each level |
-| Mutants | 85% of 30, 70% of 20 in control | partition 90% and 95%; top 93.3% and 95% on the RTL of 4633929 | sign-off bench and mutants |
-| Equivalence | routed netlists equal to the RTL | partition and its flight revision EQUIVALENT; routed top and its flight revision EQUIVALENT once each clock gate's copies are joined (21 s each) | make part-equiv, part-flight-equiv, top-equiv, top-flight-equiv |
-| Router faults and DRC | none | 0 router faults at both levels; partition DRC passes; top: sign-off DRC not run on this layout | sign-off of each level |
-| Cells | 62,000 per partition and 30,000 at the top, planned | 39,491 and 67,184 at synthesis; 54,499 placed in a partition, 102,901 in the top's core | sign-off, synthesis |
-| Flight ECO | both revisions sign off | partition: 6 buffers added, 6 cells resized, slew 80 ps, hold +6.3 ps at FF with 10 ps; flight checks pass (partial run). Top: 1.19% added, 0.20% resized, 3 moved; hold +9.2 ps at FF with 10 ps; setup -20.5 ps, 2 data nets over 90 ps; flight sign-off not run (open) | eco_flight_partition, eco_flight_top |
+| Testbench | every run passes | passes at both levels | sign-off bench |
+| Coverage | 90% of lines and branches | top 99.2% of lines and 98.1% of branches; partition 98.9% and 96.8% | sign-off coverage of each level |
+| Mutants | 85% of 30, 70% of 20 in control | partition 90% and 95%; top 93.3% and 95% | sign-off mutants |
+| Equivalence | routed netlists equal to the RTL | sign-off equiv passes at both levels; make top-equiv and make top-flight-equiv EQUIVALENT on the top of 5e38060 and its flight revision (24 s each) | sign-off equiv, make top-equiv, top-flight-equiv |
+| Router faults and DRC | none | 0 router faults at both levels; partition DRC passes in both revisions; top DRC passes on the 376 of its 1,880 windows that the default draw reads (another draw not run) | sign-off of each level |
+| Cells | 62,000 per partition and 30,000 at the top, planned | 39,491 and 67,184 at synthesis; 54,499 placed in a partition, 103,267 in the top's core | sign-off, synthesis |
+| Flight ECO | both revisions sign off, at most 4% added or resized and 2% moved | partition: SIGNOFF PASS, 0.02% changed, hold +6.3 ps with 10 ps. Top: 1.78% added, 0.28% resized, 0.003% moved (goals pass), frozen places pass, hold +5.8 ps with 10 ps, setup -18.7 ps over 109 endpoints (open) | partition flight sign-off, top flight sign-off (lock, placement, frozen, goals, slack, electrical) |
 
-Closed: the specification and its review, both protocol models, the full-size
-RTL and its testbench, the partition from synthesis to GDS with SIGNOFF PASS
-and its flight ECO, the top's output setup and hold, its hold-buffer area and
-SLVT share, the equivalence of both top revisions, the scan shift and
-four-state reset checks, the flat-timing and clock-target scripts and the
-hand-off views. Open: the top's setup on the hops into partition 1's arbiter
-slices and the parser slices, one ingest input, its clock insertion at one
-regfile read clock and its trunk slew, its VSS drop at a regfile (2.38%),, a whole
-sign-off run of the top, the top's flight sign-off and both revisions' whole
-sign-off, and the items in `signoff/pending`.
+Closed: the specification and its review, both protocol models, the
+full-size RTL and its testbench, the partition in both revisions with SIGNOFF
+PASS, the top's hold, output setup, data slew, static drop, power, LVS and
+equivalence, its clock slew and regfile clocks, its hold-buffer area and SLVT
+share, the flight top's ECO within its limits, and the project's scripts
+(scan shift, four-state reset, flat timing, clock targets, and the
+`make signoff` and `make handoff` targets for both revisions). Open: the top's
+setup (hops, output slices, parser slices), its port registers' skew, its
+clock insertion and skew across levels at the delayed arbiter slices, the
+flight top's setup, and the rest of `signoff/pending`. The top's flight
+revision was not given a whole sign-off run, and `make signoff` was not run
+from a fresh checkout.
 
 ## Building and testing
 
