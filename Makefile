@@ -105,6 +105,8 @@ own-checks:
 	@status=0; for check in $(OWN_CHECKS); do $(MAKE) -k --no-print-directory $$check || { status=1; echo "own check $$check: FAIL"; }; done; exit $$status
 
 # The same checks on the flight layouts and constraints, with reports under build/checks_flight.
+# The flat-timing inputs are named one by one, since the base's values reach the inner make through
+# the environment and would stand: a first flight run timed the base's netlist that way.
 # The ECO keeps the RTL, the floorplan and the scan chains of the base, so the four-state reset
 # check runs with the base only, and the starting utilization and the chain lists are the base's.
 CHECKS_FLIGHT := $(BUILD)/checks_flight
@@ -115,6 +117,8 @@ FLIGHT_CHECK_INPUTS := CHECKS_BUILD=$(CHECKS_FLIGHT) CHECK_SDC_TAG=_flight \
   CHECK_TOP_DB=$(TOP_FLIGHT_BUILD)/final/$(TOP).odb CHECK_TOP_NETLIST=$(TOP_FLIGHT_BUILD)/final/$(TOP).v \
   CHECK_TOP_SPEF=$(TOP_FLIGHT_BUILD)/final/$(TOP).spef \
   FLAT_SDC_TAG=_flight FLAT_PART_FINAL=$(FLIGHT_BUILD)/final FLAT_TOP_FINAL=$(TOP_FLIGHT_BUILD)/final \
+  FLAT_PART_NETLIST=$(FLIGHT_BUILD)/final/$(PART).v FLAT_PART_SPEF=$(FLIGHT_BUILD)/final/$(PART).spef \
+  FLAT_TOP_NETLIST=$(TOP_FLIGHT_BUILD)/final/$(TOP).v FLAT_TOP_SPEF=$(TOP_FLIGHT_BUILD)/final/$(TOP).spef \
   FLAT_PART_ABSTRACT=$(FLIGHT_BUILD)/abstract FLAT_OUT=$(CHECKS_FLIGHT)/flat CLOCK_OUT=$(CHECKS_FLIGHT)/clock \
   SCAN_BUILD=$(CHECKS_FLIGHT)/scan SCAN_PART_NETLIST=$(FLIGHT_BUILD)/final/$(PART).v \
   SCAN_TOP_NETLIST=$(TOP_FLIGHT_BUILD)/final/$(TOP).v
