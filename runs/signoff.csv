@@ -1,8 +1,8 @@
 name,figure,value
-ctm_partition,bench_idle_end_ns,2720.21
-ctm_partition,bench_idle_start_ns,1656.71
-ctm_partition,bench_load_end_ns,1514.2
-ctm_partition,bench_load_start_ns,425.175
+ctm_partition,bench_idle_end_ns,2720.92
+ctm_partition,bench_idle_start_ns,1657.42
+ctm_partition,bench_load_end_ns,1514.91
+ctm_partition,bench_load_start_ns,425.884
 ctm_partition,bench_sustained_rate_pct,99.93
 ctm_partition,cell_area_um2,7521.5
 ctm_partition,core_area_um2,26888.9
@@ -11,7 +11,7 @@ ctm_partition,excepted_endpoints,0
 ctm_partition,exceptions,2
 ctm_partition,hold_slack_ns,0.011259
 ctm_partition,period_ns,0.709
-ctm_partition,power_mw,103.331
+ctm_partition,power_mw,103.318
 ctm_partition,setup_slack_ns,0.00113
 ctm_partition,synth_cells,39491
 ctm_partition,timed_endpoints,36684
@@ -35,21 +35,22 @@ ctm_partition_flight,setup_slack_ns,0.00113
 ctm_partition_flight,synth_cells,39491
 ctm_partition_flight,timed_endpoints,36684
 ctm_partition_flight,wire_length_um,405374
-oilbird_ctm,bench_idle_end_ns,2720.21
-oilbird_ctm,bench_idle_start_ns,1656.71
-oilbird_ctm,bench_load_end_ns,1514.2
-oilbird_ctm,bench_load_start_ns,425.175
+oilbird_ctm,bench_idle_end_ns,2720.92
+oilbird_ctm,bench_idle_start_ns,1657.42
+oilbird_ctm,bench_load_end_ns,1514.91
+oilbird_ctm,bench_load_start_ns,425.884
 oilbird_ctm,bench_sustained_rate_pct,99.93
-oilbird_ctm,cell_area_um2,15469.3
+oilbird_ctm,cell_area_um2,15774.1
 oilbird_ctm,core_area_um2,182260
 oilbird_ctm,die_area_um2,184240
-oilbird_ctm,excepted_endpoints,832
+oilbird_ctm,excepted_endpoints,848
 oilbird_ctm,exceptions,18
-oilbird_ctm,hold_slack_ns,-0.013235
+oilbird_ctm,hold_slack_ns,0.009611
 oilbird_ctm,max_delays_ns,0.709
 oilbird_ctm,multicycles,3
 oilbird_ctm,period_ns,0.709
-oilbird_ctm,setup_slack_ns,-0.316478
-oilbird_ctm,synth_cells,60481
-oilbird_ctm,timed_endpoints,67234
-oilbird_ctm,wire_length_um,1.49199e+06
+oilbird_ctm,power_mw,540.345
+oilbird_ctm,setup_slack_ns,-0.018673
+oilbird_ctm,synth_cells,67172
+oilbird_ctm,timed_endpoints,82888
+oilbird_ctm,wire_length_um,1.45251e+06
