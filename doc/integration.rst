@@ -265,11 +265,13 @@ What was run
 On the layout of 5e38060 (the top) and the partition that signs off:
 
 - The partition's whole sign-off passes in both revisions.
-- The top's whole sign-off was run on the base. It fails setup at SS by
+- The top's whole sign-off was run on the base. It misses setup at SS by
   18.7 ps over 90 endpoints and the core port registers' skew (43.9 ps
-  against 35.45 ps); hold, output setup, data slew, power, the static drop
-  (VDD 1.93%, VSS 1.61%), LVS, equivalence and the function checks pass.
-  These are listed in ``signoff/pending``, so the block is not signed off.
+  against 35.45 ps); hold, output setup, data slew, power, DRC (on the 376
+  windows of the default draw), LVS, equivalence and the function checks
+  pass, and the static drop (VDD 1.93%, VSS 1.61%) and the level check pass
+  in runs of their own. The misses are listed in ``signoff/pending``, so the
+  block is not signed off.
 - The top's flight revision was judged on its frozen figures, goals, slack
   and electrical checks only.
 - The project's own checks (clock targets, flat timing, hold buffers, SLVT

@@ -27,9 +27,12 @@ gate copy of its own, put an M7 strap of each rail every 5.4 um outside the
 partitions, built the region trees in LVT (which raised the idle power; see the table), and made the last stage take out
 hold buffers that sit on late paths and keep 30 ps of hold slack without
 them (5e38060). On that layout the top's whole sign-off passes hold, output
-setup, data slew, power, the static drop (VDD 1.93%, VSS 1.61%), LVS,
-equivalence and the function checks, and misses setup by 18.7 ps over 90
-endpoints and the core port registers' skew by 8.5 ps. Its clock insertion
+setup, data slew, power, DRC, LVS, equivalence and the function checks, and
+misses setup by 18.7 ps over 90 endpoints and the core port registers' skew
+by 8.5 ps. Its drop check (VDD 1.93%, VSS 1.61%) failed there only on the
+pending row of the layout before, and its levels check on a partition report
+older than the top's RTL; after the row was dropped and the partition signed
+off again (SIGNOFF PASS), both pass in runs of their own. Its clock insertion
 and skew across levels are over at the arbiters' input slices, which are
 clocked late on purpose for the hops. The top's flight ECO adds 1.78% of the
 cells, resizes 0.28% and moves no register or macro, is equivalent to the
@@ -50,6 +53,7 @@ only) and the runs named beside them (records in [runs/](runs/runs.rst)).
 | Data slew | 120 ps (90 flight) | top: electrical passes in sign-off (worst 96.3 ps); partition flight 80 ps; top flight passes sign-off's electrical check | sign-off electrical of each |
 | Static IR drop | 1.0% partition, 2.0% top | partition 0.35%; top VDD 1.93%, VSS 1.61% (2.38% before the M7 straps) | partition and top sign-off, ir |
 | Hold buffers | under 7% of cell area | partition 2.26%; top 2.98%; top flight 4.19% | make checks, own-checks-flight |
+| Flight revision, project checks | as the base | top flight: clock targets as the base (insertion 662.1 ps, skew across levels 133.2 ps; open), flat setup -18.9 ps at SS (open) with hold met flat (+5.7 ps at FF with 10 ps), hold buffers 4.19%, SLVT share and utilization pass; its idle power and scan shift not run | make own-checks-flight |
 | SLVT share | at most 32% of cells | partition 15.9%; top 11.2% | make checks |
 | Idle power | at most 15% of full load | partition 0.6%; top 15.21% (38.13 of 250.78 mW at TT; open). The LVT region trees, which a power run of the layout before with its cells swapped put at 0.33 mW less, led the clock tree builder to 785 buffers instead of 628, and the clock cells' idle power rose from 12.9 to 13.5 mW (15.04% before) | make checks |
 | Utilization | 63% starting (partition) | 62.8% at the floorplan, 69.8% routed; top 69.1% and 72.1% (no target) | make checks |
