@@ -226,3 +226,18 @@ EQUIVALENT. Its sign-off run of the frozen, goals, slack and electrical
 checks: goals 2.01% added or resized and 0.003% moved (the third goal needs
 the bench, which that run left out), setup -18.7 ps over 109 endpoints as in
 the base, hold +5.8 ps, electrical passed.
+
+Project checks of the flight revision (``make own-checks-flight``): the first
+run of flat timing and clock targets timed the base's netlist with the flight
+constraints, because the base's netlist paths reached the inner make through
+the environment (cf01eae names them). Run again on the flight netlists: clock
+targets insertion 662.1 ps and skew across levels 133.2 ps at SS (as the base,
+since the tree is frozen), flat setup -18.9 ps at SS over the top's own paths,
+hold met flat (+5.7 ps at FF with 10 ps of uncertainty), hold buffers 4.19%,
+SLVT share and utilization pass. The flight revision's idle power and scan
+shift were not run.
+
+The partition's whole sign-off was run again on the current RTL, which its
+bench reads through the top (SIGNOFF PASS, 28 checks), and the top's levels
+check then passed; the top's drop check, run alone after its stale pending
+row was dropped, passed (VDD 1.93%, VSS 1.61%).
