@@ -439,9 +439,21 @@ Function runs
    * - Sign-off of ctm_partition, routed (262afe9 flow)
      - SIGNOFF PASS, 27 checks passed
      - signoff_ctm_partition.txt
+   * - Sign-off of the flight partition, whole run
+     - SIGNOFF PASS, 29 checks passed
+     - signoff_ctm_partition_flight.txt
+   * - Sign-off of ctm_partition again, on the RTL of 4633929 that its bench reads
+     - SIGNOFF PASS, 28 checks passed
+     - signoff_ctm_partition.txt
+   * - Sign-off of oilbird_ctm on the layout of 5e38060, whole run
+     - 25 passed; open slack (-18.7 ps) and clocks (port skew 43.9 ps); ir and levels failed on a stale pending row and an old partition report, then passed alone
+     - signoff_oilbird_ctm.txt
+   * - Sign-off of the flight top of 5e38060, six checks
+     - lock, placement, frozen and electrical pass; goals within bounds but one left unmeasured; slack open (-18.7 ps)
+     - signoff_oilbird_ctm_flight.txt
    * - Sign-off of oilbird_ctm, routed (165bd17 flow, crossings listed)
      - fails slack, electrical and clocks; power and IR cannot run (locked macro power at the top); the rest passes
-     - signoff_oilbird_ctm.txt
+     - (output since replaced by the run above)
    * - Scan shift, every chain
      - partition 12 chains, top 64 chains, flush and pattern pass
      - scan_and_reset_checks
