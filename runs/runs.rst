@@ -438,7 +438,7 @@ Function runs
      - first_integration
    * - Sign-off of ctm_partition, routed (262afe9 flow)
      - SIGNOFF PASS, 27 checks passed
-     - signoff_ctm_partition.txt
+     - (output since replaced by the later run of the same layout)
    * - Sign-off of the flight partition, whole run
      - SIGNOFF PASS, 29 checks passed
      - signoff_ctm_partition_flight.txt
