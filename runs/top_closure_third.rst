@@ -234,8 +234,8 @@ the environment (cf01eae names them). Run again on the flight netlists: clock
 targets insertion 662.1 ps and skew across levels 133.2 ps at SS (as the base,
 since the tree is frozen), flat setup -18.9 ps at SS over the top's own paths,
 hold met flat (+5.7 ps at FF with 10 ps of uncertainty), hold buffers 4.19%,
-SLVT share and utilization pass. The flight revision's idle power and scan
-shift were not run.
+SLVT share and utilization pass, idle power 15.2% (38.14 mW of cells at
+idle, as the base). The flight revision's scan shift was not run.
 
 The partition's whole sign-off was run again on the current RTL, which its
 bench reads through the top (SIGNOFF PASS, 28 checks), and the top's levels

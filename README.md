@@ -53,7 +53,7 @@ only) and the runs named beside them (records in [runs/](runs/runs.rst)).
 | Data slew | 120 ps (90 flight) | top: electrical passes in sign-off (worst 96.3 ps); partition flight 80 ps; top flight passes sign-off's electrical check | sign-off electrical of each |
 | Static IR drop | 1.0% partition, 2.0% top | partition 0.35%; top VDD 1.93%, VSS 1.61% (2.38% before the M7 straps) | partition and top sign-off, ir |
 | Hold buffers | under 7% of cell area | partition 2.26%; top 2.98%; top flight 4.19% | make checks, own-checks-flight |
-| Flight revision, project checks | as the base | top flight: clock targets as the base (insertion 662.1 ps, skew across levels 133.2 ps; open), flat setup -18.9 ps at SS (open) with hold met flat (+5.7 ps at FF with 10 ps), hold buffers 4.19%, SLVT share and utilization pass; its idle power and scan shift not run | make own-checks-flight |
+| Flight revision, project checks | as the base | top flight: clock targets as the base (insertion 662.1 ps, skew across levels 133.2 ps; open), flat setup -18.9 ps at SS (open) with hold met flat (+5.7 ps at FF with 10 ps), hold buffers 4.19%, SLVT share and utilization pass; idle power 15.2% (38.14 mW of cells at idle; open, as the base); its scan shift not run | make own-checks-flight |
 | SLVT share | at most 32% of cells | partition 15.9%; top 11.2% | make checks |
 | Idle power | at most 15% of full load | partition 0.6%; top 15.21% (38.13 of 250.78 mW at TT; open). The LVT region trees, which a power run of the layout before with its cells swapped put at 0.33 mW less, led the clock tree builder to 785 buffers instead of 628, and the clock cells' idle power rose from 12.9 to 13.5 mW (15.04% before) | make checks |
 | Utilization | 63% starting (partition) | 62.8% at the floorplan, 69.8% routed; top 69.1% and 72.1% (no target) | make checks |
