@@ -423,7 +423,12 @@ each link has a hop (``ctm_link_hop``) of four entries beside the far
 arbiters, and the sender keeps a credit for each entry. The slice decides one
 cycle ahead to send a word, when a credit is free, so the word, its two
 requests and one valid bit per entry all leave flops. The entries load
-whenever they are free and take the word only when their valid bit comes. When
+whenever they are free and take the word only when their valid bit comes.
+Each 64 bits of the word have their own copy of the entry flags and of the
+read pointer, which pop together, so each slice of the word is loaded and
+selected by flops beside it. With one set of flags for the whole word, the
+pop from the read pointer to the far copies of the select took 0.62 ns and
+missed setup by 18.7 ps. When
 an arbiter takes an entry, its credit goes back through a flop at each end.
 From a send to the next send on the same credit takes four cycles, so four
 entries keep a packet at one word a cycle. A far arbiter then picks among its
@@ -738,7 +743,13 @@ Clock gating and idle power
 Each partition has one clock gate at its clock root, beside its clock pin.
 It is enabled while the partition has input, a tile in memory or being
 written, or a beat in flight, and whenever its reset is active. The top gates
-the core side of each link and each output stage in the same way. The reset
+the core side of each link and each output stage in the same way. In the
+crossbar, the next and head words behind each partition's landing slice have a
+gate of their own, open while a beat is in the landing slice or in either
+register. With all three empty those words would only load data that no flag
+marks valid. This gate covers 2,216 of the 13,463 registers that ran in idle on
+the layout of the third closure pass, whose idle power was 15.2% of full
+load. The reset
 registers, the pointer synchronizers and the registers that compute the
 enables stay on the ungated clock, so that a reset always reaches gated
 registers. The gates are ICG cells behind the ``ctm_clock_gate`` wrapper, and

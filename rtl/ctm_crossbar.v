@@ -9,6 +9,7 @@
 module ctm_crossbar (
     input  wire          clk,
     input  wire          rst_n,
+    input  wire          scan_enable,
 
     input  wire [3:0]    part_valid,
     output wire [3:0]    part_ready,
@@ -122,7 +123,19 @@ module ctm_crossbar (
                 end
             end
 
-            always @(posedge clk) begin
+            // The next and head words only clock while a beat is in the landing slice or in
+            // either register. With all three empty, both would only load words that no flag
+            // marks valid.
+            wire word_clk;
+
+            ctm_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (landing_valid | next_valid | head_valid_q),
+                .scan_enable (scan_enable),
+                .gated_clk   (word_clk)
+            );
+
+            always @(posedge word_clk) begin
                 if (take_next) begin
                     next_word <= landing_word;
                 end

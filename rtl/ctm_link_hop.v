@@ -58,18 +58,48 @@ module ctm_link_hop #(
         credit_land <= credit_return;
     end
 
-    // Far entries, loaded whenever free
+    // Far entries, loaded whenever free. Each 64 bits of the word have their own copy of the
+    // entry flags and of the read pointer, and so their own pop, so that no flag or select net
+    // spans the whole word. The copies always equal entry_valid and read_select.
     reg [ENTRIES-1:0] entry_valid;
     reg [WIDTH-1:0]   entry_word [0:ENTRIES-1];
     reg [1:0]         entry_request [0:ENTRIES-1];
     reg [ENTRIES-1:0] read_select;
+    reg [ENTRIES-1:0] slice_valid [0:COPIES-1];
     reg [ENTRIES-1:0] word_select [0:COPIES-1];
+    wire [COPIES-1:0] slice_pop;
 
     wire pop = out_valid & out_ready;
 
     genvar index;
+    genvar copy_index;
+    genvar bit_index;
     generate
+        for (copy_index = 0; copy_index < COPIES; copy_index = copy_index + 1) begin : g_copy
+            assign slice_pop[copy_index] = ((slice_valid[copy_index] & word_select[copy_index]) != {ENTRIES{1'b0}})
+                                         & out_ready;
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    slice_valid[copy_index] <= {ENTRIES{1'b0}};
+                    word_select[copy_index] <= {{(ENTRIES - 1){1'b0}}, 1'b1};
+                end else begin
+                    slice_valid[copy_index] <= (slice_valid[copy_index] | send_valid)
+                                             & ~({ENTRIES{slice_pop[copy_index]}} & word_select[copy_index]);
+                    if (slice_pop[copy_index]) begin
+                        word_select[copy_index] <= {word_select[copy_index][ENTRIES-2:0], word_select[copy_index][ENTRIES-1]};
+                    end
+                end
+            end
+        end
+
         for (index = 0; index < ENTRIES; index = index + 1) begin : g_entry
+            wire [WIDTH-1:0] load;
+
+            for (bit_index = 0; bit_index < WIDTH; bit_index = bit_index + 1) begin : g_load
+                assign load[bit_index] = ~slice_valid[bit_index / 64][index];
+            end
+
             always @(posedge clk) begin
                 if (!rst_n) begin
                     entry_valid[index] <= 1'b0;
@@ -81,36 +111,27 @@ module ctm_link_hop #(
             end
 
             always @(posedge clk) begin
+                entry_word[index] <= (load & send_word) | (~load & entry_word[index]);
                 if (!entry_valid[index]) begin
-                    entry_word[index] <= send_word;
                     entry_request[index] <= send_request;
                 end
             end
         end
     endgenerate
 
-    // Head of the far entries, with a copy of the read pointer for each 64 bits of the word
-    integer copy;
-
+    // Head of the far entries
     always @(posedge clk) begin
         if (!rst_n) begin
             read_select <= {{(ENTRIES - 1){1'b0}}, 1'b1};
-            for (copy = 0; copy < COPIES; copy = copy + 1) begin
-                word_select[copy] <= {{(ENTRIES - 1){1'b0}}, 1'b1};
-            end
             credit_return <= 1'b0;
         end else begin
             if (pop) begin
                 read_select <= {read_select[ENTRIES-2:0], read_select[ENTRIES-1]};
-                for (copy = 0; copy < COPIES; copy = copy + 1) begin
-                    word_select[copy] <= {word_select[copy][ENTRIES-2:0], word_select[copy][ENTRIES-1]};
-                end
             end
             credit_return <= pop;
         end
     end
 
-    genvar bit_index;
     generate
         for (bit_index = 0; bit_index < WIDTH; bit_index = bit_index + 1) begin : g_select
             wire [ENTRIES-1:0] column;

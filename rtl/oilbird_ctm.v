@@ -658,6 +658,7 @@ module oilbird_ctm (
     ctm_crossbar u_crossbar (
         .clk          (clk_core),
         .rst_n        (crossbar_rst_n),
+        .scan_enable  (scan_en),
         .part_valid   (part_out_valid),
         .part_ready   (part_out_ready),
         .part_data    (part_out_data),
