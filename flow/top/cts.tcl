@@ -12,9 +12,10 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set trunk_master [$db findMaster BUFx24_ASAP7_75t_SL]
 set leaf_master [$db findMaster BUFx16f_ASAP7_75t_SL]
-# The trees of the top's own registers run in idle, and their LVT cells took 0.33 mW off the
-# idle power against SLVT ones, in a power run of a layout with its cells swapped.
-set region_master [$db findMaster BUFx16f_ASAP7_75t_L]
+# The trees of the top's own registers run in idle. LVT cells there took 0.33 mW off the idle
+# power in a run with the cells swapped, but the tree builder then built 785 buffers instead of
+# 628 and idle power rose by 0.6 mW, so they stay SLVT.
+set region_master [$db findMaster BUFx16f_ASAP7_75t_SL]
 set delay_master [$db findMaster BUFx4_ASAP7_75t_R]
 set trunk_step [expr {round($::env(TOP_TRUNK_STEP) * $dbu)}]
 set core_box [$block getCoreArea]
@@ -305,8 +306,8 @@ set trunk_buffers [lsearch -all -inline -not -glob $hand_buffers clk_logic_*]
 set_dont_touch [get_cells $trunk_buffers]
 set_dont_touch [concat [get_nets [lmap name $trunk_buffers { string cat $name _net }]] [get_nets [list [$core_net getName] [$ingest_net getName]]]]
 
-build_clock_trees $::env(TOP_CLOCK_SLEW) $::env(TOP_CLOCK_SKEW) -root_buf BUFx12f_ASAP7_75t_L \
-    -buf_list {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+build_clock_trees $::env(TOP_CLOCK_SLEW) $::env(TOP_CLOCK_SKEW) -root_buf BUFx12f_ASAP7_75t_SL \
+    -buf_list {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
     -apply_ndr root_only -distance_between_buffers 60
 
 # Regfile clock pins

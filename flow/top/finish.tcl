@@ -49,6 +49,7 @@ for {set round 1} {$round <= $::env(TOP_SETUP_ROUNDS)} {incr round} {
     foreach inst $frozen { $inst setDoNotTouch 1 }
     global_route -start_incremental
     puts "setup round $round: [remove_surplus_hold_buffers 0 $::env(TOP_HOLD_KEEP)] surplus hold buffers removed"
+    puts "setup round $round: [speed_up_registers] registers swapped to SLVT"
     repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_size_down
     repair_hold_misses $::env(TOP_HOLD_MARGIN)
     foreach inst $frozen { $inst setDoNotTouch 0 }
