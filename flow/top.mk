@@ -75,10 +75,13 @@ TOP_SETUP_ROUNDS ?= 4
 # A hold buffer on a late path goes in the setup rounds when the hold slack through it is at
 # least this much (ps): its own 12 ps or so at FF, the hold margin and 12 ps to spare.
 TOP_HOLD_KEEP    ?= 30
+# Core port registers further than this (ps) ahead of the mean clock arrival, as the last stage
+# reads it, get a delay buffer on their clock (flow/top/finish.tcl).
+TOP_PORT_SKEW_BOUND ?= 30
 TOP_PART_LATENCY ?= $(TOP_PART_ABSTRACT)/register_latency_SS.txt
 TOP_PART_GDS     ?= $(BUILD)/ctm_partition/final/ctm_partition.gds
 
-export TOP_SETUP_ROUNDS TOP_HOLD_KEEP TOP_OUTPUT_HOLD_MARGIN TOP_TRUNK_STEP TOP_TRUNK_RISE TOP_CLOCK_SLEW TOP_CLOCK_SKEW TOP_HOLD_MARGIN TOP_INGEST_HOLD_MARGIN TOP_LAYER_ADJUST TOP_PART_LATENCY TOP_PART_GDS
+export TOP_SETUP_ROUNDS TOP_HOLD_KEEP TOP_PORT_SKEW_BOUND TOP_OUTPUT_HOLD_MARGIN TOP_TRUNK_STEP TOP_TRUNK_RISE TOP_CLOCK_SLEW TOP_CLOCK_SKEW TOP_HOLD_MARGIN TOP_INGEST_HOLD_MARGIN TOP_LAYER_ADJUST TOP_PART_LATENCY TOP_PART_GDS
 export TOP_WIRE_LAYERS THREADS TOP TOP_BUILD TOP_SDC TOP_SDC_SHIFT TOP_SYNTH_DIR TOP_PART_LEF TOP_PART_LIB
 export TOP_EAST_PIN_PITCH TOP_DIE_WIDTH TOP_DIE_HEIGHT TOP_CHANNEL TOP_EAST_COLUMN TOP_HALO TOP_REGFILE_GAP TOP_M6_PITCH TOP_M7_PITCH TOP_BUMP_PITCH TOP_BUMP_PAD TOP_BUMP_SHIFT TOP_STRAP_PITCH TOP_STRAP_WIDTH
 export TOP_TAP_DISTANCE TOP_CORE_CHAINS TOP_INGEST_CHAINS TOP_CHAIN_MAX TOP_SCAN_SKIP TOP_DENSITY TOP_SLEW_MARGIN
@@ -114,7 +117,7 @@ $(eval $(call top_stamp,route,$(TOP_BUILD)/7_groute.odb $(TOP_SDC) $(TOP_COMMON)
 $(eval $(call top_stamp,abstract,$(TOP_BUILD)/final/$(TOP).odb $(TOP_SDC) $(TOP_COMMON) $(TOP_SCRIPTS)/abstract.tcl,$(THREADS)))
 $(eval $(call top_stamp,final,$(TOP_BUILD)/8_route.odb $(TOP_SDC) $(TOP_COMMON) $(TOP_SCRIPTS)/finish.tcl $(TOP_PART_GDS) \
   $(TOP_SCRIPTS)/eco_steps.tcl $(TOP_SCRIPTS)/extract.tcl,\
-  $(TOP_HOLD_MARGIN) $(TOP_INGEST_HOLD_MARGIN) $(TOP_OUTPUT_HOLD_MARGIN) $(TOP_SLEW_MARGIN) $(TOP_SETUP_ROUNDS) $(TOP_HOLD_KEEP) $(THREADS)))
+  $(TOP_HOLD_MARGIN) $(TOP_INGEST_HOLD_MARGIN) $(TOP_OUTPUT_HOLD_MARGIN) $(TOP_SLEW_MARGIN) $(TOP_SETUP_ROUNDS) $(TOP_HOLD_KEEP) $(TOP_PORT_SKEW_BOUND) $(THREADS)))
 
 .PHONY: top-synth top-floorplan top-scan top-grid top-taps top-place top-cts top-groute top-route top-final top-abstract
 .PHONY: top-picture top-clean

@@ -278,7 +278,11 @@ foreach side {north south} {
     set count [llength $ingest_loads($side)]
     set x [expr {round([tcl::mathop::+ 0 {*}[lmap load $ingest_loads($side) { lindex $load 1 }]] / double($count))}]
     set y [expr {round([tcl::mathop::+ 0 {*}[lmap load $ingest_loads($side) { lindex $load 2 }]] / double($count))}]
-    set net [add_run clk_ingest_$side $west_x $centre_y $west_x $y $ingest_centre]
+    # Each side starts from a buffer of its own at the split. With one buffer driving both
+    # runs, its 181 um net reached 97.3 ps at the far branch (limit 90).
+    set offset [expr {$side eq "north" ? $row_height : -$row_height}]
+    set net [add_buffer clk_ingest_${side}_split $trunk_master $west_x [expr {$centre_y + $offset}] $ingest_centre]
+    set net [add_run clk_ingest_$side $west_x $centre_y $west_x $y $net]
     set net [add_run clk_ingest_${side}_strip $west_x $y $x $y $net]
     set root_net [add_buffer clk_logic_ingest_$side $region_master $x $y $net]
     foreach load $ingest_loads($side) {

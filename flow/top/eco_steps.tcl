@@ -150,7 +150,12 @@ proc upsize_slew_drivers {} {
         }
         if {[lsearch -exact $resized [get_full_name $cell]] >= 0} continue
         if {$best eq ""} {
-            lappend resized [get_full_name [split_slow_net $driver $net $name]]
+            # Both halves are also held to M6 and M7. On the layout of the fourth closure pass the
+            # half that crossed partition 2 (148 um, from a BUFx24) ran partly on M4 and M5 and
+            # reached 139 ps.
+            set buffer [split_slow_net $driver $net $name]
+            hold_net_layers M6-M7 [list $net [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction==output"]]]
+            lappend resized [get_full_name $buffer]
             continue
         }
         replace_cell $cell [get_name $best]
@@ -198,4 +203,47 @@ proc speed_up_registers {} {
         }
     }
     return $swapped
+}
+
+# Registers that take data from a core port or drive one, scan chain ends included
+proc core_port_registers {} {
+    set ports [get_ports -quiet {out*_ready out*_valid out*_data[*] out*_last out*_pol[*] out*_tile[*] out*_fill[*]
+                                 out0_status scan_in[*] scan_out[*]}]
+    set registers [dict create]
+    foreach port $ports {
+        if {[get_property $port direction] eq "input"} {
+            set pins [get_fanout -from $port -endpoints_only -trace_arcs all]
+        } else {
+            set pins [get_fanin -to $port -startpoints_only -trace_arcs all]
+        }
+        foreach pin $pins {
+            set inst [$pin instance]
+            if {[get_property $inst is_macro] || [get_property $inst is_hierarchical]} continue
+            set clock_pin [get_pins -quiet [get_full_name $inst]/CLK]
+            if {[llength $clock_pin] != 1} continue
+            if {[lmap clock [get_property $clock_pin clocks] { get_name $clock }] ne {clk_core}} continue
+            dict set registers [get_full_name $inst] $clock_pin
+        }
+    }
+    return $registers
+}
+
+# Port registers clocked more than the given bound ahead of the mean clock arrival get a delay
+# buffer on their clock pin. Sign-off holds them within 35.45 ps of the mean, and on the layouts
+# of the third and fourth closure passes the earliest were scan chain ends (41 to 44 ps ahead),
+# which the tree builder balances like any other register. Returns the registers delayed.
+proc delay_early_port_registers {bound master} {
+    source flow/clock_arrival.tcl
+    set mean [mean_register_latency clk_core SS]
+    set delayed {}
+    dict for {name clock_pin} [core_port_registers] {
+        set arrival [late_arrival clk_core [get_full_name $clock_pin] SS]
+        if {$arrival >= $mean - $bound} continue
+        lassign [sta::pin_location $clock_pin] x y
+        set buffer [insert_buffer -buffer_cell $master -load_pins $clock_pin \
+            -location [list [expr {$x * 1e6}] [expr {$y * 1e6}]] -buffer_name clk_port_delay]
+        puts [format "port register %s at %.1f ps, mean %.1f ps, delayed by %s" $name $arrival $mean [get_full_name $buffer]]
+        lappend delayed $name
+    }
+    return $delayed
 }

@@ -20,6 +20,29 @@ set_extraction_rules_file $rules
 # A few long branches of the trees break the 90 ps clock slew limit once routed.
 even_routed_clock_trees $::env(TOP_CLOCK_SLEW) $rules
 
+# Early port registers
+# The flow reads their clock about 10 ps earlier against the mean than sign-off does (51 against
+# 41 ps for u_status.last_grant[1] on nearly the same layout), so the bound is 30 ps here against
+# sign-off's 35.45 ps. A BUFx2 adds about 20 ps at SS.
+source flow/top/eco_steps.tcl
+set_global_routing_layer_adjustment M2-M7 $::env(TOP_LAYER_ADJUST)
+set block [ord::get_db_block]
+extract_by_openroad
+set before [instance_state $block]
+global_route -start_incremental
+set delayed [delay_early_port_registers $::env(TOP_PORT_SKEW_BOUND) BUFx2_ASAP7_75t_R]
+foreach inst [$block getInsts] {
+    if {![string match clk_port_delay* [$inst getName]]} continue
+    [[$inst findITerm Y] getNet] setSigType CLOCK
+    $inst setDoNotTouch 1
+}
+if {[llength $delayed] > 0} {
+    route_changes $block $before $build/reports/port_delay_drc.rpt
+} else {
+    global_route -end_incremental
+}
+puts "port skew: [llength $delayed] port registers delayed"
+
 # A narrow miss is worth every round: the repair then also shortens late nets that go round
 # and moves the clocks of late registers.
 repair_routed_design $::env(TOP_HOLD_MARGIN) $::env(TOP_SLEW_MARGIN) $rules {} all_gains
@@ -29,9 +52,6 @@ repair_routed_design $::env(TOP_HOLD_MARGIN) $::env(TOP_SLEW_MARGIN) $rules {} a
 # slack than sign-off on the hops, the parsers' slices and the link clock gates' enables. Each
 # round times on OpenROAD's extraction, sizes and buffers the late paths with partitions,
 # regfiles and clock trees left as they are, and routes the changed nets anew.
-source flow/top/eco_steps.tcl
-set_global_routing_layer_adjustment M2-M7 $::env(TOP_LAYER_ADJUST)
-set block [ord::get_db_block]
 set frozen [frozen_cells $block 0]
 # Sizing down in these rounds left data nets over the slew limit (192 ps at a scan input), and a
 # slew repair in each round took the total negative slack from -0.7 to -2.8 ns, so the rounds
