@@ -290,17 +290,25 @@ about 200 copies. A gated regfile clock pin takes a copy of its own beside the
 pin: in a cluster of 48 registers it sat two tree levels below its copy and
 its read clock came 669 ps after the port. The copies of a gate share one
 enable buffer that timing repair leaves alone, so that they keep one enable
-source. The region trees use LVT buffers, since they run while the block idles
-and LVT took 0.33 mW off the idle power against SLVT.
+source. The region trees use SLVT buffers. With LVT ones the tree builder used
+785 buffers instead of 628, and the idle power rose.
 
 Two groups of registers sit off the balanced tree on purpose. The input slices
 of the arbiters of partitions 0 and 1 take words from the south strip's hops,
 300 to 420 um away, while their own outputs have 90 ps or more to spare, so
 they are clocked one LVT buffer (about 25 ps) later. The link switch's reset
-register, whose loads span both strips, is clocked one level earlier. ``clk_ingest`` has a trunk of its own up the west column to
+register, whose loads span both strips, is clocked one level earlier. The
+core port registers (those that take data from an ``out*`` or ``scan_in``
+port or drive an ``out*`` or ``scan_out`` port) must arrive within 35.45 ps
+of the mean over all registers. The tree builder balances scan chain ends like
+any other register, and on two layouts 11 of them sat on early leaves about
+41 ps ahead of the mean. In the last stage each core port register more than
+30 ps ahead of the mean, as the flow reads it, gets a BUFx2 on its clock pin.
+``clk_ingest`` has a trunk of its own up the west column to
 the height of the middle channel, where it splits toward the FIFOs at the west
 ends of both strips, so that both sets of FIFOs are the same distance from the
-port.
+port. Each side starts from a buffer of its own at the split, since one buffer
+driving both sides' 181 um of wire gave 97 ps of slew at the far branch.
 
 The budget is set by the partition. Its tree takes 278 to 292 ps behind its
 clock pin (mean 292 ps over its registers), so with the trunk at about 210 ps
@@ -322,25 +330,30 @@ buffers in front of each region root moves them to the partitions' mean.
    * - ``clk_core`` at any register or macro
      - 650 ps
      - 494 to 545 ps
-     - 465 to 663 ps (over at the arbiters' input slices)
+     - 467.9 to 633.8 ps
    * - Skew across levels
      - 120 ps
      - about 50 ps
-     - 133 ps (over)
+     - 102.2 ps
    * - Skew within a partition
      - 60 ps
      - -
-     - 32 ps
+     - 31.9 ps
+   * - Clock slew
+     - 90 ps
+     - -
+     - 72.9 ps (core), 64.1 ps (ingest)
    * - ``clk_ingest`` at any register or regfile
      - 650 ps
      - 327 to 340 ps
-     - 389 to 508 ps
+     - 367.4 to 485.5 ps
 
-The routed figures are those of the layout of commit 5e38060. Its latest
+The routed figures are those of the layout of commit 117f85a. Its latest
 registers are the arbiters' input slices, which are clocked one LVT buffer
-late on purpose for the hops' setup and came 13 ps over the insertion limit,
-and the earliest are the parsers' slices, so the two also set the skew across
-levels. The layout of 0f33794 took 488 to 669 ps, its latest being a regfile's
+late on purpose for the hops' setup, and its earliest are entries of the hops'
+far ends, so the two set the skew across levels. The layout of 5e38060, with
+LVT region trees, took 465 to 663 ps with 133 ps across levels. The layout of
+0f33794 took 488 to 669 ps, its latest being a regfile's
 read clock two levels below a gate copy of 48 registers; the layout before,
 with clusters of 24, took 457 to 594 ps.
 The first routed top, with one tree behind each gate and delay chains to match

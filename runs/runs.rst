@@ -444,9 +444,18 @@ Function runs
      - signoff_ctm_partition_flight.txt
    * - Sign-off of ctm_partition again, on the RTL of 4633929 that its bench reads
      - SIGNOFF PASS, 28 checks passed
-     - signoff_ctm_partition.txt
+     - (output since replaced by the run on the RTL of ac91ac1)
    * - Sign-off of oilbird_ctm on the layout of 5e38060, whole run
      - 25 passed; open slack (-18.7 ps) and clocks (port skew 43.9 ps); ir and levels failed on a stale pending row and an old partition report, then passed alone
+     - top_closure_third (output since replaced by the run on 117f85a)
+   * - Sign-off of ctm_partition again, on the RTL of ac91ac1 that its bench reads
+     - SIGNOFF PASS, 28 checks passed
+     - signoff_ctm_partition.txt
+   * - Sign-off of the top of 0d0711f, slack, clocks and electrical only
+     - slack met (its pending row stale); one data pin at 139.1 ps; port skew 41.2 ps at a scan chain end
+     - top_closure_fourth
+   * - Sign-off of oilbird_ctm on the layout of 117f85a, whole run
+     - SIGNOFF PASS, 29 checks passed (setup +12.0 ps, hold +3.2 ps, port skew 26.5 ps, drop 1.93% and 1.62%)
      - signoff_oilbird_ctm.txt
    * - Sign-off of the flight top of 5e38060, six checks
      - lock, placement, frozen and electrical pass; goals within bounds but one left unmeasured; slack open (-18.7 ps)

@@ -40,17 +40,17 @@ oilbird_ctm,bench_idle_start_ns,1657.42
 oilbird_ctm,bench_load_end_ns,1514.91
 oilbird_ctm,bench_load_start_ns,425.884
 oilbird_ctm,bench_sustained_rate_pct,99.93
-oilbird_ctm,cell_area_um2,15774.1
+oilbird_ctm,cell_area_um2,15843.9
 oilbird_ctm,core_area_um2,182260
 oilbird_ctm,die_area_um2,184240
 oilbird_ctm,excepted_endpoints,848
 oilbird_ctm,exceptions,18
-oilbird_ctm,hold_slack_ns,0.009611
+oilbird_ctm,hold_slack_ns,0.003205
 oilbird_ctm,max_delays_ns,0.709
 oilbird_ctm,multicycles,3
 oilbird_ctm,period_ns,0.709
-oilbird_ctm,power_mw,540.345
-oilbird_ctm,setup_slack_ns,-0.018673
-oilbird_ctm,synth_cells,67172
-oilbird_ctm,timed_endpoints,82888
-oilbird_ctm,wire_length_um,1.45251e+06
+oilbird_ctm,power_mw,537.692
+oilbird_ctm,setup_slack_ns,0.012011
+oilbird_ctm,synth_cells,68005
+oilbird_ctm,timed_endpoints,83170
+oilbird_ctm,wire_length_um,1.45091e+06
