@@ -64,9 +64,9 @@ Clocks and budgets
    * - Driver and load at the ports
      - BUFx4_ASAP7_75t_R, 4 fF
    * - Clock insertion inside the block
-     - 650 ps at most at SS; routed (layout of 5e38060): ``clk_core`` 282 to
-       287 ps at the partition clock pins, 465 to 663 ps at the registers and
-       regfiles, ``clk_ingest`` 389 to 508 ps
+     - 650 ps at most at SS; routed (layout of 117f85a): ``clk_core`` 467.9 to
+       633.8 ps at the registers and regfiles, ``clk_ingest`` 367.4 to 485.5 ps;
+       mean ``clk_core`` arrival over the registers 546 ps at SS
 
 The budgets count from the mean clock arrival at the block's port registers.
 The block's timing views carry its insertion delay, so the chip's clock tree
@@ -173,14 +173,14 @@ their full-load power.
 .. list-table::
    :header-rows: 1
 
-   * - At TT, layout of 5e38060
+   * - At TT, layout of 117f85a
      - Cells
      - Macros
    * - Full load (the testbench's load window)
-     - 250.8 mW
+     - 250.9 mW
      - 307.2 mW
    * - Idle (ingest quiet, configuration held)
-     - 38.1 mW (15.2%, over the 15% target)
+     - 32.7 mW (13.0%)
      - 36.2 mW
 
 The figures come from the project's idle power check on the routed netlist
@@ -253,27 +253,25 @@ other figure is the base's.
      - ``build/handoff/base/`` and ``build/handoff/flight/``
 
 The flight partition changed 0.02% of its cells and signs off. The top's ECO
-on the layout of 5e38060 added 1.78% of the cells and resized 0.28%, and
-moved none of its registers or macros; its routed netlist is equivalent to
-the RTL. The flight views differ from the base's in the delays of the
+on the layout of 117f85a added 1.69% of the cells and resized 0.39%, and
+moved none of its cells; its routed netlist is equivalent to the RTL. The flight views differ from the base's in the delays of the
 buffers added and the cells resized. The flight SDCs in the hand-off are the
 base file followed by the flight lines.
 
 What was run
 ------------
 
-On the layout of 5e38060 (the top) and the partition that signs off:
+On the layout of 117f85a (the top) and the partition that signs off:
 
 - The partition's whole sign-off passes in both revisions.
-- The top's whole sign-off was run on the base. It misses setup at SS by
-  18.7 ps over 90 endpoints and the core port registers' skew (43.9 ps
-  against 35.45 ps); hold, output setup, data slew, power, DRC (on the 376
-  windows of the default draw), LVS, equivalence and the function checks
-  pass, and the static drop (VDD 1.93%, VSS 1.61%) and the level check pass
-  in runs of their own. The misses are listed in ``signoff/pending``, so the
-  block is not signed off.
-- The top's flight revision was judged on its frozen figures, goals, slack
-  and electrical checks only.
+- The top's whole sign-off passes on the base (29 checks, DRC on the 376
+  windows of the default draw).
+- The top's flight revision passed 22 checks of its whole sign-off, frozen
+  and electrical among them, and missed hold by 0.6 ps at ``scan_in[66]`` at
+  FF with 10 ps of uncertainty; the run was killed for want of memory before
+  its DRC, routing, clock and constraint checks. The ECO of da4d75d keeps the
+  base's input hold margins, and its flight revision of the layout of 3bc7f46
+  met setup and hold in a run of sign-off's slack check, with no whole run.
 - The project's own checks (clock targets, flat timing, hold buffers, SLVT
   share, idle power, scan shift and the four-state reset) and their figures
   are in the README's table, with the run that made each.

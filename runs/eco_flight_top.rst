@@ -303,3 +303,71 @@ clock gate copies keep one enable buffer, and ``make top-flight-places``
 passed on 19,646 registers and 12 macros. The flight sign-off checks were not
 run on this revision, so its ``frozen``, ``goals``, ``slack`` and
 ``electrical`` figures are open.
+
+On the signed-off base of 117f85a
+---------------------------------
+
+``make top-flight`` ran the same script on the base layout of 117f85a, which
+signs off. Before the ECO, timed with the flight constraints on OpenROAD's
+extraction: setup +10.7 ps, worst hold -4.0 ps with 10 ps of uncertainty,
+114 data nets over 90 ps (worst ``net13377``, 116.7 ps), no clock pin over
+90 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After the ECO
+   * - Setup at SS (ps)
+     - +10.7
+     - +1.1
+   * - Hold with 10 ps (ps)
+     - -4.0
+     - +10.2 at FF
+   * - Data nets over 90 ps
+     - 114
+     - 0 (none over 85 ps)
+   * - Cells added, resized, moved
+     - -
+     - 1,786 (1.69%), 408 (0.39%), 0
+
+The ECO rerouted 3,962 nets. ``make top-flight-equiv``: EQUIVALENT.
+``make top-flight-places``: PASS on 19,753 registers and 12 macros, none
+moved, flipped, resized or removed.
+
+The whole sign-off of this flight revision (``runs/signoff_oilbird_ctm_flight.txt``)
+passed 22 checks, frozen and electrical among them, and failed slack on one
+hold path at FF with 10 ps of uncertainty::
+
+   fail hold/func/FF: -0.000615 ns (at least 0), scan_in[66] to u_fifo2.input_last$_DFF_P_/SI; 1 of 40320 endpoints miss
+
+The run was then killed by the kernel for want of memory during its DRC (its
+own process held 14 GB while the flight's idle power check and a second ECO
+ran beside it), so drc, routing, clocks, sdc, constrained, exceptions, levels
+and goals were not reached. The base flow gives the ingest and scan inputs
+15 ps of extra hold margin, since sign-off measures them from another
+reference register, but the ECO did not. It does since da4d75d.
+
+Project checks of this flight revision (make's check targets with the flight
+inputs, one by one, since ``make own-checks-flight`` started to rebuild the
+base through its inner makes and was stopped): scan shift passes on all 68
+chains, clock targets pass at every corner and mode, hold buffers 4.53% of the cell area, SLVT
+share 9.53%, idle power 13.0% (32.74 of 251.19 mW of cells at TT). Flat timing fails: hold -0.6 ps at FF on the same ``scan_in[66]``
+path, and -2.6 ps of setup on ``ingest1_ready``, whose path carries three
+hold buffers and which sign-off's own slack check met.
+
+The ECO of da4d75d was then run on the base of 3bc7f46 in a second build
+folder: worst hold before its repair +7.3 ps (margin 6 ps, so no hold
+buffer), 1,527 cells added (1.44%), 483 resized (0.45%), none moved;
+``make top-flight-places`` passes on 19,753 registers and 12 macros. Sign-off
+``--only lock,slack,frozen,goals,electrical,placement`` on it: placement,
+frozen and electrical pass; every slack item passes (setup +3.6 ps at SS,
+hold +9.1 ps at FF), and the check failed only on the flight's stale setup
+row that that folder's pending file still held; goals 1.85% added or
+resized and none moved, with the bench figure unmeasured in that run::
+
+   setup/func/SS | 0.003604 ns (at least 0), u_parser2.u_slice.main_word[87]$_DFFE_PP_/QN to u_link_switch.g_hop[2].u_hop.entry_word[2][87]$_DFF_P_/D
+   hold/func/FF | 0.009052 ns (at least 0), u_fifo0.input_data[60]$_DFF_P_/QN to u_fifo0.u_lo.u_macro/wdata_in[60]
+
+That revision has had no whole sign-off run.

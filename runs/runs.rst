@@ -459,7 +459,13 @@ Function runs
      - signoff_oilbird_ctm.txt
    * - Sign-off of the flight top of 5e38060, six checks
      - lock, placement, frozen and electrical pass; goals within bounds but one left unmeasured; slack open (-18.7 ps)
-     - signoff_oilbird_ctm_flight.txt
+     - eco_flight_top (output since replaced by the runs below)
+   * - Sign-off of the flight top of 117f85a, whole run
+     - 22 checks pass; slack fails by 0.6 ps (hold at scan_in[66], FF, 10 ps); killed for want of memory during DRC
+     - signoff_oilbird_ctm_flight.txt, eco_flight_top
+   * - Sign-off of the flight top of 3bc7f46 with the ECO of da4d75d, six checks
+     - placement, frozen, electrical pass; slack items all pass (setup +3.6 ps, hold +9.1 ps), the check failing only on a stale row; goals 1.85% changed, bench figure unmeasured
+     - signoff_oilbird_ctm_flight.txt, eco_flight_top
    * - Sign-off of oilbird_ctm, routed (165bd17 flow, crossings listed)
      - fails slack, electrical and clocks; power and IR cannot run (locked macro power at the top); the rest passes
      - (output since replaced by the run above)

@@ -20,66 +20,64 @@ registers and the outcome wherever requests meet) and [doc/plan.rst](doc/plan.rs
 ## Status
 
 Both levels are routed at full size to GDS in both revisions. The partition
-signs off in both: its base (SIGNOFF PASS, layout unchanged since that run)
-and its flight revision (SIGNOFF PASS, whole run of 3adf549). The top is not
-signed off. This pass redrew its trunk root, gave each gated regfile clock a
-gate copy of its own, put an M7 strap of each rail every 5.4 um outside the
-partitions, built the region trees in LVT (which raised the idle power; see the table), and made the last stage take out
-hold buffers that sit on late paths and keep 30 ps of hold slack without
-them (5e38060). On that layout the top's whole sign-off passes hold, output
-setup, data slew, power, DRC, LVS, equivalence and the function checks, and
-misses setup by 18.7 ps over 90 endpoints and the core port registers' skew
-by 8.5 ps. Its drop check (VDD 1.93%, VSS 1.61%) failed there only on the
-pending row of the layout before, and its levels check on a partition report
-older than the top's RTL; after the row was dropped and the partition signed
-off again (SIGNOFF PASS), both pass in runs of their own. Its clock insertion
-and skew across levels are over at the arbiters' input slices, which are
-clocked late on purpose for the hops. The top's flight ECO adds 1.78% of the
-cells, resizes 0.28% and moves no register or macro, is equivalent to the
-RTL, and misses setup as the base does. Every miss stands in
-`signoff/pending` with its figure. Figures of the top come from the build of
-commit 5e38060 (later commits change documents, records and pending rows
-only) and the runs named beside them (records in [runs/](runs/runs.rst)).
+signs off in both revisions (SIGNOFF PASS, its base run again on the RTL of
+ac91ac1). The top's base now signs off too: the whole sign-off of the layout
+of commit 117f85a gave SIGNOFF PASS with 29 checks (setup +12.0 ps, hold
++3.2 ps, port registers within 26.5 ps of the mean clock arrival, drop 1.93%
+and 1.62%). This pass gave each 64-bit slice of a hop's far entries its own
+copy of the entry flags, put a clock gate on the crossbar's next and head
+words (ac91ac1), built the region trees in SLVT again, split the ingest trunk,
+and delayed the clocks of the port registers that sat early (0d0711f,
+117f85a). On that layout every project check passes but flat timing, which
+misses hold at FF by 5.0 ps on two scan inputs. The flow of 3bc7f46 gives
+those inputs more hold margin, and its layout passes flat timing, but that
+layout has not been signed off. The top's flight ECO on the layout of 117f85a stays within its limits (1.69% of the cells added, 0.39% resized, none moved) and is equivalent to the RTL, but its sign-off read the hold of `scan_in[66]` 0.6 ps short at FF, and that run was killed for want of memory before its DRC. The ECO now keeps the base's input hold margins (da4d75d); on the layout of 3bc7f46 its flight revision meets setup and hold in sign-off's slack check, without a whole run. The design is not yet signed
+off as a release: `make signoff` has not been run from a fresh checkout, the
+top's DRC has not been run with a second draw, and the rows in
+`signoff/pending` stand open. Figures of the top come from the layout of
+commit 117f85a and the runs named beside them (records in
+[runs/](runs/runs.rst)); later commits change the scan inputs' hold margin
+(3bc7f46, measured by flat timing only), the flight ECO's input hold margins
+(da4d75d, measured by a partial sign-off run), documents, records and pending
+rows.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| Core clock, partition | 709 ps at SS, 5% OCV, 21 ps uncertainty | setup +1.1 ps, hold +11.3 ps at FF and +21.2 ps at SS | partition sign-off |
-| Core clock, top | as above | setup -18.7 ps at SS over 90 endpoints, 0.43 ns in all (inside the hop `g_hop[2]`, the output slices behind `out0_ready` and `out1_ready`, the parsers' slices, the hops into the arbiters' slices; open; -15.7 ps over 59 on the layout before); hold, TT and output setup met | top sign-off, slack |
-| Ingest clock | 800 ps | met (input -0.9 ps on the layout before) | top sign-off, slack |
-| Flat timing across levels | setup and hold met | setup -19.0 ps at SS over 97 endpoints, all the top's own (the partitions' paths +7.3 ps flat), hold met flat (+25.1 ps at SS, +7.9 ps at FF); partitions alone -1.4 ps (open) | make flat-timing |
-| Clock insertion | at most 650 ps | 465 to 662.8 ps at SS, over at the arbiters' input slices, which are clocked one LVT buffer late for the hops (open; the regfile read clock, 669.4 ps before, now passes); partition pins 282-287 ps; clk_ingest 389-508 ps | make clock-targets |
-| Clock skew | 60 ps in a partition, 120 ps across levels | 31.9 ps in each copy; 133.1 ps across levels, between those slices and the parsers' slices (open); sign-off clocks 13 of 16: core port registers up to 43.9 ps from their mean at scan chain ends, limit 35.45 ps (open) | make clock-targets, top sign-off clocks |
-| Clock slew | 90 ps at every clock-tree pin | 77.7 ps at SS (97.3 ps at the trunk before); clk_ingest 81.1 ps | make clock-targets |
-| Data slew | 120 ps (90 flight) | top: electrical passes in sign-off (worst 96.3 ps); partition flight 80 ps; top flight passes sign-off's electrical check | sign-off electrical of each |
-| Static IR drop | 1.0% partition, 2.0% top | partition 0.35%; top VDD 1.93%, VSS 1.61% (2.38% before the M7 straps) | partition and top sign-off, ir |
-| Hold buffers | under 7% of cell area | partition 2.26%; top 2.98%; top flight 4.19% | make checks, own-checks-flight |
-| Flight revision, project checks | as the base | top flight: clock targets as the base (insertion 662.1 ps, skew across levels 133.2 ps; open), flat setup -18.9 ps at SS (open) with hold met flat (+5.7 ps at FF with 10 ps), hold buffers 4.19%, SLVT share and utilization pass; idle power 15.2% (38.14 mW of cells at idle; open, as the base); its scan shift not run | make own-checks-flight |
-| SLVT share | at most 32% of cells | partition 15.9%; top 11.2% | make checks |
-| Idle power | at most 15% of full load | partition 0.6%; top 15.21% (38.13 of 250.78 mW at TT; open). The LVT region trees, which a power run of the layout before with its cells swapped put at 0.33 mW less, led the clock tree builder to 785 buffers instead of 628, and the clock cells' idle power rose from 12.9 to 13.5 mW (15.04% before) | make checks |
-| Utilization | 63% starting (partition) | 62.8% at the floorplan, 69.8% routed; top 69.1% and 72.1% (no target) | make checks |
-| Scan | every chain shifts, and holds with scan_en low | partition 12 chains; top 68 chains on the layout of 5e38060 (flush, pattern and holds of 1 and 64 cycles) | make scan-shift-part, scan-shift-top |
-| Reset | no control output unknown after reset | passes on the RTL of 4633929, unchanged since | make reset-xcheck |
+| Core clock, partition | 709 ps at SS, 5% OCV, 21 ps uncertainty | setup +1.1 ps, hold +11.3 ps at FF | partition sign-off |
+| Core clock, top | as above | setup +12.0 ps at SS, hold +3.2 ps, output setup +65.6 ps; -18.7 ps over 90 endpoints on the layout of 5e38060 | top sign-off, slack |
+| Ingest clock | 800 ps | met | top sign-off, slack |
+| Flat timing across levels | setup and hold met | setup +7.3 ps at SS; hold -5.0 ps at FF on two paths from `scan_in[52]` and `scan_in[49]` (open), which the layout of 3bc7f46's flow meets by 9.7 ps (not signed off); flight of 117f85a: hold -0.6 ps at FF at `scan_in[66]` and setup -2.6 ps at `ingest1_ready` (open) | make flat-timing, own checks of the flight |
+| Clock insertion | at most 650 ps | 467.9 to 633.8 ps at SS; `clk_ingest` 367.4 to 485.5 ps | make clock-targets |
+| Clock skew | 60 ps in a partition, 120 ps across levels | 31.9 ps in each copy; 102.2 ps across levels; core port registers within 26.5 ps of the mean (limit 35.45 ps) | make clock-targets, top sign-off clocks |
+| Clock slew | 90 ps at every clock-tree pin | 72.9 ps (core) and 64.1 ps (ingest) at SS | make clock-targets |
+| Data slew | 120 ps (90 flight) | top: electrical passes in sign-off; partition flight 80 ps; top flight: electrical passes in sign-off (no data net over 85 ps after the ECO) | sign-off electrical of each |
+| Static IR drop | 1.0% partition, 2.0% top | partition 0.35%; top VDD 1.93%, VSS 1.62% | partition and top sign-off, ir |
+| Hold buffers | under 7% of cell area | partition 2.26%; top 3.86%; top flight 4.53% | make checks, own-checks-flight |
+| SLVT share | at most 32% of cells | partition 15.9%; top 9.58% | make checks |
+| Idle power | at most 15% of full load | partition 0.6%; top 13.0% (32.73 of 250.95 mW at TT; 15.21% on the layout of 5e38060); top flight 13.0% (32.74 of 251.19 mW) | make checks, own-checks-flight |
+| Utilization | 63% starting (partition) | 62.8% at the floorplan, 69.8% routed; top 69.2% and 72.1% (no target) | make checks |
+| Scan | every chain shifts, and holds with scan_en low | partition 12 chains; top 68 chains on the layout of 117f85a (flush, pattern and holds of 1 and 64 cycles); the flight top 68 chains | make scan-shift-part, scan-shift-top |
+| Reset | no control output unknown after reset | passes on the RTL of ac91ac1 | make reset-xcheck |
 | Sustained rate | at least 99% (4-bit, 8 lanes) | 99.93% | bench, workload |
 | Testbench | every run passes | passes at both levels | sign-off bench |
 | Coverage | 90% of lines and branches | top 99.2% of lines and 98.1% of branches; partition 98.9% and 96.8% | sign-off coverage of each level |
 | Mutants | 85% of 30, 70% of 20 in control | partition 90% and 95%; top 93.3% and 95% | sign-off mutants |
-| Equivalence | routed netlists equal to the RTL | sign-off equiv passes at both levels; make top-equiv and make top-flight-equiv EQUIVALENT on the top of 5e38060 and its flight revision (24 s each) | sign-off equiv, make top-equiv, top-flight-equiv |
-| Router faults and DRC | none | 0 router faults at both levels; partition DRC passes in both revisions; top DRC passes on the 376 of its 1,880 windows that the default draw reads (another draw not run) | sign-off of each level |
-| Cells | 62,000 per partition and 30,000 at the top, planned | 39,491 and 67,184 at synthesis; 54,499 placed in a partition, 103,267 in the top's core | sign-off, synthesis |
-| Flight ECO | both revisions sign off, at most 4% added or resized and 2% moved | partition: SIGNOFF PASS, 0.02% changed, hold +6.3 ps with 10 ps. Top: 1.78% added, 0.28% resized, 0.003% moved (goals pass), frozen places pass, hold +5.8 ps with 10 ps, setup -18.7 ps over 109 endpoints (open) | partition flight sign-off, top flight sign-off (lock, placement, frozen, goals, slack, electrical) |
+| Equivalence | routed netlists equal to the RTL | sign-off equiv passes at both levels; make top-equiv and make top-flight-equiv EQUIVALENT on the top of 117f85a and its flight revision | sign-off equiv, make top-equiv, top-flight-equiv |
+| Router faults and DRC | none | 0 router faults at both levels; DRC passes at both levels, the top's on the 376 of its 1,880 windows that the default draw reads (another draw not run) | sign-off of each level |
+| Power | - | top 537.7 mW at TT on the workload (partitions at 103.3 mW each) | top sign-off, power |
+| Cells | 62,000 per partition and 30,000 at the top, planned | 39,491 and 68,005 at synthesis | sign-off, synthesis |
+| Flight ECO | both revisions sign off, at most 4% added or resized and 2% moved | partition: SIGNOFF PASS, 0.02% changed, hold +6.3 ps with 10 ps. Top: 1.69% added, 0.39% resized, none moved, no register or macro moved, hold before the ECO -4.0 ps at 10 ps; frozen places and equivalence pass; sign-off of the flight of 117f85a: 22 checks pass, slack fails by 0.6 ps (hold at `scan_in[66]`, FF, 10 ps), run killed for want of memory before drc, routing, clocks, sdc, constrained, exceptions, levels and goals; with the ECO of da4d75d on the layout of 3bc7f46: setup +3.6 ps, hold +9.1 ps, frozen, placement and electrical pass (partial run) | partition flight sign-off, top flight sign-off |
 
 Closed: the specification and its review, both protocol models, the
 full-size RTL and its testbench, the partition in both revisions with SIGNOFF
-PASS, the top's hold, output setup, data slew, static drop, power, LVS and
-equivalence, its clock slew and regfile clocks, its hold-buffer area and SLVT
-share, the flight top's ECO within its limits, and the project's scripts
-(scan shift, four-state reset, flat timing, clock targets, and the
-`make signoff` and `make handoff` targets for both revisions). Open: the top's
-setup (hops, output slices, parser slices), its port registers' skew, its
-clock insertion and skew across levels at the delayed arbiter slices, the
-flight top's setup, and the rest of `signoff/pending`. The top's flight
-revision was not given a whole sign-off run, and `make signoff` was not run
-from a fresh checkout.
+PASS, the top's base with SIGNOFF PASS on the layout of 117f85a and all of its
+project checks but flat timing, the flight top's ECO within its limits with registers and macros in place, and the project's scripts (scan
+shift, four-state reset, flat timing, clock targets, and the `make signoff`
+and `make handoff` targets for both revisions). Open: flat timing's hold at
+two scan inputs on the signed layout (fixed in the flow of 3bc7f46, whose
+layout is not yet signed off), the flight top's sign-off (a whole run on a signed base), the top's DRC with a second draw,
+`make signoff` from a fresh checkout and the release runs, and the rows of
+`signoff/pending`.
 
 ## Building and testing
 
