@@ -73,18 +73,60 @@ ci: ci-function ci-flow ci-floorplan-check ci-gate ci-early ci-equiv
 FORCE:
 
 # Sign-off
-# Every level of both revisions is rebuilt to GDS, the ECOs included, and judged one at a time:
-# the partition before the top, since the top's run reads the partition's views, and the base
-# before the flight revision, whose ECO starts from the routed base. The project's own checks of
-# both revisions and the hand-off views follow. Every step runs even after one has failed, and
-# the target fails at the end.
+# Every level of both revisions is rebuilt to GDS, the ECOs included, and judged by signoff run
+# one at a time: each run waits for the lock build/signoff.lock, so that no two ever run together.
+# Beside the running sign-off, make builds what is not built yet and runs the project's own checks
+# of both revisions and the hand-off views on what is (SIGNOFF_LANES recipes at once). Each step's
+# exit status lands in build/signoff_steps; every step runs even after another has failed, a step
+# whose build failed leaves no status, and the target fails at the end if any step failed or left
+# none. Output is kept together by step (--output-sync), so a step prints when it ends; each
+# sign-off's logs are in build/signoff/NAME as it runs.
 SIGNOFF_RECORD ?= --record
 SIGNOFF_STEPS  ?= signoff-part signoff-top signoff-part-flight signoff-top-flight own-checks own-checks-flight handoff
+SIGNOFF_LANES  ?= 4
+SIGNOFF_DONE   := $(BUILD)/signoff_steps
+SIGNOFF_LOCK   := $(BUILD)/signoff.lock
 
 .PHONY: signoff signoff-part signoff-top signoff-part-flight signoff-top-flight own-checks own-checks-flight handoff
+.PHONY: $(addprefix step-,$(SIGNOFF_STEPS))
 
 signoff:
-	@status=0; for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory $$step || status=1; done; exit $$status
+	@rm -rf $(SIGNOFF_DONE); mkdir -p $(SIGNOFF_DONE)
+	-@$(MAKE) -k -j $(SIGNOFF_LANES) --output-sync=recurse --no-print-directory $(addprefix step-,$(SIGNOFF_STEPS))
+	@status=0; for step in $(SIGNOFF_STEPS); do \
+	  code=$$(cat $(SIGNOFF_DONE)/$$step 2>/dev/null || echo none); \
+	  if [ "$$code" = 0 ]; then echo "make signoff: $$step PASS"; \
+	  else echo "make signoff: $$step FAIL (exit status $$code)"; status=1; fi; \
+	done; exit $$status
+
+# $(call signoff_step,STEP,CONFIGURATION): one sign-off run under the lock, its status recorded
+signoff_step = flock $(SIGNOFF_LOCK) signoff run signoff/$(2).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD); \
+  echo $$? > $(SIGNOFF_DONE)/$(1)
+
+# $(call make_step,STEP): an own-check or hand-off step in a serial make of its own, its status recorded
+make_step = $(MAKE) -j1 --no-print-directory $(1); echo $$? > $(SIGNOFF_DONE)/$(1)
+
+step-signoff-part: part-final part-abstract
+	@$(call signoff_step,signoff-part,ctm_partition)
+
+step-signoff-top: top-final
+	@$(call signoff_step,signoff-top,oilbird_ctm)
+
+step-signoff-part-flight: part-flight part-flight-abstract
+	@$(call signoff_step,signoff-part-flight,ctm_partition_flight)
+
+step-signoff-top-flight: top-flight
+	@$(call signoff_step,signoff-top-flight,oilbird_ctm_flight)
+
+# The checks' inner makes find their levels built, so that two makes never build one file
+step-own-checks: part-final part-abstract top-final top-abstract
+	@$(call make_step,own-checks)
+
+step-own-checks-flight: part-flight part-flight-abstract top-flight top-flight-abstract
+	@$(call make_step,own-checks-flight)
+
+step-handoff: part-final part-abstract top-final top-abstract part-flight part-flight-abstract top-flight top-flight-abstract
+	@$(call make_step,handoff)
 
 signoff-part: part-final part-abstract
 	signoff run signoff/ctm_partition.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
