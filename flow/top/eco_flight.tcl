@@ -4,6 +4,14 @@ set lib_corners {SS FF}
 source flow/top/setup.tcl
 read_db $::env(FLIGHT_BASE)
 set ::clock_tree_built 1
+source flow/top/eco_steps.tcl
+# The port budgets count from the register nearest the mean clock arrival, which the constraints
+# choose when they are read. Read before the wires' parasitics, they chose another register than
+# flat timing does, and the sizing rounds saw the output ingest1_ready as met where flat timing of
+# that flight revision read it 2.5 ps short (make signoff of d3bae0c). With the parasitics read
+# first, as flat timing reads them, the ECO's last report and flat timing agree on the worst setup.
+file mkdir $build/reports $build/extract $build/logs
+extract_by_openroad
 read_sdc $::env(FLIGHT_SDC)
 free_scan_enable
 # The ingest and scan inputs keep the base's extra hold margin, since sign-off measures them
@@ -20,12 +28,8 @@ set_layout_rules
 set_global_routing_layer_adjustment M2-M7 $::env(TOP_LAYER_ADJUST)
 set rules $platform/rcx_patterns.rules
 set_extraction_rules_file $rules
-file mkdir $build/reports $build/extract
-
-source flow/top/eco_steps.tcl
 
 # base under the flight constraints
-extract_by_openroad
 report_data_slew $build/reports/flight_before_slew.rpt
 report_to flight_before.rpt {
     report_worst_slack -max -digits 1
@@ -74,7 +78,8 @@ for {set round 1} {$round <= $::env(FLIGHT_SIZING_ROUNDS)} {incr round} {
     repair_design -slew_margin $::env(FLIGHT_SLEW_MARGIN) -cap_margin 10
     foreach inst $kept { $inst setDoNotTouch 0 }
     repair_hold_misses $::env(FLIGHT_HOLD_MARGIN)
-    repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_last_gasp
+    repair_timing -setup -setup_margin $::env(FLIGHT_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_buffering \
+        -skip_buffer_removal -skip_last_gasp
     foreach inst $frozen { $inst setDoNotTouch 0 }
     incr rerouted [route_changes $block $before $build/reports/flight_route_sizing_${round}_drc.rpt]
 }
