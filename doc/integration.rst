@@ -64,8 +64,8 @@ Clocks and budgets
    * - Driver and load at the ports
      - BUFx4_ASAP7_75t_R, 4 fF
    * - Clock insertion inside the block
-     - 650 ps at most at SS; routed (layout of 117f85a): ``clk_core`` 467.9 to
-       633.8 ps at the registers and regfiles, ``clk_ingest`` 367.4 to 485.5 ps;
+     - 650 ps at most at SS; routed (build of d3bae0c): ``clk_core`` 467.9 to
+       634.0 ps at the registers and regfiles, ``clk_ingest`` 367.4 to 485.5 ps;
        mean ``clk_core`` arrival over the registers 546 ps at SS
 
 The budgets count from the mean clock arrival at the block's port registers.
@@ -173,11 +173,11 @@ their full-load power.
 .. list-table::
    :header-rows: 1
 
-   * - At TT, layout of 117f85a
+   * - At TT, build of d3bae0c
      - Cells
      - Macros
    * - Full load (the testbench's load window)
-     - 250.9 mW
+     - 251.0 mW
      - 307.2 mW
    * - Idle (ingest quiet, configuration held)
      - 32.7 mW (13.0%)
@@ -253,25 +253,31 @@ other figure is the base's.
      - ``build/handoff/base/`` and ``build/handoff/flight/``
 
 The flight partition changed 0.02% of its cells and signs off. The top's ECO
-on the layout of 117f85a added 1.69% of the cells and resized 0.39%, and
-moved none of its cells; its routed netlist is equivalent to the RTL. The flight views differ from the base's in the delays of the
-buffers added and the cells resized. The flight SDCs in the hand-off are the
-base file followed by the flight lines.
+of da4d75d on the base of d3bae0c added 1.44% of the cells and resized 0.45%,
+moved none, and signs off (see below); the ECO of 35bc366, which reads the
+wires' parasitics before its constraints, adds 2.06% and resizes 0.61%, and
+moves three logic cells and no register or macro. Both routed netlists are
+equivalent to the RTL. The flight views differ from the base's in the delays
+of the buffers added and the cells resized. The flight SDCs in the hand-off
+are the base file followed by the flight lines.
 
 What was run
 ------------
 
-On the layout of 117f85a (the top) and the partition that signs off:
+``make signoff`` in a fresh checkout of d3bae0c (run record make_signoff in
+runs/):
 
-- The partition's whole sign-off passes in both revisions.
-- The top's whole sign-off passes on the base (29 checks, DRC on the 376
-  windows of the default draw).
-- The top's flight revision passed 22 checks of its whole sign-off, frozen
-  and electrical among them, and missed hold by 0.6 ps at ``scan_in[66]`` at
-  FF with 10 ps of uncertainty; the run was killed for want of memory before
-  its DRC, routing, clock and constraint checks. The ECO of da4d75d keeps the
-  base's input hold margins, and its flight revision of the layout of 3bc7f46
-  met setup and hold in a run of sign-off's slack check, with no whole run.
-- The project's own checks (clock targets, flat timing, hold buffers, SLVT
-  share, idle power, scan shift and the four-state reset) and their figures
-  are in the README's table, with the run that made each.
+- Whole sign-off of all four configurations: SIGNOFF PASS each (the top's DRC
+  on the 376 windows of the default draw).
+- The project's own checks of the base (clock targets, flat timing, hold
+  buffers, SLVT share, idle power, scan shift and the four-state reset) pass.
+- The same checks of the flight revision pass but flat timing, which reads the
+  output ``ingest1_ready`` 2.5 ps short at SS.
+- The hand-off views of both revisions were written.
+
+The flight top of the ECO of 35bc366 was built in a second folder on the same
+base and passes flat timing, frozen places, equivalence, scan shift, clock
+targets, hold buffers, SLVT share and idle power; it has had no whole sign-off run.
+``signoff run --release`` passed on the partition. Not run: the release runs
+of the other three configurations, and the top's DRC on another draw of
+windows (started and stopped at about a quarter).

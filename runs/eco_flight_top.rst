@@ -371,3 +371,92 @@ resized and none moved, with the bench figure unmeasured in that run::
    hold/func/FF | 0.009052 ns (at least 0), u_fifo0.input_data[60]$_DFF_P_/QN to u_fifo0.u_lo.u_macro/wdata_in[60]
 
 That revision has had no whole sign-off run.
+
+Flight ECO on the base of d3bae0c, and the ECO of 35bc366
+---------------------------------------------------------
+
+``make signoff`` in a fresh checkout of d3bae0c built the flight top with the
+ECO of da4d75d, byte-identical to the run above (worst hold +7.3 ps before
+repair, 1.44% added, 0.45% resized, none moved), and its flat timing read the
+output ``ingest1_ready`` 2.5 ps short at SS (run record make_signoff). The
+path from ``u_fifo1.ready_q`` carries three hold buffers there, two on the
+base; the ECO's own last report read the worst setup +0.3 ps, with that output
+not among the ten worst paths of ``clk_ingest``.
+
+The ECO read its constraints right after the database, before any parasitics,
+and the port budgets count from the register that the constraints choose
+nearest the mean clock arrival when they are read. The ECO of 35bc366 reads
+the extracted parasitics first, as flat timing does. Run in a second build
+folder on the same base (a copy of the fresh checkout's base and flight
+partition), its first trial had no setup margin in the sizing rounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO
+     - worst hold before repair
+     - added
+     - resized
+     - moved
+     - ECO's last setup
+     - flat timing, setup at SS
+     - flat timing, hold at FF
+   * - da4d75d (make signoff of d3bae0c)
+     - +7.3 ps
+     - 1.44%
+     - 0.45%
+     - 0
+     - +0.3 ps
+     - -2.5 ps
+     - +6.4 ps
+   * - parasitics first, no setup margin
+     - -3.3 ps
+     - 2.06%
+     - 0.60%
+     - 1
+     - 0.0 ps
+     - 0.0 ps
+     - +6.4 ps
+   * - 35bc366 (parasitics first, 3 ps setup margin)
+     - -3.3 ps
+     - 2.06%
+     - 0.61%
+     - 3
+     - +0.2 ps
+     - +0.2 ps
+     - +6.4 ps
+
+With the parasitics first, the ECO's last report and flat timing read the same
+worst setup. The worst hold before repair falls from +7.3 to -3.3 ps, since
+the ingest inputs' hold budgets now count from another reference register, and
+the repair adds hold buffers on them; the worst setup paths are then the
+ingest inputs ``ingest0_data[67]`` (+0.2 ps), ``ingest3_data[88]`` (+0.9 ps)
+and ``ingest3_data[105]`` (+1.4 ps), whose delay the hold buffers set, so the
+3 ps margin is not reached there. The cells moved are logic cells
+(``_086033_``, an inverter, in both trials); ``make top-flight-places``
+passes on 19,753 registers and 12 macros, ``make top-flight-equiv`` reads
+EQUIVALENT. The ECO of 35bc366 was run twice in that folder, the second time
+after a change of comments only, with the same counts and flat timing.
+
+Project checks of the flight top of 35bc366 (make own-checks-flight with
+the top's checks): scan shift passes on all 68 chains, clock targets pass at
+every corner and mode (insertion up to 634.1 ps at SS, skew across levels
+102.4 ps, clock slew 72.9 ps), hold buffers 4.97% of the cell area, SLVT share
+9.19%, idle power 13.0% (32.74 of 251.346 mW of cells at TT).
+
+Sign-off ``--only slack,frozen,goals,electrical,placement -j 12`` on that
+flight top: placement, frozen (ports, pins, outline, logic, clock tree),
+electrical (worst data slew 84.6 ps at SS) and every slack item pass; setup
++0.3 ps at SS, on the same ingest input as the flow and flat timing read, and
+hold +9.6 ps at FF with 10 ps; the output ``ingest1_ready`` +66.5 ps. Goals
+read 2.61% added or resized and 0.003% moved, and fail only on the bench
+figure, which that partial run does not measure::
+
+   setup/func/SS | 0.000276 ns (at least 0), ingest0_data[67] to u_fifo0.input_data[67]$_DFF_P_/D
+   hold/func/FF | 0.009567 ns (at least 0), u_fifo0.input_data[58]$_DFF_P_/QN to u_fifo0.u_lo.u_macro/wdata_in[58]
+
+The ingest inputs are now held between their hold budget, with the base's
+extra 15 ps of hold margin on them, and their setup budget. That margin was
+added because the flow read their hold from another reference register than
+sign-off; with the parasitics read first, the reason may no longer hold, and
+a smaller margin would give their setup room. Not tried yet.

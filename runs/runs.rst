@@ -466,6 +466,15 @@ Function runs
    * - Sign-off of the flight top of 3bc7f46 with the ECO of da4d75d, six checks
      - placement, frozen, electrical pass; slack items all pass (setup +3.6 ps, hold +9.1 ps), the check failing only on a stale row; goals 1.85% changed, bench figure unmeasured
      - signoff_oilbird_ctm_flight.txt, eco_flight_top
+   * - make signoff in a fresh checkout of d3bae0c: four whole sign-offs, own checks of both revisions, hand-off
+     - SIGNOFF PASS on all four (partition 27 checks, flight partition 28, top 28, flight top 29); own checks of the base pass; of the flight, flat timing fails (setup -2.5 ps at ingest1_ready), the rest pass; target exit 2
+     - make_signoff, signoff_*.txt
+   * - Release run of ctm_partition on the build of d3bae0c
+     - SIGNOFF PASS, 29 checks (lock and record included)
+     - make_signoff
+   * - Flight top with the ECO of 35bc366, second build folder, sign-off of slack, frozen, goals, electrical, placement
+     - slack passes (setup +0.3 ps at ingest0_data[67], hold +9.6 ps), frozen, electrical, placement pass; goals 2.61% changed, bench figure unmeasured; flat timing setup +0.2 ps, hold +6.4 ps
+     - eco_flight_top
    * - Sign-off of oilbird_ctm, routed (165bd17 flow, crossings listed)
      - fails slack, electrical and clocks; power and IR cannot run (locked macro power at the top); the rest passes
      - (output since replaced by the run above)

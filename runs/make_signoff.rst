@@ -1,0 +1,128 @@
+make signoff from a fresh checkout (commit d3bae0c)
+===================================================
+
+What was run
+------------
+
+``make signoff SIGNOFF_JOBS=10`` in a fresh clone of commit d3bae0c, in a folder
+outside the working tree, with an empty HOME and an empty ``build/``, on
+2026-12-27 from 07:07 UTC. Every level of both revisions was built from the
+committed files (the base partition and top, the flight ECO of each on its
+routed base), the four sign-off configurations were judged one at a time under
+the lock, and the project's own checks of both revisions and the hand-off ran
+beside them. The layouts it built are byte-identical to those of the working
+tree's build of the same flow (the top's GDS, database and netlist and the
+partition's GDS compared by SHA-256).
+
+The lock check reads N/A in that clone, since the clone does not lie beside the
+folder that holds the locked limits. ``signoff run --only lock`` passes on all
+four configurations in the working tree of the same commit (build/signoff/lock_*).
+
+Steps and verdicts
+------------------
+
+The target ran from 07:07 to 11:45 UTC (4 h 38 min) and ended with exit
+status 2, since one step failed:
+
+.. code-block:: text
+
+   make signoff: signoff-part PASS
+   make signoff: signoff-top PASS
+   make signoff: signoff-part-flight PASS
+   make signoff: signoff-top-flight PASS
+   make signoff: own-checks PASS
+   make signoff: own-checks-flight FAIL (exit status 2)
+   make signoff: handoff PASS
+
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Verdict
+     - Figures
+   * - signoff-part
+     - SIGNOFF PASS, 27 checks
+     - setup +1.1 ps at SS, hold +11.3 ps, power 103.3 mW; about 21 minutes
+       (runs/signoff_ctm_partition.txt)
+   * - signoff-part-flight
+     - SIGNOFF PASS, 28 checks
+     - frozen and goals pass (runs/signoff_ctm_partition_flight.txt)
+   * - signoff-top
+     - SIGNOFF PASS, 28 checks
+     - setup +11.7 ps at SS, hold +12.8 ps at FF, output setup +65.6 ps
+       (``ingest1_ready``); core port registers within 26.6 ps of their mean at
+       SS and 31.2 ps at FF (limit 35.45), ingest port registers within 32.1 ps
+       (limit 40); clock-pin slew 50.0 ps at TT (limit 60); drop VDD 1.93% and
+       VSS 1.62%; power 537.7 mW; mutants 93.3% and 95%; coverage 99.2% of
+       lines and 98.1% of branches; DRC on the 376 of 1,880 windows of the
+       default draw, 0 markers in judged rules; levels reads the partition's
+       PASS; about 99 minutes (runs/signoff_oilbird_ctm.txt)
+   * - signoff-top-flight
+     - SIGNOFF PASS, 29 checks
+     - ECO of da4d75d: frozen passes (ports, pins, outline, logic, clock
+       tree), goals 1.85% added or resized and none moved; setup +3.6 ps at
+       SS, hold +9.1 ps at FF with 10 ps of uncertainty, output setup +38.5 ps
+       (``ingest1_ready``); worst data slew 84.6 ps at SS (limit 90); about
+       108 minutes (runs/signoff_oilbird_ctm_flight.txt)
+   * - own-checks
+     - PASS, every check
+     - scan shift 12 chains (partition) and 68 (top); four-state reset; flat
+       timing setup +7.3 ps at SS, hold +9.7 ps at FF (func) and +9.8 ps
+       (shift); clock targets at SS, FF and TT in both modes (``clk_core``
+       insertion 467.9 to 634.0 ps at SS, skew across levels 102.4 ps, clock
+       slew 72.9 ps; ``clk_ingest`` 367.4 to 485.5 ps, slew 64.1 ps);
+       utilization 62.8% at the partition's floorplan; hold buffers 2.26%
+       (partition) and 4.06% (top); SLVT 15.93% and 9.36%; idle power 0.6% and
+       13.0% (top cells 32.73 of 251.03 mW at TT)
+   * - own-checks-flight
+     - FAIL, flat timing only
+     - flat timing: setup -2.5 ps at SS on one path, ``u_fifo1.ready_q`` to
+       the output ``ingest1_ready`` (the top alone reads the same), hold
+       +6.4 ps at FF with 10 ps of uncertainty; every other check passes: scan
+       shift 12 and 68 chains, clock targets (insertion up to 633.8 ps, skew
+       across levels 102.5 ps), hold buffers 2.26% and 4.61%, SLVT 15.93% and
+       9.31%, idle power 0.6% and 13.0% (32.74 of 251.23 mW)
+   * - handoff
+     - PASS
+     - views of both levels and both revisions with their manifest
+
+The partition alone reads setup -1.4 ps in flat timing's own session (layout
+tool's extraction), where the partition's sign-off reads +1.1 ps on the same
+layout; flat timing judges the flat view, which meets setup by 7.3 ps there.
+
+Flight flat-timing miss
+-----------------------
+
+The flight ECO added a third hold buffer on the path to ``ingest1_ready``
+(``hold50529``, 39.4 ps), which flat timing then reads 2.5 ps short of the
+output budget at SS; on the base the path meets it by 24.6 ps. The ECO's own
+last report read the worst setup +0.3 ps with that path not among its worst
+ten of ``clk_ingest``. The ECO read its constraints before the wires'
+parasitics, and the port budgets count from a register that the constraints
+choose by its clock arrival when they are read; with the parasitics read first,
+the ECO's last report and flat timing read the same worst setup (0.0 ps, in a
+second build folder; record of the flight ECO). Sign-off's output_setup item
+reads the same output +38.5 ps on the identical flight layout (a run of
+sign-off's slack check on the working tree's flight build of the same flow);
+the 41 ps between sign-off and flat timing on that output was not traced
+further.
+
+Beside the run
+--------------
+
+- ``signoff run signoff/ctm_partition.toml --release -j 10`` in a checkout of
+  d3bae0c beside the working tree (so that lock is compared), on the fresh
+  checkout's partition build, waiting for the same lock: SIGNOFF PASS, 29
+  checks, lock (2 items) and record (19 figures equal to runs/signoff.csv)
+  among them. The release run of the flight partition was queued behind the
+  flight top and withdrawn before it started, to leave time for the flight
+  ECO's partial sign-off below; the release runs of the flight partition and
+  of both top configurations have not been run.
+- ``signoff run signoff/oilbird_ctm.toml --only drc --seed 2 -j 4`` on the
+  working tree's identical top: stopped at about window 98 of 376, when the
+  top's whole sign-off, two own-check simulations and this run left 2 GB of
+  memory free. Not run to the end.
+- While the top's whole sign-off ran, the own checks' processes were given
+  the highest out-of-memory score, so that the kernel would end one of them
+  before the sign-off; none was ended.

@@ -19,64 +19,74 @@ registers and the outcome wherever requests meet) and [doc/plan.rst](doc/plan.rs
 
 ## Status
 
-Both levels are routed at full size to GDS in both revisions. The partition
-signs off in both revisions (SIGNOFF PASS, its base run again on the RTL of
-ac91ac1). The top's base now signs off too: the whole sign-off of the layout
-of commit 117f85a gave SIGNOFF PASS with 29 checks (setup +12.0 ps, hold
-+3.2 ps, port registers within 26.5 ps of the mean clock arrival, drop 1.93%
-and 1.62%). This pass gave each 64-bit slice of a hop's far entries its own
-copy of the entry flags, put a clock gate on the crossbar's next and head
-words (ac91ac1), built the region trees in SLVT again, split the ingest trunk,
-and delayed the clocks of the port registers that sat early (0d0711f,
-117f85a). On that layout every project check passes but flat timing, which
-misses hold at FF by 5.0 ps on two scan inputs. The flow of 3bc7f46 gives
-those inputs more hold margin, and its layout passes flat timing, but that
-layout has not been signed off. The top's flight ECO on the layout of 117f85a stays within its limits (1.69% of the cells added, 0.39% resized, none moved) and is equivalent to the RTL, but its sign-off read the hold of `scan_in[66]` 0.6 ps short at FF, and that run was killed for want of memory before its DRC. The ECO now keeps the base's input hold margins (da4d75d); on the layout of 3bc7f46 its flight revision meets setup and hold in sign-off's slack check, without a whole run. The design is not yet signed
-off as a release: `make signoff` has not been run from a fresh checkout, the
-top's DRC has not been run with a second draw, and the rows in
-`signoff/pending` stand open. Figures of the top come from the layout of
-commit 117f85a and the runs named beside them (records in
-[runs/](runs/runs.rst)); later commits change the scan inputs' hold margin
-(3bc7f46, measured by flat timing only), the flight ECO's input hold margins
-(da4d75d, measured by a partial sign-off run), documents, records and pending
-rows.
+Both levels are routed at full size to GDS in both revisions, and `make
+signoff` has been run from a fresh checkout: on the build of commit d3bae0c
+(2026-12-27, record in [runs/make_signoff.rst](runs/make_signoff.rst)) all
+four sign-off configurations gave SIGNOFF PASS in whole runs: the partition
+(27 checks), the flight partition (28), the top (28) and the flight top
+(29). The lock check reads N/A in that fresh clone and passes on
+all four configurations in the working tree. Every project check of the base
+passes there (scan shift of all chains, four-state reset, flat timing, clock
+targets, utilization, hold buffers, SLVT share, idle power), and so does every
+project check of the flight revision but flat timing, which read one output,
+`ingest1_ready`, 2.5 ps short of its budget at SS. `make signoff` therefore
+failed on that one step.
+
+The flight ECO of 35bc366 reads the wires' parasitics before its constraints
+and keeps 3 ps of setup margin in its sizing rounds; run in a second build
+folder on the same base, its flight top passes flat timing (setup +0.2 ps at
+SS, hold +6.4 ps at FF), frozen places, equivalence, scan shift, clock
+targets, hold buffers (4.97%) and SLVT share (9.19%), idle power (13.0%, 32.74 of 251.346 mW), and sign-off's slack, frozen, electrical and placement checks pass on it (setup +0.3 ps at SS on the ingest input `ingest0_data[67]`, hold +9.6 ps at FF, output setup +66.5 ps; goals read 2.61% added or resized and 0.003% moved, with the bench figure unmeasured in that partial run).
+It has not had a whole sign-off run, and neither `make signoff` nor the
+release runs have been run on it.
+
+Release 1.0 is not named yet. `signoff run --release` passed on the
+partition (SIGNOFF PASS, 29 checks, lock and record included) on the build of
+d3bae0c; the other three release runs are still to be made, after a fresh
+`make signoff` of the current flight ECO. The top's DRC with a second draw
+(`--seed 2`) was started and stopped at about a quarter of its windows to free
+memory for the whole runs, and has not been run to the end.
+
+Figures below come from the build of d3bae0c by `make signoff` in a fresh
+checkout, unless the row names another run; later commits change only the
+flight ECO (35bc366, measured as above) and the records.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| Core clock, partition | 709 ps at SS, 5% OCV, 21 ps uncertainty | setup +1.1 ps, hold +11.3 ps at FF | partition sign-off |
-| Core clock, top | as above | setup +12.0 ps at SS, hold +3.2 ps, output setup +65.6 ps; -18.7 ps over 90 endpoints on the layout of 5e38060 | top sign-off, slack |
-| Ingest clock | 800 ps | met | top sign-off, slack |
-| Flat timing across levels | setup and hold met | setup +7.3 ps at SS; hold -5.0 ps at FF on two paths from `scan_in[52]` and `scan_in[49]` (open), which the layout of 3bc7f46's flow meets by 9.7 ps (not signed off); flight of 117f85a: hold -0.6 ps at FF at `scan_in[66]` and setup -2.6 ps at `ingest1_ready` (open) | make flat-timing, own checks of the flight |
-| Clock insertion | at most 650 ps | 467.9 to 633.8 ps at SS; `clk_ingest` 367.4 to 485.5 ps | make clock-targets |
-| Clock skew | 60 ps in a partition, 120 ps across levels | 31.9 ps in each copy; 102.2 ps across levels; core port registers within 26.5 ps of the mean (limit 35.45 ps) | make clock-targets, top sign-off clocks |
-| Clock slew | 90 ps at every clock-tree pin | 72.9 ps (core) and 64.1 ps (ingest) at SS | make clock-targets |
-| Data slew | 120 ps (90 flight) | top: electrical passes in sign-off; partition flight 80 ps; top flight: electrical passes in sign-off (no data net over 85 ps after the ECO) | sign-off electrical of each |
-| Static IR drop | 1.0% partition, 2.0% top | partition 0.35%; top VDD 1.93%, VSS 1.62% | partition and top sign-off, ir |
-| Hold buffers | under 7% of cell area | partition 2.26%; top 3.86%; top flight 4.53% | make checks, own-checks-flight |
-| SLVT share | at most 32% of cells | partition 15.9%; top 9.58% | make checks |
-| Idle power | at most 15% of full load | partition 0.6%; top 13.0% (32.73 of 250.95 mW at TT; 15.21% on the layout of 5e38060); top flight 13.0% (32.74 of 251.19 mW) | make checks, own-checks-flight |
+| Core clock, partition | 709 ps at SS, 5% OCV, 21 ps uncertainty | setup +1.1 ps, hold +11.3 ps at FF; flight hold +6.3 ps with 10 ps | partition sign-offs |
+| Core clock, top | as above | setup +11.7 ps at SS, hold +12.8 ps at FF, output setup +65.6 ps; flight: setup +3.6 ps at SS, hold +9.1 ps at FF with 10 ps, output setup +38.5 ps (ECO of 35bc366: setup +0.3 ps, hold +9.6 ps, partial run) | top sign-offs, slack |
+| Ingest clock | 800 ps | met in both revisions | top sign-offs, slack |
+| Flat timing across levels | setup and hold met | base: setup +7.3 ps at SS, hold +9.7 ps at FF; flight: setup -2.5 ps at SS on `ingest1_ready` (open), hold +6.4 ps at FF; flight ECO of 35bc366: setup +0.2 ps, hold +6.4 ps | own checks of make signoff; second build folder for 35bc366 |
+| Clock insertion | at most 650 ps | 467.9 to 634.0 ps at SS; `clk_ingest` 367.4 to 485.5 ps; flight up to 633.8 ps | make clock-targets |
+| Clock skew | 60 ps in a partition, 120 ps across levels | 31.9 ps in each copy; 102.4 ps across levels (flight 102.5 ps); core port registers within 26.6 ps of the mean at SS and 31.2 ps at FF (limit 35.45 ps), ingest port registers within 32.1 ps (limit 40) | make clock-targets, top sign-off clocks |
+| Clock slew | 90 ps at every clock-tree pin | 72.9 ps (core) and 64.1 ps (ingest) at SS; clock pins 50.0 ps at TT (limit 60) | make clock-targets, top sign-off clocks |
+| Data slew | 120 ps (90 flight) | base: electrical passes at both levels (top worst 116.5 ps at SS); flight partition worst 80.1 ps; flight top: worst 84.6 ps at SS | sign-off electrical of each |
+| Static IR drop | 1.0% partition, 2.0% top | partition 0.35% and 0.31%; top VDD 1.93%, VSS 1.62% | partition and top sign-off, ir |
+| Hold buffers | under 7% of cell area | partition 2.26%; top 4.06%; top flight 4.61% (35bc366: 4.97%) | make checks, own-checks-flight |
+| SLVT share | at most 32% of cells | partition 15.93%; top 9.36%; top flight 9.31% (35bc366: 9.19%) | make checks, own-checks-flight |
+| Idle power | at most 15% of full load | partition 0.6%; top 13.0% (32.73 of 251.03 mW of cells at TT); top flight 13.0% (32.74 of 251.23 mW); flight top of 35bc366 13.0% (32.74 of 251.346 mW) | make checks, own-checks-flight |
 | Utilization | 63% starting (partition) | 62.8% at the floorplan, 69.8% routed; top 69.2% and 72.1% (no target) | make checks |
-| Scan | every chain shifts, and holds with scan_en low | partition 12 chains; top 68 chains on the layout of 117f85a (flush, pattern and holds of 1 and 64 cycles); the flight top 68 chains | make scan-shift-part, scan-shift-top |
-| Reset | no control output unknown after reset | passes on the RTL of ac91ac1 | make reset-xcheck |
+| Scan | every chain shifts, and holds with scan_en low | partition 12 chains; top 68 chains (flush, pattern and holds of 1 and 64 cycles); the same on both flight levels and on the flight top of 35bc366 | make scan-shift-part, scan-shift-top |
+| Reset | no control output unknown after reset | passes | make reset-xcheck |
 | Sustained rate | at least 99% (4-bit, 8 lanes) | 99.93% | bench, workload |
 | Testbench | every run passes | passes at both levels | sign-off bench |
 | Coverage | 90% of lines and branches | top 99.2% of lines and 98.1% of branches; partition 98.9% and 96.8% | sign-off coverage of each level |
 | Mutants | 85% of 30, 70% of 20 in control | partition 90% and 95%; top 93.3% and 95% | sign-off mutants |
-| Equivalence | routed netlists equal to the RTL | sign-off equiv passes at both levels; make top-equiv and make top-flight-equiv EQUIVALENT on the top of 117f85a and its flight revision | sign-off equiv, make top-equiv, top-flight-equiv |
-| Router faults and DRC | none | 0 router faults at both levels; DRC passes at both levels, the top's on the 376 of its 1,880 windows that the default draw reads (another draw not run) | sign-off of each level |
+| Equivalence | routed netlists equal to the RTL | sign-off equiv passes on all four configurations; make top-flight-equiv EQUIVALENT on the flight top of 35bc366 | sign-off equiv, make top-flight-equiv |
+| Router faults and DRC | none | 0 router faults; DRC passes on all four configurations, the top's on the 376 of its 1,880 windows of the default draw (another draw started, not finished) | sign-off of each |
 | Power | - | top 537.7 mW at TT on the workload (partitions at 103.3 mW each) | top sign-off, power |
 | Cells | 62,000 per partition and 30,000 at the top, planned | 39,491 and 68,005 at synthesis | sign-off, synthesis |
-| Flight ECO | both revisions sign off, at most 4% added or resized and 2% moved | partition: SIGNOFF PASS, 0.02% changed, hold +6.3 ps with 10 ps. Top: 1.69% added, 0.39% resized, none moved, no register or macro moved, hold before the ECO -4.0 ps at 10 ps; frozen places and equivalence pass; sign-off of the flight of 117f85a: 22 checks pass, slack fails by 0.6 ps (hold at `scan_in[66]`, FF, 10 ps), run killed for want of memory before drc, routing, clocks, sdc, constrained, exceptions, levels and goals; with the ECO of da4d75d on the layout of 3bc7f46: setup +3.6 ps, hold +9.1 ps, frozen, placement and electrical pass (partial run) | partition flight sign-off, top flight sign-off |
+| Flight ECO | both revisions sign off, at most 4% added or resized and 2% moved | partition: SIGNOFF PASS, 0.02% changed, none moved. Top (ECO of da4d75d): SIGNOFF PASS, 29 checks; 1.44% added, 0.45% resized (1.85% in sign-off's goal), none moved, frozen passes; top (ECO of 35bc366): 2.06% added, 0.61% resized, 3 logic cells moved, no register or macro moved (make top-flight-places), equivalent, setup +0.3 ps and hold +9.6 ps in a partial sign-off run (slack, frozen, electrical, placement pass), no whole run | flight sign-offs, second build folder |
 
 Closed: the specification and its review, both protocol models, the
-full-size RTL and its testbench, the partition in both revisions with SIGNOFF
-PASS, the top's base with SIGNOFF PASS on the layout of 117f85a and all of its
-project checks but flat timing, the flight top's ECO within its limits with registers and macros in place, and the project's scripts (scan
-shift, four-state reset, flat timing, clock targets, and the `make signoff`
-and `make handoff` targets for both revisions). Open: flat timing's hold at
-two scan inputs on the signed layout (fixed in the flow of 3bc7f46, whose
-layout is not yet signed off), the flight top's sign-off (a whole run on a signed base), the top's DRC with a second draw,
-`make signoff` from a fresh checkout and the release runs, and the rows of
+full-size RTL and its testbench, SIGNOFF PASS of both levels in both
+revisions from one fresh checkout, every project check of the base, and the
+project's scripts (scan shift, four-state reset, flat timing, clock targets,
+`make signoff` and `make handoff` for both revisions). Open: flat timing of
+the flight top (fixed by the ECO of 35bc366, whose flight top has not had a
+whole sign-off), `make signoff` from a fresh checkout of the current commit,
+the release runs of the flight partition and of both top configurations and
+the naming of release 1.0, the top's DRC with a second draw, and the row of
 `signoff/pending`.
 
 ## Building and testing
