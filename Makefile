@@ -24,6 +24,7 @@ include tools/equiv.mk
 include tools/sim.mk
 include checks/flat.mk
 include checks/scan_shift.mk
+include checks/unit.mk
 
 # Protocol models, outside CI: each must finish within five minutes
 model:
@@ -39,7 +40,7 @@ SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 SIGNOFF_JOBS   ?= 8
 
 .PHONY: ci ci-function ci-function-part ci-function-top ci-flow ci-early ci-early-part ci-early-top
-.PHONY: ci-equiv ci-floorplan-check ci-gate
+.PHONY: ci-equiv ci-floorplan-check ci-gate ci-unit
 
 ci-function: ci-function-part ci-function-top
 
@@ -67,8 +68,11 @@ ci-floorplan-check: ci-flow part-check top-check top-sources-check
 
 ci-gate: ci-flow part-gate top-gate
 
+# Own unit checks of the RTL, each also run on its deliberately broken copies
+ci-unit: fifo-depth gate-close fifo-depth-fault gate-close-fault
+
 # What CI runs on every landing
-ci: ci-function ci-flow ci-floorplan-check ci-gate ci-early ci-equiv
+ci: ci-function ci-unit ci-flow ci-floorplan-check ci-gate ci-early ci-equiv
 
 FORCE:
 
@@ -141,7 +145,7 @@ signoff-top-flight: top-flight
 	signoff run signoff/oilbird_ctm_flight.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 
 # The project's own checks of what sign-off does not measure, each run even after one fails
-OWN_CHECKS ?= scan-shift-part scan-shift-top reset-xcheck flat-timing clock-targets checks
+OWN_CHECKS ?= scan-shift-part scan-shift-top reset-xcheck fifo-depth gate-close flat-timing clock-targets checks
 
 own-checks:
 	@status=0; for check in $(OWN_CHECKS); do $(MAKE) -k --no-print-directory $$check || { status=1; echo "own check $$check: FAIL"; }; done; exit $$status
@@ -150,7 +154,8 @@ own-checks:
 # The flat-timing inputs are named one by one, since the base's values reach the inner make through
 # the environment and would stand: a first flight run timed the base's netlist that way.
 # The ECO keeps the RTL, the floorplan and the scan chains of the base, so the four-state reset
-# check runs with the base only, and the starting utilization and the chain lists are the base's.
+# check and the RTL's unit checks run with the base only, and the starting utilization and the
+# chain lists are the base's.
 CHECKS_FLIGHT := $(BUILD)/checks_flight
 
 FLIGHT_CHECK_INPUTS := CHECKS_BUILD=$(CHECKS_FLIGHT) CHECK_SDC_TAG=_flight \
@@ -166,7 +171,7 @@ FLIGHT_CHECK_INPUTS := CHECKS_BUILD=$(CHECKS_FLIGHT) CHECK_SDC_TAG=_flight \
   SCAN_TOP_NETLIST=$(TOP_FLIGHT_BUILD)/final/$(TOP).v
 
 own-checks-flight:
-	@$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(filter-out reset-xcheck,$(OWN_CHECKS))" $(FLIGHT_CHECK_INPUTS)
+	@$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(filter-out reset-xcheck fifo-depth gate-close,$(OWN_CHECKS))" $(FLIGHT_CHECK_INPUTS)
 
 # Hand-off views of both levels and both revisions: GDS (the top's merged with its partition's),
 # LEF, Liberty of each corner, netlist, SPEF and SDC, in build/handoff/<revision>/<level>

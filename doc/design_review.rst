@@ -253,8 +253,12 @@ runs are recorded in the verification findings under ``runs/``.
      - low
      - The setting is removed, since the ingest FIFO no longer reads past its
        queue. The 64-bit top is proved equal without it.
-     - ``make top-equiv`` on the 64-bit top (17 s). The 68-bit top gives no
-       answer in 30 minutes, with the setting or without it (open).
+     - ``make top-equiv``, which CI runs on every landing. On the routed
+       68-bit top of the current flow (the layout of the fresh ``make
+       signoff`` of d3bae0c) it proves EQUIVALENT in 22 s without the
+       setting, since each clock gate's copies are joined before the check.
+       The partition's job keeps an x of the RTL free, which is the strict
+       reading.
    * - FP-3
      - With the first stage of the core domain's synchronizer of
        ``rst_ingest_n`` stuck at 1 (top mutant 15), the hold ends one core
@@ -270,19 +274,30 @@ runs are recorded in the verification findings under ``runs/``.
        the count read back is odd. The specification gives no FIFO depth, so
        no test can tell.
      - low
-     - None yet. A depth rule for the specification and a case that fills a
-       link behind a waiting packet are proposed.
-     - open
+     - The interface specification now states when ``ingestK_ready`` falls
+       (Ingest links: 124 beats or 30 packets waiting, with the lag of the
+       ready register and the synchronizers). A unit testbench of the FIFO
+       holds the read side, fills with short and long packets after odd and
+       even counts of packets read, with both pointers wrapping, and checks
+       the edge on which ready falls. The sign-off testbench cannot stall
+       the core side from the ports, so the top mutant still survives there.
+     - ``make fifo-depth``; ``make fifo-depth-fault`` catches the mutant in
+       a patched copy (ready low with 29 packets waiting)
    * - FP-5
      - A busy signal stuck high (top mutant 95, partition mutant 21) or the
        test enable inverted at the partition's clock gate (partition mutant
        10) keeps a gate open. Only power changes, except that with busy stuck
        high the partition takes the first beat of a packet one cycle sooner.
      - low
-     - None in the testbench, because the specification gives no bound on
-       closing a gate and the sign-off bench may not reach inside the design.
-       A bound for the plan and an own check are proposed.
-     - idle power (``make checks``), on the design as built
+     - The plan bounds closing (Clock gating and idle power: every gate stops
+       within 16 core cycles of the block going idle). An own harness at the
+       top ports finds every ``ctm_clock_gate`` of both levels by hierarchy
+       and checks that bound after four idle stretches. The sign-off
+       testbench still cannot see these mutants. The harness runs on the
+       RTL only, not on the netlists, and not with ``scan_en`` high.
+     - ``make gate-close``; ``make gate-close-fault`` catches all three in
+       patched copies (the test-enable patch opens every gate, not only the
+       partition's)
    * - FP-6
      - The clock inverted at partition 3's clock gate (top mutant 23) runs the
        partition on the falling edge. Its ports are registered on both sides,

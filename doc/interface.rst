@@ -117,6 +117,15 @@ There are four links, ``ingest0`` to ``ingest3``.
      - in
      - Last beat of a packet.
 
+``ingestK_ready`` is high while fewer than 124 beats and fewer than 30 packets
+wait in the link's buffer of 128 beats, and low from the third ``clk_ingest``
+edge after the edge that takes the beat that reaches either bound (outside
+resets and the discard of a cut packet). A beat waits from the edge that takes
+it, and a packet from the edge that takes its last beat, until the core side
+has read it out of the buffer, and a read counts from the fifth ``clk_ingest``
+edge after the next ``clk_core`` edge, or the sixth when a synchronizer
+settles late.
+
 The timing budget at these ports is 440 ps outside the block for inputs and
 outputs. Every packet starts with a header beat. Bits of the header that are
 not listed are reserved, must be sent as zero, and are ignored.

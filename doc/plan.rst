@@ -768,6 +768,24 @@ enables stay on the ungated clock, so that a reset always reaches gated
 registers. The gates are ICG cells behind the ``ctm_clock_gate`` wrapper, and
 their test enable is ``scan_en``.
 
+Every enable is decoded from registers of its unit and of the unit's input,
+and the ICG samples it while the clock is low, so a gate stops on the first
+edge after its unit runs out of work. Seen from the ports, every
+gate must have stopped its clock within 16 core cycles once the block is idle.
+We count from the later of the last transfer at any port and the release of
+the reset pins, with every output that the inputs call for taken and the
+configuration held. The longest case is a last packet that gives no output,
+such as a configuration or a malformed packet. The FIFO publishes it two
+ingest cycles after its last beat, the synchronizer and the count register
+bring it to the core side in three core cycles, and the link's reader and
+parser take about five more, which comes to 11 core cycles at most. The rest
+of the 16 is margin. After a reset the partitions' reset pipeline keeps their
+gates open for about seven cycles. ``make gate-close`` holds the block idle
+after a reset, after a tile with a status request, after a stalled tile
+followed by a configuration, and after a malformed packet, and reads the last
+edge of every gate found in the hierarchy. On the RTL of f32ae49 it measured
+6, 0, 9 and 10 cycles (run of 2026-12-27).
+
 With ingest quiet and the configuration held, every partition and output
 stage is gated off. What still runs is the clock trunk up to the gates, the
 ungated registers and the ingest side of the FIFOs, together with leakage.
