@@ -6,7 +6,7 @@ UNIT_THREADS ?= 4
 
 FIFO_FAULTS := tests/faults/fifo_consumed_bit0.patch
 GATE_FAULTS := tests/faults/scheduler_busy_part0.patch tests/faults/tile_control_busy.patch \
-  tests/faults/gate_test_enable.patch
+  tests/faults/gate_test_enable.patch tests/faults/gate_clock_inverted.patch
 
 .PHONY: fifo-depth gate-close fifo-depth-fault gate-close-fault
 

@@ -303,9 +303,12 @@ runs are recorded in the verification findings under ``runs/``.
        partition on the falling edge. Its ports are registered on both sides,
        so in simulation the partition only answers half a cycle sooner.
      - low
-     - None, since this is a timing fault. Half-cycle paths at the partition's
-       ports fail static timing.
-     - slack in sign-off, for a netlist
+     - The gate-closing harness also fails every rise of a gated clock that
+       does not fall on a rising edge of ``clk_core``. On a netlist, the
+       half-cycle paths at the partition's ports would also show in static
+       timing, which was not run on such a netlist.
+     - ``make gate-close``; ``make gate-close-fault`` catches it in a patched
+       copy (partition 3's gate fed the inverted clock)
    * - FP-7
      - The unpacker reloads a pulse's mode, length and tag on every group
        instead of its first (partition mutant 91), and the write packer sets

@@ -783,7 +783,8 @@ of the 16 is margin. After a reset the partitions' reset pipeline keeps their
 gates open for about seven cycles. ``make gate-close`` holds the block idle
 after a reset, after a tile with a status request, after a stalled tile
 followed by a configuration, and after a malformed packet, and reads the last
-edge of every gate found in the hierarchy. On the RTL of f32ae49 it measured
+edge of every gate found in the hierarchy. It also fails a gated clock that
+rises anywhere but on a rising edge of ``clk_core``. On the RTL of f32ae49 it measured
 6, 0, 9 and 10 cycles (run of 2026-12-27).
 
 With ingest quiet and the configuration held, every partition and output

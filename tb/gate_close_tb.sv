@@ -7,11 +7,13 @@ package gate_registry;
   string   path [$];
   realtime last_rise [$];
   int      rises [$];
+  int      off_edge_rises [$];
 
   function automatic int enroll(input string name);
     path.push_back(name);
     last_rise.push_back(-1.0);
     rises.push_back(0);
+    off_edge_rises.push_back(0);
     return path.size() - 1;
   endfunction
 
@@ -31,8 +33,13 @@ module gate_probe (
   initial
     id = gate_registry::enroll($sformatf("%m"));
 
-  always @(posedge gated_clk)
+  // A gated clock may only rise with clk_core. A gate fed an inverted clock still opens and closes
+  // as it should, so only its phase shows the fault.
+  always @(posedge gated_clk) begin
     gate_registry::note_rise(id, $realtime);
+    if (gate_close_tb.clk_core !== 1'b1)
+      gate_registry::off_edge_rises[id]++;
+  end
 
 endmodule
 
@@ -372,6 +379,9 @@ module gate_close_tb;
                stop_cycles[1][gate], stop_cycles[2][gate], stop_cycles[3][gate]);
       if (traffic_rises[gate] == 0)
         fail($sformatf("%s never ran with traffic", gate_name(gate)));
+      if (gate_registry::off_edge_rises[gate] != 0)
+        fail($sformatf("%s rose %0d times off the rising edge of clk_core", gate_name(gate),
+                       gate_registry::off_edge_rises[gate]));
     end
 
     if (errors == 0) begin
