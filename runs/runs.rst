@@ -475,6 +475,9 @@ Function runs
    * - Flight top with the ECO of 35bc366, second build folder, sign-off of slack, frozen, goals, electrical, placement
      - slack passes (setup +0.3 ps at ingest0_data[67], hold +9.6 ps), frozen, electrical, placement pass; goals 2.61% changed, bench figure unmeasured; flat timing setup +0.2 ps, hold +6.4 ps
      - eco_flight_top
+   * - Own checks of the FIFO depth and gate closing, with their fault targets (RTL of f32ae49)
+     - both pass (gates stop 6, 0, 9 and 10 cycles after idle, bound 16); all five faults caught in patched copies
+     - unit_checks
    * - Sign-off of oilbird_ctm, routed (165bd17 flow, crossings listed)
      - fails slack, electrical and clocks; power and IR cannot run (locked macro power at the top); the rest passes
      - (output since replaced by the run above)
