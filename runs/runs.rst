@@ -478,6 +478,9 @@ Function runs
    * - Own checks of the FIFO depth and gate closing, with their fault targets (RTL of f32ae49)
      - both pass (gates stop 6, 0, 9 and 10 cycles after idle, bound 16); all five faults caught in patched copies
      - unit_checks
+   * - Top DRC with a second draw (--seed 2), layout of the current flow
+     - PASS, 376 windows, 0 markers in judged rules; with the default draw, 527 of 1,880 grid cells read
+     - drc_second_draw
    * - Sign-off of oilbird_ctm, routed (165bd17 flow, crossings listed)
      - fails slack, electrical and clocks; power and IR cannot run (locked macro power at the top); the rest passes
      - (output since replaced by the run above)
