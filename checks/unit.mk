@@ -4,9 +4,9 @@ BUILD        ?= build
 UNIT_BUILD   := $(BUILD)/unit
 UNIT_THREADS ?= 4
 
-FIFO_FAULTS := tests/faults/fifo_consumed_bit0.patch
-GATE_FAULTS := tests/faults/scheduler_busy_part0.patch tests/faults/tile_control_busy.patch \
-  tests/faults/gate_test_enable.patch tests/faults/gate_clock_inverted.patch
+FIFO_FAULTS := tests/cases/faults/fifo_consumed_bit0.patch
+GATE_FAULTS := tests/cases/faults/scheduler_busy_part0.patch tests/cases/faults/tile_control_busy.patch \
+  tests/cases/faults/gate_test_enable.patch tests/cases/faults/gate_clock_inverted.patch
 
 .PHONY: fifo-depth gate-close fifo-depth-fault gate-close-fault
 
