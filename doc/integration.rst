@@ -64,7 +64,7 @@ Clocks and budgets
    * - Driver and load at the ports
      - BUFx4_ASAP7_75t_R, 4 fF
    * - Clock insertion inside the block
-     - 650 ps at most at SS; routed (build of d3bae0c): ``clk_core`` 467.9 to
+     - 650 ps at most at SS; routed (builds of d3bae0c and 27e23b6): ``clk_core`` 467.9 to
        634.0 ps at the registers and regfiles, ``clk_ingest`` 367.4 to 485.5 ps;
        mean ``clk_core`` arrival over the registers 546 ps at SS
 
@@ -173,7 +173,7 @@ their full-load power.
 .. list-table::
    :header-rows: 1
 
-   * - At TT, build of d3bae0c
+   * - At TT, builds of d3bae0c and 27e23b6
      - Cells
      - Macros
    * - Full load (the testbench's load window)
@@ -253,31 +253,29 @@ other figure is the base's.
      - ``build/handoff/base/`` and ``build/handoff/flight/``
 
 The flight partition changed 0.02% of its cells and signs off. The top's ECO
-of da4d75d on the base of d3bae0c added 1.44% of the cells and resized 0.45%,
-moved none, and signs off (see below); the ECO of 35bc366, which reads the
-wires' parasitics before its constraints, adds 2.06% and resizes 0.61%, and
-moves three logic cells and no register or macro. Both routed netlists are
-equivalent to the RTL. The flight views differ from the base's in the delays
-of the buffers added and the cells resized. The flight SDCs in the hand-off
-are the base file followed by the flight lines.
+reads the wires' parasitics before its constraints. On the base it adds 2.06%
+of the cells and resizes 0.61% (2.61% in sign-off's goal), and moves three
+logic cells and no register or macro. Both routed netlists are equivalent to
+the RTL. The flight views differ from the base's in the delays of the buffers
+added and the cells resized. The flight SDCs in the hand-off are the base file
+followed by the flight lines.
 
 What was run
 ------------
 
-``make signoff`` in a fresh checkout of d3bae0c (run record make_signoff in
+``make signoff`` in a fresh checkout of 27e23b6 (run record make_signoff in
 runs/):
 
-- Whole sign-off of all four configurations: SIGNOFF PASS each (the top's DRC
-  on the 376 windows of the default draw).
-- The project's own checks of the base (clock targets, flat timing, hold
-  buffers, SLVT share, idle power, scan shift and the four-state reset) pass.
-- The same checks of the flight revision pass but flat timing, which reads the
-  output ``ingest1_ready`` 2.5 ps short at SS.
+- Whole sign-off of all four configurations: SIGNOFF PASS each, the lock
+  compared (the top's DRC on the 376 windows of the default draw).
+- The project's own checks of the base (scan shift, four-state reset, FIFO
+  depth, clock-gate closing, flat timing, clock targets, hold buffers, SLVT
+  share, idle power) pass.
+- The same checks of the flight revision pass (flat timing setup +0.2 ps at SS
+  and hold +6.4 ps at FF).
 - The hand-off views of both revisions were written.
 
-The flight top of the ECO of 35bc366 was built in a second folder on the same
-base and passes flat timing, frozen places, equivalence, scan shift, clock
-targets, hold buffers, SLVT share and idle power; it has had no whole sign-off run.
-``signoff run --release`` passed on the partition. Not run: the release runs
-of the other three configurations, and the top's DRC on another draw of
-windows (started and stopped at about a quarter).
+The top's DRC also passed on a second draw of 376 windows (run record
+drc_second_draw in runs/). Not run yet: ``signoff run --release`` on the
+build of 27e23b6 (the partition's passed on the build of d3bae0c, whose
+partition GDS is the same file).

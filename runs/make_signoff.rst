@@ -1,8 +1,84 @@
-make signoff from a fresh checkout (commit d3bae0c)
-===================================================
+make signoff from a fresh checkout
+==================================
+
+Commit 27e23b6 (release candidate)
+----------------------------------
+
+``make signoff SIGNOFF_JOBS=10`` in a fresh clone of commit 27e23b6 that lies
+beside the working tree, so that the lock check compares the locked limits,
+with an empty HOME and an empty ``build/`` (a link to a new cache folder), on
+2026-12-27 from 13:25 to 17:27 UTC (4 h 2 min). The target ended with exit
+status 0. The commit adds to d3bae0c the flight ECO that reads the wires'
+parasitics before its constraints (35bc366) and the own checks of the FIFO
+depth and of clock-gate closing. The GDS of the partition, the flight
+partition and the top are the same files as in the run of d3bae0c below
+(compared by SHA-256), so the base figures repeat exactly, and the flight
+top's GDS is the file that the second build folder of 35bc366 built.
+
+.. code-block:: text
+
+   make signoff: signoff-part PASS
+   make signoff: signoff-top PASS
+   make signoff: signoff-part-flight PASS
+   make signoff: signoff-top-flight PASS
+   make signoff: own-checks PASS
+   make signoff: own-checks-flight PASS
+   make signoff: handoff PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Verdict
+     - Figures
+   * - signoff-part
+     - SIGNOFF PASS, 28 checks (lock included)
+     - setup +1.1 ps at SS, hold +11.3 ps, power 103.3 mW
+       (runs/signoff_ctm_partition.txt)
+   * - signoff-part-flight
+     - SIGNOFF PASS, 29 checks
+     - hold +6.3 ps with 10 ps; 0.02% of cells added or resized, none moved
+       (runs/signoff_ctm_partition_flight.txt)
+   * - signoff-top
+     - SIGNOFF PASS, 29 checks
+     - setup +11.7 ps at SS, hold +12.8 ps at FF, power 537.7 mW, the rest as
+       in the run of d3bae0c (runs/signoff_oilbird_ctm.txt)
+   * - signoff-top-flight
+     - SIGNOFF PASS, 30 checks
+     - setup +0.3 ps at SS (ingest0_data[67]), hold +9.6 ps at FF with 10 ps, output setup +66.5 ps (ingest1_ready), worst data slew 84.6 ps (limit 90), goals 2.61% of cells added or resized and 0.003% moved, frozen passes; the GDS is the file of the second build folder of 35bc366 (runs/signoff_oilbird_ctm_flight.txt)
+   * - own-checks
+     - PASS
+     - scan shift 12 and 68 chains, four-state reset, FIFO depth, gate
+       closing (16 gates), flat timing setup +7.3 ps at SS and hold +9.7 ps at
+       FF, clock targets at SS, FF and TT in both modes, utilization 62.8%,
+       hold buffers 2.26% and 4.06%, SLVT 15.93% and 9.36%, idle power 0.6%
+       and 13.0%
+   * - own-checks-flight
+     - PASS
+     - scan shift 12 and 68 chains, flat timing setup +0.2 ps at SS and hold
+       +6.4 ps at FF with 10 ps, clock targets, hold buffers 2.26% and 4.97%,
+       SLVT 15.93% and 9.19%, idle power 0.6% and 13.0% (32.74 of 251.35 mW)
+   * - handoff
+     - PASS
+     - views of both levels and both revisions with their manifest
+
+The flight top's flat timing, which failed in the run of d3bae0c, passes by
+0.2 ps at SS. It is the ingest inputs that set it, held between their hold
+budget (15 ps of extra input hold margin kept from the base) and their setup
+budget. That margin was set when the ECO read another reference register,
+and it was not tried smaller.
+
+Beside this run, the top's DRC with a second draw ran at low priority with
+four threads from 13:00 to 15:29 (runs/drc_second_draw.rst), on the working
+tree's build of the same top GDS. A first start of this target at 12:54 on
+f32ae49 was stopped at 13:25, after its partition sign-off had passed,
+so that the run would include the own checks of 9c3dd07 and 27e23b6.
+
+Commit d3bae0c
+--------------
 
 What was run
-------------
+~~~~~~~~~~~~
 
 ``make signoff SIGNOFF_JOBS=10`` in a fresh clone of commit d3bae0c, in a folder
 outside the working tree, with an empty HOME and an empty ``build/``, on
@@ -19,7 +95,7 @@ folder that holds the locked limits. ``signoff run --only lock`` passes on all
 four configurations in the working tree of the same commit (build/signoff/lock_*).
 
 Steps and verdicts
-------------------
+~~~~~~~~~~~~~~~~~~
 
 The target ran from 07:07 to 11:45 UTC (4 h 38 min) and ended with exit
 status 2, since one step failed:
@@ -92,7 +168,7 @@ tool's extraction), where the partition's sign-off reads +1.1 ps on the same
 layout; flat timing judges the flat view, which meets setup by 7.3 ps there.
 
 Flight flat-timing miss
------------------------
+~~~~~~~~~~~~~~~~~~~~~~~
 
 The flight ECO added a third hold buffer on the path to ``ingest1_ready``
 (``hold50529``, 39.4 ps), which flat timing then reads 2.5 ps short of the
@@ -109,7 +185,7 @@ the 41 ps between sign-off and flat timing on that output was not traced
 further.
 
 Beside the run
---------------
+~~~~~~~~~~~~~~
 
 - ``signoff run signoff/ctm_partition.toml --release -j 10`` in a checkout of
   d3bae0c beside the working tree (so that lock is compared), on the fresh

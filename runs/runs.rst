@@ -469,6 +469,9 @@ Function runs
    * - make signoff in a fresh checkout of d3bae0c: four whole sign-offs, own checks of both revisions, hand-off
      - SIGNOFF PASS on all four (partition 27 checks, flight partition 28, top 28, flight top 29); own checks of the base pass; of the flight, flat timing fails (setup -2.5 ps at ingest1_ready), the rest pass; target exit 2
      - make_signoff, signoff_*.txt
+   * - make signoff in a fresh checkout of 27e23b6 beside the working tree: four whole sign-offs, own checks of both revisions, hand-off
+     - SIGNOFF PASS on all four with the lock compared (partition 28 checks, flight partition 29, top 29, flight top 30); every own check of both revisions passes; target exit 0
+     - make_signoff, signoff_*.txt
    * - Release run of ctm_partition on the build of d3bae0c
      - SIGNOFF PASS, 29 checks (lock and record included)
      - make_signoff

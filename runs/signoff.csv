@@ -59,19 +59,19 @@ oilbird_ctm_flight,bench_idle_start_ns,1657.42
 oilbird_ctm_flight,bench_load_end_ns,1514.91
 oilbird_ctm_flight,bench_load_start_ns,425.884
 oilbird_ctm_flight,bench_sustained_rate_pct,99.93
-oilbird_ctm_flight,cell_area_um2,15987.1
+oilbird_ctm_flight,cell_area_um2,16048.9
 oilbird_ctm_flight,core_area_um2,182260
 oilbird_ctm_flight,die_area_um2,184240
-oilbird_ctm_flight,eco_added_or_resized_pct,1.85464
-oilbird_ctm_flight,eco_moved_pct,0
+oilbird_ctm_flight,eco_added_or_resized_pct,2.60549
+oilbird_ctm_flight,eco_moved_pct,0.00275131
 oilbird_ctm_flight,excepted_endpoints,848
 oilbird_ctm_flight,exceptions,18
-oilbird_ctm_flight,hold_slack_ns,0.009052
+oilbird_ctm_flight,hold_slack_ns,0.009567
 oilbird_ctm_flight,max_delays_ns,0.709
 oilbird_ctm_flight,multicycles,3
 oilbird_ctm_flight,period_ns,0.709
-oilbird_ctm_flight,power_mw,537.828
-oilbird_ctm_flight,setup_slack_ns,0.003604
+oilbird_ctm_flight,power_mw,537.928
+oilbird_ctm_flight,setup_slack_ns,0.000276
 oilbird_ctm_flight,synth_cells,68005
 oilbird_ctm_flight,timed_endpoints,83170
-oilbird_ctm_flight,wire_length_um,1.4517e+06
+oilbird_ctm_flight,wire_length_um,1.45299e+06
