@@ -276,6 +276,6 @@ runs/):
 - The hand-off views of both revisions were written.
 
 The top's DRC also passed on a second draw of 376 windows (run record
-drc_second_draw in runs/). Not run yet: ``signoff run --release`` on the
-build of 27e23b6 (the partition's passed on the build of d3bae0c, whose
-partition GDS is the same file).
+drc_second_draw in runs/). ``signoff run --release`` passed on the partition
+and the flight partition on the build of 27e23b6. Not run yet: the release
+runs of the top and the flight top.

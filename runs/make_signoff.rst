@@ -74,6 +74,13 @@ tree's build of the same top GDS. A first start of this target at 12:54 on
 f32ae49 was stopped at 13:25, after its partition sign-off had passed,
 so that the run would include the own checks of 9c3dd07 and 27e23b6.
 
+After the target ended, ``signoff run --release -j 10`` ran in the same
+checkout on its build, each with its own ``--out``: the partition gave SIGNOFF
+PASS with 29 checks (17:27 to 17:47 UTC) and the flight partition SIGNOFF PASS
+with 30 (17:47 to 18:06), lock and record among them
+(runs/release_ctm_partition.txt, runs/release_ctm_partition_flight.txt). The
+release runs of the top and the flight top have not been run.
+
 Commit d3bae0c
 --------------
 

@@ -19,75 +19,71 @@ registers and the outcome wherever requests meet) and [doc/plan.rst](doc/plan.rs
 
 ## Status
 
-Both levels are routed at full size to GDS in both revisions, and `make
-signoff` has been run from a fresh checkout: on the build of commit d3bae0c
-(2026-12-27, record in [runs/make_signoff.rst](runs/make_signoff.rst)) all
-four sign-off configurations gave SIGNOFF PASS in whole runs: the partition
-(27 checks), the flight partition (28), the top (28) and the flight top
-(29). The lock check reads N/A in that fresh clone and passes on
-all four configurations in the working tree. Every project check of the base
-passes there (scan shift of all chains, four-state reset, flat timing, clock
-targets, utilization, hold buffers, SLVT share, idle power), and so does every
-project check of the flight revision but flat timing, which read one output,
-`ingest1_ready`, 2.5 ps short of its budget at SS. `make signoff` therefore
-failed on that one step.
+Both levels are routed at full size to GDS in both revisions. `make signoff`
+from a fresh checkout of commit 27e23b6 (2026-12-27, 13:25 to 17:27 UTC,
+record in [runs/make_signoff.rst](runs/make_signoff.rst)) gave SIGNOFF PASS on
+all four sign-off configurations in whole runs, the lock compared in each:
+the partition (28 checks), the flight partition (29), the top (29) and the
+flight top (30). Every project check passes in both revisions (scan
+shift of all chains, four-state reset, FIFO depth, clock-gate closing, flat
+timing, clock targets, utilization, hold buffers, SLVT share, idle power), and
+the hand-off views were written. The design is signed off on that build. Its
+layouts are the same files as those of the earlier fresh run of d3bae0c but
+the flight top, whose ECO now reads the wires' parasitics before its
+constraints (35bc366).
 
-The flight ECO of 35bc366 reads the wires' parasitics before its constraints
-and keeps 3 ps of setup margin in its sizing rounds; run in a second build
-folder on the same base, its flight top passes flat timing (setup +0.2 ps at
-SS, hold +6.4 ps at FF), frozen places, equivalence, scan shift, clock
-targets, hold buffers (4.97%) and SLVT share (9.19%), idle power (13.0%, 32.74 of 251.346 mW), and sign-off's slack, frozen, electrical and placement checks pass on it (setup +0.3 ps at SS on the ingest input `ingest0_data[67]`, hold +9.6 ps at FF, output setup +66.5 ps; goals read 2.61% added or resized and 0.003% moved, with the bench figure unmeasured in that partial run).
-It has not had a whole sign-off run, and neither `make signoff` nor the
-release runs have been run on it.
+Release 1.0 is not named yet, and 27e23b6 is its candidate. On the build of
+its `make signoff`, `signoff run --release` gave SIGNOFF PASS on the partition
+(29 checks, lock and record included,
+[runs/release_ctm_partition.txt](runs/release_ctm_partition.txt)) and on the
+flight partition (30 checks,
+[runs/release_ctm_partition_flight.txt](runs/release_ctm_partition_flight.txt)).
+The release runs of both top configurations (about 100 minutes each) are still
+to be made. Later commits change records, the CI script and the place of the
+own checks' fault patches, and nothing that the layouts read.
 
-Release 1.0 is not named yet. `signoff run --release` passed on the
-partition (SIGNOFF PASS, 29 checks, lock and record included) on the build of
-d3bae0c; the other three release runs are still to be made, after a fresh
-`make signoff` of the current flight ECO. The top's DRC with a second draw
-(`--seed 2`) was started and stopped at about a quarter of its windows to free
-memory for the whole runs, and has not been run to the end.
-
-Figures below come from the build of d3bae0c by `make signoff` in a fresh
-checkout, unless the row names another run; later commits change only the
-flight ECO (35bc366, measured as above) and the records.
+Figures below come from the build of 27e23b6 by `make signoff` in a fresh
+checkout, unless the row names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | Core clock, partition | 709 ps at SS, 5% OCV, 21 ps uncertainty | setup +1.1 ps, hold +11.3 ps at FF; flight hold +6.3 ps with 10 ps | partition sign-offs |
-| Core clock, top | as above | setup +11.7 ps at SS, hold +12.8 ps at FF, output setup +65.6 ps; flight: setup +3.6 ps at SS, hold +9.1 ps at FF with 10 ps, output setup +38.5 ps (ECO of 35bc366: setup +0.3 ps, hold +9.6 ps, partial run) | top sign-offs, slack |
+| Core clock, top | as above | setup +11.7 ps at SS, hold +12.8 ps at FF, output setup +65.6 ps; flight: setup +0.3 ps at SS, hold +9.6 ps at FF with 10 ps, output setup +66.5 ps | top sign-offs, slack |
 | Ingest clock | 800 ps | met in both revisions | top sign-offs, slack |
-| Flat timing across levels | setup and hold met | base: setup +7.3 ps at SS, hold +9.7 ps at FF; flight: setup -2.5 ps at SS on `ingest1_ready` (open), hold +6.4 ps at FF; flight ECO of 35bc366: setup +0.2 ps, hold +6.4 ps | own checks of make signoff; second build folder for 35bc366 |
+| Flat timing across levels | setup and hold met | base: setup +7.3 ps at SS, hold +9.7 ps at FF; flight: setup +0.2 ps at SS, hold +6.4 ps at FF | own checks of make signoff |
 | Clock insertion | at most 650 ps | 467.9 to 634.0 ps at SS; `clk_ingest` 367.4 to 485.5 ps; flight up to 633.8 ps | make clock-targets |
 | Clock skew | 60 ps in a partition, 120 ps across levels | 31.9 ps in each copy; 102.4 ps across levels (flight 102.5 ps); core port registers within 26.6 ps of the mean at SS and 31.2 ps at FF (limit 35.45 ps), ingest port registers within 32.1 ps (limit 40) | make clock-targets, top sign-off clocks |
 | Clock slew | 90 ps at every clock-tree pin | 72.9 ps (core) and 64.1 ps (ingest) at SS; clock pins 50.0 ps at TT (limit 60) | make clock-targets, top sign-off clocks |
-| Data slew | 120 ps (90 flight) | base: electrical passes at both levels (top worst 116.5 ps at SS); flight partition worst 80.1 ps; flight top: worst 84.6 ps at SS | sign-off electrical of each |
+| Data slew | 120 ps (90 flight) | base: electrical passes at both levels (top worst 116.5 ps at SS); flight partition worst 80.1 ps; flight top worst 84.6 ps at SS | sign-off electrical of each |
 | Static IR drop | 1.0% partition, 2.0% top | partition 0.35% and 0.31%; top VDD 1.93%, VSS 1.62% | partition and top sign-off, ir |
-| Hold buffers | under 7% of cell area | partition 2.26%; top 4.06%; top flight 4.61% (35bc366: 4.97%) | make checks, own-checks-flight |
-| SLVT share | at most 32% of cells | partition 15.93%; top 9.36%; top flight 9.31% (35bc366: 9.19%) | make checks, own-checks-flight |
-| Idle power | at most 15% of full load | partition 0.6%; top 13.0% (32.73 of 251.03 mW of cells at TT); top flight 13.0% (32.74 of 251.23 mW); flight top of 35bc366 13.0% (32.74 of 251.346 mW) | make checks, own-checks-flight |
+| Hold buffers | under 7% of cell area | partition 2.26%; top 4.06%; top flight 4.97% | make checks, own-checks-flight |
+| SLVT share | at most 32% of cells | partition 15.93%; top 9.36%; top flight 9.19% | make checks, own-checks-flight |
+| Idle power | at most 15% of full load | partition 0.6%; top 13.0% (32.73 of 251.03 mW of cells at TT); top flight 13.0% (32.74 of 251.35 mW) | make checks, own-checks-flight |
+| Clock-gate closing | every gate stopped within 16 core cycles of idle (plan) | 6, 0, 9 and 10 cycles in four idle stretches, 16 gates; five mutant patches caught | make gate-close, RTL |
+| Ingest FIFO depth | ready low at 124 beats or 30 packets waiting (specification) | exact in 14 fills, pointers wrapped; the surviving count mutant caught | make fifo-depth, RTL |
 | Utilization | 63% starting (partition) | 62.8% at the floorplan, 69.8% routed; top 69.2% and 72.1% (no target) | make checks |
-| Scan | every chain shifts, and holds with scan_en low | partition 12 chains; top 68 chains (flush, pattern and holds of 1 and 64 cycles); the same on both flight levels and on the flight top of 35bc366 | make scan-shift-part, scan-shift-top |
+| Scan | every chain shifts, and holds with scan_en low | partition 12 chains; top 68 chains (flush, pattern and holds of 1 and 64 cycles); the same on both flight levels | make scan-shift-part, scan-shift-top |
 | Reset | no control output unknown after reset | passes | make reset-xcheck |
 | Sustained rate | at least 99% (4-bit, 8 lanes) | 99.93% | bench, workload |
 | Testbench | every run passes | passes at both levels | sign-off bench |
 | Coverage | 90% of lines and branches | top 99.2% of lines and 98.1% of branches; partition 98.9% and 96.8% | sign-off coverage of each level |
 | Mutants | 85% of 30, 70% of 20 in control | partition 90% and 95%; top 93.3% and 95% | sign-off mutants |
-| Equivalence | routed netlists equal to the RTL | sign-off equiv passes on all four configurations; make top-flight-equiv EQUIVALENT on the flight top of 35bc366 | sign-off equiv, make top-flight-equiv |
-| Router faults and DRC | none | 0 router faults; DRC passes on all four configurations, the top's on the 376 of its 1,880 windows of the default draw (another draw started, not finished) | sign-off of each |
+| Equivalence | routed netlists equal to the RTL | sign-off equiv passes on all four configurations | sign-off equiv |
+| Router faults and DRC | none | 0 router faults; DRC passes on all four configurations; the top's on 376 of its 1,880 windows in each run, and on 376 more of a second draw (`--seed 2`, 527 grid cells read in the two draws, [runs/drc_second_draw.rst](runs/drc_second_draw.rst)) | sign-off of each, drc --seed 2 |
 | Power | - | top 537.7 mW at TT on the workload (partitions at 103.3 mW each) | top sign-off, power |
 | Cells | 62,000 per partition and 30,000 at the top, planned | 39,491 and 68,005 at synthesis | sign-off, synthesis |
-| Flight ECO | both revisions sign off, at most 4% added or resized and 2% moved | partition: SIGNOFF PASS, 0.02% changed, none moved. Top (ECO of da4d75d): SIGNOFF PASS, 29 checks; 1.44% added, 0.45% resized (1.85% in sign-off's goal), none moved, frozen passes; top (ECO of 35bc366): 2.06% added, 0.61% resized, 3 logic cells moved, no register or macro moved (make top-flight-places), equivalent, setup +0.3 ps and hold +9.6 ps in a partial sign-off run (slack, frozen, electrical, placement pass), no whole run | flight sign-offs, second build folder |
+| Flight ECO | both revisions sign off, at most 4% added or resized and 2% moved | partition: SIGNOFF PASS, 0.02% changed, none moved. Top: SIGNOFF PASS, 30 checks; 2.61% of cells added or resized and 0.003% moved in sign-off's goals (ECO of 35bc366), no register or macro moved (frozen, make top-flight-places) | flight sign-offs |
 
 Closed: the specification and its review, both protocol models, the
 full-size RTL and its testbench, SIGNOFF PASS of both levels in both
-revisions from one fresh checkout, every project check of the base, and the
-project's scripts (scan shift, four-state reset, flat timing, clock targets,
-`make signoff` and `make handoff` for both revisions). Open: flat timing of
-the flight top (fixed by the ECO of 35bc366, whose flight top has not had a
-whole sign-off), `make signoff` from a fresh checkout of the current commit,
-the release runs of the flight partition and of both top configurations and
-the naming of release 1.0, the top's DRC with a second draw, and the row of
-`signoff/pending`.
+revisions from one fresh checkout of 27e23b6, every project check of both
+revisions, the top's DRC with a second draw, and the project's scripts (scan
+shift, four-state reset, FIFO depth, gate closing, flat timing, clock targets,
+`make signoff` and `make handoff` for both revisions). Open: the release runs
+of the top and the flight top on the build of 27e23b6, and the naming of
+release 1.0. The row in `signoff/pending` is the partition's flow gate, which times the layout on
+the layout tool's extraction and reads setup -8.2 ps at SS where sign-off
+reads +1.1 ps; CI lists it, and it is no sign-off miss.
 
 ## Building and testing
 
@@ -106,8 +102,9 @@ against the RTL. Other targets:
 |---|---|
 | `make signoff` | both levels of both revisions rebuilt to GDS, the flight ECOs included, and judged by `signoff run` one at a time (each run waits for a lock); beside the running sign-off, make builds the next levels and runs the own checks of both revisions and the hand-off views on what is built (`SIGNOFF_LANES`, default 4, recipes at once); every step runs, its status lands in `build/signoff_steps/`, and the target fails at the end if any step failed or could not start |
 | `make signoff-part`, `make signoff-top`, `make signoff-part-flight`, `make signoff-top-flight` | one level of one revision rebuilt and judged by `signoff run` |
-| `make own-checks` | scan shift, four-state reset, flat timing, clock targets, utilization, hold-buffer area, SLVT share and idle power of the base, reports in `build/checks/` |
-| `make own-checks-flight` | the same checks on the flight layouts and the flight constraints, reports in `build/checks_flight/` (the reset check reads the RTL, which the ECOs leave alone, so it runs with the base only) |
+| `make own-checks` | scan shift, four-state reset, FIFO depth, clock-gate closing, flat timing, clock targets, utilization, hold-buffer area, SLVT share and idle power of the base, reports in `build/checks/` |
+| `make fifo-depth`, `make gate-close` | the ingest FIFO's ready rule in a unit testbench, and every clock gate stopped within 16 core cycles of idle (and clocked only on `clk_core`'s rising edge) at the top ports, both on the RTL; their `-fault` targets apply the patches in `tests/cases/faults/` to a copy of the RTL and pass only if the check fails there (all four in CI as `ci-unit`) |
+| `make own-checks-flight` | the same checks on the flight layouts and the flight constraints, reports in `build/checks_flight/` (the reset, FIFO and gate checks read the RTL, which the ECOs leave alone, so they run with the base only) |
 | `make handoff` | GDS (the top's merged with its partition), LEF, Liberty of each corner, netlist, SPEF and SDC of both levels and both revisions in `build/handoff/<revision>/<level>/` (`base` or `flight`), with one SHA-256 manifest over all of them |
 | `make bench` | the testbench's runs in Verilator |
 | `make bench-sim` | the same runs in the four-state simulator |
@@ -142,9 +139,9 @@ off.
 | folder | contents |
 |---|---|
 | `rtl/` | the RTL, one module per file; `rtl/macros/` holds the SRAM models for simulation |
-| `tb/` | the self-checking top-level testbench, its run script and the reset bench |
+| `tb/` | the self-checking top-level testbench, its run script, the reset bench and the own checks' FIFO and gate benches |
 | `model/` | the reference model, the case generator and the protocol models |
-| `tests/cases/` | generated test inputs and expected outputs |
+| `tests/cases/` | generated test inputs and expected outputs; `faults/` holds the own checks' deliberate bugs |
 | `constraints/` | SDC by level and mode |
 | `flow/` | the layout scripts, one per stage, and the flow's own checks |
 | `checks/` | the project's checks of what sign-off does not measure |
