@@ -4,8 +4,14 @@ set design $::env(GATE_DESIGN)
 set checkpoint $::env(GATE_CHECKPOINT)
 set report_file $::env(GATE_REPORT)
 
-# The gate times the slow corner whatever the caller's CORNER says.
-set ::env(CORNER) SS
+# Setup is timed at SS, hold and removal at SS and FF, whatever the caller's CORNER says.
+# Flight levels give their own key prefix, so that their findings are listed apart.
+set lib_corners {SS FF}
+set key_prefix $design
+if {[info exists ::env(GATE_KEY)]} { set key_prefix $::env(GATE_KEY) }
+
+# A listed slack may be this much worse than its row before the gate fails.
+set tolerance_ps 3.0
 
 foreach file [list $checkpoint $::env(GATE_SDC_FUNC) $::env(GATE_SDC_SHIFT)] {
     if {![file exists $file]} {
@@ -32,8 +38,8 @@ proc broken {text} {
 }
 
 proc mode_key {mode name} {
-    if {$mode eq "func"} { return "${::design}_$name" }
-    return "${::design}_${mode}_$name"
+    if {$mode eq "func"} { return "${::key_prefix}_$name" }
+    return "${::key_prefix}_${mode}_$name"
 }
 
 # Routing state
@@ -54,13 +60,25 @@ if {$clock_tree} { set ::clock_tree_built 1 }
 # Each mode is read with errors stopping the read. Every get_* that matches nothing and every
 # constraint left with an empty list prints a warning, and those warnings are counted as
 # unmatched constraints. Other warnings are findings of their own.
+# Each scene takes its corner's library files. The macros' typical views carry no corner in
+# their names and serve both. Files, not library names, pick the views, because the
+# partition's views of both corners share one library name.
 set ::sta_continue_on_error 0
-set libraries [lmap library [get_libs *] { get_name $library }]
+set corner_files [dict create slow {} fast {}]
+foreach library [get_libs *] {
+    set file [get_property $library filename]
+    set name [file tail $file]
+    if {![regexp {_FF[_.]} $name]} { dict lappend corner_files slow $file }
+    if {![regexp {_SS[_.]} $name]} { dict lappend corner_files fast $file }
+}
+set corner_files [dict map {speed files} $corner_files { lsort -unique $files }]
 set modes {}
+set passed_arcs [dict create]
 foreach mode {func shift} {
     set sdc $::env(GATE_SDC_[string toupper $mode])
     set_mode $mode
-    define_scene ${mode}_slow -mode $mode -liberty $libraries
+    define_scene ${mode}_slow -mode $mode -liberty [dict get $corner_files slow]
+    define_scene ${mode}_fast -mode $mode -liberty [dict get $corner_files fast]
     if {[catch { with_output_to_variable text { read_sdc $sdc } } error]} {
         broken "$mode constraints ($sdc) stop at an error: $error"
         continue
@@ -73,6 +91,13 @@ foreach mode {func shift} {
         } elseif {[string match *STA-3793* $line]} {
             # Tied partition pins are told by the first timing update, which the port budgets
             # of the constraints start; it is no fault of the constraints.
+            continue
+        } elseif {[regexp {STA-1122\] (\S+ \S+ to [^:[:space:]]+)} $line -> arc]} {
+            # The kit's FF views of some XOR2 and XNOR2 cells give the A to Y arc under other
+            # timing groups than the SS views that the netlist links, so the fast scene passes
+            # those arcs by. No fault of the constraints, but hold through them goes untimed
+            # here, so the report names them.
+            dict set ::passed_arcs $arc 1
             continue
         } elseif {[regexp -nocase {^\[?(warning|error)} $line]} {
             lappend warnings [string trim $line]
@@ -161,6 +186,35 @@ foreach mode $modes {
     }
 }
 
+# Hold and removal slack
+# Min paths of every group, at both corners, with the hold uncertainty of the level's SDC.
+set hold_report {}
+foreach mode $modes {
+    set_mode $mode
+    foreach speed {slow fast} {
+        set scene ${mode}_$speed
+        set corner [dict get {slow SS fast FF} $speed]
+        foreach group [sta::path_group_names] {
+            if {$group eq "unconstrained"} continue
+            set worst_path [find_timing_paths -path_delay min -scenes $scene -path_group [list $group] -group_path_count 1]
+            if {![llength $worst_path]} continue
+            set worst [get_property [lindex $worst_path 0] slack]
+            set endpoint [get_full_name [get_property [lindex $worst_path 0] endpoint]]
+            lappend hold_report [format "  %-6s %-2s %-14s %10.1f ps  %s" $mode $corner $group $worst $endpoint]
+            if {$worst >= 0} continue
+            set total 0.0
+            set failing 0
+            foreach path_end [find_timing_paths -path_delay min -scenes $scene -path_group [list $group] \
+                                  -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+                set total [expr {$total + [get_property $path_end slack]}]
+                incr failing
+            }
+            finding [mode_key $mode hold_[string map {" " _} $group]_[string tolower $corner]] \
+                [format "WNS %.1f ps, TNS %.1f ps, %d endpoints, worst at %s" $worst $total $failing $endpoint]
+        }
+    }
+}
+
 # Placement
 set placement_file [file rootname $report_file]_placement.rpt
 file delete $placement_file
@@ -171,7 +225,7 @@ if {[catch { check_placement -verbose -report_file_name $placement_file } error]
         set faults [regexp -all -line {^\s*\S} [read $stream]]
         close $stream
     }
-    finding ${design}_placement "check_placement failed ($error), $faults lines in $placement_file"
+    finding ${key_prefix}_placement "check_placement failed ($error), $faults lines in $placement_file"
 }
 
 # Macros: placed, inside the die and clear of each other
@@ -199,7 +253,7 @@ for {set i 0} {$i < [llength $macros]} {incr i} {
 }
 if {![llength $macros]} { broken "the checkpoint holds no macro" }
 if {[llength $macro_faults]} {
-    finding ${design}_macros "[llength $macro_faults] of [llength $macros] macros, first: [lindex $macro_faults 0]"
+    finding ${key_prefix}_macros "[llength $macro_faults] of [llength $macros] macros, first: [lindex $macro_faults 0]"
 }
 
 # Supplies
@@ -207,7 +261,7 @@ if {[llength $macro_faults]} {
 foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]
     if {$net eq "NULL"} {
-        finding ${design}_supply_$net_name "no $net_name net"
+        finding ${key_prefix}_supply_$net_name "no $net_name net"
         continue
     }
     set open_pins 0
@@ -223,9 +277,9 @@ foreach net_name {VDD VSS} {
     if {![llength [$net getBTerms]]} { lappend options -dont_require_terminals }
     set status [catch { check_power_grid {*}$options } result]
     if {$status || $result ne "1"} {
-        finding ${design}_supply_$net_name "check_power_grid failed ($result), faults in $grid_file, $open_pins supply pins open"
+        finding ${key_prefix}_supply_$net_name "check_power_grid failed ($result), faults in $grid_file, $open_pins supply pins open"
     } elseif {$open_pins} {
-        finding ${design}_supply_$net_name "$open_pins $net_name pins of instances on no net"
+        finding ${key_prefix}_supply_$net_name "$open_pins $net_name pins of instances on no net"
     }
 }
 
@@ -243,7 +297,7 @@ if {$routed} {
             if {$first eq ""} { set first [$net getName] }
         }
     }
-    if {$unrouted} { finding ${design}_unrouted "$unrouted nets without wires, first: $first" }
+    if {$unrouted} { finding ${key_prefix}_unrouted "$unrouted nets without wires, first: $first" }
     set drc_file $::env(GATE_DRC_REPORT)
     if {![file exists $drc_file]} {
         broken "routed checkpoint, but no router DRC report $drc_file"
@@ -251,7 +305,7 @@ if {$routed} {
         set stream [open $drc_file]
         set violations [regexp -all -line {^\s*violation type:} [read $stream]]
         close $stream
-        if {$violations} { finding ${design}_route_drc "$violations violations in $drc_file" }
+        if {$violations} { finding ${key_prefix}_route_drc "$violations violations in $drc_file" }
     }
 }
 
@@ -270,7 +324,7 @@ if {[file exists $pending_file]} {
 }
 
 # Verdict
-set own_keys "^${design}_(shift_)?(unmatched|sdc_warning|unconstrained|unclocked|no_clock|loops|generated_clocks|multiple_clocks|no_input_delay|no_output_delay|setup_\\w+|placement|macros|supply_\\w+|unrouted|route_drc)\$"
+set own_keys "^${key_prefix}_(shift_)?(unmatched|sdc_warning|unconstrained|unclocked|no_clock|loops|generated_clocks|multiple_clocks|no_input_delay|no_output_delay|setup_\\w+|hold_\\w+|placement|macros|supply_\\w+|unrouted|route_drc)\$"
 set failed 0
 set out [open $report_file w]
 proc say {text} {
@@ -279,16 +333,55 @@ proc say {text} {
 }
 
 say "flow gate of $design on $checkpoint ([expr {$routed ? "routed" : "not routed"}], clocks [expr {$clock_tree ? "propagated" : "ideal"}])"
-say "worst setup slack by mode and path group:"
+say "worst setup slack at SS by mode and path group:"
 foreach line $slack_report { say $line }
+say "worst hold and removal slack by mode, corner and path group:"
+foreach line $hold_report { say $line }
+if {[dict size $passed_arcs]} {
+    say "not timed at FF, arcs that the fast views give under other groups: [join [dict keys $passed_arcs] {, }]"
+}
 if {!$routed} { say "routing: the checkpoint is not routed, so unrouted nets and router DRC are not judged" }
+
+# A listed finding holds only while it is no worse than the figure in its row: a slack by
+# more than the tolerance, a count not at all. A row whose figure cannot be read holds nothing.
+proc listed_figure {key row} {
+    if {[regexp {_(setup|hold)_} $key]} {
+        if {[regexp {WNS (-?[0-9]+(?:\.[0-9]+)?) ps} $row -> value]} { return [list slack $value] }
+    } elseif {[regexp {^(\d+)} $row -> value]} {
+        return [list count $value]
+    }
+    return {}
+}
+
 foreach key [lsort [dict keys $findings]] {
     set figure [dict get $findings $key]
-    if {[dict exists $listed $key]} {
-        say "LISTED  $key: $figure"
-    } else {
+    if {![dict exists $listed $key]} {
         say "FAIL    $key: $figure"
         incr failed
+        continue
+    }
+    set row [dict get $listed $key]
+    set limit [listed_figure $key $row]
+    if {![llength $limit]} {
+        say "FAIL    $key: $figure (its row gives no figure to hold it to)"
+        incr failed
+    } elseif {[lindex $limit 0] eq "slack"} {
+        regexp {WNS (-?[0-9.]+) ps} $figure -> measured
+        if {$measured < [lindex $limit 1] - $tolerance_ps} {
+            say "FAIL    $key: $figure (listed at [lindex $limit 1] ps, tolerance $tolerance_ps ps)"
+            incr failed
+        } else {
+            say "LISTED  $key: $figure (row [lindex $limit 1] ps)"
+        }
+    } else {
+        regexp {^(\d+)} $figure -> measured
+        if {![info exists measured] || $measured > [lindex $limit 1]} {
+            say "FAIL    $key: $figure (listed at [lindex $limit 1])"
+            incr failed
+        } else {
+            say "LISTED  $key: $figure (row [lindex $limit 1])"
+        }
+        unset -nocomplain measured
     }
 }
 foreach key [lsort [dict keys $listed]] {

@@ -55,7 +55,7 @@ $(addprefix $(FLIGHT_BUILD)/abstract/,$(PART)_SS.lib $(PART)_FF.lib $(PART)_TT.l
 part-flight-gate: $(FLIGHT_BUILD)/final/$(PART).odb
 	@mkdir -p $(FLIGHT_BUILD)/logs $(FLIGHT_BUILD)/reports
 	@rm -f $(FLIGHT_BUILD)/reports/gate.rpt
-	GATE_LEVEL=partition GATE_DESIGN=$(PART) GATE_CHECKPOINT=$< \
+	GATE_LEVEL=partition GATE_DESIGN=$(PART) GATE_KEY=$(PART)_flight GATE_CHECKPOINT=$< \
 	  GATE_SDC_FUNC=$(FLIGHT_SDC) GATE_SDC_SHIFT=$(FLIGHT_SDC_SHIFT) GATE_CLOCK_TREE=1 \
 	  GATE_DRC_REPORT=$(FLIGHT_BUILD)/reports/final_drc.rpt GATE_PENDING=$(PENDING) \
 	  GATE_REPORT=$(FLIGHT_BUILD)/reports/gate.rpt \
