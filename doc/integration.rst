@@ -55,6 +55,8 @@ Clocks and budgets
      - 709 ps (1.41 GHz)
    * - ``clk_ingest``
      - 800 ps (1.25 GHz), asynchronous to ``clk_core``
+   * - Slower clocks
+     - either clock may run slower, down to 10 ns
    * - Scan shift
      - both clocks at 10 ns
    * - Budget outside the block, ``ingest*``
@@ -87,7 +89,8 @@ each clock domain inside the block.
    * - Item
      - Value
    * - Minimum length
-     - 16 ``clk_ingest`` cycles (12.8 ns), with both clocks running
+     - 16 cycles of the slower clock (12.8 ns at the rated periods), with
+       both clocks running
    * - Release
      - at any time, in any phase of either clock
    * - After both are released

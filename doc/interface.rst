@@ -37,9 +37,11 @@ Clocks and resets
      - in
      - Ingest reset, active low, asynchronous assertion.
 
-Both clocks run at 10 ns in scan shift mode. Each reset pin is synchronized
-into both clock domains. A reset pin must be held low for at least
-**16 cycles of clk_ingest (12.8 ns)** with both clocks running. This covers
+Both clocks run at 10 ns in scan shift mode. In functional mode either clock
+may run slower than its rated period, down to 10 ns. Each reset pin is
+synchronized into both clock domains. A reset pin must be held low for at
+least **16 cycles of the slower clock** (12.8 ns at the rated periods) with
+both clocks running. This covers
 the two-stage synchronizer and its output register in each domain, the
 three-stage reset pipeline from the top into the partitions, and the clock
 gates' latches, with margin. The release of a reset pin is seen in each
@@ -79,7 +81,8 @@ closes on a clock edge, at both ends in the same cycle, and never completes in
 a cycle in which a reset is partly applied. Once both resets have been
 released, ``ingest*_ready`` rises within 8 ``clk_ingest`` cycles and
 ``out*_valid`` may rise within 8 ``clk_core`` cycles. A transfer offered in the
-first cycle after release simply waits for ready.
+first cycle after release simply waits for ready. After power-up, the holds
+act from the third edge of each clock after a reset pin is first asserted.
 
 The hold is the one exception to the rule that a valid beat stays offered
 until it is taken. During an ingest reset alone, ``out*_valid`` falls even

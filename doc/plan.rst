@@ -744,9 +744,11 @@ First edge at the reset registers                1            1
 Total                                            9 (6.4 ns)   4 (3.2 ns)
 ===============================================  ===========  =============
 
-The longer path, 6.4 ns, is 8 ingest cycles. The specification asks for 16
-ingest cycles (12.8 ns), twice that, so a reset counted on the ingest clock
-clears everything with margin whatever the phase of the two clocks. Release
+The longer path is 9 core cycles, 6.4 ns or 8 ingest cycles at the rated
+periods. The specification asks for 16 cycles of the slower clock (12.8 ns at
+the rated periods), which is at least 16 cycles of each clock, so a reset
+clears everything with margin for any periods down to 10 ns and any phase of
+the two clocks. Release
 may fall anywhere in a cycle, because each domain sees it through its own
 synchronizer.
 
