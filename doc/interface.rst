@@ -123,15 +123,27 @@ There are four links, ``ingest0`` to ``ingest3``.
 ``ingestK_ready`` is high while fewer than 124 beats and fewer than 30 packets
 wait in the link's buffer of 128 beats, and low from the third ``clk_ingest``
 edge after the edge that takes the beat that reaches either bound (outside
-resets and the discard of a cut packet). A beat waits from the edge that takes
+resets and the discard of a cut packet), so at most two more beats are taken
+after that beat. A beat waits from the edge that takes
 it, and a packet from the edge that takes its last beat, until the core side
 has read it out of the buffer, and a read counts from the fifth ``clk_ingest``
 edge after the next ``clk_core`` edge, or the sixth when a synchronizer
 settles late.
 
+Beyond its buffer, the core side of a link holds at most 24 beats: three in
+the buffer's read stage and output queue, the header in the parser, and 18
+transfers in the register slices and the hop between the parser and the
+partitions' inputs, with the stripped headers of at most two data packets held
+whole there. A fill transfer stands for the header of its dropped packet. With
+``in_ready`` of every partition held low, a link therefore takes at most 150
+beats before ready stays low, not counting the beats that the parser consumes
+or discards (configuration and status request packets, and dropped packets
+apart from the header that a fill transfer stands for).
+
 The timing budget at these ports is 440 ps outside the block for inputs and
 outputs. Every packet starts with a header beat. Bits of the header that are
-not listed are reserved, must be sent as zero, and are ignored.
+not listed for the packet's type are reserved, must be sent as zero, and are
+ignored.
 
 .. list-table:: Header beat
    :header-rows: 1
@@ -166,7 +178,8 @@ not listed are reserved, must be sent as zero, and are ignored.
        a permutation.
    * - [32]
      - restart
-     - Configuration: first configuration after an ingest reset.
+     - Configuration: first configuration after an ingest reset, and set in
+       no other configuration.
 
 A configuration or status request packet is exactly one beat. A data packet
 is the header beat followed by the payload beats given below.
@@ -503,7 +516,8 @@ Test mode
        top's core chains and bits 66 and 67 the top's ingest chains.
    * - ``scan_out``
      - 68
-     - Chain outputs, numbered as ``scan_in``.
+     - Chain outputs, numbered as ``scan_in``. ``scan_out`` is free while
+       ``scan_en`` is low.
 
 Chains are stitched after synthesis. Each stays within one clock domain, with
 at most 1,000 flops. ``scan_en`` also enables every clock gate.
