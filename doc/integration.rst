@@ -119,7 +119,10 @@ The block relies on the sender for the order of its packets.
 4. After an ingest reset the sender starts every link with a restart
    configuration (restart bit set) naming a first tile after every tile that
    it had started. The block reads the tiles before it out with the missing
-   pulses filled, so every port still sees every tile number in order.
+   pulses filled, so every port still sees every tile number in order. The
+   restart configuration keeps the p16, r256 and map that were in force
+   before the reset, unless every tile started before the reset has been read
+   out. No other configuration sets the restart bit.
 5. Reserved header bits are sent as zero.
 
 A packet longer than 34 beats is cut and counted, and at most 15 status

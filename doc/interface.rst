@@ -70,7 +70,9 @@ Reset effects:
        core domain is cut and its pulse is filled (see Fill). Configuration,
        partitions, crossbar and counters keep their state. The sender must
        resume on every link with a restart configuration packet that names a
-       tile after every tile that it had started.
+       tile after every tile that it had started. The restart configuration
+       must keep the p16, r256 and map that were in force before the reset,
+       unless every tile started before the reset has been read out.
    * - both
      - As ``rst_core_n``.
 
@@ -282,9 +284,10 @@ packet's tile is dropped, counted and filled. This check applies only until
 the first data packet of the first tile or a later tile has passed on the
 link, so that it does not fire again once the tile numbers wrap. In the same
 way the restart flag of a link's configuration is cleared once a data packet
-of tile F+2 or later has passed on the link, where F is the first tile. By
-the tile-order rule every partition has by then received a packet of tile F
-that carried the flag.
+of tile F+2 or later has passed on the link, where F is the first tile. A
+data packet has passed once it is parsed with a pulse number below P, whether
+it is forwarded or dropped by check 4. By the tile-order rule every partition
+has by then received a packet of tile F that carried the flag.
 
 .. list-table:: Configuration register of each link, and its value after a core reset
    :header-rows: 1
@@ -343,7 +346,8 @@ A restart configuration (restart set) with first tile F closes every tile of
 the partition before F: each missing pulse of a started tile is filled, and
 each tile between the base and F that was never started is read out with
 every pulse filled. The geometry of such a tile is that of the restart
-configuration. Tiles from F onwards are accepted as usual.
+configuration, and its polarization is the one that the restart configuration
+maps to the partition. Tiles from F onwards are accepted as usual.
 
 Output ports
 ------------
