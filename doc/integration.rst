@@ -128,8 +128,8 @@ The block relies on the sender for the order of its packets.
 A packet longer than 34 beats is cut and counted, and at most 15 status
 requests can wait, so a sender that breaks these limits loses packets but
 never stalls the block. A port held not ready for longer than one block
-stops every partition within three blocks, because each partition needs every
-port once a tile.
+stops every partition after it has started at most three more blocks, because
+each partition needs every port once a tile.
 
 Scan
 ----

@@ -425,8 +425,9 @@ all four blocks of the current tile have been sent.
 Partition i reads its tile's blocks in the order i, i+1, i+2, i+3 (modulo 4).
 When every partition runs in lockstep, the four partitions want four different
 ports. A port that is held not ready for longer than one block stops every
-partition within three blocks, because each partition needs every port once
-a tile. No beat is lost or repeated under any pattern of ready.
+partition after it has started at most three more blocks, because each
+partition needs every port once a tile. No beat is lost or repeated under any
+pattern of ready.
 
 From the cycle in which a partition requests the first read of a block to the
 first beat of that block at the partition's output register takes at most
@@ -441,7 +442,8 @@ and ``out0_fill`` zero. The response goes out between blocks: one that is
 ready while a block is in progress on port 0 waits for that block's last
 beat, and is then sent before the next block. Requests are answered in the
 order in which they are parsed. Up to 15 requests can wait; further requests
-are dropped and counted on their link.
+are dropped and counted on their link. A request waits from its parse until
+its response is taken on port 0.
 
 .. list-table:: Status response
    :header-rows: 1
@@ -450,6 +452,8 @@ are dropped and counted on their link.
      - Field
    * - [15:0] + 16k
      - Drop counter of link k (k = 0 to 3): dropped and malformed packets.
+       A packet that a partition drops for a configuration mismatch counts
+       only as a filled pulse.
    * - [79:64] + 16i
      - Tiles completed by partition i (read out whole), i = 0 to 3.
    * - [143:128] + 16i
@@ -460,17 +464,19 @@ are dropped and counted on their link.
    * - [241:240]
      - Link on which the request arrived.
    * - [242]
-     - p16 of that link's configuration.
+     - p16 of that link's configuration when the request was parsed.
    * - [243]
-     - r256 of that link's configuration.
+     - r256 of that link's configuration when the request was parsed.
    * - [245:244]
-     - mode of that link's configuration.
+     - mode of that link's configuration when the request was parsed.
    * - [247:246]
      - Zero.
    * - [255:248]
-     - first tile of that link's configuration.
+     - first tile of that link's configuration when the request was parsed.
 
-Counters are 16 bits, wrap, and are cleared by a core reset only.
+Counters are 16 bits, wrap, and are cleared by a core reset only. They are
+sampled in one cycle between the request's parse and the first offer of its
+response.
 
 Where requests meet
 -------------------
