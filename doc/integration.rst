@@ -55,6 +55,8 @@ Clocks and budgets
      - 709 ps (1.41 GHz)
    * - ``clk_ingest``
      - 800 ps (1.25 GHz), asynchronous to ``clk_core``
+   * - Slower clocks
+     - either clock may run slower, down to 10 ns
    * - Scan shift
      - both clocks at 10 ns
    * - Budget outside the block, ``ingest*``
@@ -87,7 +89,8 @@ each clock domain inside the block.
    * - Item
      - Value
    * - Minimum length
-     - 16 ``clk_ingest`` cycles (12.8 ns), with both clocks running
+     - 16 cycles of the slower clock (12.8 ns at the rated periods), with
+       both clocks running
    * - Release
      - at any time, in any phase of either clock
    * - After both are released
@@ -116,14 +119,17 @@ The block relies on the sender for the order of its packets.
 4. After an ingest reset the sender starts every link with a restart
    configuration (restart bit set) naming a first tile after every tile that
    it had started. The block reads the tiles before it out with the missing
-   pulses filled, so every port still sees every tile number in order.
+   pulses filled, so every port still sees every tile number in order. The
+   restart configuration keeps the p16, r256 and map that were in force
+   before the reset, unless every tile started before the reset has been read
+   out. No other configuration sets the restart bit.
 5. Reserved header bits are sent as zero.
 
 A packet longer than 34 beats is cut and counted, and at most 15 status
 requests can wait, so a sender that breaks these limits loses packets but
 never stalls the block. A port held not ready for longer than one block
-stops every partition within three blocks, because each partition needs every
-port once a tile.
+stops every partition after it has started at most three more blocks, because
+each partition needs every port once a tile.
 
 Scan
 ----

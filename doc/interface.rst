@@ -37,9 +37,11 @@ Clocks and resets
      - in
      - Ingest reset, active low, asynchronous assertion.
 
-Both clocks run at 10 ns in scan shift mode. Each reset pin is synchronized
-into both clock domains. A reset pin must be held low for at least
-**16 cycles of clk_ingest (12.8 ns)** with both clocks running. This covers
+Both clocks run at 10 ns in scan shift mode. In functional mode either clock
+may run slower than its rated period, down to 10 ns. Each reset pin is
+synchronized into both clock domains. A reset pin must be held low for at
+least **16 cycles of the slower clock** (12.8 ns at the rated periods) with
+both clocks running. This covers
 the two-stage synchronizer and its output register in each domain, the
 three-stage reset pipeline from the top into the partitions, and the clock
 gates' latches, with margin. The release of a reset pin is seen in each
@@ -68,7 +70,9 @@ Reset effects:
        core domain is cut and its pulse is filled (see Fill). Configuration,
        partitions, crossbar and counters keep their state. The sender must
        resume on every link with a restart configuration packet that names a
-       tile after every tile that it had started.
+       tile after every tile that it had started. The restart configuration
+       must keep the p16, r256 and map that were in force before the reset,
+       unless every tile started before the reset has been read out.
    * - both
      - As ``rst_core_n``.
 
@@ -79,7 +83,8 @@ closes on a clock edge, at both ends in the same cycle, and never completes in
 a cycle in which a reset is partly applied. Once both resets have been
 released, ``ingest*_ready`` rises within 8 ``clk_ingest`` cycles and
 ``out*_valid`` may rise within 8 ``clk_core`` cycles. A transfer offered in the
-first cycle after release simply waits for ready.
+first cycle after release simply waits for ready. After power-up, the holds
+act from the third edge of each clock after a reset pin is first asserted.
 
 The hold is the one exception to the rule that a valid beat stays offered
 until it is taken. During an ingest reset alone, ``out*_valid`` falls even
@@ -120,15 +125,27 @@ There are four links, ``ingest0`` to ``ingest3``.
 ``ingestK_ready`` is high while fewer than 124 beats and fewer than 30 packets
 wait in the link's buffer of 128 beats, and low from the third ``clk_ingest``
 edge after the edge that takes the beat that reaches either bound (outside
-resets and the discard of a cut packet). A beat waits from the edge that takes
+resets and the discard of a cut packet), so at most two more beats are taken
+after that beat. A beat waits from the edge that takes
 it, and a packet from the edge that takes its last beat, until the core side
 has read it out of the buffer, and a read counts from the fifth ``clk_ingest``
 edge after the next ``clk_core`` edge, or the sixth when a synchronizer
 settles late.
 
+Beyond its buffer, the core side of a link holds at most 24 beats: three in
+the buffer's read stage and output queue, the header in the parser, and 18
+transfers in the register slices and the hop between the parser and the
+partitions' inputs, with the stripped headers of at most two data packets held
+whole there. A fill transfer stands for the header of its dropped packet. With
+``in_ready`` of every partition held low, a link therefore takes at most 150
+beats before ready stays low, not counting the beats that the parser consumes
+or discards (configuration and status request packets, and dropped packets
+apart from the header that a fill transfer stands for).
+
 The timing budget at these ports is 440 ps outside the block for inputs and
 outputs. Every packet starts with a header beat. Bits of the header that are
-not listed are reserved, must be sent as zero, and are ignored.
+not listed for the packet's type are reserved, must be sent as zero, and are
+ignored.
 
 .. list-table:: Header beat
    :header-rows: 1
@@ -163,7 +180,8 @@ not listed are reserved, must be sent as zero, and are ignored.
        a permutation.
    * - [32]
      - restart
-     - Configuration: first configuration after an ingest reset.
+     - Configuration: first configuration after an ingest reset, and set in
+       no other configuration.
 
 A configuration or status request packet is exactly one beat. A data packet
 is the header beat followed by the payload beats given below.
@@ -266,9 +284,10 @@ packet's tile is dropped, counted and filled. This check applies only until
 the first data packet of the first tile or a later tile has passed on the
 link, so that it does not fire again once the tile numbers wrap. In the same
 way the restart flag of a link's configuration is cleared once a data packet
-of tile F+2 or later has passed on the link, where F is the first tile. By
-the tile-order rule every partition has by then received a packet of tile F
-that carried the flag.
+of tile F+2 or later has passed on the link, where F is the first tile. A
+data packet has passed once it is parsed with a pulse number below P, whether
+it is forwarded or dropped by check 4. By the tile-order rule every partition
+has by then received a packet of tile F that carried the flag.
 
 .. list-table:: Configuration register of each link, and its value after a core reset
    :header-rows: 1
@@ -327,7 +346,8 @@ A restart configuration (restart set) with first tile F closes every tile of
 the partition before F: each missing pulse of a started tile is filled, and
 each tile between the base and F that was never started is read out with
 every pulse filled. The geometry of such a tile is that of the restart
-configuration. Tiles from F onwards are accepted as usual.
+configuration, and its polarization is the one that the restart configuration
+maps to the partition. Tiles from F onwards are accepted as usual.
 
 Output ports
 ------------
@@ -405,8 +425,9 @@ all four blocks of the current tile have been sent.
 Partition i reads its tile's blocks in the order i, i+1, i+2, i+3 (modulo 4).
 When every partition runs in lockstep, the four partitions want four different
 ports. A port that is held not ready for longer than one block stops every
-partition within three blocks, because each partition needs every port once
-a tile. No beat is lost or repeated under any pattern of ready.
+partition after it has started at most three more blocks, because each
+partition needs every port once a tile. No beat is lost or repeated under any
+pattern of ready.
 
 From the cycle in which a partition requests the first read of a block to the
 first beat of that block at the partition's output register takes at most
@@ -421,7 +442,8 @@ and ``out0_fill`` zero. The response goes out between blocks: one that is
 ready while a block is in progress on port 0 waits for that block's last
 beat, and is then sent before the next block. Requests are answered in the
 order in which they are parsed. Up to 15 requests can wait; further requests
-are dropped and counted on their link.
+are dropped and counted on their link. A request waits from its parse until
+its response is taken on port 0.
 
 .. list-table:: Status response
    :header-rows: 1
@@ -430,6 +452,8 @@ are dropped and counted on their link.
      - Field
    * - [15:0] + 16k
      - Drop counter of link k (k = 0 to 3): dropped and malformed packets.
+       A packet that a partition drops for a configuration mismatch counts
+       only as a filled pulse.
    * - [79:64] + 16i
      - Tiles completed by partition i (read out whole), i = 0 to 3.
    * - [143:128] + 16i
@@ -440,17 +464,19 @@ are dropped and counted on their link.
    * - [241:240]
      - Link on which the request arrived.
    * - [242]
-     - p16 of that link's configuration.
+     - p16 of that link's configuration when the request was parsed.
    * - [243]
-     - r256 of that link's configuration.
+     - r256 of that link's configuration when the request was parsed.
    * - [245:244]
-     - mode of that link's configuration.
+     - mode of that link's configuration when the request was parsed.
    * - [247:246]
      - Zero.
    * - [255:248]
-     - first tile of that link's configuration.
+     - first tile of that link's configuration when the request was parsed.
 
-Counters are 16 bits, wrap, and are cleared by a core reset only.
+Counters are 16 bits, wrap, and are cleared by a core reset only. They are
+sampled in one cycle between the request's parse and the first offer of its
+response.
 
 Where requests meet
 -------------------
@@ -500,7 +526,8 @@ Test mode
        top's core chains and bits 66 and 67 the top's ingest chains.
    * - ``scan_out``
      - 68
-     - Chain outputs, numbered as ``scan_in``.
+     - Chain outputs, numbered as ``scan_in``. ``scan_out`` is free while
+       ``scan_en`` is low.
 
 Chains are stitched after synthesis. Each stays within one clock domain, with
 at most 1,000 flops. ``scan_en`` also enables every clock gate.
