@@ -57,12 +57,14 @@ set clock_tree [expr {$routed || $::env(GATE_CLOCK_TREE)}]
 if {$clock_tree} { set ::clock_tree_built 1 }
 
 # Constraints
-# Each mode is read with errors stopping the read. Every get_* that matches nothing and every
-# constraint left with an empty list prints a warning, and those warnings are counted as
-# unmatched constraints. Other warnings are findings of their own.
-# Each scene takes its corner's library files. The macros' typical views carry no corner in
-# their names and serve both. Files, not library names, pick the views, because the
+# Each mode is read once a corner, as a timing mode of its own with one scene, so that the
+# port budgets, which start from the registers' mean clock arrival, are worked out at that
+# corner. Each scene takes its corner's library files. The macros' typical views carry no
+# corner in their names and serve both. Files, not library names, pick the views, because the
 # partition's views of both corners share one library name.
+# Errors stop a read. Every get_* that matches nothing and every constraint left with an empty
+# list prints a warning, and those warnings are counted as unmatched constraints. Other
+# warnings are findings of their own.
 set ::sta_continue_on_error 0
 set corner_files [dict create slow {} fast {}]
 foreach library [get_libs *] {
@@ -76,41 +78,44 @@ set modes {}
 set passed_arcs [dict create]
 foreach mode {func shift} {
     set sdc $::env(GATE_SDC_[string toupper $mode])
-    set_mode $mode
-    define_scene ${mode}_slow -mode $mode -liberty [dict get $corner_files slow]
-    define_scene ${mode}_fast -mode $mode -liberty [dict get $corner_files fast]
-    if {[catch { with_output_to_variable text { read_sdc $sdc } } error]} {
-        broken "$mode constraints ($sdc) stop at an error: $error"
-        continue
-    }
-    set unmatched {}
-    set warnings {}
-    foreach line [split $text "\n"] {
-        if {[regexp {not found\.?$|does nothing|there is no } $line]} {
-            lappend unmatched [string trim $line]
-        } elseif {[string match *STA-3793* $line]} {
-            # Tied partition pins are told by the first timing update, which the port budgets
-            # of the constraints start; it is no fault of the constraints.
+    set read 1
+    foreach speed {slow fast} {
+        set_mode ${mode}_$speed
+        define_scene ${mode}_$speed -mode ${mode}_$speed -liberty [dict get $corner_files $speed]
+        if {[catch { with_output_to_variable text { read_sdc $sdc } } error]} {
+            broken "$mode constraints ($sdc) at $speed corner stop at an error: $error"
+            set read 0
             continue
-        } elseif {[regexp {STA-1122\] (\S+ \S+ to [^:[:space:]]+)} $line -> arc]} {
-            # The kit's FF views of some XOR2 and XNOR2 cells give the A to Y arc under other
-            # timing groups than the SS views that the netlist links, so the fast scene passes
-            # those arcs by. No fault of the constraints, but hold through them goes untimed
-            # here, so the report names them.
-            dict set ::passed_arcs $arc 1
-            continue
-        } elseif {[regexp -nocase {^\[?(warning|error)} $line]} {
-            lappend warnings [string trim $line]
+        }
+        if {$clock_tree} { set_propagated_clock [all_clocks] }
+        set unmatched {}
+        set warnings {}
+        foreach line [split $text "\n"] {
+            if {[regexp {not found\.?$|does nothing|there is no } $line]} {
+                lappend unmatched [string trim $line]
+            } elseif {[string match *STA-3793* $line]} {
+                # Tied partition pins are told by the first timing update, which the port
+                # budgets of the constraints start; it is no fault of the constraints.
+                continue
+            } elseif {[regexp {STA-1122\] (\S+ \S+ to [^:[:space:]]+)} $line -> arc]} {
+                # The kit's FF views of some XOR2 and XNOR2 cells give the A to Y arc under
+                # other timing groups than the SS views that the netlist links, so the fast
+                # scene passes those arcs by. No fault of the constraints, but hold through
+                # them goes untimed here, so the report names them.
+                dict set passed_arcs $arc 1
+                continue
+            } elseif {[regexp -nocase {^\[?(warning|error)} $line]} {
+                lappend warnings [string trim $line]
+            }
+        }
+        if {[llength $unmatched]} {
+            finding [mode_key $mode unmatched] "[llength $unmatched] unmatched in $sdc, first: [lindex $unmatched 0]"
+        }
+        if {[llength $warnings]} {
+            finding [mode_key $mode sdc_warning] "[llength $warnings] warnings in $sdc, first: [lindex $warnings 0]"
         }
     }
-    if {[llength $unmatched]} {
-        finding [mode_key $mode unmatched] "[llength $unmatched] unmatched in $sdc, first: [lindex $unmatched 0]"
-    }
-    if {[llength $warnings]} {
-        finding [mode_key $mode sdc_warning] "[llength $warnings] warnings in $sdc, first: [lindex $warnings 0]"
-    }
-    lappend modes $mode
-    if {$clock_tree} { set_propagated_clock [all_clocks] }
+    if {$read} { lappend modes $mode }
 }
 
 # Parasitics
@@ -138,7 +143,7 @@ set setup_checks {
     no_output_delay no_output_delay
 }
 foreach mode $modes {
-    set_mode $mode
+    set_mode ${mode}_slow
     if {[llength [all_clocks]] == 0} { finding [mode_key $mode no_clock] "no clock is defined" }
     foreach {option name} $setup_checks {
         with_output_to_variable text { check_setup -verbose -$option }
@@ -164,7 +169,7 @@ foreach mode $modes {
 # Every path group is judged, the clocks and also max-delay, recovery and gating checks.
 set slack_report {}
 foreach mode $modes {
-    set_mode $mode
+    set_mode ${mode}_slow
     set scene ${mode}_slow
     foreach group [sta::path_group_names] {
         if {$group eq "unconstrained"} continue
@@ -190,8 +195,8 @@ foreach mode $modes {
 # Min paths of every group, at both corners, with the hold uncertainty of the level's SDC.
 set hold_report {}
 foreach mode $modes {
-    set_mode $mode
     foreach speed {slow fast} {
+        set_mode ${mode}_$speed
         set scene ${mode}_$speed
         set corner [dict get {slow SS fast FF} $speed]
         foreach group [sta::path_group_names] {
