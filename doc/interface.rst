@@ -244,8 +244,9 @@ link's drop counter once.
    longer than one beat, or a configuration whose map is not a permutation is
    malformed and dropped whole.
 3. A data packet whose pulse number is not below P of its link's
-   configuration is dropped. No pulse is filled, because the tile has no such
-   pulse.
+   configuration is dropped at its link, whatever its length and tile. No
+   pulse is filled, because the tile has no such pulse, and no partition
+   sees the packet.
 4. A data packet whose length does not match its link's configuration, or
    whose tile comes before the first tile of its link's configuration, is
    dropped and its pulse is filled.

@@ -138,9 +138,10 @@ module ctm_parser #(
     wire       early = before_first & ~first_passed;
     wire       restart_done = (first_offset > 8'd1) & ~first_offset[7];
 
-    wire drop_fill = is_data & (pulse_bad | length_bad | early);
-    wire drop_plain = malformed;
-    wire forward = is_data & ~drop_fill;
+    // A pulse outside the tile is dropped before the length and tile checks, with no fill
+    wire drop_plain = malformed | (is_data & pulse_bad);
+    wire drop_fill = is_data & ~pulse_bad & (length_bad | early);
+    wire forward = is_data & ~pulse_bad & ~drop_fill;
 
     // A packet cut by an ingest reset stops arriving; beats are ignored while it lasts
     wire cut = ~ingest_rst_n;
