@@ -76,8 +76,13 @@ While either reset is asserted in a domain, or has not yet been released in
 both domains, ``ingest*_ready`` is held low and ``out*_valid`` is held low.
 The signal that holds them is a register in each domain, so a handshake
 closes on a clock edge, at both ends in the same cycle, and never completes in
-a cycle in which a reset is partly applied. Once both resets have been
-released, ``ingest*_ready`` rises within 8 ``clk_ingest`` cycles and
+a cycle in which a reset is partly applied. ``ingest*_ready`` is low from
+the first ``clk_ingest`` edge after either pin falls, and ``out*_valid`` from
+the first ``clk_core`` edge, so a transfer may still complete on that edge
+but on none after it. Release passes the synchronizers, so once both pins are
+high no ingest transfer completes on the first four ``clk_ingest`` edges and
+no output transfer on the first three ``clk_core`` edges. Once both resets
+have been released, ``ingest*_ready`` rises within 8 ``clk_ingest`` cycles and
 ``out*_valid`` may rise within 8 ``clk_core`` cycles. A transfer offered in the
 first cycle after release simply waits for ready.
 

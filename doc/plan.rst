@@ -468,12 +468,15 @@ just ending a block on another port. The port's state passes two registers
 late. That matters only in the first two cycles of a block, when no decision is
 taken, because every data block is 32 beats or more and a status response adds
 no polarization. Each output stage is an output register with a skid
-register, so the ``out*`` pins come straight from flops. ``out*_valid`` is a
-flop that holds the core hold of the next cycle, so it falls on the same edge
-as before. Each ingest port has its own copy of the ingest hold register,
-placed beside its ready pin, because one register driving all four ready pins
-from the middle of the west column missed the output budget by 12.6 ps. The
-copies take the same value on the same edge.
+register, so the ``out*`` pins come straight from flops. The ``out*_valid``
+flop is also the core hold register: it takes the hold's input, the two core
+synchronizer outputs ANDed, so valid falls on the first ``clk_core`` edge
+after a reset pin falls. That path, from the synchronizers through one AND
+gate to the four valid flops in the east column, is the one exception to the
+flop-to-flop rule above. Each ingest port has its own copy of the ingest hold
+register, placed beside its ready pin, because one register driving all four
+ready pins from the middle of the west column missed the output budget by
+12.6 ps. The copies take the same value on the same edge.
 
 .. list-table::
    :header-rows: 1
@@ -721,9 +724,13 @@ Resets
 
 Each reset pin is synchronized into both clock domains, asserted
 asynchronously and released synchronously, and then registered. The
-registered signal holds ``ingest*_ready`` and ``out*_valid`` low and enters
-the clock-gate enables, so a handshake closes on a clock edge at both ends in
-the same cycle. A three-stage registered pipeline carries the core reset into
+registered signal enters the clock-gate enables and holds the ports. On the
+ingest side a hold register beside each ready pin holds ``ingest*_ready``
+low. On the core side each output stage's valid flop takes the hold's input
+itself, so ``out*_valid`` falls on the first ``clk_core`` edge after a pin
+falls, just as ready falls on the first ``clk_ingest`` edge. Either way a
+handshake closes on a clock edge at both ends in the same cycle. A
+three-stage registered pipeline carries the core reset into
 each partition's ``rst_n``, which the partition registers once more and uses
 as a synchronous reset. What each reset clears is given in the interface
 specification, section Clocks and resets.

@@ -1,6 +1,6 @@
 // Output port stage: an output register with a skid register behind it, so every out* pin
-// comes straight from a flop. The valid flop already holds the core hold of the next cycle,
-// which keeps valid low by the same edge as a hold register at the port would.
+// comes straight from a flop. The valid flop also serves as the core hold register: it takes
+// the hold's input, so valid falls on the same edge as a hold register at the port would.
 module ctm_out_stage (
     input  wire         clk,
     input  wire         rst_n,

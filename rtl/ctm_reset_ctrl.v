@@ -8,7 +8,7 @@ module ctm_reset_ctrl (
     output reg        core_rst_n,
     output reg        core_ingest_rst_n,
     output reg        core_link_rst_n,
-    output reg        core_hold_n,
+    output wire       core_hold_next_n,
     output wire [3:0] part_rst_n,
 
     output reg        ingest_rst_n,
@@ -51,8 +51,11 @@ module ctm_reset_ctrl (
         core_rst_n <= core_in_core_n;
         core_ingest_rst_n <= ingest_in_core_n;
         core_link_rst_n <= core_in_core_n & ingest_in_core_n;
-        core_hold_n <= core_in_core_n & ingest_in_core_n;
     end
+
+    // The core hold register is the valid flop of each output stage, so the stages take its
+    // input here and valid falls on the first edge after either pin falls.
+    assign core_hold_next_n = core_in_core_n & ingest_in_core_n;
 
     // Partition reset pipelines
     reg [3:0] part_stage1_n;

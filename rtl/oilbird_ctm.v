@@ -67,7 +67,7 @@ module oilbird_ctm (
     wire       core_rst_n;
     wire       core_ingest_rst_n;
     wire       core_link_rst_n;
-    wire       core_hold_n;
+    wire       core_hold_next_n;
     wire       ingest_rst_n;
     wire       ingest_write_rst_n;
     wire [3:0] ingest_hold_n;
@@ -81,7 +81,7 @@ module oilbird_ctm (
         .core_rst_n         (core_rst_n),
         .core_ingest_rst_n  (core_ingest_rst_n),
         .core_link_rst_n    (core_link_rst_n),
-        .core_hold_n        (core_hold_n),
+        .core_hold_next_n   (core_hold_next_n),
         .part_rst_n         (part_rst_n),
         .ingest_rst_n       (ingest_rst_n),
         .ingest_write_rst_n (ingest_write_rst_n),
@@ -694,7 +694,7 @@ module oilbird_ctm (
     ctm_out_stage u_out0 (
         .clk              (out_clk[0]),
         .rst_n            (out_rst_n[0]),
-        .hold_next_n      (core_hold_n),
+        .hold_next_n      (core_hold_next_n),
         .in_valid         (port_valid[0]),
         .in_ready         (port_ready[0]),
         .in_word          (port_word[275:0]),
@@ -722,7 +722,7 @@ module oilbird_ctm (
     ctm_out_stage u_out1 (
         .clk              (out_clk[1]),
         .rst_n            (out_rst_n[1]),
-        .hold_next_n      (core_hold_n),
+        .hold_next_n      (core_hold_next_n),
         .in_valid         (port_valid[1]),
         .in_ready         (port_ready[1]),
         .in_word          (port_word[551:276]),
@@ -750,7 +750,7 @@ module oilbird_ctm (
     ctm_out_stage u_out2 (
         .clk              (out_clk[2]),
         .rst_n            (out_rst_n[2]),
-        .hold_next_n      (core_hold_n),
+        .hold_next_n      (core_hold_next_n),
         .in_valid         (port_valid[2]),
         .in_ready         (port_ready[2]),
         .in_word          (port_word[827:552]),
@@ -778,7 +778,7 @@ module oilbird_ctm (
     ctm_out_stage u_out3 (
         .clk              (out_clk[3]),
         .rst_n            (out_rst_n[3]),
-        .hold_next_n      (core_hold_n),
+        .hold_next_n      (core_hold_next_n),
         .in_valid         (port_valid[3]),
         .in_ready         (port_ready[3]),
         .in_word          (port_word[1103:828]),
