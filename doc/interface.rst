@@ -131,6 +131,16 @@ has read it out of the buffer, and a read counts from the fifth ``clk_ingest``
 edge after the next ``clk_core`` edge, or the sixth when a synchronizer
 settles late.
 
+A packet is cut when its 34th beat comes without ``_last``. From then on it
+waits as its header alone, as if the 34th beat had been its last. Ready is
+high whatever the buffer holds from the second ``clk_ingest`` edge after the
+edge that takes the 34th beat, through the edge after the one that takes the
+packet's ``_last`` beat. On the first edge after the 34th beat, ready still
+follows the bounds above, because the cut is not yet known. For example, when
+the 32nd beat of a 50-beat packet reaches 124 beats waiting, ready is high for
+beats 33 and 34, low on the next edge, and then high until one edge after
+beat 50 has been taken.
+
 The timing budget at these ports is 440 ps outside the block for inputs and
 outputs. Every packet starts with a header beat. Bits of the header that are
 not listed are reserved, must be sent as zero, and are ignored.
@@ -242,9 +252,9 @@ Packet checks
 Checks are applied in this order, and each dropped packet increments its
 link's drop counter once.
 
-1. A packet longer than 34 beats is cut at the ingest side: its beats after
-   the 34th are discarded with ready high through ``_last``, and the packet
-   is treated as having the wrong length.
+1. A packet longer than 34 beats is cut at the ingest side: only its header
+   is kept, the rest is discarded with ready high through ``_last`` (see
+   Ingest links), and the packet is treated as having the wrong length.
 2. A header with an unknown type, a configuration or status request packet
    longer than one beat, or a configuration whose map is not a permutation is
    malformed and dropped whole.

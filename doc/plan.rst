@@ -36,8 +36,8 @@ crossbar gathers block b of all four polarizations for output port b.
      - ``ctm_ingest_fifo`` (x4)
      - 128 beats of 128 bits over two ``fakeregfile_128x64``. A Gray-coded
        count of completed packets and a small two-clock array of packet
-       lengths carry whole packets to the core side. A packet is cut after
-       34 beats.
+       lengths carry whole packets to the core side. A packet is cut at
+       its 34th beat when that beat is not its last.
    * - top
      - ``ctm_parser``, ``ctm_config`` (x4)
      - Header decode, the packet checks, the link's configuration register,

@@ -71,19 +71,21 @@ module ctm_ingest_fifo (
     reg       discard;
     reg [5:0] beat_count;
 
-    reg       at_limit;
+    reg       limit_next;
 
+    // A packet is cut as soon as its 34th beat comes without _last, while that beat is still in
+    // the port register, so ready_q rises for the rest of it on the edge that would have stored
+    // the beat. The 34th beat is not written, because the cut packet keeps only its header.
     wire store = input_valid & ~discard & write_rst_n;
-    wire overlong = store & at_limit;
+    wire overlong = store & limit_next & ~input_last;
     wire write_beat = store & ~overlong;
     wire publish = (write_beat & input_last) | overlong;
     wire packet_end = input_valid & input_last;
 
-    // A core reset cuts the packet in progress, and an overlong packet is cut after its
-    // 34th beat. Either way the rest of it is taken with ready high and dropped.
+    // A core reset also cuts the packet in progress. Either way the rest of the packet is
+    // taken with ready high and dropped.
     wire core_cut = ~write_rst_n & (in_packet | (input_valid & ~input_last));
-    wire overlong_cut = overlong & ~input_last;
-    wire discard_next = (discard | core_cut | overlong_cut) & ~packet_end;
+    wire discard_next = (discard | core_cut | overlong) & ~packet_end;
 
     always @(posedge clk_ingest) begin
         if (!ingest_rst_n) begin
@@ -100,10 +102,10 @@ module ctm_ingest_fifo (
     always @(posedge clk_ingest) begin
         if (!write_rst_n || packet_end) begin
             beat_count <= 6'd0;
-            at_limit <= 1'b0;
+            limit_next <= 1'b0;
         end else if (write_beat) begin
             beat_count <= beat_count + 6'd1;
-            at_limit <= beat_count == MAX_BEATS - 6'd1;
+            limit_next <= beat_count == MAX_BEATS - 6'd2;
         end
     end
 
