@@ -46,6 +46,14 @@ gates' latches, with margin. The release of a reset pin is seen in each
 domain through the same synchronizers, so release may fall anywhere in a
 clock cycle.
 
+At power-up both pins are low and every register holds an unknown value.
+``rst_core_n`` must then be released at least 16 ``clk_ingest`` cycles
+(12.8 ns) before ``rst_ingest_n``, so that power-up ends the way an ingest
+reset alone does and every link starts outside a packet. The block cannot
+tell a power-up from a reset of both pins in mid-traffic, which keeps the
+packet in flight (see below), so a power-up that releases both pins together
+may discard the first packet on a link.
+
 Reset effects:
 
 .. list-table::
@@ -70,7 +78,13 @@ Reset effects:
        resume on every link with a restart configuration packet that names a
        tile after every tile that it had started.
    * - both
-     - As ``rst_core_n``.
+     - As ``rst_core_n``, in either order of assertion, when ``rst_ingest_n``
+       is released before ``rst_core_n`` or at most 6 ``clk_ingest`` cycles
+       (4.8 ns) after it. When ``rst_ingest_n`` is released 9 or more cycles
+       (7.2 ns) after ``rst_core_n``, the links end as after ``rst_ingest_n``
+       alone: the rest of a cut packet must not be sent, and the sender
+       resumes with a configuration packet on every link and then tile 0. A
+       release between the two may end either way.
 
 While either reset is asserted in a domain, or has not yet been released in
 both domains, ``ingest*_ready`` is held low and ``out*_valid`` is held low.

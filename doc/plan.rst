@@ -54,8 +54,9 @@ crossbar gathers block b of all four polarizations for output port b.
        tile, status responses on port 0 between blocks, output registers.
    * - top
      - ``ctm_reset_ctrl``
-     - Reset synchronizers for both domains, the registered holds and the
-       three-stage reset pipeline into the partitions.
+     - Reset synchronizers for both domains, the registered holds, the
+       ingest links' framing reset and the three-stage reset pipeline into
+       the partitions.
    * - partition
      - ``ctm_baq_unpack``
      - Funnel shifter from 128-bit beats to one scale code and LANES code
@@ -756,6 +757,26 @@ ingest cycles (12.8 ns), twice that, so a reset counted on the ingest clock
 clears everything with margin whatever the phase of the two clocks. Release
 may fall anywhere in a cycle, because each domain sees it through its own
 synchronizer.
+
+The ingest FIFOs keep their packet framing (whether a packet is open, and
+whether the rest of it is being discarded) through both resets. A core reset
+must discard the rest of the packet that it cut, and an ingest reset that
+comes with it must not undo that, whichever pin falls or rises first. A
+power-up looks to the flops exactly like both resets in mid-traffic, so the
+framing is cleared only at the end of an ingest reset that finds the core
+reset released for at least 8 ``clk_ingest`` cycles. That is an ingest reset
+alone, or the end of power-up, where the specification has ``rst_core_n``
+released at least 16 cycles before ``rst_ingest_n``. The reset control counts
+the 8 cycles on the core reset's synchronizer in the ingest domain and
+asserts the framing reset for the one cycle after the ingest reset's release,
+so the framing is clear on the edge at which ready rises.
+
+Each synchronizer shows a release after two edges, or three when it settles
+late, so a release gap measured at the pins reaches the count within one
+cycle either way. With a count of 8, the discard is kept when
+``rst_ingest_n`` is released at most 6 cycles (4.8 ns) after ``rst_core_n``,
+and the framing is cleared when it is released 9 or more cycles (7.2 ns)
+after it.
 
 Clock gating and idle power
 ---------------------------

@@ -82,11 +82,14 @@ module ctm_ingest_fifo (
     wire publish = (write_beat & input_last) | overlong;
     wire packet_end = input_valid & input_last;
 
-    // A core reset also cuts the packet in progress. Either way the rest of the packet is
-    // taken with ready high and dropped.
-    wire core_cut = ~write_rst_n & (in_packet | (input_valid & ~input_last));
-    wire discard_next = (discard | core_cut | overlong) & ~packet_end;
+    // A reset of the write side also cuts the packet in progress. Either way the rest of the
+    // packet is taken with ready high and dropped.
+    wire reset_cut = ~write_rst_n & (in_packet | (input_valid & ~input_last));
+    wire discard_next = (discard | reset_cut | overlong) & ~packet_end;
 
+    // The framing is kept through a reset of the write side, so that the reset can still
+    // discard the rest of the packet that it cut. ingest_rst_n clears it at the end of an
+    // ingest reset alone.
     always @(posedge clk_ingest) begin
         if (!ingest_rst_n) begin
             in_packet <= 1'b0;
