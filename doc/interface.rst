@@ -48,6 +48,14 @@ gates' latches, with margin. The release of a reset pin is seen in each
 domain through the same synchronizers, so release may fall anywhere in a
 clock cycle.
 
+At power-up both pins are low and every register holds an unknown value.
+``rst_core_n`` must then be released at least 16 ``clk_ingest`` cycles
+(12.8 ns) before ``rst_ingest_n``, so that power-up ends the way an ingest
+reset alone does and every link starts outside a packet. The block cannot
+tell a power-up from a reset of both pins in mid-traffic, which keeps the
+packet in flight (see below), so a power-up that releases both pins together
+may discard the first packet on a link.
+
 Reset effects:
 
 .. list-table::
@@ -74,14 +82,25 @@ Reset effects:
        must keep the p16, r256 and map that were in force before the reset,
        unless every tile started before the reset has been read out.
    * - both
-     - As ``rst_core_n``.
+     - As ``rst_core_n``, in either order of assertion, when ``rst_ingest_n``
+       is released before ``rst_core_n`` or at most 6 ``clk_ingest`` cycles
+       (4.8 ns) after it. When ``rst_ingest_n`` is released 9 or more cycles
+       (7.2 ns) after ``rst_core_n``, the links end as after ``rst_ingest_n``
+       alone: the rest of a cut packet must not be sent, and the sender
+       resumes with a configuration packet on every link and then tile 0. A
+       release between the two may end either way.
 
 While either reset is asserted in a domain, or has not yet been released in
 both domains, ``ingest*_ready`` is held low and ``out*_valid`` is held low.
 The signal that holds them is a register in each domain, so a handshake
 closes on a clock edge, at both ends in the same cycle, and never completes in
-a cycle in which a reset is partly applied. Once both resets have been
-released, ``ingest*_ready`` rises within 8 ``clk_ingest`` cycles and
+a cycle in which a reset is partly applied. ``ingest*_ready`` is low from
+the first ``clk_ingest`` edge after either pin falls, and ``out*_valid`` from
+the first ``clk_core`` edge, so a transfer may still complete on that edge
+but on none after it. Release passes the synchronizers, so once both pins are
+high no ingest transfer completes on the first four ``clk_ingest`` edges and
+no output transfer on the first three ``clk_core`` edges. Once both resets
+have been released, ``ingest*_ready`` rises within 8 ``clk_ingest`` cycles and
 ``out*_valid`` may rise within 8 ``clk_core`` cycles. A transfer offered in the
 first cycle after release simply waits for ready. After power-up, the holds
 act from the third edge of each clock after a reset pin is first asserted.
@@ -141,6 +160,14 @@ whole there. A fill transfer stands for the header of its dropped packet. With
 beats before ready stays low, not counting the beats that the parser consumes
 or discards (configuration and status request packets, and dropped packets
 apart from the header that a fill transfer stands for).
+
+A packet is cut when its 34th beat comes without ``_last``. From then on it
+waits as its header alone, as if the 34th beat had been its last. Ready is
+high whatever the buffer holds from the edge after the one that takes the
+34th beat, through the edge after the one that takes the packet's ``_last``
+beat. For example, when the 32nd beat of a 50-beat packet reaches 124 beats
+waiting, ready is high for beats 33 to 50, and follows the bounds again from
+the second edge after beat 50 has been taken.
 
 The timing budget at these ports is 440 ps outside the block for inputs and
 outputs. Every packet starts with a header beat. Bits of the header that are
@@ -255,15 +282,16 @@ Packet checks
 Checks are applied in this order, and each dropped packet increments its
 link's drop counter once.
 
-1. A packet longer than 34 beats is cut at the ingest side: its beats after
-   the 34th are discarded with ready high through ``_last``, and the packet
-   is treated as having the wrong length.
+1. A packet longer than 34 beats is cut at the ingest side: only its header
+   is kept, the rest is discarded with ready high through ``_last`` (see
+   Ingest links), and the packet is treated as having the wrong length.
 2. A header with an unknown type, a configuration or status request packet
    longer than one beat, or a configuration whose map is not a permutation is
    malformed and dropped whole.
 3. A data packet whose pulse number is not below P of its link's
-   configuration is dropped. No pulse is filled, because the tile has no such
-   pulse.
+   configuration is dropped at its link, whatever its length and tile. No
+   pulse is filled, because the tile has no such pulse, and no partition
+   sees the packet.
 4. A data packet whose length does not match its link's configuration, or
    whose tile comes before the first tile of its link's configuration, is
    dropped and its pulse is filled.

@@ -36,8 +36,8 @@ crossbar gathers block b of all four polarizations for output port b.
      - ``ctm_ingest_fifo`` (x4)
      - 128 beats of 128 bits over two ``fakeregfile_128x64``. A Gray-coded
        count of completed packets and a small two-clock array of packet
-       lengths carry whole packets to the core side. A packet is cut after
-       34 beats.
+       lengths carry whole packets to the core side. A packet is cut at
+       its 34th beat when that beat is not its last.
    * - top
      - ``ctm_parser``, ``ctm_config`` (x4)
      - Header decode, the packet checks, the link's configuration register,
@@ -54,8 +54,9 @@ crossbar gathers block b of all four polarizations for output port b.
        tile, status responses on port 0 between blocks, output registers.
    * - top
      - ``ctm_reset_ctrl``
-     - Reset synchronizers for both domains, the registered holds and the
-       three-stage reset pipeline into the partitions.
+     - Reset synchronizers for both domains, the registered holds, the
+       ingest links' framing reset and the three-stage reset pipeline into
+       the partitions.
    * - partition
      - ``ctm_baq_unpack``
      - Funnel shifter from 128-bit beats to one scale code and LANES code
@@ -468,12 +469,15 @@ just ending a block on another port. The port's state passes two registers
 late. That matters only in the first two cycles of a block, when no decision is
 taken, because every data block is 32 beats or more and a status response adds
 no polarization. Each output stage is an output register with a skid
-register, so the ``out*`` pins come straight from flops. ``out*_valid`` is a
-flop that holds the core hold of the next cycle, so it falls on the same edge
-as before. Each ingest port has its own copy of the ingest hold register,
-placed beside its ready pin, because one register driving all four ready pins
-from the middle of the west column missed the output budget by 12.6 ps. The
-copies take the same value on the same edge.
+register, so the ``out*`` pins come straight from flops. The ``out*_valid``
+flop is also the core hold register: it takes the hold's input, the two core
+synchronizer outputs ANDed, so valid falls on the first ``clk_core`` edge
+after a reset pin falls. That path, from the synchronizers through one AND
+gate to the four valid flops in the east column, is the one exception to the
+flop-to-flop rule above. Each ingest port has its own copy of the ingest hold
+register, placed beside its ready pin, because one register driving all four
+ready pins from the middle of the west column missed the output budget by
+12.6 ps. The copies take the same value on the same edge.
 
 .. list-table::
    :header-rows: 1
@@ -721,9 +725,13 @@ Resets
 
 Each reset pin is synchronized into both clock domains, asserted
 asynchronously and released synchronously, and then registered. The
-registered signal holds ``ingest*_ready`` and ``out*_valid`` low and enters
-the clock-gate enables, so a handshake closes on a clock edge at both ends in
-the same cycle. A three-stage registered pipeline carries the core reset into
+registered signal enters the clock-gate enables and holds the ports. On the
+ingest side a hold register beside each ready pin holds ``ingest*_ready``
+low. On the core side each output stage's valid flop takes the hold's input
+itself, so ``out*_valid`` falls on the first ``clk_core`` edge after a pin
+falls, just as ready falls on the first ``clk_ingest`` edge. Either way a
+handshake closes on a clock edge at both ends in the same cycle. A
+three-stage registered pipeline carries the core reset into
 each partition's ``rst_n``, which the partition registers once more and uses
 as a synchronous reset. What each reset clears is given in the interface
 specification, section Clocks and resets.
@@ -751,6 +759,26 @@ clears everything with margin for any periods down to 10 ns and any phase of
 the two clocks. Release
 may fall anywhere in a cycle, because each domain sees it through its own
 synchronizer.
+
+The ingest FIFOs keep their packet framing (whether a packet is open, and
+whether the rest of it is being discarded) through both resets. A core reset
+must discard the rest of the packet that it cut, and an ingest reset that
+comes with it must not undo that, whichever pin falls or rises first. A
+power-up looks to the flops exactly like both resets in mid-traffic, so the
+framing is cleared only at the end of an ingest reset that finds the core
+reset released for at least 8 ``clk_ingest`` cycles. That is an ingest reset
+alone, or the end of power-up, where the specification has ``rst_core_n``
+released at least 16 cycles before ``rst_ingest_n``. The reset control counts
+the 8 cycles on the core reset's synchronizer in the ingest domain and
+asserts the framing reset for the one cycle after the ingest reset's release,
+so the framing is clear on the edge at which ready rises.
+
+Each synchronizer shows a release after two edges, or three when it settles
+late, so a release gap measured at the pins reaches the count within one
+cycle either way. With a count of 8, the discard is kept when
+``rst_ingest_n`` is released at most 6 cycles (4.8 ns) after ``rst_core_n``,
+and the framing is cleared when it is released 9 or more cycles (7.2 ns)
+after it.
 
 Clock gating and idle power
 ---------------------------
