@@ -189,8 +189,13 @@ module ctm_ingest_fifo (
     // port register, one at the deciding edge and one at the next. The limits leave room.
     wire space_ok = (used_beats < 8'd124) & (waiting_packets < 6'd30);
 
+    // The beat taken at the port on this edge is known to be a 34th without _last, so the cut
+    // keeps ready high from the next edge, before the beat reaches the port register.
+    wire taken_34th = ingest_valid & ingest_ready & ~ingest_last
+                    & ((store & ~input_last & (beat_count == MAX_BEATS - 6'd2)) | (~input_valid & limit_next & ~discard));
+
     always @(posedge clk_ingest) begin
-        ready_q <= write_rst_n & (discard_next | space_ok);
+        ready_q <= write_rst_n & (discard_next | space_ok | taken_34th);
     end
 
     // Core side packet count
