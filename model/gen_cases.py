@@ -13,20 +13,24 @@ from ctm_model import (Config, Model, FILL, IDENTITY_MAP, MODE_BITS, config_head
 # Record layouts, one hex row each, shared with tb/tb_oilbird_ctm.sv. The first row of a file
 # holds the start row of each link's or port's section.
 #   links.hex    [127:0] beat, [128] last, [143:136] kind, [175:144] argument
-#                row 1: ready percent per port, [33:32] rate measurement, [63:48] idle window,
-#                [95:64] initial reset in ps, [127:96] seed, [159:128] cycle limit
+#                row 1: ready percent per port, [33:32] rate measurement, [47:40] rate floor in
+#                percent, [63:48] idle window, [95:64] initial reset in ps, [127:96] seed,
+#                [159:128] cycle limit
 #   expect.hex   beat: [255:0] data, [263:256] filled, [271:264] filled or data, [279:272] kind
 #                group: [7:0] tile, [15:8] pulses, [31:16] beats a block, [35:32] polarizations
 #                present, [36] filled throughout
 #   status.hex   [255:0] response, [511:256] compare mask, [519:512] kind
-#   actions.hex  [7:0] core reset, ingest reset, hold; [15:8] held ports; [47:16] delay,
+#   actions.hex  [7:0] core reset, ingest reset, hold, delay from a clk_core edge with every
+#                port offering a beat; [15:8] held ports; [47:16] delay,
 #                [79:48] core reset, [111:80] ingest offset, [143:112] ingest reset, all in ps;
 #                [159:144] hold cycles. Row 0 holds the count.
 LINK_BEAT, LINK_IDLE, LINK_BARRIER, LINK_WAIT, LINK_END = 0, 1, 2, 3, 4
 EXPECT_BEAT, EXPECT_GROUP, EXPECT_PHASE, EXPECT_END = 0, 1, 2, 3
 STATUS_RESPONSE, STATUS_END = 0, 4
 ACT_CORE, ACT_INGEST, ACT_HOLD = 1, 2, 4
+ACT_EDGE = 8
 MEASURE_GOAL = 1
+MEASURE_FLOOR = 2
 
 LINK_DIGITS = 44
 EXPECT_DIGITS = 72
@@ -49,6 +53,7 @@ class Run:
         self.idle_window = idle_window
         self.reset_ps = reset_ps
         self.limit_cycles = limit_cycles
+        self.rate_floor = 0
         self.model = Model()
         self.records = [[] for _ in range(4)]
         self.queues = [[] for _ in range(4)]
@@ -176,6 +181,7 @@ class Run:
         knobs |= self.reset_ps << 64
         knobs |= self.seed << 96
         knobs |= self.limit_cycles << 128
+        knobs |= self.rate_floor << 40
         sections = []
         for link in range(4):
             rows = []
@@ -576,8 +582,37 @@ def gated_reset():
     return run
 
 
+def reset_valid_edge():
+    run = Run("reset_valid_edge", 23)
+    small = dict(p16=0, r256=0, mode=0)
+    run.configure(0, **small)
+    run.barrier(ACT_HOLD, hold=0b1111)
+    run.tile(0)
+    run.tile(1)
+    for link in range(4):
+        run.idle(link, 400)
+
+    # Every port offers a beat of tile 0 when the ingest reset falls 300 ps after a clk_core edge
+    run.barrier(ACT_INGEST | ACT_HOLD | ACT_EDGE, hold=0b1111, hold_cycles=200,
+                ingest_ps=RESET_MIN_PS, settled=True)
+    run.configure(2, restart=1, **small)
+    run.tile(2)
+    run.drain()
+
+    # the same with the core reset, tiles 3 and 4 held
+    run.barrier(ACT_HOLD, hold=0b1111)
+    run.tile(3)
+    run.tile(4)
+    for link in range(4):
+        run.idle(link, 400)
+    run.barrier(ACT_CORE | ACT_HOLD | ACT_EDGE, hold=0b1111, hold_cycles=200, core_ps=RESET_MIN_PS)
+    run.configure(0, **small)
+    run.tile(0)
+    return run
+
+
 RUNS = [workload, modes, bypass, reset_core, reset_ingest, reset_min, config_change,
-        port_stall, link_pause, malformed, status, gated_reset]
+        port_stall, link_pause, malformed, status, gated_reset, reset_valid_edge]
 
 
 def main():

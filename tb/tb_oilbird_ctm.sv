@@ -10,11 +10,11 @@ module tb_oilbird_ctm;
   localparam int MAX_ERRORS = 30;
   localparam int STALL_CYCLES = 8000;
   localparam int TAIL_CYCLES = 200;
-  // The reset holds are registers behind each synchronizer's output register, so a port may
-  // still complete a transfer on the first two edges of its clock after a reset pin falls.
-  localparam int HOLD_EDGES = 2;
+  // The synchronizers assert at once and the hold register takes the reset on the next edge of
+  // its clock, so a port may still complete a transfer on that edge but on no later one.
+  localparam int HOLD_EDGES = 1;
   // Release also passes the synchronizer's two stages, so a port stays in the hold on the first
-  // four edges of its clock after both pins are high, and may leave it from the fifth.
+  // three edges of its clock after both pins are high, and may leave it from the fourth.
   localparam int RELEASE_EDGES = HOLD_EDGES + 2;
 
   // record kinds written by model/gen_cases.py
@@ -137,6 +137,8 @@ module tb_oilbird_ctm;
   int blocks_done;
   int core_epoch;
   int ingest_epoch;
+  int edge_core_epoch;
+  int edge_ingest_epoch;
   int core_reset_edges;
   int ingest_reset_edges;
   int core_release_edges;
@@ -244,6 +246,8 @@ module tb_oilbird_ctm;
     blocks_done = 0;
     core_epoch = 0;
     ingest_epoch = 0;
+    edge_core_epoch = 0;
+    edge_ingest_epoch = 0;
     core_reset_edges = 0;
     ingest_reset_edges = 0;
     core_release_edges = 0;
@@ -454,7 +458,11 @@ module tb_oilbird_ctm;
     core_length = action[79:48] / 1000.0;
     ingest_offset = action[111:80] / 1000.0;
     ingest_length = action[143:112] / 1000.0;
+    if (action[3])
+      @(posedge clk_core);
     #(delay);
+    if (action[3])
+      check_ports_offer(number);
     fork
       begin
         if (action[0]) begin
@@ -482,6 +490,14 @@ module tb_oilbird_ctm;
     fork
       check_ready_rise();
     join_none
+  endtask
+
+  // A reset timed against clk_core tests the hold only where a beat waits on the port
+  task automatic check_ports_offer(input int number);
+    for (int k = 0; k < 4; k++)
+      if (out_valid[k] !== 1'b1)
+        report($sformatf("barrier %0d: out%0d_valid is low as the reset falls, so its hold goes unchecked",
+                         number, k));
   endtask
 
   // output ready, changed on the falling edge
@@ -695,10 +711,13 @@ module tb_oilbird_ctm;
           else if (out_valid[k] !== 1'b1 || out_data[k] !== pending_data[k] || tags !== pending_tags[k])
             report($sformatf("out%0d changed while valid and not ready", k));
         end
-        if (!holding) begin
+        // The values seen on an edge were offered before it, so a beat seen on the first edge
+        // after a reset falls belongs to the epoch before the reset. Later in the reset the
+        // record stands, since a valid beat there is already an error.
+        if (!holding && core_reset_edges <= HOLD_EDGES) begin
           pending[k] = out_valid[k] === 1'b1 && out_ready[k] !== 1'b1;
-          pending_core[k] = core_epoch;
-          pending_ingest[k] = ingest_epoch;
+          pending_core[k] = edge_core_epoch;
+          pending_ingest[k] = edge_ingest_epoch;
           pending_data[k] = out_data[k];
           pending_tags[k] = tags;
         end
@@ -718,6 +737,8 @@ module tb_oilbird_ctm;
         end
       end
     end
+    edge_core_epoch = core_epoch;
+    edge_ingest_epoch = ingest_epoch;
   end
 
   // progress and watchdog
