@@ -611,8 +611,37 @@ def reset_valid_edge():
     return run
 
 
+def discard_ready():
+    run = Run("discard_ready", 24)
+    shape = dict(p16=0, r256=0, mode=3)
+    run.configure(0, **shape)
+    # One-beat packets of an unknown type bring each buffer close to 124 beats behind six
+    # pulses that wait for a held port. Links 1 and 3 keep two beats fewer in flight to their
+    # partitions, so they need two more packets. The first round reaches the bound as beat 34
+    # of the long packet is taken, the second as beat 35 is.
+    for number, shorts in ((0, (7, 9, 7, 9)), (3, (6, 8, 6, 8))):
+        run.barrier(ACT_HOLD, hold=0b1111, hold_cycles=2000)
+        run.tile(number)
+        run.tile(number + 1)
+        for link in range(4):
+            for pulse in range(6):
+                run.beats(link, run.pulse(link, link, number + 2, pulse))
+            run.idle(link, 400)
+            for _ in range(shorts[link]):
+                run.beats(link, [0x5])
+            tail = [run.rng.getrandbits(128) & ~0xF for _ in range(49)]
+            run.beats(link, [0x6] + tail)
+            for pulse in range(6, 8):
+                run.beats(link, run.pulse(link, link, number + 2, pulse))
+        run.drain()
+    for link in range(4):
+        run.status(link, quiet=True)
+    return run
+
+
 RUNS = [workload, modes, bypass, reset_core, reset_ingest, reset_min, config_change,
-        port_stall, link_pause, malformed, status, gated_reset, reset_valid_edge]
+        port_stall, link_pause, malformed, status, gated_reset, reset_valid_edge,
+        discard_ready]
 
 
 def main():

@@ -16,6 +16,7 @@ module tb_oilbird_ctm;
   // Release also passes the synchronizer's two stages, so a port stays in the hold on the first
   // three edges of its clock after both pins are high, and may leave it from the fourth.
   localparam int RELEASE_EDGES = HOLD_EDGES + 2;
+  localparam int CUT_BEATS = 34;
 
   // record kinds written by model/gen_cases.py
   localparam int LINK_BEAT = 0;
@@ -531,6 +532,33 @@ module tb_oilbird_ctm;
       for (int k = 0; k < 4; k++)
         if (ingest_ready[k] === 1'b1)
           report($sformatf("ingest%0d_ready high on edge %0d after the resets end", k, ingest_release_edges));
+    end
+  end
+
+  // Ready during the discard of a packet cut after its 34th beat. Beats count from a reset
+  // again, so the rest of a packet that a reset cuts is checked only past 34 more beats.
+  int packet_beats [4];
+  bit discard_reported [4];
+
+  always @(posedge clk_ingest) begin
+    for (int k = 0; k < 4; k++) begin
+      if (!(rst_core_n && rst_ingest_n) || !started) begin
+        packet_beats[k] = 0;
+        discard_reported[k] = 0;
+      end else begin
+        if (!finished && packet_beats[k] >= CUT_BEATS && ingest_ready[k] !== 1'b1 && !discard_reported[k]) begin
+          report($sformatf("ingest%0d_ready low after beat %0d of a packet longer than %0d beats, before its last",
+                           k, packet_beats[k], CUT_BEATS));
+          discard_reported[k] = 1;
+        end
+        if (ingest_valid[k] === 1'b1 && ingest_ready[k] === 1'b1) begin
+          packet_beats[k]++;
+          if (ingest_last[k] === 1'b1) begin
+            packet_beats[k] = 0;
+            discard_reported[k] = 0;
+          end
+        end
+      end
     end
   end
 
