@@ -616,9 +616,10 @@ def discard_ready():
     shape = dict(p16=0, r256=0, mode=3)
     run.configure(0, **shape)
     # One-beat packets of an unknown type bring each buffer close to 124 beats behind six
-    # pulses that wait for a held port. Links 1 and 3 keep two beats fewer in flight to their
-    # partitions, so they need two more packets. The first round reaches the bound as beat 34
-    # of the long packet is taken, the second as beat 35 is.
+    # pulses that wait for a held port. On links 1 and 3 two more beats have left the buffer
+    # on their way to the partition, so those links take two more packets. The first round
+    # reaches the bound as beat 32 of the long packet is taken, so that ready falls after beat
+    # 34, and the second as beat 33 is.
     for number, shorts in ((0, (7, 9, 7, 9)), (3, (6, 8, 6, 8))):
         run.barrier(ACT_HOLD, hold=0b1111, hold_cycles=2000)
         run.tile(number)
