@@ -640,9 +640,50 @@ def discard_ready():
     return run
 
 
+def reset_both_discard():
+    run = Run("reset_both_discard", 25)
+    wide = dict(p16=0, r256=1, mode=3)
+    longer = RESET_MIN_PS + 2000
+    # (ingest offset, core length, ingest length): together with core or ingest released
+    # first, then core first with ingest joining 3 ns later and either released first
+    orders = [(0, RESET_MIN_PS, longer), (0, longer, RESET_MIN_PS), (3000, RESET_MIN_PS, RESET_MIN_PS),
+              (3000, longer + 3000, RESET_MIN_PS), (0, longer, RESET_MIN_PS)]
+    run.configure(0, **wide)
+    for event, (offset, core_ps, ingest_ps) in enumerate(orders):
+        for link in range(4):
+            run.status(link)
+        # tile 0 is read out first, so that no port offers a beat when the resets fall
+        run.tile(0)
+        run.drain()
+        # Both resets cut pulse 3 of tile 1 after its 15th beat. Beat 16 reads as a header of
+        # an unknown type, and in the last event as a data header of tile 0.
+        cut = []
+        for link in range(4):
+            for pulse in range(3):
+                run.beats(link, run.pulse(link, link, 1, pulse))
+            packet = run.pulse(link, link, 1, 3)
+            if event == len(orders) - 1:
+                packet[15] = data_header(link, 0, link)
+            else:
+                packet[15] = packet[15] & ~0xF | 0x9
+            run.cut(link, packet, 15)
+            cut.append(packet)
+        run.barrier(ACT_CORE | ACT_INGEST, core_ps=core_ps, ingest_offset_ps=offset,
+                    ingest_ps=ingest_ps)
+        for link in range(4):
+            run.rest(link, cut[link], 15)
+        run.configure(0, **wide)
+    for link in range(4):
+        run.status(link)
+    run.tile(0)
+    run.drain()
+    run.status(0, quiet=True)
+    return run
+
+
 RUNS = [workload, modes, bypass, reset_core, reset_ingest, reset_min, config_change,
         port_stall, link_pause, malformed, status, gated_reset, reset_valid_edge,
-        discard_ready]
+        discard_ready, reset_both_discard]
 
 
 def main():
