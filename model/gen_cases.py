@@ -681,9 +681,23 @@ def reset_both_discard():
     return run
 
 
+def bypass_rate():
+    run = Run("bypass_rate", 26, measure=MEASURE_FLOOR)
+    # the link bound of 79% for R = 128, less 2% for the tile handoffs
+    run.rate_floor = 77
+    # The window runs from the first beat out to the last, so it misses the first tile's
+    # writing and holds the last tile's reading, and reads up to 1% high over 28 tiles. A
+    # change of geometry leaves the ports idle while the first larger tile is written, so the
+    # run keeps one.
+    run.configure(0, p16=0, r256=0, mode=3)
+    for number in range(28):
+        run.tile(number)
+    return run
+
+
 RUNS = [workload, modes, bypass, reset_core, reset_ingest, reset_min, config_change,
         port_stall, link_pause, malformed, status, gated_reset, reset_valid_edge,
-        discard_ready, reset_both_discard]
+        discard_ready, reset_both_discard, bypass_rate]
 
 
 def main():

@@ -17,6 +17,7 @@ module tb_oilbird_ctm;
   // three edges of its clock after both pins are high, and may leave it from the fourth.
   localparam int RELEASE_EDGES = HOLD_EDGES + 2;
   localparam int CUT_BEATS = 34;
+  localparam int MEASURE_FLOOR = 2;
 
   // record kinds written by model/gen_cases.py
   localparam int LINK_BEAT = 0;
@@ -117,6 +118,7 @@ module tb_oilbird_ctm;
   real core_low_ns;
   int ready_percent [4];
   int measure;
+  int rate_floor;
   int idle_window;
   int reset_ps;
   int limit_cycles;
@@ -305,6 +307,7 @@ module tb_oilbird_ctm;
     for (int k = 0; k < 4; k++)
       ready_percent[k] = knobs[8*k +: 8];
     measure = int'(knobs[33:32]);
+    rate_floor = int'(knobs[47:40]);
     idle_window = knobs[63:48];
     reset_ps = knobs[95:64];
     seed = knobs[127:96];
@@ -825,7 +828,25 @@ module tb_oilbird_ctm;
       if (rate < 99.0)
         report($sformatf("sustained rate %0.2f%% is below 99%%", rate));
     end
+    if (measure == MEASURE_FLOOR)
+      check_rate_floor();
     end_run();
   end
+
+  // rate over the same window as the sustained rate, against the run's own floor
+  task automatic check_rate_floor();
+    real rate;
+    if (load_start_cycle < 0 || load_end_cycle < load_start_cycle) begin
+      report("no data beat was taken, so the rate cannot be measured");
+      return;
+    end
+    rate = 100.0 * data_beats / (4.0 * (load_end_cycle - load_start_cycle + 1));
+    for (int g = 0; g < groups_taken[0] && g < 256; g++)
+      $display("%s: tile %0d read out on every port by cycle %0d", test_name, g, group_cycle[g]);
+    $display("%s: %0d data beats from cycle %0d to %0d, %0.2f%% of the full rate", test_name,
+             data_beats, load_start_cycle, load_end_cycle, rate);
+    if (rate < rate_floor)
+      report($sformatf("rate %0.2f%% is below %0d%%", rate, rate_floor));
+  endtask
 
 endmodule
