@@ -75,7 +75,11 @@
       "+test=link_pause",
       "+test=malformed",
       "+test=status",
-      "+test=gated_reset"
+      "+test=gated_reset",
+      "+test=reset_valid_edge",
+      "+test=discard_ready",
+      "+test=reset_both_discard",
+      "+test=bypass_rate"
     ]
   },
   "spec": "doc/interface.rst",
