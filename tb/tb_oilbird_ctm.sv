@@ -529,7 +529,8 @@ module tb_oilbird_ctm;
     if (started && !finished && ingest_reset_edges > HOLD_EDGES) begin
       for (int k = 0; k < 4; k++)
         if (ingest_ready[k] !== 1'b0)
-          report($sformatf("ingest%0d_ready high %0d cycles into a reset", k, ingest_reset_edges));
+          report($sformatf("ingest%0d_ready high after clk_ingest edge %0d since a reset pin fell, while the hold keeps it low from edge %0d",
+                           k, ingest_reset_edges - 1, HOLD_EDGES));
     end
     if (started && !finished && ingest_release_edges >= 1 && ingest_release_edges <= RELEASE_EDGES) begin
       for (int k = 0; k < 4; k++)
@@ -731,7 +732,8 @@ module tb_oilbird_ctm;
         if ($isunknown(out_valid[k]) && rst_core_n && rst_ingest_n)
           report($sformatf("out%0d_valid unknown", k));
         if (core_reset_edges > HOLD_EDGES && out_valid[k] === 1'b1)
-          report($sformatf("out%0d_valid high %0d cycles into a reset", k, core_reset_edges));
+          report($sformatf("out%0d_valid high after clk_core edge %0d since a reset pin fell, while the hold keeps it low from edge %0d",
+                           k, core_reset_edges - 1, HOLD_EDGES));
         if (core_release_edges >= 1 && core_release_edges <= RELEASE_EDGES && out_valid[k] === 1'b1)
           report($sformatf("out%0d_valid high on edge %0d after the resets end", k, core_release_edges));
         // a beat held back by an ingest reset must come back unchanged, and a core reset drops it
