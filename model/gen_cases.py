@@ -13,20 +13,24 @@ from ctm_model import (Config, Model, FILL, IDENTITY_MAP, MODE_BITS, config_head
 # Record layouts, one hex row each, shared with tb/tb_oilbird_ctm.sv. The first row of a file
 # holds the start row of each link's or port's section.
 #   links.hex    [127:0] beat, [128] last, [143:136] kind, [175:144] argument
-#                row 1: ready percent per port, [33:32] rate measurement, [63:48] idle window,
-#                [95:64] initial reset in ps, [127:96] seed, [159:128] cycle limit
+#                row 1: ready percent per port, [33:32] rate measurement, [47:40] rate floor in
+#                percent, [63:48] idle window, [95:64] initial reset in ps, [127:96] seed,
+#                [159:128] cycle limit
 #   expect.hex   beat: [255:0] data, [263:256] filled, [271:264] filled or data, [279:272] kind
 #                group: [7:0] tile, [15:8] pulses, [31:16] beats a block, [35:32] polarizations
 #                present, [36] filled throughout
 #   status.hex   [255:0] response, [511:256] compare mask, [519:512] kind
-#   actions.hex  [7:0] core reset, ingest reset, hold; [15:8] held ports; [47:16] delay,
+#   actions.hex  [7:0] core reset, ingest reset, hold, delay from a clk_core edge with every
+#                port offering a beat; [15:8] held ports; [47:16] delay,
 #                [79:48] core reset, [111:80] ingest offset, [143:112] ingest reset, all in ps;
 #                [159:144] hold cycles. Row 0 holds the count.
 LINK_BEAT, LINK_IDLE, LINK_BARRIER, LINK_WAIT, LINK_END = 0, 1, 2, 3, 4
 EXPECT_BEAT, EXPECT_GROUP, EXPECT_PHASE, EXPECT_END = 0, 1, 2, 3
 STATUS_RESPONSE, STATUS_END = 0, 4
 ACT_CORE, ACT_INGEST, ACT_HOLD = 1, 2, 4
+ACT_EDGE = 8
 MEASURE_GOAL = 1
+MEASURE_FLOOR = 2
 
 LINK_DIGITS = 44
 EXPECT_DIGITS = 72
@@ -49,6 +53,7 @@ class Run:
         self.idle_window = idle_window
         self.reset_ps = reset_ps
         self.limit_cycles = limit_cycles
+        self.rate_floor = 0
         self.model = Model()
         self.records = [[] for _ in range(4)]
         self.queues = [[] for _ in range(4)]
@@ -176,6 +181,7 @@ class Run:
         knobs |= self.reset_ps << 64
         knobs |= self.seed << 96
         knobs |= self.limit_cycles << 128
+        knobs |= self.rate_floor << 40
         sections = []
         for link in range(4):
             rows = []
@@ -576,8 +582,122 @@ def gated_reset():
     return run
 
 
+def reset_valid_edge():
+    run = Run("reset_valid_edge", 23)
+    small = dict(p16=0, r256=0, mode=0)
+    run.configure(0, **small)
+    run.barrier(ACT_HOLD, hold=0b1111)
+    run.tile(0)
+    run.tile(1)
+    for link in range(4):
+        run.idle(link, 400)
+
+    # Every port offers a beat of tile 0 when the ingest reset falls 300 ps after a clk_core edge
+    run.barrier(ACT_INGEST | ACT_HOLD | ACT_EDGE, hold=0b1111, hold_cycles=200,
+                ingest_ps=RESET_MIN_PS, settled=True)
+    run.configure(2, restart=1, **small)
+    run.tile(2)
+    run.drain()
+
+    # the same with the core reset, tiles 3 and 4 held
+    run.barrier(ACT_HOLD, hold=0b1111)
+    run.tile(3)
+    run.tile(4)
+    for link in range(4):
+        run.idle(link, 400)
+    run.barrier(ACT_CORE | ACT_HOLD | ACT_EDGE, hold=0b1111, hold_cycles=200, core_ps=RESET_MIN_PS)
+    run.configure(0, **small)
+    run.tile(0)
+    return run
+
+
+def discard_ready():
+    run = Run("discard_ready", 24)
+    shape = dict(p16=0, r256=0, mode=3)
+    run.configure(0, **shape)
+    # One-beat packets of an unknown type bring each buffer close to 124 beats behind six
+    # pulses that wait for a held port. On links 1 and 3 two more beats have left the buffer
+    # on their way to the partition, so those links take two more packets. The first round
+    # reaches the bound as beat 32 of the long packet is taken, so that ready falls after beat
+    # 34, and the second as beat 33 is.
+    for number, shorts in ((0, (7, 9, 7, 9)), (3, (6, 8, 6, 8))):
+        run.barrier(ACT_HOLD, hold=0b1111, hold_cycles=2000)
+        run.tile(number)
+        run.tile(number + 1)
+        for link in range(4):
+            for pulse in range(6):
+                run.beats(link, run.pulse(link, link, number + 2, pulse))
+            run.idle(link, 400)
+            for _ in range(shorts[link]):
+                run.beats(link, [0x5])
+            tail = [run.rng.getrandbits(128) & ~0xF for _ in range(49)]
+            run.beats(link, [0x6] + tail)
+            for pulse in range(6, 8):
+                run.beats(link, run.pulse(link, link, number + 2, pulse))
+        run.drain()
+    for link in range(4):
+        run.status(link, quiet=True)
+    return run
+
+
+def reset_both_discard():
+    run = Run("reset_both_discard", 25)
+    wide = dict(p16=0, r256=1, mode=3)
+    longer = RESET_MIN_PS + 2000
+    # (ingest offset, core length, ingest length): together with core or ingest released
+    # first, then core first with ingest joining 3 ns later and either released first
+    orders = [(0, RESET_MIN_PS, longer), (0, longer, RESET_MIN_PS), (3000, RESET_MIN_PS, RESET_MIN_PS),
+              (3000, longer + 3000, RESET_MIN_PS), (0, longer, RESET_MIN_PS)]
+    run.configure(0, **wide)
+    for event, (offset, core_ps, ingest_ps) in enumerate(orders):
+        for link in range(4):
+            run.status(link)
+        # tile 0 is read out first, so that no port offers a beat when the resets fall
+        run.tile(0)
+        run.drain()
+        # Both resets cut pulse 3 of tile 1 after its 15th beat. Beat 16 reads as a header of
+        # an unknown type, and in the last event as a data header of tile 0.
+        cut = []
+        for link in range(4):
+            for pulse in range(3):
+                run.beats(link, run.pulse(link, link, 1, pulse))
+            packet = run.pulse(link, link, 1, 3)
+            if event == len(orders) - 1:
+                packet[15] = data_header(link, 0, link)
+            else:
+                packet[15] = packet[15] & ~0xF | 0x9
+            run.cut(link, packet, 15)
+            cut.append(packet)
+        run.barrier(ACT_CORE | ACT_INGEST, core_ps=core_ps, ingest_offset_ps=offset,
+                    ingest_ps=ingest_ps)
+        for link in range(4):
+            run.rest(link, cut[link], 15)
+        run.configure(0, **wide)
+    for link in range(4):
+        run.status(link)
+    run.tile(0)
+    run.drain()
+    run.status(0, quiet=True)
+    return run
+
+
+def bypass_rate():
+    run = Run("bypass_rate", 26, measure=MEASURE_FLOOR)
+    # the link bound of 79% for R = 128, less 2% for the tile handoffs
+    run.rate_floor = 77
+    # The window runs from the first beat out to the last, so it misses the first tile's
+    # writing and holds the last tile's reading, and reads up to 1% high over 28 tiles. A
+    # change of geometry leaves the ports idle while the first larger tile is written, so the
+    # run keeps one.
+    run.configure(0, p16=0, r256=0, mode=3)
+    for number in range(28):
+        run.tile(number)
+    return run
+
+
 RUNS = [workload, modes, bypass, reset_core, reset_ingest, reset_min, config_change,
-        port_stall, link_pause, malformed, status, gated_reset]
+        port_stall, link_pause, malformed, status, gated_reset, reset_valid_edge,
+        discard_ready, reset_both_discard, bypass_rate]
 
 
 def main():
