@@ -239,8 +239,6 @@ class Partition:
     def offer(self, packet):
         # returns False while the packet must wait at its link
         cfg = packet.cfg
-        if cfg.restart and before(self.base, cfg.first):
-            self._close_before(cfg.first, cfg, packet.pol)
         distance = (packet.tile - self.base) & 0xFF
         if distance >= 128:
             self.stale = (self.stale + 1) & 0xFFFF
@@ -324,6 +322,8 @@ class Model:
                 return self._drop(link)
             self.configs[link] = new
             self.first_passed[link] = False
+            if new.restart:
+                self._restart(new)
             return None
         if kind == TYPE_STATUS:
             self.responses[link].append(self.status(link, quiet))
@@ -344,6 +344,15 @@ class Model:
             return cfg.partition(pol), Forward(tile, pulse, pol, cfg, None, certain)
         words = decode_pulse(cfg.mode, beats[1:], cfg.samples)
         return cfg.partition(pol), Forward(tile, pulse, pol, cfg, words, certain)
+
+    def _restart(self, cfg):
+        # The restart configuration itself closes the tiles before its first tile, with no
+        # data packet needed. A partition that never saw a packet of a closed tile gives it
+        # the polarization that the configuration's map sends to that partition.
+        for pol in range(4):
+            part = self.partitions[cfg.partition(pol)]
+            if before(part.base, cfg.first):
+                part._close_before(cfg.first, cfg, pol)
 
     def _drop(self, link):
         self.drops[link] = (self.drops[link] + 1) & 0xFFFF
