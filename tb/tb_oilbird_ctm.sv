@@ -458,7 +458,6 @@ module tb_oilbird_ctm;
     fork
       begin
         if (action[0]) begin
-          core_epoch++;
           step_off_edges();
           rst_core_n = 1'b0;
           #(core_length);
@@ -470,7 +469,6 @@ module tb_oilbird_ctm;
       begin
         if (action[1]) begin
           #(ingest_offset);
-          ingest_epoch++;
           step_off_edges();
           rst_ingest_n = 1'b0;
           #(ingest_length);
@@ -697,8 +695,12 @@ module tb_oilbird_ctm;
         end
         if (!holding) begin
           pending[k] = out_valid[k] === 1'b1 && out_ready[k] !== 1'b1;
-          pending_core[k] = core_epoch;
-          pending_ingest[k] = ingest_epoch;
+          // While a pin is low the beat keeps the epoch from before its fall, because the hold
+          // reaches the port only on the first or second edge after it
+          if (rst_core_n === 1'b1)
+            pending_core[k] = core_epoch;
+          if (rst_ingest_n === 1'b1)
+            pending_ingest[k] = ingest_epoch;
           pending_data[k] = out_data[k];
           pending_tags[k] = tags;
         end
@@ -719,6 +721,13 @@ module tb_oilbird_ctm;
       end
     end
   end
+
+  // reset epochs, counted at the pins
+  always @(negedge rst_core_n)
+    core_epoch++;
+
+  always @(negedge rst_ingest_n)
+    ingest_epoch++;
 
   // progress and watchdog
   always @(posedge clk_ingest) begin
