@@ -75,7 +75,8 @@
       "+test=link_pause",
       "+test=malformed",
       "+test=status",
-      "+test=gated_reset"
+      "+test=gated_reset",
+      "+test=pulse_range"
     ]
   },
   "spec": "doc/interface.rst",

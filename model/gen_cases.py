@@ -576,8 +576,37 @@ def gated_reset():
     return run
 
 
+def pulse_range():
+    run = Run("pulse_range", 23)
+    small = dict(p16=0, r256=0, mode=1)
+    run.configure(0, **small)
+    run.tile(0)
+    run.drain()
+    run.status(3, quiet=True)
+
+    # Link 3 sends pulses 8 to 15 of tile 0 after the tile has been read out. A pulse outside
+    # the tile is a plain drop at the parser whatever the length, so only link 3's drop
+    # counter moves. The idle gap lets a wrongly sent fill reach its stale counter first.
+    for length, pulse, pol in ((1, 8, 0), (8, 9, 1), (20, 12, 2), (34, 15, 0), (40, 11, 1)):
+        packet = run.pulse(3, pol, 0, pulse)[:length]
+        packet += [run.rng.getrandbits(128) for _ in range(length - len(packet))]
+        run.beats(3, packet)
+        run.idle(3, 200)
+        run.status(3, quiet=True)
+    run.barrier()
+
+    # the same into tile 1 while partition 3 has it open
+    run.tile(1, pols=[3], pulses=range(4))
+    run.beats(3, run.pulse(3, 3, 1, 13))
+    run.tile(1, pols=[3], pulses=range(4, 8))
+    run.tile(1, pols=[0, 1, 2])
+    run.drain()
+    run.status(3, quiet=True)
+    return run
+
+
 RUNS = [workload, modes, bypass, reset_core, reset_ingest, reset_min, config_change,
-        port_stall, link_pause, malformed, status, gated_reset]
+        port_stall, link_pause, malformed, status, gated_reset, pulse_range]
 
 
 def main():
