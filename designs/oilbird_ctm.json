@@ -76,7 +76,8 @@
       "+test=malformed",
       "+test=status",
       "+test=gated_reset",
-      "+test=pulse_range"
+      "+test=pulse_range",
+      "+test=restart_idle"
     ]
   },
   "spec": "doc/interface.rst",

@@ -605,8 +605,33 @@ def pulse_range():
     return run
 
 
+def restart_idle():
+    run = Run("restart_idle", 24)
+    small = dict(p16=0, r256=0, mode=0)
+    run.configure(0, **small)
+    run.tile(0)
+    run.drain()
+
+    # Tile 1 stops after pulse 3 on every link, and the links go quiet so that every packet
+    # is written before the reset
+    run.tile(1, pulses=range(4))
+    for link in range(4):
+        run.idle(link, 1500)
+    run.barrier(ACT_INGEST, ingest_ps=RESET_MIN_PS, settled=True)
+
+    # The restart configuration alone must close tile 1, so the links wait for it before
+    # they send tile 2
+    run.configure(2, restart=1, **small)
+    run.drain()
+    run.status(0, quiet=True)
+    run.tile(2)
+    run.drain()
+    run.status(0, quiet=True)
+    return run
+
+
 RUNS = [workload, modes, bypass, reset_core, reset_ingest, reset_min, config_change,
-        port_stall, link_pause, malformed, status, gated_reset, pulse_range]
+        port_stall, link_pause, malformed, status, gated_reset, pulse_range, restart_idle]
 
 
 def main():
