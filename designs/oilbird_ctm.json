@@ -77,7 +77,8 @@
       "+test=status",
       "+test=gated_reset",
       "+test=pulse_range",
-      "+test=restart_idle"
+      "+test=restart_idle",
+      "+test=restart_ahead"
     ]
   },
   "spec": "doc/interface.rst",

@@ -630,8 +630,56 @@ def restart_idle():
     return run
 
 
+def restart_ahead():
+    run = Run("restart_ahead", 25)
+    small = dict(p16=0, r256=0, mode=0)
+    run.configure(0, **small)
+    run.tile(0)
+    run.tile(1)
+    run.drain()
+    for link in range(4):
+        run.idle(link, 300)
+    run.barrier(ACT_INGEST, ingest_ps=RESET_MIN_PS, settled=True)
+
+    # The restart names tile 5 with the block idle, so tiles 2 to 4 close unstarted. Link 0
+    # carries tile 5 of polarizations 0 and 1.
+    run.configure(5, restart=1, **small)
+    run.tile(5, link_of={0: 0, 1: 0, 2: 2, 3: 3})
+    run.drain()
+
+    # Bypass from tile 6. With every port held, each partition holds tiles 7 and 8.
+    wide = dict(p16=0, r256=1, mode=3)
+    run.configure(6, **wide)
+    run.tile(6)
+    run.drain()
+    run.barrier(ACT_HOLD, hold=0b1111)
+    run.tile(7)
+    run.tile(8)
+
+    # Pulses 0 to 3 of tile 9 for partition 1 wait on links 0, 2 and 3, with link 0 first at
+    # the partition. The reset cuts or loses each of them unless it was written already, so
+    # each is data or filled, and the fill count is left out of the status check.
+    for link in (2, 3):
+        run.idle(link, 300)
+    for pulse, link in enumerate((0, 2, 3, 0)):
+        run.beats(link, run.pulse(link, 1, 9, pulse), certain=False)
+    for link in range(4):
+        run.idle(link, 1500)
+
+    # The restart names tile 12, and the ports are released about 300 cycles after it
+    run.barrier(ACT_INGEST | ACT_HOLD, hold=0b1111, hold_cycles=340, ingest_ps=RESET_MIN_PS,
+                settled=True)
+    run.model.fills_known = [False] * 4
+    run.configure(12, restart=1, **wide)
+    run.tile(12)
+    run.drain()
+    run.status(1, quiet=True)
+    return run
+
+
 RUNS = [workload, modes, bypass, reset_core, reset_ingest, reset_min, config_change,
-        port_stall, link_pause, malformed, status, gated_reset, pulse_range, restart_idle]
+        port_stall, link_pause, malformed, status, gated_reset, pulse_range, restart_idle,
+        restart_ahead]
 
 
 def main():
