@@ -79,7 +79,10 @@
       "+test=reset_valid_edge",
       "+test=discard_ready",
       "+test=reset_both_discard",
-      "+test=bypass_rate"
+      "+test=bypass_rate",
+      "+test=pulse_range",
+      "+test=restart_idle",
+      "+test=restart_ahead"
     ]
   },
   "spec": "doc/interface.rst",

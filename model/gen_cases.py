@@ -695,9 +695,111 @@ def bypass_rate():
     return run
 
 
+def pulse_range():
+    run = Run("pulse_range", 23)
+    small = dict(p16=0, r256=0, mode=1)
+    run.configure(0, **small)
+    run.tile(0)
+    run.drain()
+    run.status(3, quiet=True)
+
+    # Link 3 sends pulses 8 to 15 of tile 0 after the tile has been read out. A pulse outside
+    # the tile is a plain drop at the parser whatever the length, so only link 3's drop
+    # counter moves. The idle gap lets a wrongly sent fill reach its stale counter first.
+    for length, pulse, pol in ((1, 8, 0), (8, 9, 1), (20, 12, 2), (34, 15, 0), (40, 11, 1)):
+        packet = run.pulse(3, pol, 0, pulse)[:length]
+        packet += [run.rng.getrandbits(128) for _ in range(length - len(packet))]
+        run.beats(3, packet)
+        run.idle(3, 200)
+        run.status(3, quiet=True)
+    run.barrier()
+
+    # the same into tile 1 while partition 3 has it open
+    run.tile(1, pols=[3], pulses=range(4))
+    run.beats(3, run.pulse(3, 3, 1, 13))
+    run.tile(1, pols=[3], pulses=range(4, 8))
+    run.tile(1, pols=[0, 1, 2])
+    run.drain()
+    run.status(3, quiet=True)
+    return run
+
+
+def restart_idle():
+    run = Run("restart_idle", 24)
+    small = dict(p16=0, r256=0, mode=0)
+    run.configure(0, **small)
+    run.tile(0)
+    run.drain()
+
+    # Tile 1 stops after pulse 3 on every link, and the links go quiet so that every packet
+    # is written before the reset
+    run.tile(1, pulses=range(4))
+    for link in range(4):
+        run.idle(link, 1500)
+    run.barrier(ACT_INGEST, ingest_ps=RESET_MIN_PS, settled=True)
+
+    # The restart configuration alone must close tile 1, so the links wait for it before
+    # they send tile 2
+    run.configure(2, restart=1, **small)
+    run.drain()
+    run.status(0, quiet=True)
+    run.tile(2)
+    run.drain()
+    run.status(0, quiet=True)
+    return run
+
+
+def restart_ahead():
+    run = Run("restart_ahead", 25)
+    small = dict(p16=0, r256=0, mode=0)
+    run.configure(0, **small)
+    run.tile(0)
+    run.tile(1)
+    run.drain()
+    for link in range(4):
+        run.idle(link, 300)
+    run.barrier(ACT_INGEST, ingest_ps=RESET_MIN_PS, settled=True)
+
+    # The restart names tile 5 with the block idle, so tiles 2 to 4 close unstarted. Link 0
+    # carries tile 5 of polarizations 0 and 1.
+    run.configure(5, restart=1, **small)
+    run.tile(5, link_of={0: 0, 1: 0, 2: 2, 3: 3})
+    run.drain()
+
+    # Bypass from tile 6. With every port held, each partition holds tiles 7 and 8.
+    wide = dict(p16=0, r256=1, mode=3)
+    run.configure(6, **wide)
+    run.tile(6)
+    run.drain()
+    run.barrier(ACT_HOLD, hold=0b1111)
+    run.tile(7)
+    run.tile(8)
+
+    # Pulses 0 to 3 of tile 9 for partition 1 wait on links 0, 2 and 3, with link 0 first at
+    # the partition. The reset cuts or loses each of them unless it was written already, so
+    # each is data or filled, and the fill count is left out of the status check.
+    for link in (2, 3):
+        run.idle(link, 300)
+    for pulse, link in enumerate((0, 2, 3, 0)):
+        run.beats(link, run.pulse(link, 1, 9, pulse), certain=False)
+    for link in range(4):
+        run.idle(link, 1500)
+
+    # The restart names tile 12, and the ports are released about 300 cycles after it
+    run.barrier(ACT_INGEST | ACT_HOLD, hold=0b1111, hold_cycles=340, ingest_ps=RESET_MIN_PS,
+                settled=True)
+    run.model.fills_known = [False] * 4
+    run.configure(12, restart=1, **wide)
+    run.tile(12)
+    run.drain()
+    run.status(1, quiet=True)
+    return run
+
+
 RUNS = [workload, modes, bypass, reset_core, reset_ingest, reset_min, config_change,
         port_stall, link_pause, malformed, status, gated_reset, reset_valid_edge,
-        discard_ready, reset_both_discard, bypass_rate]
+        discard_ready, reset_both_discard, bypass_rate, pulse_range, restart_idle,
+        restart_ahead]
 
 
 def main():

@@ -470,7 +470,6 @@ module tb_oilbird_ctm;
     fork
       begin
         if (action[0]) begin
-          core_epoch++;
           step_off_edges();
           rst_core_n = 1'b0;
           #(core_length);
@@ -482,7 +481,6 @@ module tb_oilbird_ctm;
       begin
         if (action[1]) begin
           #(ingest_offset);
-          ingest_epoch++;
           step_off_edges();
           rst_ingest_n = 1'b0;
           #(ingest_length);
@@ -744,9 +742,9 @@ module tb_oilbird_ctm;
           else if (out_valid[k] !== 1'b1 || out_data[k] !== pending_data[k] || tags !== pending_tags[k])
             report($sformatf("out%0d changed while valid and not ready", k));
         end
-        // The values seen on an edge were offered before it, so a beat seen on the first edge
-        // after a reset falls belongs to the epoch before the reset. Later in the reset the
-        // record stands, since a valid beat there is already an error.
+        // A beat seen on an edge was offered before it, so it takes the epochs in force at the
+        // edge before, and a reset pin that fell in between counts after it. Past the hold edge
+        // the record stands, since a valid beat there is already an error.
         if (!holding && core_reset_edges <= HOLD_EDGES) begin
           pending[k] = out_valid[k] === 1'b1 && out_ready[k] !== 1'b1;
           pending_core[k] = edge_core_epoch;
@@ -773,6 +771,13 @@ module tb_oilbird_ctm;
     edge_core_epoch = core_epoch;
     edge_ingest_epoch = ingest_epoch;
   end
+
+  // reset epochs, counted at the pins
+  always @(negedge rst_core_n)
+    core_epoch++;
+
+  always @(negedge rst_ingest_n)
+    ingest_epoch++;
 
   // progress and watchdog
   always @(posedge clk_ingest) begin
