@@ -3,7 +3,7 @@
 
 module tb_oilbird_ctm;
 
-  localparam int LINK_DEPTH = 16384;
+  localparam int LINK_DEPTH = 32768;
   localparam int EXPECT_DEPTH = 32768;
   localparam int STATUS_DEPTH = 256;
   localparam int ACTION_DEPTH = 64;
@@ -163,6 +163,8 @@ module tb_oilbird_ctm;
   int pending_ingest [4];
   logic [255:0] pending_data [4];
   logic [19:0] pending_tags [4];
+  bit mark_open [4];
+  int mark_beats [4];
 
   // rate window
   longint load_start_cycle;
@@ -272,6 +274,7 @@ module tb_oilbird_ctm;
       beats_taken[k] = 0;
       groups_taken[k] = 0;
       pending[k] = 0;
+      mark_open[k] = 0;
     end
 
     if (!$value$plusargs("test=%s", test_name))
@@ -355,10 +358,16 @@ module tb_oilbird_ctm;
       index++;
       case (int'(record[143:136]))
         LINK_BEAT: begin
+          if (record[144]) begin
+            mark_open[link] = 1;
+            mark_beats[link] = 0;
+          end
           ingest_valid[link] = 1'b1;
           ingest_data[link] = record[127:0];
           ingest_last[link] = record[128];
           @(posedge clk_ingest);
+          if (mark_open[link])
+            check_bound_marks(link, record[145]);
           while (ingest_ready[link] !== 1'b1)
             @(posedge clk_ingest);
           @(negedge clk_ingest);
@@ -391,6 +400,23 @@ module tb_oilbird_ctm;
           return;
         end
       endcase
+    end
+  endtask
+
+  // Bound marks place a buffer's bound on a link at the ports. From the opening mark the first
+  // 34 beats must be taken at once, and a beat marked to wait must wait. The count ends at the
+  // first beat that waits.
+  task automatic check_bound_marks(input int link, input bit must_wait);
+    mark_beats[link]++;
+    if (ingest_ready[link] !== 1'b1) begin
+      mark_open[link] = 0;
+      if (mark_beats[link] <= CUT_BEATS)
+        report($sformatf("link %0d: beat %0d from the mark waits, so the buffer reached its bound before beat %0d was taken",
+                         link, mark_beats[link], CUT_BEATS));
+    end else if (must_wait) begin
+      mark_open[link] = 0;
+      report($sformatf("link %0d: beat %0d from the mark is taken at once, so the buffer had not reached its bound",
+                       link, mark_beats[link]));
     end
   endtask
 
@@ -604,6 +630,15 @@ module tb_oilbird_ctm;
       seen[k] = '0;
     end
     blocks_done = 0;
+
+    // the rate window covers the last phase only
+    data_beats = 0;
+    load_start_cycle = -1;
+    load_end_cycle = -1;
+    for (int k = 0; k < 4; k++)
+      groups_taken[k] = 0;
+    for (int g = 0; g < 256; g++)
+      group_cycle[g] = 0;
   endtask
 
   task automatic check_status();
