@@ -75,14 +75,7 @@
       "+test=link_pause",
       "+test=malformed",
       "+test=status",
-      "+test=gated_reset",
-      "+test=reset_valid_edge",
-      "+test=discard_ready",
-      "+test=reset_both_discard",
-      "+test=bypass_rate",
-      "+test=pulse_range",
-      "+test=restart_idle",
-      "+test=restart_ahead"
+      "+test=gated_reset"
     ]
   },
   "spec": "doc/interface.rst",

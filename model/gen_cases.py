@@ -12,7 +12,9 @@ from ctm_model import (Config, Model, FILL, IDENTITY_MAP, MODE_BITS, config_head
 
 # Record layouts, one hex row each, shared with tb/tb_oilbird_ctm.sv. The first row of a file
 # holds the start row of each link's or port's section.
-#   links.hex    [127:0] beat, [128] last, [143:136] kind, [175:144] argument
+#   links.hex    [127:0] beat, [128] last, [143:136] kind, [175:144] argument; of a beat, [144]
+#                starts a count in which the first 34 beats are taken at once, and [145]
+#                marks a beat of that count that must wait
 #                row 1: ready percent per port, [33:32] rate measurement, [47:40] rate floor in
 #                percent, [63:48] idle window, [95:64] initial reset in ps, [127:96] seed,
 #                [159:128] cycle limit
@@ -29,6 +31,7 @@ EXPECT_BEAT, EXPECT_GROUP, EXPECT_PHASE, EXPECT_END = 0, 1, 2, 3
 STATUS_RESPONSE, STATUS_END = 0, 4
 ACT_CORE, ACT_INGEST, ACT_HOLD = 1, 2, 4
 ACT_EDGE = 8
+MARK_OPEN, MARK_WAIT = 1, 2
 MEASURE_GOAL = 1
 MEASURE_FLOOR = 2
 
@@ -36,6 +39,12 @@ LINK_DIGITS = 44
 EXPECT_DIGITS = 72
 STATUS_DIGITS = 130
 ACTION_DIGITS = 40
+
+# memory depths of the testbench
+LINK_DEPTH = 32768
+EXPECT_DEPTH = 32768
+STATUS_DEPTH = 256
+ACTION_DEPTH = 64
 
 INGEST_PS = 800
 RESET_MIN_PS = 16 * INGEST_PS
@@ -79,6 +88,10 @@ class Run:
 
     def idle(self, link, cycles):
         self.records[link].append((LINK_IDLE, 0, 0, cycles))
+
+    def mark(self, link, row, flag):
+        kind, data, last, arg = self.records[link][row]
+        self.records[link][row] = (kind, data, last, arg | flag)
 
     def configure(self, first, p16=1, r256=1, mode=2, map=IDENTITY_MAP, restart=0, links=range(4)):
         cfg = Config(p16=p16, r256=r256, mode=mode, map=map, first=first & 0xFF, restart=restart)
@@ -136,6 +149,14 @@ class Run:
         elif flags & ACT_INGEST:
             self.model.ingest_reset(settled)
 
+    def clean_phase(self):
+        # A later phase starts from a core reset with the block idle. The links stay quiet for
+        # a while first, because the reset would drop a status response still on its way out.
+        self.drain()
+        for link in range(4):
+            self.idle(link, 200)
+        self.barrier(ACT_CORE, core_ps=RESET_MIN_PS)
+
     def status(self, link, quiet=False):
         if quiet:
             self.flush()
@@ -157,7 +178,10 @@ class Run:
         self.write_actions(folder)
 
     @staticmethod
-    def dump(path, digits, rows):
+    def dump(path, digits, depth, rows):
+        # the bench would drop the rows past its memory without a word
+        if len(rows) > depth:
+            raise RuntimeError("%s has %d rows, more than the testbench's %d" % (path, len(rows), depth))
         with open(path, "w") as handle:
             handle.write(HEADLINE)
             for row in rows:
@@ -193,7 +217,7 @@ class Run:
         rows = [index, knobs]
         for section in sections:
             rows += section
-        self.dump(os.path.join(folder, "links.hex"), LINK_DIGITS, rows)
+        self.dump(os.path.join(folder, "links.hex"), LINK_DIGITS, LINK_DEPTH, rows)
 
     def write_expect(self, folder):
         sections = []
@@ -209,7 +233,7 @@ class Run:
         rows = [self.index_row(sections)]
         for section in sections:
             rows += section
-        self.dump(os.path.join(folder, "expect.hex"), EXPECT_DIGITS, rows)
+        self.dump(os.path.join(folder, "expect.hex"), EXPECT_DIGITS, EXPECT_DEPTH, rows)
 
     @staticmethod
     def group_rows(group, port):
@@ -246,7 +270,7 @@ class Run:
         rows = [self.index_row(sections)]
         for section in sections:
             rows += section
-        self.dump(os.path.join(folder, "status.hex"), STATUS_DIGITS, rows)
+        self.dump(os.path.join(folder, "status.hex"), STATUS_DIGITS, STATUS_DEPTH, rows)
 
     def write_actions(self, folder):
         # the first row holds the count, so that an empty list still reads as present
@@ -254,7 +278,7 @@ class Run:
         for flags, hold, delay, core, offset, ingest, hold_cycles in self.actions:
             rows.append(flags | hold << 8 | delay << 16 | core << 48 | offset << 80
                         | ingest << 112 | hold_cycles << 144)
-        self.dump(os.path.join(folder, "actions.hex"), ACTION_DIGITS, rows)
+        self.dump(os.path.join(folder, "actions.hex"), ACTION_DIGITS, ACTION_DEPTH, rows)
 
 
 # runs
@@ -285,6 +309,10 @@ def bypass():
     run.tile(0)
     run.configure(1, p16=0, r256=0, mode=3)
     run.tile(1)
+
+    # bypass 8 x 128 at the link-bound rate, measured over its own phase
+    run.clean_phase()
+    bypass_rate_phase(run)
     return run
 
 
@@ -311,6 +339,10 @@ def reset_core():
     run.configure(0, p16=0, r256=0, mode=1)
     run.tile(0)
     run.tile(1)
+
+    # each reset with a beat waiting on every port
+    run.clean_phase()
+    valid_edge_phase(run)
     return run
 
 
@@ -377,6 +409,10 @@ def reset_ingest():
     run.tile(3, pols=[0, 1, 2])
     run.drain()
     run.status(1, quiet=True)
+
+    # restarts three tiles ahead
+    run.clean_phase()
+    restart_ahead_phase(run)
     return run
 
 
@@ -407,6 +443,10 @@ def reset_min():
                 run.configure(number, restart=1, **small)
             event += 1
     run.tile(number)
+
+    # both resets in mid-packet, in four orders
+    run.clean_phase()
+    both_resets_phase(run)
     return run
 
 
@@ -447,6 +487,10 @@ def port_stall():
     run.tile(1)
     run.barrier(ACT_HOLD, hold=0b0001, hold_cycles=90)
     run.tile(2)
+
+    # a long packet discarded with its buffer at the bound
+    run.clean_phase()
+    discard_ready_phase(run)
     return run
 
 
@@ -523,6 +567,10 @@ def malformed():
     run.drain()
     run.status(0, quiet=True)
     run.status(3, quiet=True)
+
+    # pulse numbers outside the tile
+    run.clean_phase()
+    pulse_range_phase(run)
     return run
 
 
@@ -579,11 +627,16 @@ def gated_reset():
     run.tile(0)
     run.drain()
     run.status(0, quiet=True)
+
+    # a restart with nothing after it
+    run.clean_phase()
+    restart_idle_phase(run)
     return run
 
 
-def reset_valid_edge():
-    run = Run("reset_valid_edge", 23)
+# later phases, each appended to a run after a clean core reset
+
+def valid_edge_phase(run):
     small = dict(p16=0, r256=0, mode=0)
     run.configure(0, **small)
     run.barrier(ACT_HOLD, hold=0b1111)
@@ -608,19 +661,24 @@ def reset_valid_edge():
     run.barrier(ACT_CORE | ACT_HOLD | ACT_EDGE, hold=0b1111, hold_cycles=200, core_ps=RESET_MIN_PS)
     run.configure(0, **small)
     run.tile(0)
-    return run
 
 
-def discard_ready():
-    run = Run("discard_ready", 24)
+def discard_ready_phase(run):
     shape = dict(p16=0, r256=0, mode=3)
     run.configure(0, **shape)
     # One-beat packets of an unknown type bring each buffer close to 124 beats behind six
     # pulses that wait for a held port. On links 1 and 3 two more beats have left the buffer
-    # on their way to the partition, so those links take two more packets. The first round
-    # reaches the bound as beat 32 of the long packet is taken, so that ready falls after beat
-    # 34, and the second as beat 33 is.
-    for number, shorts in ((0, (7, 9, 7, 9)), (3, (6, 8, 6, 8))):
+    # on their way to the partition, so those links take two more packets. The first long
+    # packet reaches the bound as its beat 32 is taken, so that ready falls after beat 34,
+    # and the second as beat 33 is.
+    #
+    # The count of short packets holds only for as many beats on the core side as the RTL
+    # keeps today. A probe round therefore comes first, with the same fill and a legal
+    # 34-beat packet in place of the long one, and the beat after that packet must wait,
+    # which shows that the bound is reached within 34 beats. In every round the first 34
+    # beats from the mark must be taken at once.
+    rounds = ((0, 34, (7, 9, 7, 9)), (3, 50, (7, 9, 7, 9)), (6, 50, (6, 8, 6, 8)))
+    for number, length, shorts in rounds:
         run.barrier(ACT_HOLD, hold=0b1111, hold_cycles=2000)
         run.tile(number)
         run.tile(number + 1)
@@ -630,18 +688,20 @@ def discard_ready():
             run.idle(link, 400)
             for _ in range(shorts[link]):
                 run.beats(link, [0x5])
-            tail = [run.rng.getrandbits(128) & ~0xF for _ in range(49)]
+            tail = [run.rng.getrandbits(128) & ~0xF for _ in range(length - 1)]
+            start = len(run.records[link])
             run.beats(link, [0x6] + tail)
             for pulse in range(6, 8):
                 run.beats(link, run.pulse(link, link, number + 2, pulse))
+            run.mark(link, start, MARK_OPEN)
+            if length == 34:
+                run.mark(link, start + 34, MARK_WAIT)
         run.drain()
     for link in range(4):
         run.status(link, quiet=True)
-    return run
 
 
-def reset_both_discard():
-    run = Run("reset_both_discard", 25)
+def both_resets_phase(run):
     wide = dict(p16=0, r256=1, mode=3)
     longer = RESET_MIN_PS + 2000
     # (ingest offset, core length, ingest length): together with core or ingest released
@@ -678,25 +738,22 @@ def reset_both_discard():
     run.tile(0)
     run.drain()
     run.status(0, quiet=True)
-    return run
 
 
-def bypass_rate():
-    run = Run("bypass_rate", 26, measure=MEASURE_FLOOR)
+def bypass_rate_phase(run):
     # the link bound of 79% for R = 128, less 2% for the tile handoffs
+    run.measure = MEASURE_FLOOR
     run.rate_floor = 77
-    # The window runs from the first beat out to the last, so it misses the first tile's
-    # writing and holds the last tile's reading, and reads up to 1% high over 28 tiles. A
-    # change of geometry leaves the ports idle while the first larger tile is written, so the
-    # run keeps one.
+    # The window runs from the phase's first beat out to its last, so it misses the first
+    # tile's writing and holds the last tile's reading, and reads up to 1% high over 28 tiles.
+    # A change of geometry leaves the ports idle while the first larger tile is written, so
+    # the phase keeps one. It must be the last phase of its run.
     run.configure(0, p16=0, r256=0, mode=3)
     for number in range(28):
         run.tile(number)
-    return run
 
 
-def pulse_range():
-    run = Run("pulse_range", 23)
+def pulse_range_phase(run):
     small = dict(p16=0, r256=0, mode=1)
     run.configure(0, **small)
     run.tile(0)
@@ -721,11 +778,9 @@ def pulse_range():
     run.tile(1, pols=[0, 1, 2])
     run.drain()
     run.status(3, quiet=True)
-    return run
 
 
-def restart_idle():
-    run = Run("restart_idle", 24)
+def restart_idle_phase(run):
     small = dict(p16=0, r256=0, mode=0)
     run.configure(0, **small)
     run.tile(0)
@@ -746,11 +801,9 @@ def restart_idle():
     run.tile(2)
     run.drain()
     run.status(0, quiet=True)
-    return run
 
 
-def restart_ahead():
-    run = Run("restart_ahead", 25)
+def restart_ahead_phase(run):
     small = dict(p16=0, r256=0, mode=0)
     run.configure(0, **small)
     run.tile(0)
@@ -793,13 +846,10 @@ def restart_ahead():
     run.tile(12)
     run.drain()
     run.status(1, quiet=True)
-    return run
 
 
 RUNS = [workload, modes, bypass, reset_core, reset_ingest, reset_min, config_change,
-        port_stall, link_pause, malformed, status, gated_reset, reset_valid_edge,
-        discard_ready, reset_both_discard, bypass_rate, pulse_range, restart_idle,
-        restart_ahead]
+        port_stall, link_pause, malformed, status, gated_reset]
 
 
 def main():

@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 build=build/bench
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 cells=$flow_home/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-runs=${*:-workload modes bypass reset_core reset_ingest reset_min config_change port_stall link_pause malformed status gated_reset reset_valid_edge discard_ready reset_both_discard bypass_rate pulse_range restart_idle restart_ahead}
+runs=${*:-workload modes bypass reset_core reset_ingest reset_min config_change port_stall link_pause malformed status gated_reset}
 mkdir -p $build
 
 if ! verilator --binary --timing -Wno-fatal --x-initial unique -j 4 \
