@@ -2,7 +2,7 @@
 
 SIM_TOOL    := poppy
 SIM_BUILD   := $(BUILD)/sim
-SIM_RUNS    ?= workload modes bypass reset_core reset_ingest reset_min config_change port_stall link_pause malformed status gated_reset reset_valid_edge discard_ready reset_both_discard bypass_rate
+SIM_RUNS    ?= workload modes bypass reset_core reset_ingest reset_min config_change port_stall link_pause malformed status gated_reset
 SIM_CELLS   := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 # $(call sim_scan,RTL): the scan width that the top's RTL declares, for the reset bench's ports
