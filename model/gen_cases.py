@@ -12,26 +12,39 @@ from ctm_model import (Config, Model, FILL, IDENTITY_MAP, MODE_BITS, config_head
 
 # Record layouts, one hex row each, shared with tb/tb_oilbird_ctm.sv. The first row of a file
 # holds the start row of each link's or port's section.
-#   links.hex    [127:0] beat, [128] last, [143:136] kind, [175:144] argument
-#                row 1: ready percent per port, [33:32] rate measurement, [63:48] idle window,
-#                [95:64] initial reset in ps, [127:96] seed, [159:128] cycle limit
+#   links.hex    [127:0] beat, [128] last, [143:136] kind, [175:144] argument; of a beat, [144]
+#                starts a count in which the first 34 beats are taken at once, and [145]
+#                marks a beat of that count that must wait
+#                row 1: ready percent per port, [33:32] rate measurement, [47:40] rate floor in
+#                percent, [63:48] idle window, [95:64] initial reset in ps, [127:96] seed,
+#                [159:128] cycle limit
 #   expect.hex   beat: [255:0] data, [263:256] filled, [271:264] filled or data, [279:272] kind
 #                group: [7:0] tile, [15:8] pulses, [31:16] beats a block, [35:32] polarizations
 #                present, [36] filled throughout
 #   status.hex   [255:0] response, [511:256] compare mask, [519:512] kind
-#   actions.hex  [7:0] core reset, ingest reset, hold; [15:8] held ports; [47:16] delay,
+#   actions.hex  [7:0] core reset, ingest reset, hold, delay from a clk_core edge with every
+#                port offering a beat; [15:8] held ports; [47:16] delay,
 #                [79:48] core reset, [111:80] ingest offset, [143:112] ingest reset, all in ps;
 #                [159:144] hold cycles. Row 0 holds the count.
 LINK_BEAT, LINK_IDLE, LINK_BARRIER, LINK_WAIT, LINK_END = 0, 1, 2, 3, 4
 EXPECT_BEAT, EXPECT_GROUP, EXPECT_PHASE, EXPECT_END = 0, 1, 2, 3
 STATUS_RESPONSE, STATUS_END = 0, 4
 ACT_CORE, ACT_INGEST, ACT_HOLD = 1, 2, 4
+ACT_EDGE = 8
+MARK_OPEN, MARK_WAIT = 1, 2
 MEASURE_GOAL = 1
+MEASURE_FLOOR = 2
 
 LINK_DIGITS = 44
 EXPECT_DIGITS = 72
 STATUS_DIGITS = 130
 ACTION_DIGITS = 40
+
+# memory depths of the testbench
+LINK_DEPTH = 32768
+EXPECT_DEPTH = 32768
+STATUS_DEPTH = 256
+ACTION_DEPTH = 64
 
 INGEST_PS = 800
 RESET_MIN_PS = 16 * INGEST_PS
@@ -49,6 +62,7 @@ class Run:
         self.idle_window = idle_window
         self.reset_ps = reset_ps
         self.limit_cycles = limit_cycles
+        self.rate_floor = 0
         self.model = Model()
         self.records = [[] for _ in range(4)]
         self.queues = [[] for _ in range(4)]
@@ -74,6 +88,10 @@ class Run:
 
     def idle(self, link, cycles):
         self.records[link].append((LINK_IDLE, 0, 0, cycles))
+
+    def mark(self, link, row, flag):
+        kind, data, last, arg = self.records[link][row]
+        self.records[link][row] = (kind, data, last, arg | flag)
 
     def configure(self, first, p16=1, r256=1, mode=2, map=IDENTITY_MAP, restart=0, links=range(4)):
         cfg = Config(p16=p16, r256=r256, mode=mode, map=map, first=first & 0xFF, restart=restart)
@@ -131,6 +149,14 @@ class Run:
         elif flags & ACT_INGEST:
             self.model.ingest_reset(settled)
 
+    def clean_phase(self):
+        # A later phase starts from a core reset with the block idle. The links stay quiet for
+        # a while first, because the reset would drop a status response still on its way out.
+        self.drain()
+        for link in range(4):
+            self.idle(link, 200)
+        self.barrier(ACT_CORE, core_ps=RESET_MIN_PS)
+
     def status(self, link, quiet=False):
         if quiet:
             self.flush()
@@ -152,7 +178,10 @@ class Run:
         self.write_actions(folder)
 
     @staticmethod
-    def dump(path, digits, rows):
+    def dump(path, digits, depth, rows):
+        # the bench would drop the rows past its memory without a word
+        if len(rows) > depth:
+            raise RuntimeError("%s has %d rows, more than the testbench's %d" % (path, len(rows), depth))
         with open(path, "w") as handle:
             handle.write(HEADLINE)
             for row in rows:
@@ -176,6 +205,7 @@ class Run:
         knobs |= self.reset_ps << 64
         knobs |= self.seed << 96
         knobs |= self.limit_cycles << 128
+        knobs |= self.rate_floor << 40
         sections = []
         for link in range(4):
             rows = []
@@ -187,7 +217,7 @@ class Run:
         rows = [index, knobs]
         for section in sections:
             rows += section
-        self.dump(os.path.join(folder, "links.hex"), LINK_DIGITS, rows)
+        self.dump(os.path.join(folder, "links.hex"), LINK_DIGITS, LINK_DEPTH, rows)
 
     def write_expect(self, folder):
         sections = []
@@ -203,7 +233,7 @@ class Run:
         rows = [self.index_row(sections)]
         for section in sections:
             rows += section
-        self.dump(os.path.join(folder, "expect.hex"), EXPECT_DIGITS, rows)
+        self.dump(os.path.join(folder, "expect.hex"), EXPECT_DIGITS, EXPECT_DEPTH, rows)
 
     @staticmethod
     def group_rows(group, port):
@@ -240,7 +270,7 @@ class Run:
         rows = [self.index_row(sections)]
         for section in sections:
             rows += section
-        self.dump(os.path.join(folder, "status.hex"), STATUS_DIGITS, rows)
+        self.dump(os.path.join(folder, "status.hex"), STATUS_DIGITS, STATUS_DEPTH, rows)
 
     def write_actions(self, folder):
         # the first row holds the count, so that an empty list still reads as present
@@ -248,7 +278,7 @@ class Run:
         for flags, hold, delay, core, offset, ingest, hold_cycles in self.actions:
             rows.append(flags | hold << 8 | delay << 16 | core << 48 | offset << 80
                         | ingest << 112 | hold_cycles << 144)
-        self.dump(os.path.join(folder, "actions.hex"), ACTION_DIGITS, rows)
+        self.dump(os.path.join(folder, "actions.hex"), ACTION_DIGITS, ACTION_DEPTH, rows)
 
 
 # runs
@@ -279,6 +309,10 @@ def bypass():
     run.tile(0)
     run.configure(1, p16=0, r256=0, mode=3)
     run.tile(1)
+
+    # bypass 8 x 128 at the link-bound rate, measured over its own phase
+    run.clean_phase()
+    bypass_rate_phase(run)
     return run
 
 
@@ -305,6 +339,10 @@ def reset_core():
     run.configure(0, p16=0, r256=0, mode=1)
     run.tile(0)
     run.tile(1)
+
+    # each reset with a beat waiting on every port
+    run.clean_phase()
+    valid_edge_phase(run)
     return run
 
 
@@ -371,6 +409,10 @@ def reset_ingest():
     run.tile(3, pols=[0, 1, 2])
     run.drain()
     run.status(1, quiet=True)
+
+    # restarts three tiles ahead
+    run.clean_phase()
+    restart_ahead_phase(run)
     return run
 
 
@@ -401,6 +443,10 @@ def reset_min():
                 run.configure(number, restart=1, **small)
             event += 1
     run.tile(number)
+
+    # both resets in mid-packet, in four orders
+    run.clean_phase()
+    both_resets_phase(run)
     return run
 
 
@@ -441,6 +487,10 @@ def port_stall():
     run.tile(1)
     run.barrier(ACT_HOLD, hold=0b0001, hold_cycles=90)
     run.tile(2)
+
+    # a long packet discarded with its buffer at the bound
+    run.clean_phase()
+    discard_ready_phase(run)
     return run
 
 
@@ -517,6 +567,10 @@ def malformed():
     run.drain()
     run.status(0, quiet=True)
     run.status(3, quiet=True)
+
+    # pulse numbers outside the tile
+    run.clean_phase()
+    pulse_range_phase(run)
     return run
 
 
@@ -573,7 +627,225 @@ def gated_reset():
     run.tile(0)
     run.drain()
     run.status(0, quiet=True)
+
+    # a restart with nothing after it
+    run.clean_phase()
+    restart_idle_phase(run)
     return run
+
+
+# later phases, each appended to a run after a clean core reset
+
+def valid_edge_phase(run):
+    small = dict(p16=0, r256=0, mode=0)
+    run.configure(0, **small)
+    run.barrier(ACT_HOLD, hold=0b1111)
+    run.tile(0)
+    run.tile(1)
+    for link in range(4):
+        run.idle(link, 400)
+
+    # Every port offers a beat of tile 0 when the ingest reset falls 300 ps after a clk_core edge
+    run.barrier(ACT_INGEST | ACT_HOLD | ACT_EDGE, hold=0b1111, hold_cycles=200,
+                ingest_ps=RESET_MIN_PS, settled=True)
+    run.configure(2, restart=1, **small)
+    run.tile(2)
+    run.drain()
+
+    # the same with the core reset, tiles 3 and 4 held
+    run.barrier(ACT_HOLD, hold=0b1111)
+    run.tile(3)
+    run.tile(4)
+    for link in range(4):
+        run.idle(link, 400)
+    run.barrier(ACT_CORE | ACT_HOLD | ACT_EDGE, hold=0b1111, hold_cycles=200, core_ps=RESET_MIN_PS)
+    run.configure(0, **small)
+    run.tile(0)
+
+
+def discard_ready_phase(run):
+    shape = dict(p16=0, r256=0, mode=3)
+    run.configure(0, **shape)
+    # One-beat packets of an unknown type bring each buffer close to 124 beats behind six
+    # pulses that wait for a held port. On links 1 and 3 two more beats have left the buffer
+    # on their way to the partition, so those links take two more packets. The first long
+    # packet reaches the bound as its beat 32 is taken, so that ready falls after beat 34,
+    # and the second as beat 33 is.
+    #
+    # The count of short packets holds only for as many beats on the core side as the RTL
+    # keeps today. A probe round therefore comes first, with the same fill and a legal
+    # 34-beat packet in place of the long one, and the beat after that packet must wait,
+    # which shows that the bound is reached within 34 beats. In every round the first 34
+    # beats from the mark must be taken at once.
+    rounds = ((0, 34, (7, 9, 7, 9)), (3, 50, (7, 9, 7, 9)), (6, 50, (6, 8, 6, 8)))
+    for number, length, shorts in rounds:
+        run.barrier(ACT_HOLD, hold=0b1111, hold_cycles=2000)
+        run.tile(number)
+        run.tile(number + 1)
+        for link in range(4):
+            for pulse in range(6):
+                run.beats(link, run.pulse(link, link, number + 2, pulse))
+            run.idle(link, 400)
+            for _ in range(shorts[link]):
+                run.beats(link, [0x5])
+            tail = [run.rng.getrandbits(128) & ~0xF for _ in range(length - 1)]
+            start = len(run.records[link])
+            run.beats(link, [0x6] + tail)
+            for pulse in range(6, 8):
+                run.beats(link, run.pulse(link, link, number + 2, pulse))
+            run.mark(link, start, MARK_OPEN)
+            if length == 34:
+                run.mark(link, start + 34, MARK_WAIT)
+        run.drain()
+    for link in range(4):
+        run.status(link, quiet=True)
+
+
+def both_resets_phase(run):
+    wide = dict(p16=0, r256=1, mode=3)
+    longer = RESET_MIN_PS + 2000
+    # (ingest offset, core length, ingest length): together with core or ingest released
+    # first, then core first with ingest joining 3 ns later and either released first
+    orders = [(0, RESET_MIN_PS, longer), (0, longer, RESET_MIN_PS), (3000, RESET_MIN_PS, RESET_MIN_PS),
+              (3000, longer + 3000, RESET_MIN_PS), (0, longer, RESET_MIN_PS)]
+    run.configure(0, **wide)
+    for event, (offset, core_ps, ingest_ps) in enumerate(orders):
+        for link in range(4):
+            run.status(link)
+        # tile 0 is read out first, so that no port offers a beat when the resets fall
+        run.tile(0)
+        run.drain()
+        # Both resets cut pulse 3 of tile 1 after its 15th beat. Beat 16 reads as a header of
+        # an unknown type, and in the last event as a data header of tile 0.
+        cut = []
+        for link in range(4):
+            for pulse in range(3):
+                run.beats(link, run.pulse(link, link, 1, pulse))
+            packet = run.pulse(link, link, 1, 3)
+            if event == len(orders) - 1:
+                packet[15] = data_header(link, 0, link)
+            else:
+                packet[15] = packet[15] & ~0xF | 0x9
+            run.cut(link, packet, 15)
+            cut.append(packet)
+        run.barrier(ACT_CORE | ACT_INGEST, core_ps=core_ps, ingest_offset_ps=offset,
+                    ingest_ps=ingest_ps)
+        for link in range(4):
+            run.rest(link, cut[link], 15)
+        run.configure(0, **wide)
+    for link in range(4):
+        run.status(link)
+    run.tile(0)
+    run.drain()
+    run.status(0, quiet=True)
+
+
+def bypass_rate_phase(run):
+    # the link bound of 79% for R = 128, less 2% for the tile handoffs
+    run.measure = MEASURE_FLOOR
+    run.rate_floor = 77
+    # The window runs from the phase's first beat out to its last, so it misses the first
+    # tile's writing and holds the last tile's reading, and reads up to 1% high over 28 tiles.
+    # A change of geometry leaves the ports idle while the first larger tile is written, so
+    # the phase keeps one. It must be the last phase of its run.
+    run.configure(0, p16=0, r256=0, mode=3)
+    for number in range(28):
+        run.tile(number)
+
+
+def pulse_range_phase(run):
+    small = dict(p16=0, r256=0, mode=1)
+    run.configure(0, **small)
+    run.tile(0)
+    run.drain()
+    run.status(3, quiet=True)
+
+    # Link 3 sends pulses 8 to 15 of tile 0 after the tile has been read out. A pulse outside
+    # the tile is a plain drop at the parser whatever the length, so only link 3's drop
+    # counter moves. The idle gap lets a wrongly sent fill reach its stale counter first.
+    for length, pulse, pol in ((1, 8, 0), (8, 9, 1), (20, 12, 2), (34, 15, 0), (40, 11, 1)):
+        packet = run.pulse(3, pol, 0, pulse)[:length]
+        packet += [run.rng.getrandbits(128) for _ in range(length - len(packet))]
+        run.beats(3, packet)
+        run.idle(3, 200)
+        run.status(3, quiet=True)
+    run.barrier()
+
+    # the same into tile 1 while partition 3 has it open
+    run.tile(1, pols=[3], pulses=range(4))
+    run.beats(3, run.pulse(3, 3, 1, 13))
+    run.tile(1, pols=[3], pulses=range(4, 8))
+    run.tile(1, pols=[0, 1, 2])
+    run.drain()
+    run.status(3, quiet=True)
+
+
+def restart_idle_phase(run):
+    small = dict(p16=0, r256=0, mode=0)
+    run.configure(0, **small)
+    run.tile(0)
+    run.drain()
+
+    # Tile 1 stops after pulse 3 on every link, and the links go quiet so that every packet
+    # is written before the reset
+    run.tile(1, pulses=range(4))
+    for link in range(4):
+        run.idle(link, 1500)
+    run.barrier(ACT_INGEST, ingest_ps=RESET_MIN_PS, settled=True)
+
+    # The restart configuration alone must close tile 1, so the links wait for it before
+    # they send tile 2
+    run.configure(2, restart=1, **small)
+    run.drain()
+    run.status(0, quiet=True)
+    run.tile(2)
+    run.drain()
+    run.status(0, quiet=True)
+
+
+def restart_ahead_phase(run):
+    small = dict(p16=0, r256=0, mode=0)
+    run.configure(0, **small)
+    run.tile(0)
+    run.tile(1)
+    run.drain()
+    for link in range(4):
+        run.idle(link, 300)
+    run.barrier(ACT_INGEST, ingest_ps=RESET_MIN_PS, settled=True)
+
+    # The restart names tile 5 with the block idle, so tiles 2 to 4 close unstarted. Link 0
+    # carries tile 5 of polarizations 0 and 1.
+    run.configure(5, restart=1, **small)
+    run.tile(5, link_of={0: 0, 1: 0, 2: 2, 3: 3})
+    run.drain()
+
+    # Bypass from tile 6. With every port held, each partition holds tiles 7 and 8.
+    wide = dict(p16=0, r256=1, mode=3)
+    run.configure(6, **wide)
+    run.tile(6)
+    run.drain()
+    run.barrier(ACT_HOLD, hold=0b1111)
+    run.tile(7)
+    run.tile(8)
+
+    # Pulses 0 to 3 of tile 9 for partition 1 wait on links 0, 2 and 3, with link 0 first at
+    # the partition. The reset cuts or loses each of them unless it was written already, so
+    # each is data or filled, and the fill count is left out of the status check.
+    for link in (2, 3):
+        run.idle(link, 300)
+    for pulse, link in enumerate((0, 2, 3, 0)):
+        run.beats(link, run.pulse(link, 1, 9, pulse), certain=False)
+    for link in range(4):
+        run.idle(link, 1500)
+
+    # The restart names tile 12, and the ports are released about 300 cycles after it
+    run.barrier(ACT_INGEST | ACT_HOLD, hold=0b1111, hold_cycles=340, ingest_ps=RESET_MIN_PS,
+                settled=True)
+    run.model.fills_known = [False] * 4
+    run.configure(12, restart=1, **wide)
+    run.tile(12)
+    run.drain()
+    run.status(1, quiet=True)
 
 
 RUNS = [workload, modes, bypass, reset_core, reset_ingest, reset_min, config_change,

@@ -3,19 +3,21 @@
 
 module tb_oilbird_ctm;
 
-  localparam int LINK_DEPTH = 16384;
+  localparam int LINK_DEPTH = 32768;
   localparam int EXPECT_DEPTH = 32768;
   localparam int STATUS_DEPTH = 256;
   localparam int ACTION_DEPTH = 64;
   localparam int MAX_ERRORS = 30;
   localparam int STALL_CYCLES = 8000;
   localparam int TAIL_CYCLES = 200;
-  // The reset holds are registers behind each synchronizer's output register, so a port may
-  // still complete a transfer on the first two edges of its clock after a reset pin falls.
-  localparam int HOLD_EDGES = 2;
+  // The synchronizers assert at once and the hold register takes the reset on the next edge of
+  // its clock, so a port may still complete a transfer on that edge but on no later one.
+  localparam int HOLD_EDGES = 1;
   // Release also passes the synchronizer's two stages, so a port stays in the hold on the first
-  // four edges of its clock after both pins are high, and may leave it from the fifth.
+  // three edges of its clock after both pins are high, and may leave it from the fourth.
   localparam int RELEASE_EDGES = HOLD_EDGES + 2;
+  localparam int CUT_BEATS = 34;
+  localparam int MEASURE_FLOOR = 2;
 
   // record kinds written by model/gen_cases.py
   localparam int LINK_BEAT = 0;
@@ -116,6 +118,7 @@ module tb_oilbird_ctm;
   real core_low_ns;
   int ready_percent [4];
   int measure;
+  int rate_floor;
   int idle_window;
   int reset_ps;
   int limit_cycles;
@@ -137,6 +140,8 @@ module tb_oilbird_ctm;
   int blocks_done;
   int core_epoch;
   int ingest_epoch;
+  int edge_core_epoch;
+  int edge_ingest_epoch;
   int core_reset_edges;
   int ingest_reset_edges;
   int core_release_edges;
@@ -158,6 +163,8 @@ module tb_oilbird_ctm;
   int pending_ingest [4];
   logic [255:0] pending_data [4];
   logic [19:0] pending_tags [4];
+  bit mark_open [4];
+  int mark_beats [4];
 
   // rate window
   longint load_start_cycle;
@@ -244,6 +251,8 @@ module tb_oilbird_ctm;
     blocks_done = 0;
     core_epoch = 0;
     ingest_epoch = 0;
+    edge_core_epoch = 0;
+    edge_ingest_epoch = 0;
     core_reset_edges = 0;
     ingest_reset_edges = 0;
     core_release_edges = 0;
@@ -265,6 +274,7 @@ module tb_oilbird_ctm;
       beats_taken[k] = 0;
       groups_taken[k] = 0;
       pending[k] = 0;
+      mark_open[k] = 0;
     end
 
     if (!$value$plusargs("test=%s", test_name))
@@ -300,6 +310,7 @@ module tb_oilbird_ctm;
     for (int k = 0; k < 4; k++)
       ready_percent[k] = knobs[8*k +: 8];
     measure = int'(knobs[33:32]);
+    rate_floor = int'(knobs[47:40]);
     idle_window = knobs[63:48];
     reset_ps = knobs[95:64];
     seed = knobs[127:96];
@@ -347,10 +358,16 @@ module tb_oilbird_ctm;
       index++;
       case (int'(record[143:136]))
         LINK_BEAT: begin
+          if (record[144]) begin
+            mark_open[link] = 1;
+            mark_beats[link] = 0;
+          end
           ingest_valid[link] = 1'b1;
           ingest_data[link] = record[127:0];
           ingest_last[link] = record[128];
           @(posedge clk_ingest);
+          if (mark_open[link])
+            check_bound_marks(link, record[145]);
           while (ingest_ready[link] !== 1'b1)
             @(posedge clk_ingest);
           @(negedge clk_ingest);
@@ -383,6 +400,23 @@ module tb_oilbird_ctm;
           return;
         end
       endcase
+    end
+  endtask
+
+  // Bound marks place a buffer's bound on a link at the ports. From the opening mark the first
+  // 34 beats must be taken at once, and a beat marked to wait must wait. The count ends at the
+  // first beat that waits.
+  task automatic check_bound_marks(input int link, input bit must_wait);
+    mark_beats[link]++;
+    if (ingest_ready[link] !== 1'b1) begin
+      mark_open[link] = 0;
+      if (mark_beats[link] <= CUT_BEATS)
+        report($sformatf("link %0d: beat %0d from the mark waits, so the buffer reached its bound before beat %0d was taken",
+                         link, mark_beats[link], CUT_BEATS));
+    end else if (must_wait) begin
+      mark_open[link] = 0;
+      report($sformatf("link %0d: beat %0d from the mark is taken at once, so the buffer had not reached its bound",
+                       link, mark_beats[link]));
     end
   endtask
 
@@ -454,11 +488,14 @@ module tb_oilbird_ctm;
     core_length = action[79:48] / 1000.0;
     ingest_offset = action[111:80] / 1000.0;
     ingest_length = action[143:112] / 1000.0;
+    if (action[3])
+      @(posedge clk_core);
     #(delay);
+    if (action[3])
+      check_ports_offer(number);
     fork
       begin
         if (action[0]) begin
-          core_epoch++;
           step_off_edges();
           rst_core_n = 1'b0;
           #(core_length);
@@ -470,7 +507,6 @@ module tb_oilbird_ctm;
       begin
         if (action[1]) begin
           #(ingest_offset);
-          ingest_epoch++;
           step_off_edges();
           rst_ingest_n = 1'b0;
           #(ingest_length);
@@ -482,6 +518,14 @@ module tb_oilbird_ctm;
     fork
       check_ready_rise();
     join_none
+  endtask
+
+  // A reset timed against clk_core tests the hold only where a beat waits on the port
+  task automatic check_ports_offer(input int number);
+    for (int k = 0; k < 4; k++)
+      if (out_valid[k] !== 1'b1)
+        report($sformatf("barrier %0d: out%0d_valid is low as the reset falls, so its hold goes unchecked",
+                         number, k));
   endtask
 
   // output ready, changed on the falling edge
@@ -509,12 +553,40 @@ module tb_oilbird_ctm;
     if (started && !finished && ingest_reset_edges > HOLD_EDGES) begin
       for (int k = 0; k < 4; k++)
         if (ingest_ready[k] !== 1'b0)
-          report($sformatf("ingest%0d_ready high %0d cycles into a reset", k, ingest_reset_edges));
+          report($sformatf("ingest%0d_ready high after clk_ingest edge %0d since a reset pin fell, while the hold keeps it low from edge %0d",
+                           k, ingest_reset_edges - 1, HOLD_EDGES));
     end
     if (started && !finished && ingest_release_edges >= 1 && ingest_release_edges <= RELEASE_EDGES) begin
       for (int k = 0; k < 4; k++)
         if (ingest_ready[k] === 1'b1)
           report($sformatf("ingest%0d_ready high on edge %0d after the resets end", k, ingest_release_edges));
+    end
+  end
+
+  // Ready during the discard of a packet cut after its 34th beat. Beats count from a reset
+  // again, so the rest of a packet that a reset cuts is checked only past 34 more beats.
+  int packet_beats [4];
+  bit discard_reported [4];
+
+  always @(posedge clk_ingest) begin
+    for (int k = 0; k < 4; k++) begin
+      if (!(rst_core_n && rst_ingest_n) || !started) begin
+        packet_beats[k] = 0;
+        discard_reported[k] = 0;
+      end else begin
+        if (!finished && packet_beats[k] >= CUT_BEATS && ingest_ready[k] !== 1'b1 && !discard_reported[k]) begin
+          report($sformatf("ingest%0d_ready low after beat %0d of a packet longer than %0d beats, before its last",
+                           k, packet_beats[k], CUT_BEATS));
+          discard_reported[k] = 1;
+        end
+        if (ingest_valid[k] === 1'b1 && ingest_ready[k] === 1'b1) begin
+          packet_beats[k]++;
+          if (ingest_last[k] === 1'b1) begin
+            packet_beats[k] = 0;
+            discard_reported[k] = 0;
+          end
+        end
+      end
     end
   end
 
@@ -558,6 +630,15 @@ module tb_oilbird_ctm;
       seen[k] = '0;
     end
     blocks_done = 0;
+
+    // the rate window covers the last phase only
+    data_beats = 0;
+    load_start_cycle = -1;
+    load_end_cycle = -1;
+    for (int k = 0; k < 4; k++)
+      groups_taken[k] = 0;
+    for (int g = 0; g < 256; g++)
+      group_cycle[g] = 0;
   endtask
 
   task automatic check_status();
@@ -684,7 +765,8 @@ module tb_oilbird_ctm;
         if ($isunknown(out_valid[k]) && rst_core_n && rst_ingest_n)
           report($sformatf("out%0d_valid unknown", k));
         if (core_reset_edges > HOLD_EDGES && out_valid[k] === 1'b1)
-          report($sformatf("out%0d_valid high %0d cycles into a reset", k, core_reset_edges));
+          report($sformatf("out%0d_valid high after clk_core edge %0d since a reset pin fell, while the hold keeps it low from edge %0d",
+                           k, core_reset_edges - 1, HOLD_EDGES));
         if (core_release_edges >= 1 && core_release_edges <= RELEASE_EDGES && out_valid[k] === 1'b1)
           report($sformatf("out%0d_valid high on edge %0d after the resets end", k, core_release_edges));
         // a beat held back by an ingest reset must come back unchanged, and a core reset drops it
@@ -695,10 +777,13 @@ module tb_oilbird_ctm;
           else if (out_valid[k] !== 1'b1 || out_data[k] !== pending_data[k] || tags !== pending_tags[k])
             report($sformatf("out%0d changed while valid and not ready", k));
         end
-        if (!holding) begin
+        // A beat seen on an edge was offered before it, so it takes the epochs in force at the
+        // edge before, and a reset pin that fell in between counts after it. Past the hold edge
+        // the record stands, since a valid beat there is already an error.
+        if (!holding && core_reset_edges <= HOLD_EDGES) begin
           pending[k] = out_valid[k] === 1'b1 && out_ready[k] !== 1'b1;
-          pending_core[k] = core_epoch;
-          pending_ingest[k] = ingest_epoch;
+          pending_core[k] = edge_core_epoch;
+          pending_ingest[k] = edge_ingest_epoch;
           pending_data[k] = out_data[k];
           pending_tags[k] = tags;
         end
@@ -718,7 +803,16 @@ module tb_oilbird_ctm;
         end
       end
     end
+    edge_core_epoch = core_epoch;
+    edge_ingest_epoch = ingest_epoch;
   end
+
+  // reset epochs, counted at the pins
+  always @(negedge rst_core_n)
+    core_epoch++;
+
+  always @(negedge rst_ingest_n)
+    ingest_epoch++;
 
   // progress and watchdog
   always @(posedge clk_ingest) begin
@@ -776,7 +870,25 @@ module tb_oilbird_ctm;
       if (rate < 99.0)
         report($sformatf("sustained rate %0.2f%% is below 99%%", rate));
     end
+    if (measure == MEASURE_FLOOR)
+      check_rate_floor();
     end_run();
   end
+
+  // rate over the same window as the sustained rate, against the run's own floor
+  task automatic check_rate_floor();
+    real rate;
+    if (load_start_cycle < 0 || load_end_cycle < load_start_cycle) begin
+      report("no data beat was taken, so the rate cannot be measured");
+      return;
+    end
+    rate = 100.0 * data_beats / (4.0 * (load_end_cycle - load_start_cycle + 1));
+    for (int g = 0; g < groups_taken[0] && g < 256; g++)
+      $display("%s: tile %0d read out on every port by cycle %0d", test_name, g, group_cycle[g]);
+    $display("%s: %0d data beats from cycle %0d to %0d, %0.2f%% of the full rate", test_name,
+             data_beats, load_start_cycle, load_end_cycle, rate);
+    if (rate < rate_floor)
+      report($sformatf("rate %0.2f%% is below %0d%%", rate, rate_floor));
+  endtask
 
 endmodule
