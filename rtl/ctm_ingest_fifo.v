@@ -204,6 +204,7 @@ module ctm_ingest_fifo (
     end
 
     reg [5:0] consumed_count;
+    reg [5:0] start_count;
     reg [7:0] read_pointer;
     reg       active;
     reg [5:0] remaining;
@@ -218,31 +219,43 @@ module ctm_ingest_fifo (
     reg [1:0] queue_count;
 
     wire       packet_available = published_count != consumed_count;
-    wire [6:0] next_entry = length_entry[consumed_count[4:0]];
+    wire       start_available = published_count != start_count;
+    wire [6:0] next_entry = length_entry[start_count[4:0]];
     wire       issue = active & ({1'b0, queue_count} + {2'b00, fetch_valid} < 3'd3);
+    wire       issue_last = issue & (remaining == 6'd1);
+
+    // The next packet's length is read while the last beat of the current one issues, so
+    // packets leave back to back. start_count runs one packet ahead of consumed_count while
+    // a packet is being read.
+    wire start = (~active | issue_last) & start_available;
 
     // Packet and beat read pointers
     always @(posedge clk_link) begin
         if (!read_rst_n) begin
             consumed_count <= 6'd0;
+            start_count <= 6'd0;
             read_pointer <= 8'd0;
             active <= 1'b0;
             remaining <= 6'd0;
             packet_length <= 6'd0;
             packet_overlong <= 1'b0;
-        end else if (!active) begin
-            if (packet_available) begin
+        end else begin
+            if (issue) begin
+                read_pointer <= read_pointer + 8'd1;
+            end
+            if (issue_last) begin
+                consumed_count <= consumed_count + 6'd1;
+            end
+            if (start) begin
+                start_count <= start_count + 6'd1;
                 active <= 1'b1;
                 remaining <= next_entry[5:0];
                 packet_length <= next_entry[5:0];
                 packet_overlong <= next_entry[6];
-            end
-        end else if (issue) begin
-            read_pointer <= read_pointer + 8'd1;
-            remaining <= remaining - 6'd1;
-            if (remaining == 6'd1) begin
+            end else if (issue_last) begin
                 active <= 1'b0;
-                consumed_count <= consumed_count + 6'd1;
+            end else if (issue) begin
+                remaining <= remaining - 6'd1;
             end
         end
     end
