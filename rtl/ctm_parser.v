@@ -3,7 +3,9 @@
 // check is made before any payload moves: good data packets go to the link switch with
 // the header stripped, dropped ones are skipped beat by beat and, where the header was
 // readable, replaced by one fill transfer. Configuration packets load the link's own
-// register and status requests are passed to the status queue.
+// register and status requests are passed to the status queue. Payload beats pass through
+// a register of their own, which takes the first one in the decode cycle, so a packet
+// takes one cycle a beat.
 module ctm_parser #(
     parameter [3:0] FAR_PARTS = 4'b1100
 ) (
@@ -147,12 +149,45 @@ module ctm_parser #(
     wire beat_present = beat_valid & ingest_rst_n;
     wire out_free;
 
-    assign beat_ready = ingest_rst_n & ((state == S_HEAD) | (state == S_SKIP) | ((state == S_FORWARD) & out_free));
+    // Payload register
+    reg         payload_valid;
+    reg [127:0] payload_data;
+    reg         payload_last;
+
+    wire payload_free = ~payload_valid | out_free;
+
+    // The decode waits until the payload register empties, because it reloads the sideband
+    // that leaves with the register's word. A beat taken in the decode cycle belongs to the
+    // same packet, whether that is forwarded or skipped.
+    wire decode = (state == S_DECODE) & ~cut & payload_free;
+
+    assign beat_ready = ingest_rst_n & ((state == S_HEAD)
+                                      | (state == S_SKIP)
+                                      | ((state == S_DECODE) & payload_free & ~header_last)
+                                      | ((state == S_FORWARD) & payload_free));
 
     wire beat_taken = beat_present & beat_ready;
-    wire decode = (state == S_DECODE) & ~cut;
-    wire fill_load = (state == S_FILL) & out_free;
-    wire forward_load = (state == S_FORWARD) & beat_taken;
+    wire payload_load = beat_taken & ((state == S_FORWARD) | (decode & forward));
+    wire packet_end = beat_taken & beat_last;
+
+    // A fill goes out after the payload register's last word
+    wire fill_word = (state == S_FILL) & ~payload_valid;
+    wire fill_load = fill_word & out_free;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            payload_valid <= 1'b0;
+        end else begin
+            payload_valid <= payload_load | (payload_valid & ~out_free);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (payload_free) begin
+            payload_data <= beat_data;
+            payload_last <= beat_last;
+        end
+    end
 
     assign config_write = decode & is_config & ~malformed;
 
@@ -239,31 +274,33 @@ module ctm_parser #(
                 S_DECODE: begin
                     if (cut) begin
                         state <= S_HEAD;
-                    end else if (forward) begin
-                        state <= S_FORWARD;
-                    end else if (is_status && !malformed) begin
-                        state <= S_STATUS;
-                    end else if (!header_last) begin
-                        state <= S_SKIP;
-                        fill_owed <= drop_fill;
-                    end else begin
-                        state <= drop_fill ? S_FILL : S_HEAD;
+                    end else if (decode) begin
+                        if (forward) begin
+                            state <= packet_end ? S_HEAD : S_FORWARD;
+                        end else if (is_status && !malformed) begin
+                            state <= S_STATUS;
+                        end else if (!header_last && !packet_end) begin
+                            state <= S_SKIP;
+                            fill_owed <= drop_fill;
+                        end else begin
+                            state <= drop_fill ? S_FILL : S_HEAD;
+                        end
                     end
                 end
                 S_FORWARD: begin
                     if (cut) begin
                         state <= S_FILL;
-                    end else if (beat_taken && beat_last) begin
+                    end else if (packet_end) begin
                         state <= S_HEAD;
                     end
                 end
                 S_SKIP: begin
-                    if (cut || (beat_taken && beat_last)) begin
+                    if (cut || packet_end) begin
                         state <= fill_owed ? S_FILL : S_HEAD;
                     end
                 end
                 S_FILL: begin
-                    if (out_free) begin
+                    if (fill_load) begin
                         state <= S_HEAD;
                     end
                 end
@@ -299,8 +336,7 @@ module ctm_parser #(
 
     // Output slice toward the link switch. Its ready is a flop, so the switch's ready lands
     // only on the slice's enables and never reaches the packet state or the FIFO. The word
-    // is formed from the state alone, so the ready stays off the data path.
-    wire         fill_state = state == S_FILL;
+    // is formed from flops alone, so the ready stays off the data path.
     wire [158:0] out_word;
 
     ctm_link_slice #(
@@ -309,7 +345,7 @@ module ctm_parser #(
         .clk         (clk),
         .rst_n       (rst_n),
         .tile_base   (tile_base),
-        .in_valid    (forward_load | fill_load),
+        .in_valid    (payload_valid | (state == S_FILL)),
         .in_ready    (out_free),
         .in_word     ({packet_dest,
                        packet_first,
@@ -320,9 +356,9 @@ module ctm_parser #(
                        packet_pol,
                        packet_pulse,
                        packet_tile,
-                       fill_state,
-                       fill_state | beat_last,
-                       fill_state ? 128'd0 : beat_data}),
+                       fill_word,
+                       fill_word | payload_last,
+                       fill_word ? 128'd0 : payload_data}),
         .out_valid   (out_valid),
         .out_ready   (out_ready),
         .out_word    (out_word),
@@ -343,6 +379,6 @@ module ctm_parser #(
     assign out_restart = out_word[148];
     assign out_first = out_word[156:149];
 
-    assign busy = (state != S_HEAD) | out_valid | drop_pending;
+    assign busy = (state != S_HEAD) | payload_valid | out_valid | drop_pending;
 
 endmodule
