@@ -2,9 +2,11 @@
 // Each parser hands over its packets from a register slice that also says which partition
 // may take the head packet. Each partition has a round-robin arbiter beside its strip's links
 // that grants one link for a whole packet (a fill transfer counts as a packet) into a slice
-// behind it. A link reaches the arbiters of the other strip through a hop of its own, so
-// every arbiter chooses among local flops. The partitions on the east side, which are far
-// from every link, get a second slice beside their input pins.
+// behind it. A link of the arbiter's own strip keeps its grant between packets while no other
+// link asks, so its packets follow one another without a cycle for the pick. A link reaches
+// the arbiters of the other strip through a hop of its own, so every arbiter chooses among
+// local flops. The partitions on the east side, which are far from every link, get a second
+// slice beside their input pins.
 module ctm_link_switch (
     input  wire         clk,
     input  wire         rst_n,
@@ -106,6 +108,8 @@ module ctm_link_switch (
             // it on the same link.
             wire [3:0]       source_valid;
             wire [3:0]       request;
+            wire [3:0]       word_here;
+            wire [3:0]       home_here;
             wire [WIDTH-1:0] source_word [0:3];
 
             genvar source;
@@ -113,13 +117,19 @@ module ctm_link_switch (
                 if ((source < 2) == (part < 2)) begin : g_own
                     assign source_valid[source] = link_valid[source];
                     assign request[source] = link_valid[source] & link_request[4 * source + part] & link_home[source];
+                    assign word_here[source] = link_request[4 * source + part];
+                    assign home_here[source] = link_home[source];
                     assign source_word[source] = link_word[source];
                 end else begin : g_other
                     assign source_valid[source] = far_valid[source];
                     assign request[source] = far_valid[source] & far_request[source][part % 2];
+                    assign word_here[source] = 1'b0;
+                    assign home_here[source] = 1'b0;
                     assign source_word[source] = far_word[source];
                 end
             end
+
+            localparam [3:0] OWN_LINKS = (part < 2) ? 4'b0011 : 4'b1100;
 
             // Round-robin pick from the link after the last grant
             reg       busy;
@@ -142,33 +152,50 @@ module ctm_link_switch (
                 end
             end
 
+            // A link of the own strip stays selected after its packet while no other link asks
+            // and its credits are home, so that its next packet for this partition goes through
+            // without a cycle for the pick. The held link's ready waits only for the word's
+            // request flag, which keeps the ready a function of flops. It needs no credit check,
+            // because the hold is dropped in the cycle after the credits leave, and in that cycle
+            // the slice still holds the far word that took them.
+            wire             others_ask = (request & ~select) != 4'd0;
             wire             middle_ready;
-            wire             middle_valid = busy & ((select & source_valid) != 4'd0);
+            wire             held_start = ~busy & ((select & source_valid & word_here) != 4'd0);
+            wire             middle_valid = busy ? ((select & source_valid) != 4'd0) : held_start;
             wire [WIDTH-1:0] middle_word = ({WIDTH{select[0]}} & source_word[0])
                                          | ({WIDTH{select[1]}} & source_word[1])
                                          | ({WIDTH{select[2]}} & source_word[2])
                                          | ({WIDTH{select[3]}} & source_word[3]);
             wire             middle_done = middle_valid & middle_ready & middle_word[128];
+            wire [3:0]       select_after = others_ask ? 4'd0 : (select & home_here);
 
-            // The grant is held to the packet's last transfer, and select is cleared with it
+            // The grant is held to the packet's last transfer
             always @(posedge clk) begin
                 if (!rst_n) begin
                     busy <= 1'b0;
                     select <= 4'd0;
                     last_grant <= 2'd3;
-                end else if (!busy) begin
-                    if (pick != 4'd0) begin
-                        busy <= 1'b1;
-                        select <= pick;
-                        last_grant <= pick_link;
+                end else if (busy) begin
+                    if (middle_done) begin
+                        busy <= 1'b0;
+                        select <= select_after;
                     end
-                end else if (middle_done) begin
-                    busy <= 1'b0;
-                    select <= 4'd0;
+                end else if (held_start) begin
+                    if (middle_done) begin
+                        select <= select_after;
+                    end else if (middle_ready) begin
+                        busy <= 1'b1;
+                    end
+                end else if (pick != 4'd0) begin
+                    busy <= 1'b1;
+                    select <= pick;
+                    last_grant <= pick_link;
+                end else begin
+                    select <= select & home_here;
                 end
             end
 
-            assign ready_by_part[part] = select & {4{middle_ready}};
+            assign ready_by_part[part] = select & {4{middle_ready}} & ({4{busy}} | word_here | ~OWN_LINKS);
 
             // Slice behind the arbiter
             wire             edge_valid;
