@@ -121,6 +121,25 @@ links together carry 454 bits per core cycle against the 544 that four
 partitions would take. At LANES = 4 every figure in the table halves and
 bypass fits the link, at half the throughput.
 
+The link stays the bound only while the core side takes a packet in fewer
+cycles than the link needs to deliver the next one. A packet of B beats
+arrives every B x 800 ps, which is 20.3 core cycles for an 18-beat bypass
+pulse of R = 128 and 38.4 for R = 256. The core side spends B + 1 cycles on
+it. The FIFO reads one beat a cycle and looks up the next packet's length
+while the last beat of the current one is read, so packets leave it back to
+back. The parser takes the header and then one payload beat a cycle, because
+a payload register of its own takes the first payload beat in the decode
+cycle. The link switch's arbiter keeps a link of its own strip granted after
+a packet while no other link asks, so the link's next packet goes through
+without a cycle for the pick. The one cycle left is the tile control's
+decision on a packet's first transfer. A bypass packet of R = 128 therefore
+takes 19 core cycles against the link's 20.3, and one of R = 256 takes 35
+against 38.4. A link whose polarization maps to a partition in the other strip
+took 21 cycles a packet in simulation, because a far packet's first word waits
+a cycle in the slice before it is sent and the far arbiter still spends a
+cycle on the pick. Bypass of R = 128 across the strips therefore runs at about
+76% of the full rate.
+
 Tile handoffs cost a little rate. Let h1 be the idle cycles between the last
 write of a tile and its first read, and h2 those between the last read of a
 half and the first write of the next tile into it. Each half cycles through
