@@ -93,6 +93,9 @@ each clock domain inside the block.
        both clocks running
    * - Release
      - at any time, in any phase of either clock
+   * - Power-up
+     - both low, then ``rst_core_n`` released at least 16 ``clk_ingest``
+       cycles (12.8 ns) before ``rst_ingest_n``
    * - After both are released
      - ``ingest*_ready`` rises within 8 ``clk_ingest`` cycles and
        ``out*_valid`` may rise within 8 ``clk_core`` cycles
@@ -102,7 +105,12 @@ each clock domain inside the block.
 keeps the tiles in the partitions. While either reset is active in either
 domain, ``ingest*_ready`` and ``out*_valid`` are held low. Note that this
 holds ``out*_valid`` low during an ingest reset too, even with a beat waiting
-on the port. The resets may be applied alone or together.
+on the port. The resets may be applied alone or together. With both, the
+block keeps the framing of a packet that the core reset cut, and discards its
+rest, when ``rst_ingest_n`` is released before ``rst_core_n`` or at most 6
+``clk_ingest`` cycles after it; a later release of ``rst_ingest_n`` ends as an
+ingest reset alone. Power-up looks the same as both resets to the block, which
+is why power-up must release ``rst_core_n`` first.
 
 Sender's obligations
 --------------------
@@ -114,8 +122,9 @@ The block relies on the sender for the order of its packets.
 2. Each configuration is sent on all four links, in tile order, ahead of the
    first data packet of the tile that it names on that link. The
    configuration never changes within a tile, and its map is a permutation.
-3. After a core reset the sender starts every link with a configuration
-   naming tile 0, and then sends tile 0.
+3. After a core reset the sender first sends the rest of any packet that the
+   reset cut, through its ``_last`` beat, which the block discards. It then
+   starts every link with a configuration naming tile 0, and sends tile 0.
 4. After an ingest reset the sender starts every link with a restart
    configuration (restart bit set) naming a first tile after every tile that
    it had started. The block reads the tiles before it out with the missing
