@@ -55,11 +55,11 @@ set_input_delay 0 -clock clk_core [get_ports {rst_core_n rst_ingest_n}]
 
 # Scan ports
 # The chains carry no data in this mode, so their ports get a nominal 10 ps outside and the
-# tester's share is left to the shift mode. Chains 0 to 65 shift on the core clock, 66 and 67 on
+# tester's share is left to the shift mode. Chains 0 to 66 shift on the core clock, 67 and 68 on
 # the ingest clock.
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 66} {incr chain} {
+for {set chain 0} {$chain < 67} {incr chain} {
   lappend core_scan_in [get_ports "scan_in\[$chain\]"]
   lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
@@ -67,10 +67,10 @@ set_input_delay {*}$core_outside -max 10 $core_scan_in
 set_input_delay {*}$core_outside -min 0 $core_scan_in
 set_output_delay {*}$core_outside -max 10 $core_scan_out
 set_output_delay {*}$core_outside -min 0 $core_scan_out
-set_input_delay {*}$ingest_outside -max 10 [get_ports {scan_in[66] scan_in[67]}]
-set_input_delay {*}$ingest_outside -min 0 [get_ports {scan_in[66] scan_in[67]}]
-set_output_delay {*}$ingest_outside -max 10 [get_ports {scan_out[66] scan_out[67]}]
-set_output_delay {*}$ingest_outside -min 0 [get_ports {scan_out[66] scan_out[67]}]
+set_input_delay {*}$ingest_outside -max 10 [get_ports {scan_in[67] scan_in[68]}]
+set_input_delay {*}$ingest_outside -min 0 [get_ports {scan_in[67] scan_in[68]}]
+set_output_delay {*}$ingest_outside -max 10 [get_ports {scan_out[67] scan_out[68]}]
+set_output_delay {*}$ingest_outside -min 0 [get_ports {scan_out[67] scan_out[68]}]
 # The north partitions' scan pins lie some 550 um of buffered wire from the south edge, round the
 # partition. Scan ports carry data only while scan_en is high, so here they get two cycles.
 set_multicycle_path -setup 2 -from [get_ports {scan_in[*]}]

@@ -31,11 +31,11 @@ set core_outside [at_mean_arrival clk_core]
 set ingest_outside [at_mean_arrival clk_ingest]
 
 # Scan chains
-# Chains 0 to 65 shift on the core clock (the partitions' and the top's core chains), 66 and 67 on the
+# Chains 0 to 66 shift on the core clock (the partitions' and the top's core chains), 67 and 68 on the
 # ingest clock. The tester takes a fifth of the shift period on each side.
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 66} {incr chain} {
+for {set chain 0} {$chain < 67} {incr chain} {
   lappend core_scan_in [get_ports "scan_in\[$chain\]"]
   lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
@@ -43,10 +43,10 @@ set_input_delay {*}$core_outside -max 2000 $core_scan_in
 set_input_delay {*}$core_outside -min 0 $core_scan_in
 set_output_delay {*}$core_outside -max 2000 $core_scan_out
 set_output_delay {*}$core_outside -min 0 $core_scan_out
-set_input_delay {*}$ingest_outside -max 2000 [get_ports {scan_in[66] scan_in[67]}]
-set_input_delay {*}$ingest_outside -min 0 [get_ports {scan_in[66] scan_in[67]}]
-set_output_delay {*}$ingest_outside -max 2000 [get_ports {scan_out[66] scan_out[67]}]
-set_output_delay {*}$ingest_outside -min 0 [get_ports {scan_out[66] scan_out[67]}]
+set_input_delay {*}$ingest_outside -max 2000 [get_ports {scan_in[67] scan_in[68]}]
+set_input_delay {*}$ingest_outside -min 0 [get_ports {scan_in[67] scan_in[68]}]
+set_output_delay {*}$ingest_outside -max 2000 [get_ports {scan_out[67] scan_out[68]}]
+set_output_delay {*}$ingest_outside -min 0 [get_ports {scan_out[67] scan_out[68]}]
 
 # Functional ports
 # They keep their functional figures so that every endpoint stays constrained while the chains shift.

@@ -29,7 +29,7 @@ Pins and sides
      - ``clk_core``
    * - South
      - ``clk_core``, ``clk_ingest``, ``rst_core_n``, ``rst_ingest_n``,
-       ``scan_en``, ``scan_in[67:0]``, ``scan_out[67:0]``
+       ``scan_en``, ``scan_in[68:0]``, ``scan_out[68:0]``
      - 85
      -
    * - North
@@ -152,10 +152,10 @@ Scan
    * - 12i to 12i+11
      - the twelve chains of partition i
      - ``clk_core``
-   * - 48 to 65
+   * - 48 to 66
      - the top's core chains
      - ``clk_core``
-   * - 66 and 67
+   * - 67 and 68
      - the top's ingest chains
      - ``clk_ingest``
 

@@ -549,11 +549,11 @@ Test mode
      - 1
      - Scan shift enable. Held at 0 in functional mode.
    * - ``scan_in``
-     - 68
-     - Chain inputs. Bits 12i to 12i+11 feed partition i, bits 48 to 65 the
-       top's core chains and bits 66 and 67 the top's ingest chains.
+     - 69
+     - Chain inputs. Bits 12i to 12i+11 feed partition i, bits 48 to 66 the
+       top's core chains and bits 67 and 68 the top's ingest chains.
    * - ``scan_out``
-     - 68
+     - 69
      - Chain outputs, numbered as ``scan_in``. ``scan_out`` is free while
        ``scan_en`` is low.
 

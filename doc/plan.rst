@@ -857,8 +857,8 @@ and never end on a synchronizer's first stage.
 Level                Chains  Top ``scan_in`` bits    Domain      Flops at most
 ===================  ======  ======================  ==========  ============
 ``ctm_partition`` i  12      12i to 12i+11           core        12,000
-``oilbird_ctm``      18      48 to 65                core        18,000
-``oilbird_ctm``      2       66 and 67               ingest      2,000
+``oilbird_ctm``      19      48 to 66                core        19,000
+``oilbird_ctm``      2       67 and 68               ingest      2,000
 ===================  ======  ======================  ==========  ============
 
 The first plan had eight chains a partition and six core chains at the top.

@@ -31,8 +31,8 @@ say "floorplan check of $database"
 
 # Flow settings
 if {$::env(TOP_CHANNEL) > 12} { miss "channel setting $::env(TOP_CHANNEL) um is over 12 um" }
-if {$::env(TOP_CORE_CHAINS) != 18 || $::env(TOP_INGEST_CHAINS) != 2} {
-    miss "chain settings $::env(TOP_CORE_CHAINS) core and $::env(TOP_INGEST_CHAINS) ingest, not 18 and 2"
+if {$::env(TOP_CORE_CHAINS) != 19 || $::env(TOP_INGEST_CHAINS) != 2} {
+    miss "chain settings $::env(TOP_CORE_CHAINS) core and $::env(TOP_INGEST_CHAINS) ingest, not 19 and 2"
 }
 if {$::env(TOP_CHAIN_MAX) > 1000} { miss "chain length setting $::env(TOP_CHAIN_MAX) is over 1000" }
 
@@ -309,8 +309,8 @@ foreach inst [$block getInsts] {
 if {$synchronizers_swapped} { miss "$synchronizers_swapped synchronizer stages are scan flops" }
 
 set plan {}
-for {set chain 48} {$chain < 66} {incr chain} { lappend plan $chain clk_core }
-lappend plan 66 clk_ingest 67 clk_ingest
+for {set chain 48} {$chain < 67} {incr chain} { lappend plan $chain clk_core }
+lappend plan 67 clk_ingest 68 clk_ingest
 set chained 0
 set longest 0
 foreach {chain domain} $plan {

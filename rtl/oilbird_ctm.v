@@ -59,8 +59,8 @@ module oilbird_ctm (
     output wire [7:0]   out3_fill,
 
     input  wire         scan_en,
-    input  wire [67:0]  scan_in,
-    output wire [67:0]  scan_out
+    input  wire [68:0]  scan_in,
+    output wire [68:0]  scan_out
 );
 
     // Resets
@@ -625,7 +625,7 @@ module oilbird_ctm (
     );
 
     // The top's own chains are stitched after synthesis
-    assign scan_out[67:48] = 20'd0;
+    assign scan_out[68:48] = 21'd0;
 
     // Status
     wire         status_valid;

@@ -16,12 +16,12 @@ read_sdc $::env(FLIGHT_SDC)
 free_scan_enable
 # The ingest and scan inputs keep the base's extra hold margin, since sign-off measures them
 # from another reference register than the flow. Without it sign-off read the hold of
-# scan_in[66] 0.6 ps short at FF with the flight's 10 ps, on the flight revision of 117f85a.
+# the first ingest chain input 0.6 ps short at FF with the flight's 10 ps, on the flight revision of 117f85a.
 tighten_ingest_hold $::env(TOP_INGEST_HOLD_MARGIN)
 set_input_delay {*}[at_mean_arrival clk_ingest] -min [expr {-$::env(TOP_INGEST_HOLD_MARGIN)}] \
-    [get_ports {scan_in[66] scan_in[67]}]
+    [get_ports {scan_in[67] scan_in[68]}]
 set top_scan_in {}
-for {set chain 48} {$chain < 66} {incr chain} { lappend top_scan_in [get_ports "scan_in\[$chain\]"] }
+for {set chain 48} {$chain < 67} {incr chain} { lappend top_scan_in [get_ports "scan_in\[$chain\]"] }
 set_input_delay {*}[at_mean_arrival clk_core] -min [expr {-$::env(TOP_INGEST_HOLD_MARGIN)}] $top_scan_in
 set_propagated_clock [all_clocks]
 set_layout_rules

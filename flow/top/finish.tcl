@@ -9,14 +9,14 @@ free_scan_enable
 tighten_ingest_hold $::env(TOP_INGEST_HOLD_MARGIN)
 tighten_output_hold $::env(TOP_OUTPUT_HOLD_MARGIN)
 # The scan inputs of the ingest clock's two chains take the same margin: sign-off read the hold
-# of scan_in[66] 2.5 ps short at FF on a layout whose flow met it.
+# of the first of them 2.5 ps short at FF on a layout whose flow met it.
 set_input_delay {*}[at_mean_arrival clk_ingest] -min [expr {-$::env(TOP_INGEST_HOLD_MARGIN)}] \
-    [get_ports {scan_in[66] scan_in[67]}]
+    [get_ports {scan_in[67] scan_in[68]}]
 # The core clock's scan inputs of the top's own chains too: flat timing, whose mean clock arrival
 # counts the partitions' registers, read the hold of scan_in[49] and scan_in[52] 5 ps short at
 # FF on a layout whose flow met it with 1 ps to spare.
 set top_scan_in {}
-for {set chain 48} {$chain < 66} {incr chain} { lappend top_scan_in [get_ports "scan_in\[$chain\]"] }
+for {set chain 48} {$chain < 67} {incr chain} { lappend top_scan_in [get_ports "scan_in\[$chain\]"] }
 set_input_delay {*}[at_mean_arrival clk_core] -min [expr {-$::env(TOP_INGEST_HOLD_MARGIN)}] $top_scan_in
 set_propagated_clock [all_clocks]
 set_layout_rules

@@ -174,7 +174,11 @@ place_column $port_names M4 [expr {$die_width - 0.042}] [expr {$die_height / 2 +
 
 set middle_x [expr {$column_x(1) - $channel / 2}]
 set west_column_x [expr {$block_west / 2}]
-place_row {rst_ingest_n clk_ingest scan_in[66] scan_out[66] scan_in[67] scan_out[67]} M5 0.042 [expr {$west_column_x - 0.576}] 0.192
+set names {rst_ingest_n clk_ingest}
+for {set chain [expr {48 + $::env(TOP_CORE_CHAINS)}]} {$chain < 48 + $::env(TOP_CORE_CHAINS) + $::env(TOP_INGEST_CHAINS)} {incr chain} {
+    lappend names scan_in\[$chain\] scan_out\[$chain\]
+}
+place_row $names M5 0.042 [expr {$west_column_x - 0.576}] 0.192
 set names {scan_en rst_core_n clk_core}
 for {set chain 48} {$chain < 48 + $::env(TOP_CORE_CHAINS)} {incr chain} {
     lappend names scan_in\[$chain\] scan_out\[$chain\]
