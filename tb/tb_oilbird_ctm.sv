@@ -413,6 +413,8 @@ module tb_oilbird_ctm;
     mark_beats[link]++;
     if (ingest_ready[link] !== 1'b1) begin
       mark_open[link] = 0;
+      if (must_wait)
+        $display("%s: link %0d: beat %0d from the mark waits, as marked, at %0.1f ns", test_name, link, mark_beats[link], $realtime);
       if (mark_beats[link] <= CUT_BEATS)
         report($sformatf("link %0d: beat %0d from the mark waits, so the buffer reached its bound before beat %0d was taken",
                          link, mark_beats[link], CUT_BEATS));
