@@ -3,6 +3,7 @@
 BUILD        ?= build
 UNIT_BUILD   := $(BUILD)/unit
 UNIT_THREADS ?= 4
+UNIT_SEED    ?= 1
 
 FIFO_FAULTS := tests/cases/faults/fifo_consumed_bit0.patch
 GATE_FAULTS := tests/cases/faults/scheduler_busy_part0.patch tests/cases/faults/tile_control_busy.patch \
@@ -11,10 +12,10 @@ GATE_FAULTS := tests/cases/faults/scheduler_busy_part0.patch tests/cases/faults/
 .PHONY: fifo-depth gate-close fifo-depth-fault gate-close-fault
 
 fifo-depth:
-	@UNIT_THREADS=$(UNIT_THREADS) tb/run_unit.sh fifo_depth rtl $(UNIT_BUILD)/fifo_depth
+	@UNIT_THREADS=$(UNIT_THREADS) UNIT_SEED=$(UNIT_SEED) tb/run_unit.sh fifo_depth rtl $(UNIT_BUILD)/fifo_depth
 
 gate-close:
-	@UNIT_THREADS=$(UNIT_THREADS) tb/run_unit.sh gate_close rtl $(UNIT_BUILD)/gate_close
+	@UNIT_THREADS=$(UNIT_THREADS) UNIT_SEED=$(UNIT_SEED) tb/run_unit.sh gate_close rtl $(UNIT_BUILD)/gate_close
 
 # Each fault is applied to its own copy of rtl/, and the check must end on its FAIL verdict there.
 # A copy that does not patch, build or finish counts as a fault not caught.
@@ -24,7 +25,7 @@ define unit_faults
 	  name=$$(basename $$fault .patch); copy=$(UNIT_BUILD)/fault_$$name; \
 	  rm -rf $$copy && mkdir -p $$copy && cp -r rtl $$copy/ && patch -s -d $$copy -p1 < $$fault \
 	    || { echo "$$name: patch does not apply"; status=1; continue; }; \
-	  UNIT_THREADS=$(UNIT_THREADS) tb/run_unit.sh $(1) $$copy/rtl $$copy/sim > $$copy/check.log 2>&1; code=$$?; \
+	  UNIT_THREADS=$(UNIT_THREADS) UNIT_SEED=$(UNIT_SEED) tb/run_unit.sh $(1) $$copy/rtl $$copy/sim > $$copy/check.log 2>&1; code=$$?; \
 	  grep -m 3 '^ERROR' $$copy/check.log | sed "s/^/$$name: /"; \
 	  tail -n 2 $$copy/check.log | sed "s/^/$$name: /"; \
 	  if [ $$code -eq 1 ]; then echo "$$name: caught"; \

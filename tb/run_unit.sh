@@ -1,6 +1,7 @@
 #!/bin/sh
 # Builds and runs one own check: tb/run_unit.sh fifo_depth|gate_close RTL_FOLDER BUILD_FOLDER
-# Exit status 0 on PASS, 1 on FAIL, 2 when the check could not run.
+# Exit status 0 on PASS, 1 on FAIL, 2 when the check could not run. UNIT_SEED sets the
+# simulator's seed for the registers' random start state (1 unless given).
 set -u
 cd "$(dirname "$0")/.."
 
@@ -8,6 +9,7 @@ check=$1
 rtl=$2
 build=$3
 threads=${UNIT_THREADS:-4}
+seed=${UNIT_SEED:-1}
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 cells=$flow_home/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
@@ -50,7 +52,7 @@ fi
 built=$(date +%s.%N)
 
 # The run gets a time limit, and a run that ends without its verdict line counts as not run
-timeout $limit "$build/obj/V$top" +verilator+seed+1 +verilator+rand+reset+2 > "$build/run.log" 2>&1
+timeout $limit "$build/obj/V$top" +verilator+seed+$seed +verilator+rand+reset+2 > "$build/run.log" 2>&1
 code=$?
 done=$(date +%s.%N)
 
