@@ -229,22 +229,38 @@ module gate_close_tb;
     end
   end
 
-  // transfers at the ports, and the last core edge that saw one
+  // Transfers at the ports, and the last core edge that saw one. A port can transfer only from
+  // the fifth clk_ingest edge and the fourth clk_core edge after both reset pins are high. Until
+  // the holds act at power-up the ports show the registers' unknown start state, so nothing
+  // before that counts.
+  localparam int INGEST_RELEASE_EDGES = 4;
+  localparam int CORE_RELEASE_EDGES = 3;
+
+  bit released = 1'b0;
+  int ingest_edges = 0;
+  int core_edges = 0;
+
   always @(posedge clk_ingest) begin
-    for (int link = 0; link < 4; link++)
-      if (ingest_valid[link] && ingest_ready[link] === 1'b1)
-        ingest_moved = 1'b1;
+    if (released && ingest_edges <= INGEST_RELEASE_EDGES)
+      ingest_edges++;
+    if (ingest_edges > INGEST_RELEASE_EDGES)
+      for (int link = 0; link < 4; link++)
+        if (ingest_valid[link] && ingest_ready[link] === 1'b1)
+          ingest_moved = 1'b1;
   end
 
   always @(posedge clk_core) begin
     bit moved;
+    if (released && core_edges <= CORE_RELEASE_EDGES)
+      core_edges++;
     moved = ingest_moved;
     ingest_moved = 1'b0;
-    for (int port = 0; port < 4; port++)
-      if (out_valid[port] === 1'b1 && out_ready[port]) begin
-        beats_out[port]++;
-        moved = 1'b1;
-      end
+    if (core_edges > CORE_RELEASE_EDGES)
+      for (int port = 0; port < 4; port++)
+        if (out_valid[port] === 1'b1 && out_ready[port]) begin
+          beats_out[port]++;
+          moved = 1'b1;
+        end
     if (moved)
       last_activity = $realtime;
   end
@@ -333,10 +349,13 @@ module gate_close_tb;
     nothing = '{0, 0, 0, 0};
     void'($urandom(11));
 
-    // reset, longer than the 12.8 ns minimum
+    // Power-up releases rst_core_n first and rst_ingest_n 16 clk_ingest cycles later, so that
+    // every link starts outside a packet
     #20.0;
     rst_core_n = 1'b1;
+    #12.8;
     rst_ingest_n = 1'b1;
+    released = 1'b1;
     ingest_moved = 1'b1;
     for (int gate = 0; gate < gate_registry::path.size(); gate++)
       traffic_rises.push_back(0);
