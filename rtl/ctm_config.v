@@ -1,4 +1,4 @@
-// Configuration register of one ingest link
+// Configuration register of one ingest link, with the pulse that announces a restart
 module ctm_config (
     input  wire       clk,
     input  wire       rst_n,
@@ -9,13 +9,12 @@ module ctm_config (
     input  wire [7:0] write_map,
     input  wire [7:0] write_first,
     input  wire       write_restart,
-    input  wire       clear_restart,
     output reg        p16,
     output reg        r256,
     output reg  [1:0] mode,
     output reg  [7:0] map,
     output reg  [7:0] first,
-    output reg        restart
+    output reg        announce
 );
 
     always @(posedge clk) begin
@@ -25,16 +24,22 @@ module ctm_config (
             mode <= 2'd2;
             map <= 8'hE4;
             first <= 8'd0;
-            restart <= 1'b0;
         end else if (write_enable) begin
             p16 <= write_p16;
             r256 <= write_r256;
             mode <= write_mode;
             map <= write_map;
             first <= write_first;
-            restart <= write_restart;
-        end else if (clear_restart) begin
-            restart <= 1'b0;
+        end
+    end
+
+    // High for the one cycle after a restart configuration is written, when the fields
+    // above already hold it
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            announce <= 1'b0;
+        end else begin
+            announce <= write_enable & write_restart;
         end
     end
 

@@ -14,43 +14,28 @@ module ctm_link_slice #(
 
     input  wire         in_valid,
     output wire         in_ready,
-    input  wire [158:0] in_word,
+    input  wire [149:0] in_word,
 
     output wire         out_valid,
     input  wire         out_ready,
-    output wire [158:0] out_word,
+    output wire [149:0] out_word,
     output wire [3:0]   out_request,
 
     input  wire         far_credit,
     output wire         far_send
 );
 
-    // Word fields: data [127:0], last, fill, tile [137:130], restart [148], first [156:149],
-    // destination partition [158:157]
+    // Word fields: data [127:0], last, fill, tile [137:130], destination partition [149:148].
+    // A packet is offered for its partition's base tile and the next, and for a stale tile,
+    // which the partition drops.
     function [3:0] window_request;
-        input [158:0] word;
+        input [149:0] word;
         input [31:0]  bases;
         reg   [1:0]   dest;
-        reg   [7:0]   tile;
-        reg   [7:0]   first;
-        reg   [7:0]   base;
-        reg   [7:0]   base_offset;
-        reg   [7:0]   first_offset;
-        reg   [7:0]   first_ahead;
         reg   [7:0]   tile_offset;
         begin
-            dest = word[158:157];
-            tile = word[137:130];
-            first = word[156:149];
-            base = bases[8 * dest +: 8];
-            base_offset = tile - base;
-            first_offset = tile - first;
-            first_ahead = first - base;
-            if (word[148] && first_ahead != 8'd0 && !first_ahead[7]) begin
-                tile_offset = first_offset;
-            end else begin
-                tile_offset = base_offset;
-            end
+            dest = word[149:148];
+            tile_offset = word[137:130] - bases[8 * dest +: 8];
             if ((tile_offset[7:1] == 7'd0) || tile_offset[7]) begin
                 window_request = 4'd1 << dest;
             end else begin
@@ -68,8 +53,8 @@ module ctm_link_slice #(
     // Output and skid registers
     reg         main_valid;
     reg         skid_valid;
-    reg [158:0] main_word;
-    reg [158:0] skid_word;
+    reg [149:0] main_word;
+    reg [149:0] skid_word;
     reg [3:0]   main_request;
     reg [3:0]   skid_request;
 

@@ -4,7 +4,9 @@
 // that grants one link for a whole packet (a fill transfer counts as a packet) into a slice
 // behind it. A link reaches the arbiters of the other strip through a hop of its own, so
 // every arbiter chooses among local flops. The partitions on the east side, which are far
-// from every link, get a second slice beside their input pins.
+// from every link, get a second slice beside their input pins. A restart configuration
+// taken by any parser is announced to every partition by one transfer of its own, which
+// its arbiter puts in between two packets.
 module ctm_link_switch (
     input  wire         clk,
     input  wire         rst_n,
@@ -20,11 +22,11 @@ module ctm_link_switch (
     input  wire [3:0]   link_p16,
     input  wire [3:0]   link_r256,
     input  wire [7:0]   link_mode,
-    input  wire [3:0]   link_restart,
-    input  wire [31:0]  link_first,
     input  wire [15:0]  link_request,
     input  wire [3:0]   link_far_send,
     output wire [3:0]   link_far_credit,
+    input  wire [3:0]   restart_valid,
+    input  wire [71:0]  restart_config,
 
     output wire [3:0]   part_valid,
     input  wire [3:0]   part_ready,
@@ -41,17 +43,18 @@ module ctm_link_switch (
     output wire [31:0]  part_first
 );
 
+    // Words from the links, and words to the partitions, which add the restart flag and the
+    // first tile of an announcement
+    localparam LINK_WIDTH = 148;
     localparam WIDTH = 157;
 
     // Link words
-    wire [WIDTH-1:0] link_word [0:3];
+    wire [LINK_WIDTH-1:0] link_word [0:3];
 
     genvar link;
     generate
         for (link = 0; link < 4; link = link + 1) begin : g_link
             assign link_word[link] = {
-                link_first[8 * link +: 8],
-                link_restart[link],
                 link_mode[2 * link +: 2],
                 link_r256[link],
                 link_p16[link],
@@ -67,18 +70,18 @@ module ctm_link_switch (
 
     // Hops to the other strip. Links 0 and 1 feed partitions 2 and 3 from the north strip, and
     // links 2 and 3 feed partitions 0 and 1 from the south strip.
-    wire [3:0]       link_home;
-    wire [3:0]       far_valid;
-    wire [3:0]       far_ready;
-    wire [WIDTH-1:0] far_word [0:3];
-    wire [1:0]       far_request [0:3];
+    wire [3:0]            link_home;
+    wire [3:0]            far_valid;
+    wire [3:0]            far_ready;
+    wire [LINK_WIDTH-1:0] far_word [0:3];
+    wire [1:0]            far_request [0:3];
 
     genvar hop;
     generate
         for (hop = 0; hop < 4; hop = hop + 1) begin : g_hop
             wire [1:0] send_request = (hop < 2) ? link_request[4 * hop + 2 +: 2] : link_request[4 * hop +: 2];
 
-            ctm_link_hop #(.WIDTH(WIDTH)) u_hop (
+            ctm_link_hop #(.WIDTH(LINK_WIDTH)) u_hop (
                 .clk          (clk),
                 .rst_n        (rst_n),
                 .send         (link_far_send[hop]),
@@ -94,6 +97,36 @@ module ctm_link_switch (
         end
     endgenerate
 
+    // Polarization that a map sends to a partition
+    function [1:0] mapped_pol;
+        input [7:0] map;
+        input [1:0] part;
+        integer     pol;
+        begin
+            mapped_pol = 2'd0;
+            for (pol = 3; pol >= 0; pol = pol - 1) begin
+                if (map[2 * pol +: 2] == part) begin
+                    mapped_pol = pol[1:0];
+                end
+            end
+        end
+    endfunction
+
+    // A link's announcement reaches the arbiters of the other strip through a register beside
+    // them, as its words do through the hop. Each link's configuration comes as map, first
+    // tile, r256 and p16.
+    reg [3:0]  far_restart_valid;
+    reg [71:0] far_restart_config;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            far_restart_valid <= 4'd0;
+        end else begin
+            far_restart_valid <= restart_valid;
+        end
+        far_restart_config <= restart_config;
+    end
+
     // Per-partition arbiters
     wire [3:0] ready_by_part [0:3];
 
@@ -104,9 +137,9 @@ module ctm_link_switch (
             // far ends. A link offers a packet in its own strip only once every word that it
             // sent to the other strip has been taken there, so no packet passes one ahead of
             // it on the same link.
-            wire [3:0]       source_valid;
-            wire [3:0]       request;
-            wire [WIDTH-1:0] source_word [0:3];
+            wire [3:0]            source_valid;
+            wire [3:0]            request;
+            wire [LINK_WIDTH-1:0] source_word [0:3];
 
             genvar source;
             for (source = 0; source < 4; source = source + 1) begin : g_source
@@ -142,13 +175,71 @@ module ctm_link_switch (
                 end
             end
 
-            wire             middle_ready;
-            wire             middle_valid = busy & ((select & source_valid) != 4'd0);
-            wire [WIDTH-1:0] middle_word = ({WIDTH{select[0]}} & source_word[0])
-                                         | ({WIDTH{select[1]}} & source_word[1])
-                                         | ({WIDTH{select[2]}} & source_word[2])
-                                         | ({WIDTH{select[3]}} & source_word[3]);
-            wire             middle_done = middle_valid & middle_ready & middle_word[128];
+            // Restart announcement, the latest from any link. It goes into the slice in a
+            // cycle with no grant, and no packet is granted while it waits, so it enters
+            // the partition at the next packet boundary.
+            wire [3:0]  announce_source;
+            wire [71:0] announce_source_config;
+            reg  [17:0] announce_chosen;
+            reg         announce_pending;
+            reg  [7:0]  announce_first;
+            reg  [1:0]  announce_pol;
+            reg         announce_p16;
+            reg         announce_r256;
+            integer     announce_link;
+
+            genvar announce_index;
+            for (announce_index = 0; announce_index < 4; announce_index = announce_index + 1) begin : g_announce
+                if ((announce_index < 2) == (part < 2)) begin : g_own
+                    assign announce_source[announce_index] = restart_valid[announce_index];
+                    assign announce_source_config[18 * announce_index +: 18] = restart_config[18 * announce_index +: 18];
+                end else begin : g_other
+                    assign announce_source[announce_index] = far_restart_valid[announce_index];
+                    assign announce_source_config[18 * announce_index +: 18] = far_restart_config[18 * announce_index +: 18];
+                end
+            end
+
+            always @(*) begin
+                announce_chosen = announce_source_config[17:0];
+                for (announce_link = 3; announce_link >= 0; announce_link = announce_link - 1) begin
+                    if (announce_source[announce_link]) begin
+                        announce_chosen = announce_source_config[18 * announce_link +: 18];
+                    end
+                end
+            end
+
+            wire middle_ready;
+            wire announce_load = announce_source != 4'd0;
+            wire announce_inject = !busy && announce_pending && middle_ready;
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    announce_pending <= 1'b0;
+                end else if (announce_load) begin
+                    announce_pending <= 1'b1;
+                end else if (announce_inject) begin
+                    announce_pending <= 1'b0;
+                end
+            end
+
+            always @(posedge clk) begin
+                if (announce_load) begin
+                    announce_first <= announce_chosen[9:2];
+                    announce_pol <= mapped_pol(announce_chosen[17:10], part);
+                    announce_p16 <= announce_chosen[0];
+                    announce_r256 <= announce_chosen[1];
+                end
+            end
+
+            wire [WIDTH-1:0] announce_word = {announce_first, 1'b1, 2'd0, announce_r256, announce_p16, announce_pol, 142'd0};
+
+            wire                  middle_valid = (busy & ((select & source_valid) != 4'd0)) | announce_inject;
+            wire [LINK_WIDTH-1:0] granted_word = ({LINK_WIDTH{select[0]}} & source_word[0])
+                                               | ({LINK_WIDTH{select[1]}} & source_word[1])
+                                               | ({LINK_WIDTH{select[2]}} & source_word[2])
+                                               | ({LINK_WIDTH{select[3]}} & source_word[3]);
+            wire [WIDTH-1:0]      middle_word = {9'd0, granted_word} | ({WIDTH{announce_inject}} & announce_word);
+            wire                  middle_done = middle_valid & middle_ready & middle_word[128];
 
             // The grant is held to the packet's last transfer, and select is cleared with it
             always @(posedge clk) begin
@@ -157,7 +248,7 @@ module ctm_link_switch (
                     select <= 4'd0;
                     last_grant <= 2'd3;
                 end else if (!busy) begin
-                    if (pick != 4'd0) begin
+                    if (pick != 4'd0 && !announce_pending) begin
                         busy <= 1'b1;
                         select <= pick;
                         last_grant <= pick_link;

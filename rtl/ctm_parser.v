@@ -3,7 +3,8 @@
 // check is made before any payload moves: good data packets go to the link switch with
 // the header stripped, dropped ones are skipped beat by beat and, where the header was
 // readable, replaced by one fill transfer. Configuration packets load the link's own
-// register and status requests are passed to the status queue.
+// register, a restart configuration is also announced to the partitions, and status
+// requests are passed to the status queue.
 module ctm_parser #(
     parameter [3:0] FAR_PARTS = 4'b1100
 ) (
@@ -31,8 +32,6 @@ module ctm_parser #(
     output wire         out_p16,
     output wire         out_r256,
     output wire [1:0]   out_mode,
-    output wire         out_restart,
-    output wire [7:0]   out_first,
     output wire [3:0]   out_request,
     input  wire         far_credit,
     output wire         far_send,
@@ -41,6 +40,9 @@ module ctm_parser #(
     input  wire         status_answer,
     input  wire         status_dropped,
     output wire [11:0]  status_config,
+
+    output wire         restart_valid,
+    output wire [17:0]  restart_config,
 
     output reg  [15:0]  drop_count,
     output wire         busy
@@ -73,10 +75,8 @@ module ctm_parser #(
     wire [1:0] config_mode;
     wire [7:0] config_map;
     wire [7:0] config_first;
-    wire       config_restart;
 
     wire config_write;
-    wire restart_clear;
 
     ctm_config u_config (
         .clk           (clk),
@@ -88,16 +88,16 @@ module ctm_parser #(
         .write_map     (header_map),
         .write_first   (header_tile),
         .write_restart (header[32]),
-        .clear_restart (restart_clear),
         .p16           (config_p16),
         .r256          (config_r256),
         .mode          (config_mode),
         .map           (config_map),
         .first         (config_first),
-        .restart       (config_restart)
+        .announce      (restart_valid)
     );
 
     assign status_config = {config_first, config_mode, config_r256, config_p16};
+    assign restart_config = {config_map, config_first, config_r256, config_p16};
 
     // Packet checks
     reg [5:0] expected_length;
@@ -133,10 +133,8 @@ module ctm_parser #(
     // Tile against the first tile of the configuration, modulo 256
     reg        first_passed;
     wire [7:0] first_gap = config_first - header_tile;
-    wire [7:0] first_offset = header_tile - config_first;
     wire       before_first = (first_gap != 8'd0) & ~first_gap[7];
     wire       early = before_first & ~first_passed;
-    wire       restart_done = (first_offset > 8'd1) & ~first_offset[7];
 
     wire drop_fill = is_data & (pulse_bad | length_bad | early);
     wire drop_plain = malformed;
@@ -157,11 +155,8 @@ module ctm_parser #(
     assign config_write = decode & is_config & ~malformed;
 
     // The first-tile check stops once a packet of the first tile or a later one has passed,
-    // so it does not fire again after the tile numbers wrap. The restart flag is cleared
-    // from tile F+2 on, when every partition has seen it, for the same reason.
+    // so it does not fire again after the tile numbers wrap.
     wire data_seen = decode & is_data & ~pulse_bad;
-
-    assign restart_clear = data_seen & config_restart & restart_done;
 
     always @(posedge clk) begin
         if (!rst_n || config_write) begin
@@ -198,8 +193,6 @@ module ctm_parser #(
     reg       packet_p16;
     reg       packet_r256;
     reg [1:0] packet_mode;
-    reg       packet_restart;
-    reg [7:0] packet_first;
 
     always @(posedge clk) begin
         if (beat_taken && state == S_HEAD) begin
@@ -219,8 +212,6 @@ module ctm_parser #(
             packet_p16 <= config_p16;
             packet_r256 <= config_r256;
             packet_mode <= config_mode;
-            packet_restart <= config_restart;
-            packet_first <= config_first;
         end
     end
 
@@ -301,7 +292,7 @@ module ctm_parser #(
     // only on the slice's enables and never reaches the packet state or the FIFO. The word
     // is formed from the state alone, so the ready stays off the data path.
     wire         fill_state = state == S_FILL;
-    wire [158:0] out_word;
+    wire [149:0] out_word;
 
     ctm_link_slice #(
         .FAR_PARTS (FAR_PARTS)
@@ -312,8 +303,6 @@ module ctm_parser #(
         .in_valid    (forward_load | fill_load),
         .in_ready    (out_free),
         .in_word     ({packet_dest,
-                       packet_first,
-                       packet_restart,
                        packet_mode,
                        packet_r256,
                        packet_p16,
@@ -340,9 +329,7 @@ module ctm_parser #(
     assign out_p16 = out_word[144];
     assign out_r256 = out_word[145];
     assign out_mode = out_word[147:146];
-    assign out_restart = out_word[148];
-    assign out_first = out_word[156:149];
 
-    assign busy = (state != S_HEAD) | out_valid | drop_pending;
+    assign busy = (state != S_HEAD) | out_valid | drop_pending | restart_valid;
 
 endmodule

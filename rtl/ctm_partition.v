@@ -51,13 +51,14 @@ module ctm_partition #(
     reg in_valid_q;
 
     wire tile_busy;
+    wire tile_closing;
     wire schedule_busy;
     wire output_busy;
     wire wr_valid;
     reg  head_valid;
     reg  spare_valid;
 
-    wire active = tile_busy || schedule_busy || output_busy || wr_valid || head_valid || spare_valid;
+    wire active = tile_busy || tile_closing || schedule_busy || output_busy || wr_valid || head_valid || spare_valid;
     wire gate_enable = rst || in_valid_q || in_ready || active;
 
     always @(posedge clk_core) begin
@@ -208,7 +209,8 @@ module ctm_partition #(
         .handoff_fill     (handoff_fill),
         .stat_fills       (stat_fills),
         .stat_stale       (stat_stale),
-        .busy             (tile_busy)
+        .busy             (tile_busy),
+        .closing          (tile_closing)
     );
 
     ctm_baq_unpack #(

@@ -1,7 +1,9 @@
 // Packet and tile bookkeeping. Tile t goes to half t mod 2, which keeps the configuration
 // of the tile's first packet and masks of the pulses received, filled and written. The
 // first transfer of a packet decides whether its pulse is accepted, filled or dropped, and
-// the oldest tile is handed to the reader once every pulse is written or filled.
+// the oldest tile is handed to the reader once every pulse is written or filled. A restart
+// announcement is taken at once and kept, and from then on the oldest tile is closed, one
+// tile at a time between packets, until the base reaches the restart's first tile.
 module ctm_tile_control (
     input  wire         clk,
     input  wire         rst,
@@ -46,7 +48,8 @@ module ctm_tile_control (
 
     output reg  [15:0]  stat_fills,
     output reg  [15:0]  stat_stale,
-    output wire         busy
+    output wire         busy,
+    output wire         closing
 );
 
     localparam [1:0] IDLE = 2'd0;
@@ -102,6 +105,14 @@ module ctm_tile_control (
     reg [5:0]  beat_count;
     reg [5:0]  beat_total;
 
+    // Restart being closed
+    reg        restart_pending;
+    reg [7:0]  restart_first;
+    reg [1:0]  restart_pol;
+    reg        restart_p16;
+    reg        restart_r256;
+    reg        close_hold;
+
     // Hand-over of the oldest tile
     wire        base_half = tile_base[0];
     wire [15:0] base_mask = slot_p16[base_half] ? 16'hffff : 16'h00ff;
@@ -118,8 +129,6 @@ module ctm_tile_control (
 
     // First transfer of a packet
     wire [7:0]  distance = head_tile - tile_base;
-    wire [7:0]  first_distance = head_first - tile_base;
-    wire        restart_close = head_restart && (first_distance != 8'd0) && !first_distance[7];
     wire        stale = distance[7];
     wire        in_window = (distance <= 8'd1);
     wire        head_half = head_tile[0];
@@ -132,10 +141,22 @@ module ctm_tile_control (
     wire        slot_conflict = head_open && (slot_tile[head_half] != head_tile);
     wire        base_conflict = open[base_half] && (slot_tile[base_half] != tile_base);
     wire [15:0] missing = base_mask & ~received[base_half];
-    wire [15:0] head_mask = head_p16 ? 16'hffff : 16'h00ff;
+
+    // Restart announcement, and the closing of the base tile. A base tile that was never
+    // started is opened with every pulse filled, and a started one has its missing pulses
+    // filled. The packet at the head is held back while close_hold, the registered wish to
+    // close, is set, so that the closing decision stays out of the packet decision's path.
+    wire [7:0]  first_distance = head_first - tile_base;
+    wire        first_ahead = (first_distance != 8'd0) && !first_distance[7];
+    wire        restart_ahead = restart_pending && (restart_first != tile_base);
+    wire        close_want = restart_ahead && (!open[base_half] || (!base_conflict && (missing != 16'd0)));
+    wire        close_step = close_hold && close_want && (state == IDLE);
+    wire        close_new = close_step && !open[base_half];
+    wire        close_open = close_step && open[base_half];
+    wire [15:0] restart_mask = restart_p16 ? 16'hffff : 16'h00ff;
 
     // Step of the current cycle
-    reg        take_close;
+    reg        take_announce;
     reg        take_stale;
     reg        take_drop;
     reg        take_fill;
@@ -143,14 +164,14 @@ module ctm_tile_control (
     reg        cut;
 
     always @(*) begin
-        take_close = 1'b0;
+        take_announce = 1'b0;
         take_stale = 1'b0;
         take_drop = 1'b0;
         take_fill = 1'b0;
         take_accept = 1'b0;
-        if ((state == IDLE) && head_valid) begin
-            if (restart_close) begin
-                take_close = !base_conflict;
+        if ((state == IDLE) && head_valid && !close_hold) begin
+            if (head_restart) begin
+                take_announce = 1'b1;
             end else if (stale) begin
                 take_stale = 1'b1;
             end else if (in_window && !slot_conflict) begin
@@ -210,7 +231,7 @@ module ctm_tile_control (
                 IDLE: begin
                     if (take_accept) begin
                         state <= FORWARD;
-                    end else if (take_stale || take_drop || take_fill) begin
+                    end else if (take_announce || take_stale || take_drop || take_fill) begin
                         state <= DISCARD;
                     end
                 end
@@ -229,11 +250,38 @@ module ctm_tile_control (
                     end
                 end
                 default: begin
-                    if (head_valid && head_last) begin
+                    if (head_valid && (head_last || head_restart)) begin
                         state <= IDLE;
                     end
                 end
             endcase
+        end
+    end
+
+    // An announcement replaces any earlier one. The restart ends once the base reaches its
+    // first tile, also when the base got there by a hand-over in the cycle of the announcement.
+    always @(posedge clk) begin
+        if (rst) begin
+            restart_pending <= 1'b0;
+            close_hold <= 1'b0;
+        end else begin
+            if (take_announce) begin
+                restart_pending <= first_ahead;
+            end else if (restart_pending && !restart_ahead) begin
+                restart_pending <= 1'b0;
+            end
+            close_hold <= close_want;
+        end
+    end
+
+    assign closing = restart_pending;
+
+    always @(posedge clk) begin
+        if (take_announce) begin
+            restart_first <= head_first;
+            restart_pol <= head_pol;
+            restart_p16 <= head_p16;
+            restart_r256 <= head_r256;
         end
     end
 
@@ -269,14 +317,14 @@ module ctm_tile_control (
             filled_set[half] = 16'd0;
             written_set[half] = 16'd0;
         end
-        if (take_close && !open[base_half]) begin
+        if (close_new) begin
             open_new = 1'b1;
             open_half = base_half;
-            received_set[base_half] = head_mask;
-            filled_set[base_half] = head_mask;
-            written_set[base_half] = head_mask;
-            fills_added = head_p16 ? 5'd16 : 5'd8;
-        end else if (take_close) begin
+            received_set[base_half] = restart_mask;
+            filled_set[base_half] = restart_mask;
+            written_set[base_half] = restart_mask;
+            fills_added = restart_p16 ? 5'd16 : 5'd8;
+        end else if (close_open) begin
             received_set[base_half] = missing;
             filled_set[base_half] = missing;
             written_set[base_half] = missing;
@@ -320,28 +368,35 @@ module ctm_tile_control (
         end
     end
 
-    // Configuration of a new tile
+    // Configuration of a new tile. A tile that a restart opens takes no packet, so its mode
+    // is never compared.
     always @(posedge clk) begin
         if (open_new) begin
-            slot_tile[open_half] <= take_close ? tile_base : head_tile;
-            slot_p16[open_half] <= head_p16;
-            slot_r256[open_half] <= head_r256;
+            slot_tile[open_half] <= close_new ? tile_base : head_tile;
+            slot_p16[open_half] <= close_new ? restart_p16 : head_p16;
+            slot_r256[open_half] <= close_new ? restart_r256 : head_r256;
             slot_mode[open_half] <= head_mode;
-            slot_pol[open_half] <= head_pol;
+            slot_pol[open_half] <= close_new ? restart_pol : head_pol;
         end
     end
 
-    // Tile base and counters
+    // Tile base and counters. Fills are added one cycle late, which keeps the count of a
+    // closed tile's missing pulses out of the adder's path. The tile control is busy or
+    // closing in that cycle, so the gated clock still runs.
+    reg [4:0] fills_pending;
+
     always @(posedge clk) begin
         if (rst) begin
             tile_base <= 8'd0;
+            fills_pending <= 5'd0;
             stat_fills <= 16'd0;
             stat_stale <= 16'd0;
         end else begin
             if (handoff_valid) begin
                 tile_base <= tile_base + 8'd1;
             end
-            stat_fills <= stat_fills + {11'd0, fills_added};
+            fills_pending <= fills_added;
+            stat_fills <= stat_fills + {11'd0, fills_pending};
             if (take_stale) begin
                 stat_stale <= stat_stale + 16'd1;
             end

@@ -131,11 +131,11 @@ module oilbird_ctm (
     wire [3:0]   link_p16;
     wire [3:0]   link_r256;
     wire [7:0]   link_mode;
-    wire [3:0]   link_restart;
-    wire [31:0]  link_first;
     wire [15:0]  link_request;
     wire [3:0]   link_far_send;
     wire [3:0]   link_far_credit;
+    wire [3:0]   restart_valid;
+    wire [71:0]  restart_config;
     wire [31:0]  part_tile_base;
 
     // Tile bases, registered beside the partitions and once more on the way to the parsers.
@@ -209,8 +209,6 @@ module oilbird_ctm (
         .out_p16        (link_p16[0]),
         .out_r256       (link_r256[0]),
         .out_mode       (link_mode[1:0]),
-        .out_restart    (link_restart[0]),
-        .out_first      (link_first[7:0]),
         .out_request    (link_request[3:0]),
         .far_credit     (link_far_credit[0]),
         .far_send       (link_far_send[0]),
@@ -218,6 +216,8 @@ module oilbird_ctm (
         .status_answer  (status_answer[0]),
         .status_dropped (status_dropped[0]),
         .status_config  (status_request_config[11:0]),
+        .restart_valid  (restart_valid[0]),
+        .restart_config (restart_config[17:0]),
         .drop_count     (drop_counts[15:0]),
         .busy           (parser_busy[0])
     );
@@ -277,8 +277,6 @@ module oilbird_ctm (
         .out_p16        (link_p16[1]),
         .out_r256       (link_r256[1]),
         .out_mode       (link_mode[3:2]),
-        .out_restart    (link_restart[1]),
-        .out_first      (link_first[15:8]),
         .out_request    (link_request[7:4]),
         .far_credit     (link_far_credit[1]),
         .far_send       (link_far_send[1]),
@@ -286,6 +284,8 @@ module oilbird_ctm (
         .status_answer  (status_answer[1]),
         .status_dropped (status_dropped[1]),
         .status_config  (status_request_config[23:12]),
+        .restart_valid  (restart_valid[1]),
+        .restart_config (restart_config[35:18]),
         .drop_count     (drop_counts[31:16]),
         .busy           (parser_busy[1])
     );
@@ -345,8 +345,6 @@ module oilbird_ctm (
         .out_p16        (link_p16[2]),
         .out_r256       (link_r256[2]),
         .out_mode       (link_mode[5:4]),
-        .out_restart    (link_restart[2]),
-        .out_first      (link_first[23:16]),
         .out_request    (link_request[11:8]),
         .far_credit     (link_far_credit[2]),
         .far_send       (link_far_send[2]),
@@ -354,6 +352,8 @@ module oilbird_ctm (
         .status_answer  (status_answer[2]),
         .status_dropped (status_dropped[2]),
         .status_config  (status_request_config[35:24]),
+        .restart_valid  (restart_valid[2]),
+        .restart_config (restart_config[53:36]),
         .drop_count     (drop_counts[47:32]),
         .busy           (parser_busy[2])
     );
@@ -413,8 +413,6 @@ module oilbird_ctm (
         .out_p16        (link_p16[3]),
         .out_r256       (link_r256[3]),
         .out_mode       (link_mode[7:6]),
-        .out_restart    (link_restart[3]),
-        .out_first      (link_first[31:24]),
         .out_request    (link_request[15:12]),
         .far_credit     (link_far_credit[3]),
         .far_send       (link_far_send[3]),
@@ -422,6 +420,8 @@ module oilbird_ctm (
         .status_answer  (status_answer[3]),
         .status_dropped (status_dropped[3]),
         .status_config  (status_request_config[47:36]),
+        .restart_valid  (restart_valid[3]),
+        .restart_config (restart_config[71:54]),
         .drop_count     (drop_counts[63:48]),
         .busy           (parser_busy[3])
     );
@@ -455,11 +455,11 @@ module oilbird_ctm (
         .link_p16        (link_p16),
         .link_r256       (link_r256),
         .link_mode       (link_mode),
-        .link_restart    (link_restart),
-        .link_first      (link_first),
         .link_request    (link_request),
         .link_far_send   (link_far_send),
         .link_far_credit (link_far_credit),
+        .restart_valid   (restart_valid),
+        .restart_config  (restart_config),
         .part_valid      (part_in_valid),
         .part_ready      (part_in_ready),
         .part_data       (part_in_data),
