@@ -115,8 +115,9 @@ The block relies on the sender for the order of its packets.
    naming tile 0, and then sends tile 0.
 4. After an ingest reset the sender starts every link with a restart
    configuration (restart bit set) naming a first tile after every tile that
-   it had started. The block reads the tiles before it out with the missing
-   pulses filled, so every port still sees every tile number in order.
+   it had started, with the geometry and map of those tiles. The block reads
+   the tiles before it out with the missing pulses filled, without waiting
+   for further packets, so every port still sees every tile number in order.
 5. Reserved header bits are sent as zero.
 
 A packet longer than 34 beats is cut and counted, and at most 15 status

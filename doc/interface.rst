@@ -264,11 +264,9 @@ first tile on that link, and must not change the configuration within a tile.
 A data packet on a link whose configuration names a first tile after the
 packet's tile is dropped, counted and filled. This check applies only until
 the first data packet of the first tile or a later tile has passed on the
-link, so that it does not fire again once the tile numbers wrap. In the same
-way the restart flag of a link's configuration is cleared once a data packet
-of tile F+2 or later has passed on the link, where F is the first tile. By
-the tile-order rule every partition has by then received a packet of tile F
-that carried the flag.
+link, so that it does not fire again once the tile numbers wrap. A
+configuration with restart set is also announced to the partitions (see
+Fill), and the link keeps no restart flag.
 
 .. list-table:: Configuration register of each link, and its value after a core reset
    :header-rows: 1
@@ -284,8 +282,6 @@ that carried the flag.
    * - map
      - 0xE4 (polarization k to partition k)
    * - first tile
-     - 0
-   * - restart
      - 0
 
 A partition takes the geometry and mode of a tile from the first packet of
@@ -323,11 +319,37 @@ sample of a filled pulse is zero and its bit in ``outK_fill`` is set. A second
 packet for a pulse already received or filled is dropped and counted as
 stale.
 
-A restart configuration (restart set) with first tile F closes every tile of
-the partition before F: each missing pulse of a started tile is filled, and
-each tile between the base and F that was never started is read out with
-every pulse filled. The geometry of such a tile is that of the restart
-configuration. Tiles from F onwards are accepted as usual.
+A restart configuration (restart set) with first tile F closes every tile
+before F in every partition. The parser that takes it announces it to all
+four partitions at once, and each partition records the announcement as soon
+as it arrives and closes its tiles from its base up to F, one at a time: each
+missing pulse of a started tile is filled, and a tile that the partition never
+started is read out with every pulse filled. No data packet is needed for
+this, so once the restart configurations have been sent, every port reads out
+every tile before F without further input. A closed tile is read out like any
+other and frees its half only then. For example, with every partition idle at
+base n and F = n + 3, each partition closes tiles n and n + 1 within a few
+cycles, since both halves are free, and tile n + 2 once tile n has been read
+out on every port.
+
+A tile that a partition never started takes the geometry (p16 and r256) of
+the restart configuration and the polarization that the restart
+configuration's map sends to that partition. A restart configuration must
+therefore keep the geometry and the map of every tile started before the
+reset. Packets of F and later tiles wait at their links until F is within the
+partition's two oldest unfinished tiles, and are then accepted as usual.
+
+Each link announces its own restart configuration, so a partition gets up to
+four announcements of one restart. Each announcement replaces the one before,
+and one whose F is not after the partition's base closes nothing.
+
+An announcement can overtake packets from other links that were on their way
+to the partition when the ingest reset came: a whole packet that was already
+in the link switch, or the fill transfer that ends a packet cut by the reset.
+If such a packet arrives after its tile has been closed, it is dropped as
+stale and its pulse stays filled, and if it arrives earlier it is taken as
+usual. Which of the two comes first is free, so after an ingest reset the fill
+and stale counters depend on where each packet was when the reset came.
 
 Output ports
 ------------
@@ -465,6 +487,11 @@ Where requests meet
        order is free.
    * - A packet for a tile two ahead of the partition's base
      - Waits at its link until the partition has written the whole base tile.
+       A restart does not change this for packets of its first tile.
+   * - A restart announcement and packets on their way to a partition
+     - The announcement goes in between two packets and can overtake packets
+       from other links, including the fill of a cut packet. A packet whose
+       tile is closed by then is dropped as stale (see Fill).
    * - Bank release and a write to that bank
      - The reader releases a bank in the cycle of its last read of a tile; a
        writer of the next tile may write it from the next cycle. A writer
@@ -558,7 +585,8 @@ on both sides. Its ports are on ``clk_core``.
    * - ``in_restart``, ``in_first``
      - 1, 8
      - in
-     - Restart flag and first tile of the packet's link configuration.
+     - Set on a restart announcement, with its first tile. ``in_restart`` is
+       clear on every other transfer.
    * - ``tile_base``
      - 8
      - out
@@ -586,6 +614,36 @@ on both sides. Its ports are on ``clk_core``.
      - Scan.
 
 The link switch offers a packet with tile t to a partition only when, with
-b the partition's ``tile_base`` (or the packet's ``in_first`` when
-``in_restart`` is set and ``in_first`` lies ahead of b), ``(t - b) mod 256``
-is 0 or 1, or is 128 or more (stale).
+b the partition's ``tile_base``, ``(t - b) mod 256`` is 0 or 1, or is 128 or
+more (stale).
+
+A restart announcement is one transfer of its own on the input port. It
+carries no data, and its fields are as follows.
+
+.. list-table:: Restart announcement
+   :header-rows: 1
+
+   * - Port
+     - Value
+   * - ``in_restart``
+     - 1
+   * - ``in_first``
+     - First tile F of the restart configuration
+   * - ``in_pol``
+     - Polarization that the restart configuration's map sends to this
+       partition
+   * - ``in_p16``, ``in_r256``
+     - Geometry of the restart configuration
+   * - ``in_data``, ``in_last``, ``in_fill``, ``in_tile``, ``in_pulse``,
+       ``in_mode``
+     - 0
+
+The link switch puts an announcement into the partition's input between two
+packets: after the packet that the partition's arbiter is forwarding, if any,
+and ahead of every packet that it grants later, since it grants none while an
+announcement waits. Packets that are still in a link's slice or hop, or still
+in a parser, can therefore come after it, even from the link whose parser
+took the restart configuration first. The partition takes an announcement
+within a few cycles of its reaching the head of the input, whatever its halves
+and read slots hold. It then closes one tile at a time between two packets,
+and a packet at the head of its input waits two cycles for each.

@@ -41,13 +41,14 @@ crossbar gathers block b of all four polarizations for output port b.
    * - top
      - ``ctm_parser``, ``ctm_config`` (x4)
      - Header decode, the packet checks, the link's configuration register,
-       fill transfers for dropped pulses, status requests and the link's drop
-       counter.
+       fill transfers for dropped pulses, restart announcements, status
+       requests and the link's drop counter.
    * - top
      - ``ctm_link_switch``, ``ctm_link_hop`` (x4)
      - Offers each partition whole packets of its base tile and the next,
-       round-robin between the eligible links. Each link reaches the other
-       strip through a hop of four credited entries.
+       round-robin between the eligible links, and puts restart announcements
+       in between packets. Each link reaches the other strip through a hop of
+       four credited entries.
    * - top
      - ``ctm_crossbar``, ``ctm_out_stage`` (x4)
      - One arbiter per port that grants only blocks of the port's current
@@ -445,7 +446,12 @@ missed setup by 18.7 ps. When
 an arbiter takes an entry, its credit goes back through a flop at each end.
 From a send to the next send on the same credit takes four cycles, so four
 entries keep a packet at one word a cycle. A far arbiter then picks among its
-two links' slices and two hops' heads, all local flops.
+two links' slices and two hops' heads, all local flops. A parser's restart
+announcement goes to the arbiters of its own strip straight from its flops,
+and to those of the other strip through one register beside them, so it
+crosses the die from flop to flop as well. Each arbiter keeps the latest
+announcement in flops of its own, from which it enters the slice behind the
+arbiter.
 
 The order on a link stays as in the frozen RTL. A far packet leaves the link
 only when its first word may enter the partition (its tile is in the window),
@@ -607,9 +613,9 @@ Every signal pin is on the north edge, 523 in all. At four M5 tracks
      - ``out_*``
      - 279
 
-The configuration fields of a packet (``in_p16``, ``in_r256``, ``in_mode``,
-``in_restart``, ``in_first``) travel with its payload, so they stand with
-the stream input.
+The configuration fields of a packet (``in_p16``, ``in_r256``, ``in_mode``)
+travel with its payload, and a restart announcement (``in_restart``,
+``in_first``) comes on the same port, so they stand with the stream input.
 
 Top
 ~~~
