@@ -74,6 +74,17 @@ Verilator, four threads, the RTL of the parent commit against this one.
        link 3
      - stops in tile 1
      - 40 tiles closed and read out, then tiles 41 and 42
+   * - Only one link sends its restart configuration until the closed tiles
+       have come out, for each link
+     - stops in tile 1
+     - passes
+   * - A packet of tile 4 for partition 1 waits in link 0's slice while
+       partition 1 still takes tile 2 from link 1, then an ingest reset
+     - passes
+     - passes
+   * - Tile 2 partly written before the reset, restart naming tile 4
+     - passes
+     - passes
    * - 800 random runs: any geometry, mode, map and link for each packet,
        ports ready 50 to 100%, resets in mid-traffic with cut packets, ports
        held across some of them, restarts 1 to 60 tiles ahead, some twice
@@ -91,14 +102,34 @@ passes with the same figures as before (6, 0, 9 and 10 cycles) and still
 catches its four faults, and the four-state reset check and the FIFO depth
 check pass.
 
+Mutants
+-------
+
+The sign-off command's mutant check (four jobs) passes on the partition, and
+on the top it reads 83.3% against the 85% needed: 25 of 30 caught, where the
+parent RTL gave 93.3%. Three of the five survivors are in the new logic, and
+each survives because the testbench has no run that needs it: parser 2's
+announcement stuck at 0 (every link announces, so another link's announcement
+does the work), the slice's window stuck open for a held word (no run has a
+packet beyond its partition's window while that partition still needs another
+link), and partition 0's open flag of half 0 stuck at 0 where a tile is
+closed (no run closes a started even tile whose data is known). We put these
+faults into copies of the RTL (the slice's and the tile control's in every
+instance), and the three cases above the random runs in the table each fail
+on the fault that they were written for (a watchdog stop, a watchdog stop,
+and a filled pulse where data was expected), while every other case passes on
+them. The testbench needs runs like these before the top's mutant check passes
+again.
+
 Timing
 ------
 
 Closing decides on a registered wish (``close_hold``), so the packet at the
-head waits a cycle and the closing terms stay out of the packet decision, and
-fills are added to the counter a cycle late. The figures below are synthesis
-estimates at SS with ideal clocks and wires by fan-out, before any repair, so
-only the change counts.
+head waits up to two cycles and the closing terms stay out of the packet
+decision, and fills are added to the counter a cycle late. The figures below
+come from the flow's synthesis scripts run into a scratch folder. The slacks
+are estimates at SS with ideal clocks and wires by fan-out, before any
+repair, so only the change counts.
 
 .. list-table::
    :header-rows: 1
@@ -115,6 +146,9 @@ only the change counts.
    * - Worst path from the partition's input register
      - -69 ps
      - -13 ps
+   * - Partition's layout estimate
+     - met with 0 ps to spare
+     - met with 1 ps to spare
    * - ``oilbird_ctm`` cells, registers
      - 68,017, 19,491
      - 66,467, 19,367
@@ -133,5 +167,6 @@ the relay and own-strip registers to each arbiter's announcement registers
 slice, and the head of the partition's input into the tile control's restart
 registers.
 
-Not run: synthesis, layout and sign-off of either level with the flow, and
-equivalence. Both levels need a new layout.
+Not run: layout of either level, sign-off beyond the top's and partition's
+lock, design, bench and mutant checks, equivalence and flat timing. Both
+levels need a new layout.
