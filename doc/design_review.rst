@@ -331,3 +331,92 @@ runs are recorded in the verification findings under ``runs/``.
        takes the width from the RTL.
      - ``make scan-shift-top`` on the 64-bit netlist and on the 68-bit
        netlist of 07:44
+
+Review of the top level's ports
+-------------------------------
+
+A second check of the block at its top-level ports, against the interface
+specification and the plan, found seven faults in the RTL. Three of them hung
+the block or corrupted a tile with traffic that the specification allows
+(PR-4, PR-5 and PR-7). Each was mended at its cause, and each has a phase in a
+testbench run that failed before the mend.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PR-1
+     - With a beat waiting on every output port, a reset pin pulled low
+       300 ps after a ``clk_core`` edge E0 left ``out*_valid`` high after E1,
+       so a receiver that raised ready after E0 took a beat at E2. The valid
+       flop took the current cycle's hold from the hold register.
+     - medium
+     - The output stages take the value that the hold register takes on the
+       same edge (the two synchronizer outputs ANDed). The testbench allows
+       one edge for a reset's assertion, not two.
+     - reset_core (its last phase, both pins, every port held)
+   * - PR-2
+     - A packet of an unknown type, cut after 34 beats, whose 34th beat
+       brought the buffer to its bound, held ``ingestK_ready`` low for as
+       long as the buffer stayed full (3,000 core cycles in the case), and
+       for one edge when the bound came two beats earlier.
+     - medium
+     - The cut is made while the 34th beat is still in the port register,
+       and ready rises from the edge after a 34th beat without ``_last`` is
+       taken, so it is high from beat 35 through ``_last``.
+     - port_stall (four rounds, each proved at its bound by a probe)
+   * - PR-3
+     - A data packet whose pulse is not below P was sent on as a fill, so the
+       partition counted it stale when its tile lay before the base.
+     - low
+     - Check 3 is a plain drop, before check 4: no fill transfer.
+     - malformed (lengths 1 to 40 beats)
+   * - PR-4
+     - After an ingest reset, a restart configuration closed nothing until a
+       data packet of its first tile arrived, so a sender that waited for the
+       older tiles waited for ever, and the held tile kept its partition's
+       clock gate open.
+     - high
+     - A parser that takes a restart configuration announces it to every
+       partition; the arbiter puts the announcement in between two packets,
+       and the tile control closes its tiles from that record.
+     - gated_reset (restart, then nothing)
+   * - PR-5
+     - With both resets in mid-packet, the ingest reset cleared the framing
+       that the core reset had armed, so the rest of the cut packet was read
+       as a new packet (a drop counted, or a false header that took the
+       wrong geometry for tile 0 and hung every port).
+     - high
+     - The FIFOs keep their framing through both resets and clear it only
+       when an ingest reset ends with the core reset released for 8
+       ``clk_ingest`` cycles. Since power-up looks the same to the flops,
+       power-up releases ``rst_core_n`` 16 ``clk_ingest`` cycles before
+       ``rst_ingest_n`` (interface specification, Clocks and resets).
+     - reset_min (four orders of the two pins and a false header)
+   * - PR-6
+     - Bypass at R = 128 ran at 72.7% of the full rate against the plan's
+       79%: each packet cost five core cycles beyond its payload.
+     - medium
+     - The FIFO reads the next packet's length while the last beat issues,
+       the parser takes the first payload beat during its decode cycle, and
+       an arbiter keeps an own-strip link selected between its packets. The
+       core side then takes a packet of B beats in B + 1 cycles, and the link
+       is the bound (78.8%). The parsers' payload registers took the top past
+       18 scan chains of 1,000 flops, so the top has 19 core chains.
+     - bypass (28 tiles of 8 by 128, at least 77%)
+   * - PR-7
+     - After an ingest reset, a restart three tiles ahead hung the block: a
+       partition closed one tile at a time while the packet that carried the
+       restart waited at its input and held its link, and the third tile
+       needed the oldest one read out by every partition.
+     - high
+     - The closure comes from the announcement of PR-4, not from a data
+       packet, and a packet for a tile beyond a partition's two-tile window
+       waits at its link.
+     - reset_ingest (restart three tiles ahead, idle and with every port
+       held)
