@@ -98,7 +98,19 @@ module ctm_parser #(
     );
 
     assign status_config = {config_first, config_mode, config_r256, config_p16};
-    assign restart_config = {config_map, config_first, config_r256, config_p16};
+
+    // Announced fields, a copy of their own. The announcement goes to the arbiters in the
+    // middle of the die, and reading it from the configuration register pulled that register
+    // and the checks behind it away from the parser, into the channels.
+    reg [17:0] announce_config;
+
+    always @(posedge clk) begin
+        if (config_write && header[32]) begin
+            announce_config <= {header_map, header_tile, header[21], header[20]};
+        end
+    end
+
+    assign restart_config = announce_config;
 
     // Packet checks
     reg [5:0] expected_length;
