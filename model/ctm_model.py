@@ -277,6 +277,7 @@ class Model:
         self.drops = [0] * 4
         self.first_passed = [False] * 4
         self.fills_known = [True] * 4
+        self.stale_known = [True] * 4
         self.partitions = [Partition(i) for i in range(4)]
         self.phases.append(self.partitions)
         self.drained = [0] * 4
@@ -288,11 +289,18 @@ class Model:
             return
         # pulses that were not drained yet may have been lost in the ingest FIFOs
         for part in self.partitions:
-            for tile in part.done[self.drained[part.index]:]:
+            tiles = part.done[self.drained[part.index]:] + list(part.open.values())
+            for tile in tiles:
                 self._weaken(tile)
-            for tile in part.open.values():
-                self._weaken(tile)
-        self.fills_known = [False] * 4
+            if tiles:
+                self.in_flight(part.index)
+
+    def in_flight(self, index):
+        # A packet on its way to the partition at an ingest reset may be taken, cut and filled,
+        # lost, or dropped as stale behind the restart's announcement, so the partition's fill
+        # and stale counts stay open until the next core reset.
+        self.fills_known[index] = False
+        self.stale_known[index] = False
 
     @staticmethod
     def _weaken(tile):
@@ -397,7 +405,7 @@ class Model:
                 value |= part.stale << (192 + 16 * i)
             if quiet:
                 mask |= field << (64 + 16 * i)
-                if i < 3:
+                if i < 3 and self.stale_known[i]:
                     mask |= field << (192 + 16 * i)
                 if self.fills_known[i]:
                     mask |= field << (128 + 16 * i)

@@ -844,7 +844,9 @@ def restart_ahead_phase(run):
 
     # Pulses 0 to 3 of tile 9 for partition 1 wait on links 0, 2 and 3, with link 0 first at
     # the partition. The reset cuts or loses each of them unless it was written already, so
-    # each is data or filled, and the fill count is left out of the status check.
+    # each is data or filled. A packet or the fill of a cut one that comes after the
+    # announcement finds tile 9 closed and is counted stale, so partition 1's fill and stale
+    # counts are left out of the status check. The other partitions have nothing on its way.
     for link in (2, 3):
         run.idle(link, 300)
     for pulse, link in enumerate((0, 2, 3, 0)):
@@ -855,7 +857,7 @@ def restart_ahead_phase(run):
     # The restart names tile 12, and the ports are released about 300 cycles after it
     run.barrier(ACT_INGEST | ACT_HOLD, hold=0b1111, hold_cycles=340, ingest_ps=RESET_MIN_PS,
                 settled=True)
-    run.model.fills_known = [False] * 4
+    run.model.in_flight(1)
     run.configure(12, restart=1, **wide)
     run.tile(12)
     run.drain()
