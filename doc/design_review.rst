@@ -157,7 +157,7 @@ checks of the layout flow and the protocol models.
        reset, counts as received and is read out as zeros with its fill bit
        set. After an ingest reset, the restart configuration closes every
        tile before its first tile.
-     - malformed, reset_ingest
+     - malformed, reset_ingest, gated_reset
    * - R2-2
      - Publishing the FIFO write pointer only at ``_last`` made it jump by
        several Gray codes at once, so the core side could sample a wrong

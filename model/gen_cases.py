@@ -417,6 +417,10 @@ def reset_ingest():
     # restarts three tiles ahead
     run.clean_phase()
     restart_ahead_phase(run)
+
+    # a restart announced by one link alone
+    run.clean_phase()
+    lone_restart_phase(run)
     return run
 
 
@@ -509,6 +513,10 @@ def link_pause():
         run.tile(1, pols=[link])
         run.tile(2, pols=[link])
     run.tile(2, pols=[1])
+
+    # a packet beyond its partition's window held at another link
+    run.clean_phase()
+    beyond_window_phase(run)
     return run
 
 
@@ -635,6 +643,10 @@ def gated_reset():
     # a restart with nothing after it
     run.clean_phase()
     restart_idle_phase(run)
+
+    # a restart that closes a started even tile
+    run.clean_phase()
+    even_restart_phase(run)
     return run
 
 
@@ -862,6 +874,83 @@ def restart_ahead_phase(run):
     run.tile(12)
     run.drain()
     run.status(1, quiet=True)
+
+
+def lone_restart_phase(run):
+    small = dict(p16=0, r256=0, mode=0)
+    run.configure(0, **small)
+    run.tile(0)
+    run.drain()
+
+    # Each link in turn sends its restart configuration alone. The other links wait until the
+    # closed tiles have been read out on every port before they send theirs, so that the
+    # lone link's announcement must close them for every partition.
+    number = 1
+    for lone in range(4):
+        run.tile(number, pulses=range(5))
+        for link in range(4):
+            run.idle(link, 1500)
+        run.barrier(ACT_INGEST, ingest_ps=RESET_MIN_PS, settled=True)
+        others = [link for link in range(4) if link != lone]
+        run.configure(number + 2, restart=1, links=[lone], **small)
+        run.drain(links=others)
+        run.configure(number + 2, restart=1, links=others, **small)
+        run.tile(number + 2)
+        run.drain()
+        number += 3
+    run.status(0, quiet=True)
+
+
+def beyond_window_phase(run):
+    shape = dict(p16=0, r256=0, mode=0)
+    run.configure(0, **shape)
+
+    # In each round one partition's own link starts tile n + 2 late while the other links
+    # go on through tile n + 3. Another link then carries pulses 0 and 1 of tile n + 4 for
+    # the late partition, two tiles past its base, so they must wait at that link until
+    # the late tile is written. Offered early, they would block the rest of it at the
+    # partition's input for good.
+    number = 0
+    for carrier, late in ((3, 1), (0, 2), (1, 3), (2, 0)):
+        run.tile(number)
+        run.tile(number + 1)
+        run.drain()
+        others = [link for link in range(4) if link != late]
+        run.idle(late, 400)
+        run.tile(number + 2, pols=[late])
+        for link in others:
+            run.tile(number + 2, pols=[link])
+            run.tile(number + 3, pols=[link])
+        run.barrier()
+        run.tile(number + 4, pols=[late], pulses=range(2), link_of={late: carrier})
+
+        # the rest of the late partition's tiles on its own link
+        run.tile(number + 3, pols=[late])
+        run.tile(number + 4, pols=[late], pulses=range(2, 8))
+        run.tile(number + 4, pols=others)
+        run.drain()
+        number += 5
+    run.status(1, quiet=True)
+
+
+def even_restart_phase(run):
+    small = dict(p16=0, r256=0, mode=0)
+    run.configure(0, **small)
+    run.tile(0)
+    run.tile(1)
+    run.drain()
+
+    # Tile 2 goes to half 0. Each partition gets a different set of its pulses, all written
+    # before the reset, and the restart must close the tile with that data kept.
+    received = [(0, 1, 2), (3,), (0, 5, 7), (1, 2, 3, 4, 5, 6)]
+    for link in range(4):
+        run.tile(2, pols=[link], pulses=received[link])
+        run.idle(link, 1500)
+    run.barrier(ACT_INGEST, ingest_ps=RESET_MIN_PS, settled=True)
+    run.configure(4, restart=1, **small)
+    run.tile(4)
+    run.drain()
+    run.status(3, quiet=True)
 
 
 RUNS = [workload, modes, bypass, reset_core, reset_ingest, reset_min, config_change,
