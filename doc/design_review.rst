@@ -279,10 +279,13 @@ runs are recorded in the verification findings under ``runs/``.
        ready register and the synchronizers). A unit testbench of the FIFO
        holds the read side, fills with short and long packets after odd and
        even counts of packets read, with both pointers wrapping, and checks
-       the edge on which ready falls. The sign-off testbench cannot stall
-       the core side from the ports, so the top mutant still survives there.
+       the edge on which ready falls. The testbench also reaches the packet
+       bound from the ports: with every output port held, the core side
+       stops behind two pulses of a blocked tile, and one-beat packets fill
+       each buffer to 30 waiting, after an odd and after an even count of
+       packets read.
      - ``make fifo-depth``; ``make fifo-depth-fault`` catches the mutant in
-       a patched copy (ready low with 29 packets waiting)
+       a patched copy (ready low with 29 packets waiting); port_stall
    * - FP-5
      - A busy signal stuck high (top mutant 95, partition mutant 21) or the
        test enable inverted at the partition's clock gate (partition mutant

@@ -499,6 +499,10 @@ def port_stall():
     # a long packet discarded with its buffer at the bound
     run.clean_phase()
     discard_ready_phase(run)
+
+    # the packet bound after odd and even counts of packets read
+    run.clean_phase()
+    packet_bound_phase(run)
     return run
 
 
@@ -722,6 +726,43 @@ def discard_ready_phase(run):
             # the beat that must wait is the 35th from its mark
             run.mark(link, start + waits - 35, MARK_OPEN)
             run.mark(link, start + waits - 1, MARK_WAIT)
+        run.drain()
+    for link in range(4):
+        run.status(link, quiet=True)
+
+
+def packet_bound_phase(run):
+    shape = dict(p16=0, r256=0, mode=3)
+    first_row = [len(records) for records in run.records]
+    run.configure(0, **shape)
+
+    # Each round holds every port and sends two tiles and two pulses of a third. The core side
+    # reads pulse 0 and the start of pulse 1 out of the buffer before it stops (HELD_BEATS), so
+    # pulse 1 waits there with the one-beat packets of an unknown type that follow it. The
+    # 29th of them brings 30 packets waiting, so the 32nd must wait, and the 34 beats before
+    # it must be taken at once. Ready counts the packets read back from the core side, so the
+    # rounds stop the read side after an odd and after an even count of packets.
+    for number, parity in ((0, 1), (3, 0)):
+        run.barrier(ACT_HOLD, hold=0b1111, hold_cycles=2000)
+        run.tile(number)
+        run.tile(number + 1)
+        for link in range(4):
+            read = 1 + sum(1 for kind, _, last, _ in run.records[link][first_row[link]:]
+                           if kind == LINK_BEAT and last)
+            if read % 2 != parity:
+                run.beats(link, [0x5])
+            for pulse in range(2):
+                run.beats(link, run.pulse(link, link, number + 2, pulse))
+            run.idle(link, 400)
+            start = len(run.records[link])
+            for _ in range(32):
+                run.beats(link, [0x5])
+            beat_rows = [row for row, record in enumerate(run.records[link]) if record[0] == LINK_BEAT]
+            waits = beat_rows.index(start + 31)
+            run.mark(link, beat_rows[waits - 34], MARK_OPEN)
+            run.mark(link, beat_rows[waits], MARK_WAIT)
+            for pulse in range(2, 8):
+                run.beats(link, run.pulse(link, link, number + 2, pulse))
         run.drain()
     for link in range(4):
         run.status(link, quiet=True)
