@@ -417,6 +417,10 @@ def reset_ingest():
     # restarts three tiles ahead
     run.clean_phase()
     restart_ahead_phase(run)
+
+    # a restart announced by one link alone
+    run.clean_phase()
+    lone_restart_phase(run)
     return run
 
 
@@ -495,6 +499,10 @@ def port_stall():
     # a long packet discarded with its buffer at the bound
     run.clean_phase()
     discard_ready_phase(run)
+
+    # the packet bound after odd and even counts of packets read
+    run.clean_phase()
+    packet_bound_phase(run)
     return run
 
 
@@ -509,6 +517,10 @@ def link_pause():
         run.tile(1, pols=[link])
         run.tile(2, pols=[link])
     run.tile(2, pols=[1])
+
+    # a packet beyond its partition's window held at another link
+    run.clean_phase()
+    beyond_window_phase(run)
     return run
 
 
@@ -635,6 +647,10 @@ def gated_reset():
     # a restart with nothing after it
     run.clean_phase()
     restart_idle_phase(run)
+
+    # a restart that closes a started even tile
+    run.clean_phase()
+    even_restart_phase(run)
     return run
 
 
@@ -710,6 +726,43 @@ def discard_ready_phase(run):
             # the beat that must wait is the 35th from its mark
             run.mark(link, start + waits - 35, MARK_OPEN)
             run.mark(link, start + waits - 1, MARK_WAIT)
+        run.drain()
+    for link in range(4):
+        run.status(link, quiet=True)
+
+
+def packet_bound_phase(run):
+    shape = dict(p16=0, r256=0, mode=3)
+    first_row = [len(records) for records in run.records]
+    run.configure(0, **shape)
+
+    # Each round holds every port and sends two tiles and two pulses of a third. The core side
+    # reads pulse 0 and the start of pulse 1 out of the buffer before it stops (HELD_BEATS), so
+    # pulse 1 waits there with the one-beat packets of an unknown type that follow it. The
+    # 29th of them brings 30 packets waiting, so the 32nd must wait, and the 34 beats before
+    # it must be taken at once. Ready counts the packets read back from the core side, so the
+    # rounds stop the read side after an odd and after an even count of packets.
+    for number, parity in ((0, 1), (3, 0)):
+        run.barrier(ACT_HOLD, hold=0b1111, hold_cycles=2000)
+        run.tile(number)
+        run.tile(number + 1)
+        for link in range(4):
+            read = 1 + sum(1 for kind, _, last, _ in run.records[link][first_row[link]:]
+                           if kind == LINK_BEAT and last)
+            if read % 2 != parity:
+                run.beats(link, [0x5])
+            for pulse in range(2):
+                run.beats(link, run.pulse(link, link, number + 2, pulse))
+            run.idle(link, 400)
+            start = len(run.records[link])
+            for _ in range(32):
+                run.beats(link, [0x5])
+            beat_rows = [row for row, record in enumerate(run.records[link]) if record[0] == LINK_BEAT]
+            waits = beat_rows.index(start + 31)
+            run.mark(link, beat_rows[waits - 34], MARK_OPEN)
+            run.mark(link, beat_rows[waits], MARK_WAIT)
+            for pulse in range(2, 8):
+                run.beats(link, run.pulse(link, link, number + 2, pulse))
         run.drain()
     for link in range(4):
         run.status(link, quiet=True)
@@ -844,7 +897,9 @@ def restart_ahead_phase(run):
 
     # Pulses 0 to 3 of tile 9 for partition 1 wait on links 0, 2 and 3, with link 0 first at
     # the partition. The reset cuts or loses each of them unless it was written already, so
-    # each is data or filled, and the fill count is left out of the status check.
+    # each is data or filled. A packet or the fill of a cut one that comes after the
+    # announcement finds tile 9 closed and is counted stale, so partition 1's fill and stale
+    # counts are left out of the status check. The other partitions have nothing on its way.
     for link in (2, 3):
         run.idle(link, 300)
     for pulse, link in enumerate((0, 2, 3, 0)):
@@ -855,11 +910,88 @@ def restart_ahead_phase(run):
     # The restart names tile 12, and the ports are released about 300 cycles after it
     run.barrier(ACT_INGEST | ACT_HOLD, hold=0b1111, hold_cycles=340, ingest_ps=RESET_MIN_PS,
                 settled=True)
-    run.model.fills_known = [False] * 4
+    run.model.in_flight(1)
     run.configure(12, restart=1, **wide)
     run.tile(12)
     run.drain()
     run.status(1, quiet=True)
+
+
+def lone_restart_phase(run):
+    small = dict(p16=0, r256=0, mode=0)
+    run.configure(0, **small)
+    run.tile(0)
+    run.drain()
+
+    # Each link in turn sends its restart configuration alone. The other links wait until the
+    # closed tiles have been read out on every port before they send theirs, so that the
+    # lone link's announcement must close them for every partition.
+    number = 1
+    for lone in range(4):
+        run.tile(number, pulses=range(5))
+        for link in range(4):
+            run.idle(link, 1500)
+        run.barrier(ACT_INGEST, ingest_ps=RESET_MIN_PS, settled=True)
+        others = [link for link in range(4) if link != lone]
+        run.configure(number + 2, restart=1, links=[lone], **small)
+        run.drain(links=others)
+        run.configure(number + 2, restart=1, links=others, **small)
+        run.tile(number + 2)
+        run.drain()
+        number += 3
+    run.status(0, quiet=True)
+
+
+def beyond_window_phase(run):
+    shape = dict(p16=0, r256=0, mode=0)
+    run.configure(0, **shape)
+
+    # In each round one partition's own link starts tile n + 2 late while the other links
+    # go on through tile n + 3. Another link then carries pulses 0 and 1 of tile n + 4 for
+    # the late partition, two tiles past its base, so they must wait at that link until
+    # the late tile is written. Offered early, they would block the rest of it at the
+    # partition's input for good.
+    number = 0
+    for carrier, late in ((3, 1), (0, 2), (1, 3), (2, 0)):
+        run.tile(number)
+        run.tile(number + 1)
+        run.drain()
+        others = [link for link in range(4) if link != late]
+        run.idle(late, 400)
+        run.tile(number + 2, pols=[late])
+        for link in others:
+            run.tile(number + 2, pols=[link])
+            run.tile(number + 3, pols=[link])
+        run.barrier()
+        run.tile(number + 4, pols=[late], pulses=range(2), link_of={late: carrier})
+
+        # the rest of the late partition's tiles on its own link
+        run.tile(number + 3, pols=[late])
+        run.tile(number + 4, pols=[late], pulses=range(2, 8))
+        run.tile(number + 4, pols=others)
+        run.drain()
+        number += 5
+    run.status(1, quiet=True)
+
+
+def even_restart_phase(run):
+    small = dict(p16=0, r256=0, mode=0)
+    run.configure(0, **small)
+    run.tile(0)
+    run.tile(1)
+    run.drain()
+
+    # Tile 2 goes to half 0. Each partition gets a different set of its pulses, all written
+    # before the reset, and the restart must close the tile with that data kept.
+    received = [(0, 1, 2), (3,), (0, 5, 7), (1, 2, 3, 4, 5, 6)]
+    for link in range(4):
+        run.tile(2, pols=[link], pulses=received[link])
+        run.idle(link, 1500)
+    run.barrier(ACT_INGEST, ingest_ps=RESET_MIN_PS, settled=True)
+    run.configure(4, restart=1, **small)
+    run.tile(4)
+    run.drain()
+    run.status(3, quiet=True)
 
 
 RUNS = [workload, modes, bypass, reset_core, reset_ingest, reset_min, config_change,
