@@ -871,8 +871,9 @@ The first plan had eight chains a partition and six core chains at the top.
 First synthesis gave 8,405 flops in a partition and about 9,500 core flops at
 the top, which did not fit, so the chains were widened to 14 core chains. The
 pipelining of the top's long hops (see Pipelining at the top) brought the
-top's core flops from 13,840 to 17,644, so the top now has 18 core chains of
-at most 981 flops and the scan ports are 68 bits wide.
+top's core flops from 13,840 to 17,644, and the payload registers that the
+parsers gained for the bypass rate (see Rates) to 18,183, so the top now has
+19 core chains of at most 957 flops and the scan ports are 69 bits wide.
 
 Each partition's chains are brought straight to top pins, so no chain crosses
 a level or a domain and none needs a lockup latch. At first synthesis we
@@ -1047,4 +1048,8 @@ a failing test, and its own record. The first such change came from the top's
 timing report. It pipelines the hops between the strips, the crossbar's grant
 decisions and the output stages, and widens the top's scan ports for four
 more core chains (section Pipelining at the top, and the run record of the
-top's pipelining).
+top's pipelining). The second came from faults found at the top level's ports
+(design review, PR-1 to PR-7): the reset hold of the output stages, the cut of
+an overlong packet, the out-of-range pulse, the framing through both resets,
+the bypass rate and the restart closure. It adds the restart announcement to
+the link switch and the partitions, and one more core scan chain.
