@@ -1041,10 +1041,9 @@ the top). The top has not been laid out again since.
 RTL freeze
 ----------
 
-The RTL is frozen at commit c44a928, the last commit that changed ``rtl/``.
-The routed runs of both levels, the sign-off runs and the coverage figures
-come from that RTL. A later change needs a reason from a report, a review or
-a failing test, and its own record. The first such change came from the top's
+The RTL was first frozen at commit c44a928. A later change needs a reason
+from a report, a review or a failing test, and its own record, and the routed
+runs, sign-off runs and coverage figures are made again on the changed RTL. The first such change came from the top's
 timing report. It pipelines the hops between the strips, the crossbar's grant
 decisions and the output stages, and widens the top's scan ports for four
 more core chains (section Pipelining at the top, and the run record of the
