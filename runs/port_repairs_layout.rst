@@ -1,0 +1,109 @@
+Layout of the port repairs
+==========================
+
+The seven repairs at the top level's ports (design review, PR-1 to PR-7)
+change RTL at both levels: the partition's tile control takes the restart
+announcement, and the top gains the announcement path, the parsers' payload
+registers, the FIFOs' next-packet start, the held own-strip grant and the
+framing kept through both resets. Each level was laid out again with the
+flow unchanged but for what these runs found. All runs used 4 threads a
+stage, in clones of the integration branch with their own build folders.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Result
+   * - partition
+     - repairs 1 to 7
+     - routed; flow gate setup +0.5 ps at SS (``u_part_out.queue[0][75]``),
+       hold +10.4 ps at FF and +20.8 ps at SS, no finding
+   * - top, first
+     - repairs 1, 2, 3, 5 and 6
+     - stopped at placement: ``18235 flops on clk_core do not fit 18 chains
+       of 1000``
+   * - top, 19 core chains
+     - the same
+     - stopped at global route: 437 overflowed edges, ``1166 nets must cross
+       the edge of the area from (213.2, 47.3) to (226.3, 189.2) um ... 1146
+       tracks`` (the channel between ``u_part2`` and ``u_part3``); with the
+       layer adjustment at 0.12 instead of 0.15, 41 edges over and still
+       stopped
+   * - top, all repairs
+     - repairs 1 to 7
+     - stopped at global route: 15,505 overflowed edges, 1,274 nets across
+       the same channel against 1,158 tracks
+   * - top, announcement register
+     - all repairs, b20dc47
+     - routed with 0 router violations (57 edges over at the first global
+       route, none after repair); flow gate below; sign-off's slack check
+       passes
+
+Scan chains. The parsers' payload registers (129 flops each) and the other
+repairs took the top's core flops past 18 chains of 1,000. A 19th core chain
+was added (ports 69 bits wide, the ingest chains on bits 67 and 68), rather
+than chains longer than the 1,000 flops that the plan allows. The routed top
+has 19 core chains of 957 flops and two ingest chains of 818.
+
+The south channel. The placement of the merged RTL put the configuration
+register of parsers 2 and 3 (21 flops each) and the checks that read it into
+the channel between the south partitions, with centres near y = 159 and 69 um
+against 21 and 4 um before. The restart announcement read its fields from
+that register and went to the arbiters in the middle of the die, which
+pulled the register along. The announced fields now come from a register of
+their own (``announce_config``, 18 flops a parser). That register sits in the
+channels, and the configuration registers went back toward the strips
+(centres at y = 75 and 52 um).
+
+Timing of the routed top
+------------------------
+
+The flow gate (both corners' views, each mode read once a corner):
+
+.. code-block:: text
+
+     func   clk_core            -15.0 ps  out3_data[152]
+     func   clk_ingest            1.6 ps  u_fifo3.input_data[71]$_DFF_P_/D
+     func   FF clk_core             -9.7 ps  u_out2.main_word[65]$_DFFE_PP_/D
+     func   FF clk_ingest           16.3 ps  u_fifo0.u_hi.u_macro/wdata_in[51]
+   FAIL    oilbird_ctm_setup_clk_core: WNS -15.0 ps, TNS -214.1 ps, 35 endpoints, worst at out3_data[152]
+   FAIL    oilbird_ctm_hold_clk_core_ff: WNS -9.7 ps, TNS -208.9 ps, 59 endpoints, worst at u_out2.main_word[65]$_DFFE_PP_/D
+
+Every failing endpoint is an output port or a register fed from
+``out*_ready``, whose budgets the constraints measure from a reference
+register that the SDC's mean-arrival helper picks. In the layout tool's
+session it picks ``u_link_switch.g_hop[0].u_hop.entry_word[0][110]`` on the
+west branch of the tree, whose clock arrives about 60 ps (FF) to 90 ps (SS)
+before the output stages' registers. The flow's own final report reads setup
++0.4 ps. The sign-off command's slack check on the same layout (``signoff run
+signoff/oilbird_ctm.toml --only slack,clocks``):
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 336 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Worst setup
+     - Worst hold
+   * - func, SS
+     - +1.4 ps (``u_link_switch.g_part[1].u_middle.entry_data[0][37]``)
+     - +14.0 ps
+   * - func, FF
+     - +159.7 ps
+     - +8.0 ps (``u_out3.status_delivered``)
+   * - shift, SS and FF
+     - as func
+     - +14.0 ps and +8.0 ps
+
+The gate's five findings are listed in ``signoff/pending`` with these
+figures. The flight revision's hold uncertainty of 10 ps leaves the hold at
+FF about 3 ps short before its ECO. Not run on this layout: the whole
+sign-off of either level, the flight ECOs, flat timing and the project's
+other checks.

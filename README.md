@@ -19,31 +19,33 @@ registers and the outcome wherever requests meet) and [doc/plan.rst](doc/plan.rs
 
 ## Status
 
-Both levels are routed at full size to GDS in both revisions. `make signoff`
-from a fresh checkout of commit 27e23b6 (2026-12-27, 13:25 to 17:27 UTC,
-record in [runs/make_signoff.rst](runs/make_signoff.rst)) gave SIGNOFF PASS on
-all four sign-off configurations in whole runs, the lock compared in each:
-the partition (28 checks), the flight partition (29), the top (29) and the
-flight top (30). Every project check passes in both revisions (scan
-shift of all chains, four-state reset, FIFO depth, clock-gate closing, flat
-timing, clock targets, utilization, hold buffers, SLVT share, idle power), and
-the hand-off views were written. The design is signed off on that build. Its
-layouts are the same files as those of the earlier fresh run of d3bae0c but
-the flight top, whose ECO now reads the wires' parasitics before its
-constraints (35bc366).
+The RTL was changed after its sign-off to mend seven faults found at the top
+level's ports (design review, PR-1 to PR-7): the output stages' reset hold,
+the cut of an overlong packet at a full buffer, the out-of-range pulse, a
+packet cut by both resets, the bypass rate at R = 128, and the restart
+closure, with one more top core scan chain (69-bit scan ports) and a power-up
+order of the two resets. The testbench has a phase for each fault that failed
+before its repair. Both levels are laid out again on that RTL and routed with
+no router violation, and `make ci` passes on it. On the routed top of
+b20dc47, whose layout files the current commits rebuild unchanged, the
+sign-off command's slack check passes (setup +1.4 ps at SS, hold +8.0 ps at
+FF; [runs/port_repairs_layout.rst](runs/port_repairs_layout.rst)). The whole
+sign-off of both revisions on this RTL, its flight ECOs, flat timing and the
+project's layout checks have not been run yet, so the design as it now
+stands is not signed off.
 
-Release 1.0 is not named yet, and 27e23b6 is its candidate. On the build of
-its `make signoff`, `signoff run --release` gave SIGNOFF PASS on the partition
-(29 checks, lock and record included,
-[runs/release_ctm_partition.txt](runs/release_ctm_partition.txt)) and on the
-flight partition (30 checks,
-[runs/release_ctm_partition_flight.txt](runs/release_ctm_partition_flight.txt)).
-The release runs of both top configurations (about 100 minutes each) are still
-to be made. Later commits change records, the CI script and the place of the
-own checks' fault patches, and nothing that the layouts read.
+The last signed-off build is that of `make signoff` from a fresh checkout of
+commit 27e23b6 (2026-12-27, record in
+[runs/make_signoff.rst](runs/make_signoff.rst)), with the RTL before these
+repairs: SIGNOFF PASS on all four configurations in whole runs (partition 28
+checks, flight partition 29, top 29, flight top 30), every project check
+passing in both revisions, and `signoff run --release` passing on the
+partition and the flight partition. Release 1.0 was not named on it, and its
+top release runs were not made. The scripts of that build's flight ECOs stay
+in the tree and run on any routed base.
 
-Figures below come from the build of 27e23b6 by `make signoff` in a fresh
-checkout, unless the row names another run.
+Figures below come from the build of 27e23b6 (RTL before the port repairs),
+unless the row names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -75,15 +77,17 @@ checkout, unless the row names another run.
 | Flight ECO | both revisions sign off, at most 4% added or resized and 2% moved | partition: SIGNOFF PASS, 0.02% changed, none moved. Top: SIGNOFF PASS, 30 checks; 2.61% of cells added or resized and 0.003% moved in sign-off's goals (ECO of 35bc366), no register or macro moved (frozen, make top-flight-places) | flight sign-offs |
 
 Closed: the specification and its review, both protocol models, the
-full-size RTL and its testbench, SIGNOFF PASS of both levels in both
-revisions from one fresh checkout of 27e23b6, every project check of both
-revisions, the top's DRC with a second draw, and the project's scripts (scan
-shift, four-state reset, FIFO depth, gate closing, flat timing, clock targets,
-`make signoff` and `make handoff` for both revisions). Open: the release runs
-of the top and the flight top on the build of 27e23b6, and the naming of
-release 1.0. The row in `signoff/pending` is the partition's flow gate, which times the layout on
-the layout tool's extraction and reads setup -8.2 ps at SS where sign-off
-reads +1.1 ps; CI lists it, and it is no sign-off miss.
+full-size RTL and its testbench with the port repairs, the flow gate's hold
+and removal checks at SS and FF with listed figures held to their rows, the
+layout of both levels on the repaired RTL through routing, and the project's
+scripts (scan shift, four-state reset, FIFO depth, gate closing, flat timing,
+clock targets, `make signoff` and `make handoff` for both revisions). Open:
+`make signoff` of both revisions on the repaired RTL (whole sign-off runs,
+flight ECOs, flat timing and the layout checks), then the release runs and
+release 1.0. The rows in `signoff/pending` are the top's flow gate findings
+on its output and `out*_ready` paths (setup -15.0 ps, hold -9.7 ps at FF),
+which the gate measures from another reference register than sign-off does;
+sign-off's slack check passes on the same layout. CI lists them.
 
 ## Building and testing
 
@@ -94,8 +98,8 @@ The test command, which CI runs on every landing, is
 It runs the sign-off command's lock, design, bench, mutants and coverage checks
 at both levels, the layout flow at full size through detailed routing and the
 final views at both levels, the early sign-off of each placed level, the
-floorplan and scan checks, the flow gate (slack, constraints, macros, supplies,
-routing) on the routed levels and the equivalence of the routed netlists
+floorplan and scan checks, the flow gate (setup at SS, hold and removal at SS
+and FF, constraints, macros, supplies, routing) on the routed levels and the equivalence of the routed netlists
 against the RTL. Other targets:
 
 | target | what it does |
