@@ -411,6 +411,56 @@ route's edges over the capacity left after the layer adjustment.
      - 0
      - 15,919
      - top_closure_third
+   * - Port repairs, partition (RTL of b20dc47)
+     - ctm_partition
+     - GDS, flow gate
+     - +0.5 (gate, both corners)
+     - 0
+     - +10.4 at FF (gate)
+     - -
+     - 0
+     - (not read)
+     - port_repairs_layout
+   * - Port repairs, top with 18 core chains
+     - oilbird_ctm
+     - placement stopped (18,235 core flops)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - port_repairs_layout
+   * - Port repairs, top with 19 core chains (repairs 1, 2, 3, 5, 6); layer adjustment 0.12
+     - oilbird_ctm
+     - global route stopped
+     - +8.3 (clock tree)
+     - 0
+     - -
+     - 437; 41
+     - -
+     - -
+     - port_repairs_layout
+   * - Port repairs, top, all repairs
+     - oilbird_ctm
+     - global route stopped
+     - +1.1 (clock tree)
+     - 0
+     - -
+     - 15,505
+     - -
+     - -
+     - port_repairs_layout
+   * - Port repairs, top with the announcement register (b20dc47)
+     - oilbird_ctm
+     - GDS, flow gate, sign-off slack
+     - -15.0 (gate); +1.4 (sign-off)
+     - -0.21 (gate); 0 (sign-off)
+     - -9.7 at FF (gate); +8.0 (sign-off)
+     - 57, then 0
+     - 0
+     - (not read)
+     - port_repairs_layout
 
 Function runs
 -------------
