@@ -151,15 +151,28 @@ has read it out of the buffer, and a read counts from the fifth ``clk_ingest``
 edge after the next ``clk_core`` edge, or the sixth when a synchronizer
 settles late.
 
-Beyond its buffer, the core side of a link holds at most 24 beats: three in
-the buffer's read stage and output queue, the header in the parser, and 18
-transfers in the register slices and the hop between the parser and the
-partitions' inputs, with the stripped headers of at most two data packets held
-whole there. A fill transfer stands for the header of its dropped packet. With
-``in_ready`` of every partition held low, a link therefore takes at most 150
-beats before ready stays low, not counting the beats that the parser consumes
-or discards (configuration and status request packets, and dropped packets
-apart from the header that a fill transfer stands for).
+A beat is held beyond the buffer from the read that takes it out of the
+buffer until a partition takes it at its input (``in_valid`` and ``in_ready``
+high). A data packet's stripped header is held until the packet's first
+transfer is taken, and a dropped packet's header until its fill transfer is
+taken. Beats that the parser consumes are not held: configuration and status
+request packets, malformed packets, data packets dropped for their pulse
+number, and the beats of a dropped packet after its header. The core side of
+a link holds at most 25 beats: three in the buffer's read stage and output
+queue, the header and one payload beat in the parser, 18 transfers in the
+register slices and the hop between the parser and the partitions' inputs,
+and the stripped headers of at most two data packets held whole there. This
+is the same for every link, because each link reaches all four partitions
+through its map and each strip has one partition with a second slice. With
+``in_ready`` of every partition held low, a link therefore takes at most 151
+beats before ready stays low (124, two more and 25 held), not counting the
+beats that the parser consumes. For example, link 0 reaches 151 when it is
+sent, back to back, a configuration of 16 pulses, R = 128, two-bit mode and
+map 0xE4, one-beat data packets of tile 0 (four of polarization 1, two of
+polarization 0 and two of polarization 2, each dropped and filled), and then
+six-beat data packets of polarization 3. A partition that stalls with its
+``in_ready`` still high, as behind held output ports, first takes beats into
+its input register and write datapath, so the link then takes more.
 
 A packet is cut when its 34th beat comes without ``_last``. From then on it
 waits as its header alone, as if the 34th beat had been its last. Ready is
