@@ -47,8 +47,9 @@ STATUS_DEPTH = 256
 ACTION_DEPTH = 64
 
 INGEST_PS = 800
-# a link's buffer bound, and the beats that its core side reads out of the buffer while every
-# partition input is held low, found with the probes of discard_ready_phase
+# a link's buffer bound, and the beats that the block reads out of a link's buffer while every
+# output port is held (the partitions take some into their input registers and write datapaths
+# before they stall), found with the probes of discard_ready_phase
 BOUND_BEATS = 124
 HELD_BEATS = (24, 26, 24, 26)
 RESET_MIN_PS = 16 * INGEST_PS
