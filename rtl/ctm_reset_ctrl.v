@@ -11,8 +11,8 @@ module ctm_reset_ctrl (
     output wire       core_hold_next_n,
     output wire [3:0] part_rst_n,
 
-    output reg  [3:0] ingest_rst_n,
-    output reg  [3:0] ingest_write_rst_n,
+    output reg        ingest_rst_n,
+    output reg        ingest_write_rst_n,
     output reg  [3:0] ingest_hold_n
 );
 
@@ -70,12 +70,11 @@ module ctm_reset_ctrl (
 
     assign part_rst_n = part_stage3_n;
 
-    // Ingest domain registers. The write reset and the framing clear have a copy for each FIFO,
-    // so that each is placed beside its FIFO and its clock pin stays on a short branch.
+    // Ingest domain registers
     reg ingest_hold_stage_n;
 
     always @(posedge clk_ingest) begin
-        ingest_write_rst_n <= {4{ingest_in_ingest_n & core_in_ingest_n}};
+        ingest_write_rst_n <= ingest_in_ingest_n & core_in_ingest_n;
         ingest_hold_stage_n <= ingest_in_ingest_n & core_in_ingest_n;
     end
 
@@ -103,7 +102,7 @@ module ctm_reset_ctrl (
 
     always @(posedge clk_ingest) begin
         ingest_seen_n <= ingest_in_ingest_n;
-        ingest_rst_n <= {4{ingest_seen_n | ~ingest_in_ingest_n | ~core_quiet}};
+        ingest_rst_n <= ingest_seen_n | ~ingest_in_ingest_n | ~core_quiet;
     end
 
     // The ingest hold is released one cycle after the write side so that the FIFO read

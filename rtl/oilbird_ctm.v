@@ -68,8 +68,8 @@ module oilbird_ctm (
     wire       core_ingest_rst_n;
     wire       core_link_rst_n;
     wire       core_hold_next_n;
-    wire [3:0] ingest_rst_n;
-    wire [3:0] ingest_write_rst_n;
+    wire       ingest_rst_n;
+    wire       ingest_write_rst_n;
     wire [3:0] ingest_hold_n;
     wire [3:0] part_rst_n;
 
@@ -168,8 +168,8 @@ module oilbird_ctm (
         .clk_ingest    (clk_ingest),
         .clk_core      (clk_core),
         .clk_link      (link_clk[0]),
-        .ingest_rst_n  (ingest_rst_n[0]),
-        .write_rst_n   (ingest_write_rst_n[0]),
+        .ingest_rst_n  (ingest_rst_n),
+        .write_rst_n   (ingest_write_rst_n),
         .hold_n        (ingest_hold_n[0]),
         .read_rst_n    (link_read_rst_n[0]),
         .ingest_valid  (ingest0_valid),
@@ -236,8 +236,8 @@ module oilbird_ctm (
         .clk_ingest    (clk_ingest),
         .clk_core      (clk_core),
         .clk_link      (link_clk[1]),
-        .ingest_rst_n  (ingest_rst_n[1]),
-        .write_rst_n   (ingest_write_rst_n[1]),
+        .ingest_rst_n  (ingest_rst_n),
+        .write_rst_n   (ingest_write_rst_n),
         .hold_n        (ingest_hold_n[1]),
         .read_rst_n    (link_read_rst_n[1]),
         .ingest_valid  (ingest1_valid),
@@ -304,8 +304,8 @@ module oilbird_ctm (
         .clk_ingest    (clk_ingest),
         .clk_core      (clk_core),
         .clk_link      (link_clk[2]),
-        .ingest_rst_n  (ingest_rst_n[2]),
-        .write_rst_n   (ingest_write_rst_n[2]),
+        .ingest_rst_n  (ingest_rst_n),
+        .write_rst_n   (ingest_write_rst_n),
         .hold_n        (ingest_hold_n[2]),
         .read_rst_n    (link_read_rst_n[2]),
         .ingest_valid  (ingest2_valid),
@@ -372,8 +372,8 @@ module oilbird_ctm (
         .clk_ingest    (clk_ingest),
         .clk_core      (clk_core),
         .clk_link      (link_clk[3]),
-        .ingest_rst_n  (ingest_rst_n[3]),
-        .write_rst_n   (ingest_write_rst_n[3]),
+        .ingest_rst_n  (ingest_rst_n),
+        .write_rst_n   (ingest_write_rst_n),
         .hold_n        (ingest_hold_n[3]),
         .read_rst_n    (link_read_rst_n[3]),
         .ingest_valid  (ingest3_valid),
