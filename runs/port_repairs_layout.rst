@@ -102,8 +102,30 @@ signoff/oilbird_ctm.toml --only slack,clocks``):
      - as func
      - +14.0 ps and +8.0 ps
 
-The gate's five findings are listed in ``signoff/pending`` with these
+The same run's clock check failed on one pin:
+
+.. code-block:: text
+
+   FAIL  clocks       14 of 16 items passed, 1744 s
+           fail slew/func/TT: 66.445 ps (at most 60), u_reset.ingest_write_rst_n$_DFF_P_/CLK; 1 of 19987 pins over
+           fail slew/shift/TT: 66.445 ps (at most 60), u_reset.ingest_write_rst_n$_DFF_P_/CLK; 1 of 19987 pins over
+
+The ingest write reset register drives the write sides of all four FIFOs,
+two in each strip, and was placed in the south channel at (216.6, 106.7) um,
+80 um from its clock leaf buffer at (200.2, 26.2) um. A copy of that register
+(and of the framing clear) for each FIFO was tried (3f00126). That layout
+routed too, but its placement moved enough that sign-off's slack check
+failed:
+
+.. code-block:: text
+
+   FAIL  slack        41 of 42 items passed, 305 s
+           fail setup/func/SS: -0.02296 ns (at least 0), out1_ready to u_out1.main_word[184]$_DFFE_PP_/D; 246 of 41429 endpoints miss, by 2.047 ns in all
+
+The copies were taken out again, so the layout that the current commits
+build is that of b20dc47, with this one clock pin open. The gate's five
+findings on that layout are listed in ``signoff/pending`` with these
 figures. The flight revision's hold uncertainty of 10 ps leaves the hold at
 FF about 3 ps short before its ECO. Not run on this layout: the whole
-sign-off of either level, the flight ECOs, flat timing and the project's
-other checks.
+sign-off of either level (only slack and clocks of the top), the flight ECOs,
+flat timing and the project's other checks.

@@ -461,6 +461,16 @@ route's edges over the capacity left after the layer adjustment.
      - 0
      - (not read)
      - port_repairs_layout
+   * - Port repairs, top with a write reset copy for each FIFO (3f00126, taken out)
+     - oilbird_ctm
+     - GDS, flow gate, sign-off slack
+     - -18.8 (gate); -23.0 (sign-off)
+     - -0.08 (gate); -2.05 (sign-off)
+     - +10.7 at FF (gate); +10.7 (sign-off)
+     - -
+     - 0
+     - (not read)
+     - port_repairs_layout
 
 Function runs
 -------------
