@@ -29,7 +29,9 @@ before its repair. Both levels are laid out again on that RTL and routed with
 no router violation, and `make ci` passes on it. On the routed top of
 b20dc47, whose layout files the current commits rebuild unchanged, the
 sign-off command's slack check passes (setup +1.4 ps at SS, hold +8.0 ps at
-FF; [runs/port_repairs_layout.rst](runs/port_repairs_layout.rst)). The whole
+FF) and its clock check fails on one clock pin, the ingest write reset
+register's, at 66.4 ps of slew at TT against 60 ps
+([runs/port_repairs_layout.rst](runs/port_repairs_layout.rst)). The whole
 sign-off of both revisions on this RTL, its flight ECOs, flat timing and the
 project's layout checks have not been run yet, so the design as it now
 stands is not signed off.
@@ -82,9 +84,9 @@ and removal checks at SS and FF with listed figures held to their rows, the
 layout of both levels on the repaired RTL through routing, and the project's
 scripts (scan shift, four-state reset, FIFO depth, gate closing, flat timing,
 clock targets, `make signoff` and `make handoff` for both revisions). Open:
-`make signoff` of both revisions on the repaired RTL (whole sign-off runs,
-flight ECOs, flat timing and the layout checks), then the release runs and
-release 1.0. The rows in `signoff/pending` are the top's flow gate findings
+the top's clock pin over the TT slew limit, `make signoff` of both revisions
+on the repaired RTL (whole sign-off runs, flight ECOs, flat timing and the
+layout checks), then the release runs and release 1.0. The rows in `signoff/pending` are the top's flow gate findings
 on its output and `out*_ready` paths (setup -15.0 ps, hold -9.7 ps at FF),
 which the gate measures from another reference register than sign-off does;
 sign-off's slack check passes on the same layout. CI lists them.
