@@ -106,3 +106,28 @@ and XNOR2x2 under other timing groups than the SS views that the netlist
 links, and the timer passes those four arcs by at FF (warning STA-1122, also
 in the flow's own stages). Hold at FF through them is not timed by the gate,
 which names them in its report. Sign-off times hold with its own views.
+
+First layout judged
+-------------------
+
+The layout of the port repairs (b20dc47, record of the port repairs'
+layout) is the first that the gate judged with hold. The partition has no
+finding (setup +0.5 ps, hold +10.4 ps at FF). The top has five, all on output
+and ``out*_ready`` paths, whose budgets start from the reference register
+that the SDC's mean-arrival helper picks in the layout tool's session; the
+sign-off command's slack check on the same layout passes there. They stand
+in ``signoff/pending`` with their figures:
+
+.. code-block:: text
+
+   LISTED  oilbird_ctm_hold_clk_core_ff: WNS -9.7 ps, TNS -208.9 ps, 59 endpoints, worst at u_out2.main_word[65]$_DFFE_PP_/D (row -9.7 ps)
+   LISTED  oilbird_ctm_hold_clk_core_ss: WNS -2.5 ps, TNS -7.0 ps, 5 endpoints, worst at u_out2.main_word[65]$_DFFE_PP_/D (row -2.5 ps)
+   LISTED  oilbird_ctm_setup_clk_core: WNS -15.0 ps, TNS -214.1 ps, 35 endpoints, worst at out3_data[152] (row -15.0 ps)
+   LISTED  oilbird_ctm_shift_hold_clk_core_ff: WNS -9.7 ps, TNS -205.1 ps, 57 endpoints, worst at u_out2.main_word[65]$_DFFE_PP_/D (row -9.7 ps)
+   LISTED  oilbird_ctm_shift_hold_clk_core_ss: WNS -2.2 ps, TNS -5.6 ps, 5 endpoints, worst at u_out2.main_word[65]$_DFFE_PP_/D (row -2.2 ps)
+   flow gate: 5 findings, all listed
+
+A try at timing the top on the parasitics that its last stage writes (the
+flow's own extraction in OpenROAD) instead of the layout tool's was stopped:
+read by name for the scenes, the file left 109,045 nets without parasitics,
+so the gate keeps the layout tool's extraction.
