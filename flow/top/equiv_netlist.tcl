@@ -53,6 +53,9 @@ dict for {gate instances} $copies {
         set net [[$copy findITerm GCLK] getNet]
         foreach iterm [$net getITerms] {
             if {[$iterm getInst] eq $copy} continue
+            # The finish stage marks its port delay buffers do-not-touch. This netlist is only
+            # written for the equivalence check, so the mark is cleared to move their inputs.
+            [$iterm getInst] setDoNotTouch 0
             $iterm disconnect
             $iterm connect $target
         }
