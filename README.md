@@ -63,15 +63,16 @@ unless the row names another run.
 | Hold buffers | under 7% of cell area | partition 2.26%; top 4.06%; top flight 4.97% | make checks, own-checks-flight |
 | SLVT share | at most 32% of cells | partition 15.93%; top 9.36%; top flight 9.19% | make checks, own-checks-flight |
 | Idle power | at most 15% of full load | partition 0.6%; top 13.0% (32.73 of 251.03 mW of cells at TT); top flight 13.0% (32.74 of 251.35 mW) | make checks, own-checks-flight |
-| Clock-gate closing | every gate stopped within 16 core cycles of idle (plan) | 6, 0, 9 and 10 cycles in four idle stretches, 16 gates; five mutant patches caught | make gate-close, RTL |
+| Clock-gate closing | every gate stopped within 16 core cycles of idle (plan) | repaired RTL: 3, 0, 9 and 10 cycles in four idle stretches, 16 gates; five mutant patches caught | make gate-close in `make ci` of e496024 |
 | Ingest FIFO depth | ready low at 124 beats or 30 packets waiting (specification) | exact in 14 fills, pointers wrapped; the surviving count mutant caught | make fifo-depth, RTL |
 | Utilization | 63% starting (partition) | 62.8% at the floorplan, 69.8% routed; top 69.2% and 72.1% (no target) | make checks |
 | Scan | every chain shifts, and holds with scan_en low | partition 12 chains; top 68 chains (flush, pattern and holds of 1 and 64 cycles); the same on both flight levels | make scan-shift-part, scan-shift-top |
 | Reset | no control output unknown after reset | passes | make reset-xcheck |
-| Sustained rate | at least 99% (4-bit, 8 lanes) | 99.93% | bench, workload |
-| Testbench | every run passes | passes at both levels | sign-off bench |
-| Coverage | 90% of lines and branches | top 99.2% of lines and 98.1% of branches; partition 98.9% and 96.8% | sign-off coverage of each level |
-| Mutants | 85% of 30, 70% of 20 in control | partition 90% and 95%; top 93.3% and 95% | sign-off mutants |
+| Sustained rate | at least 99% (4-bit, 8 lanes) | 99.93% (repaired RTL too) | bench, workload; `make ci` of e496024 |
+| Bypass rate, R = 128 | the plan's 79% link bound, less 2% for tile handoffs | repaired RTL: 79.38% over 28 tiles of 8 by 128 (72.7% before the repair) | bench, bypass (its last phase) |
+| Testbench | every run passes | repaired RTL: all 12 runs pass at both levels, in Verilator and in the four-state simulator | sign-off bench in `make ci` of e496024, make bench-sim |
+| Coverage | 90% of lines and branches | repaired RTL: top 99.3% of lines and 98.1% of branches; partition 98.9% and 97.0% | sign-off coverage in `make ci` of e496024 |
+| Mutants | 85% of 30, 70% of 20 in control | repaired RTL: top 96.7% and 90%; partition 90% and 90% | sign-off mutants in `make ci` of e496024 |
 | Equivalence | routed netlists equal to the RTL | sign-off equiv passes on all four configurations | sign-off equiv |
 | Router faults and DRC | none | 0 router faults; DRC passes on all four configurations; the top's on 376 of its 1,880 windows in each run, and on 376 more of a second draw (`--seed 2`, 527 grid cells read in the two draws, [runs/drc_second_draw.rst](runs/drc_second_draw.rst)) | sign-off of each, drc --seed 2 |
 | Power | - | top 537.7 mW at TT on the workload (partitions at 103.3 mW each) | top sign-off, power |
