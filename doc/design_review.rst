@@ -409,8 +409,10 @@ testbench run that failed before the mend.
        the parser takes the first payload beat during its decode cycle, and
        an arbiter keeps an own-strip link selected between its packets. The
        core side then takes a packet of B beats in B + 1 cycles, and the link
-       is the bound (78.8%). The parsers' payload registers took the top past
-       18 scan chains of 1,000 flops, so the top has 19 core chains.
+       is the bound (79.4% over the 28 tiles of the bypass run). The
+       parsers' payload registers took the top past 18 scan chains of 1,000
+       flops, so the top has 19 core chains. A link mapped to the other
+       strip's partitions still takes 21 cycles a packet (plan, Rates).
      - bypass (28 tiles of 8 by 128, at least 77%)
    * - PR-7
      - After an ingest reset, a restart three tiles ahead hung the block: a
