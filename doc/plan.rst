@@ -137,7 +137,8 @@ without a cycle for the pick. The one cycle left is the tile control's
 decision on a packet's first transfer. A bypass packet of R = 128 therefore
 takes 19 core cycles against the link's 20.3, and one of R = 256 takes 35
 against 38.4. A link whose polarization maps to a partition in the other strip
-took 21 cycles a packet in simulation, because a far packet's first word waits
+took 21 cycles a packet in a simulation of map 0x1B on the RTL of c017fac,
+which is not one of the testbench's runs, because a far packet's first word waits
 a cycle in the slice before it is sent and the far arbiter still spends a
 cycle on the pick. Bypass of R = 128 across the strips therefore runs at about
 76% of the full rate.
