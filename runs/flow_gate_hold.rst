@@ -71,7 +71,7 @@ them (the same layout and extraction give -8.2 ps with the SS views alone and
 +0.8 ps with both); the partition's path was not traced further. On the top,
 the data path delays do not change, but the constraints' port budgets start
 from another reference register: the sign-off command's
-SDC helper picks the register whose clock arrival lies nearest the mean at
+SDC procedure picks the register whose clock arrival lies nearest the mean at
 every corner of the session. On the top's worst path (``out3_ready`` to
 ``u_out3.main_word[96]``) the launch reference moved from 585.0 ps to
 572.7 ps, which is the whole 12.3 ps between +3.9 and +16.2 ps. The gate
@@ -114,7 +114,7 @@ The layout of the port repairs (b20dc47, record of the port repairs'
 layout) is the first that the gate judged with hold. The partition has no
 finding (setup +0.5 ps, hold +10.4 ps at FF). The top has five, all on output
 and ``out*_ready`` paths, whose budgets start from the reference register
-that the SDC's mean-arrival helper picks in the layout tool's session; the
+that the mean-arrival procedure of the SDC picks in the layout tool's session; the
 sign-off command's slack check on the same layout passes there. They stand
 in ``signoff/pending`` with their figures:
 

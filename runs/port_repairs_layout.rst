@@ -75,7 +75,7 @@ The flow gate (both corners' views, each mode read once a corner):
 
 Every failing endpoint is an output port or a register fed from
 ``out*_ready``, whose budgets the constraints measure from a reference
-register that the SDC's mean-arrival helper picks. In the layout tool's
+register that the mean-arrival procedure of the SDC picks. In the layout tool's
 session it picks ``u_link_switch.g_hop[0].u_hop.entry_word[0][110]`` on the
 west branch of the tree, whose clock arrives about 60 ps (FF) to 90 ps (SS)
 before the output stages' registers. The flow's own final report reads setup
