@@ -126,6 +126,16 @@ The copies were taken out again, so the layout that the current commits
 build is that of b20dc47, with this one clock pin open. The gate's five
 findings on that layout are listed in ``signoff/pending`` with these
 figures. The flight revision's hold uncertainty of 10 ps leaves the hold at
-FF about 3 ps short before its ECO. Not run on this layout: the whole
-sign-off of either level (only slack and clocks of the top), the flight ECOs,
-flat timing and the project's other checks.
+FF about 3 ps short before its ECO. The partition's whole sign-off on the layout that ``make ci`` of e496024
+built passed 28 checks. Its record check failed, since ``runs/signoff.csv``
+still holds the figures of 27e23b6's build and the run was made without
+``--record`` (excerpt in ``signoff_ctm_partition_repaired.txt``):
+
+.. code-block:: text
+
+   FAIL  record       16 of 19 items passed, 0 s
+           fail synth_cells: 38211, recorded as 39491 (within 790)
+   SIGNOFF FAIL ctm_partition (not signed off): 28 passed; failed: record
+
+Not run on this layout: the whole sign-off of the top (only slack and clocks),
+the flight ECOs, flat timing and the project's other checks.
