@@ -8,7 +8,7 @@ four polarizations to one of four 256-bit output ports. It is built in ASAP7 at
 1.41 GHz as a top level, `oilbird_ctm`, holding one hardened partition,
 `ctm_partition`, placed four times (one per polarization), with 72 SRAMs in all.
 
-![Routed top level](runs/oilbird_ctm_routed.png)
+![Routed top level, layout of b20dc47](runs/oilbird_ctm_routed.png)
 
 The specification is in [doc/interface.rst](doc/interface.rst) (ports, formats,
 registers and the outcome wherever requests meet) and [doc/plan.rst](doc/plan.rst)
