@@ -137,5 +137,44 @@ still holds the figures of 27e23b6's build and the run was made without
            fail synth_cells: 38211, recorded as 39491 (within 790)
    SIGNOFF FAIL ctm_partition (not signed off): 28 passed; failed: record
 
-Not run on this layout: the whole sign-off of the top (only slack and clocks),
-the flight ECOs, flat timing and the project's other checks.
+The top's whole sign-off on the same build passed 26 checks, DRC and LVS
+among them, and failed four (excerpt in ``signoff_oilbird_ctm_repaired.txt``):
+the clock pin above; ``electrical``, where two scan inputs of the partitions'
+chains, ``scan_in[35]`` and ``scan_in[47]``, meet the partitions' pins with
+no buffer between; ``levels``, because the partition's report says FAIL (its
+record check); and ``record``, against the figures of 27e23b6's build.
+
+.. code-block:: text
+
+   FAIL  electrical   12 of 13 items passed, 666 s
+           fail port_buffers: 2 ports meet logic with no buffer or pad between: scan_in[35], scan_in[47]
+   SIGNOFF FAIL oilbird_ctm (not signed off): 26 passed; failed: clocks, electrical, levels, record
+
+The project's own checks (``make own-checks``) on the build of ``make ci`` of
+02b29ea, which has the same layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan shift
+     - PASS, partition 12 chains, top 69 chains
+   * - four-state reset, FIFO depth, gate closing
+     - PASS (gates stop 3, 0, 9 and 10 cycles after idle)
+   * - flat timing
+     - FAIL: setup -4.3 ps at SS (9 endpoints of the top), hold -4.2 ps at
+       FF (14 endpoints of the top, shift mode -4.1 ps); each level alone
+       passes (partition +2.2 ps and +10.4 ps, top +1.0 ps and +5.5 ps)
+   * - clock targets
+     - PASS at SS, FF and TT in both modes
+   * - utilization
+     - PASS, 62.8% at the partition's floorplan
+   * - hold buffers
+     - PASS, partition 2.24%, top 4.91%
+   * - SLVT share
+     - PASS, partition 15.24%, top 9.72%
+   * - idle power
+     - partition PASS, 0.6%; top IDLE_TOP
+
+Not run on this layout: the flight ECOs and their sign-offs.
