@@ -175,6 +175,6 @@ The project's own checks (``make own-checks``) on the build of ``make ci`` of
    * - SLVT share
      - PASS, partition 15.24%, top 9.72%
    * - idle power
-     - partition PASS, 0.6%; top IDLE_TOP
+     - PASS, partition 0.6%, top 13.0% (32.79 mW of cells idle)
 
 Not run on this layout: the flight ECOs and their sign-offs.

@@ -26,15 +26,24 @@ packet cut by both resets, the bypass rate at R = 128, and the restart
 closure, with one more top core scan chain (69-bit scan ports) and a power-up
 order of the two resets. The testbench has a phase for each fault that failed
 before its repair. Both levels are laid out again on that RTL and routed with
-no router violation, and `make ci` passes on it. On the routed top of
-b20dc47, whose layout files the current commits rebuild unchanged, the
-sign-off command's slack check passes (setup +1.4 ps at SS, hold +8.0 ps at
-FF) and its clock check fails on one clock pin, the ingest write reset
-register's, at 66.4 ps of slew at TT against 60 ps
-([runs/port_repairs_layout.rst](runs/port_repairs_layout.rst)). The whole
-sign-off of both revisions on this RTL, its flight ECOs, flat timing and the
-project's layout checks have not been run yet, so the design as it now
-stands is not signed off.
+no router violation, and `make ci` passes on it (02b29ea). On that layout,
+which the current commits rebuild unchanged (it is the layout of b20dc47),
+whole sign-off runs without `--record` gave
+([runs/port_repairs_layout.rst](runs/port_repairs_layout.rst)):
+
+- partition: 28 checks pass; only `record` fails, against the figures of the
+  earlier build;
+- top: 26 checks pass (slack with setup +1.4 ps at SS and hold +8.0 ps at FF,
+  DRC, LVS, IR, power 537.9 mW); `clocks` fails on one clock pin at 66.4 ps
+  of slew at TT (limit 60), `electrical` on two partition scan inputs
+  (`scan_in[35]`, `scan_in[47]`) with no port buffer, and `levels` and
+  `record` as above.
+
+The project's own checks on it (`make own-checks` on the build of 02b29ea)
+pass, idle power at 13.0% included, except flat timing, which misses setup by
+4.3 ps at SS and hold by 4.2 ps at FF on 9 and 14 of the top's endpoints. The
+flight ECOs have not been run on it. The design as it now stands is not
+signed off.
 
 The last signed-off build is that of `make signoff` from a fresh checkout of
 commit 27e23b6 (2026-12-27, record in
@@ -84,10 +93,11 @@ full-size RTL and its testbench with the port repairs, the flow gate's hold
 and removal checks at SS and FF with listed figures held to their rows, the
 layout of both levels on the repaired RTL through routing, and the project's
 scripts (scan shift, four-state reset, FIFO depth, gate closing, flat timing,
-clock targets, `make signoff` and `make handoff` for both revisions). Open:
-the top's clock pin over the TT slew limit, `make signoff` of both revisions
-on the repaired RTL (whole sign-off runs, flight ECOs, flat timing and the
-layout checks), then the release runs and release 1.0. The rows in `signoff/pending` are the top's flow gate findings
+clock targets, `make signoff` and `make handoff` for both revisions). Open: on
+the repaired RTL, the top's clock pin over the TT slew limit, the two scan
+inputs without a port buffer, flat timing across the levels, the flight ECOs
+of both levels, and `make signoff` of both revisions; then the release runs
+and release 1.0. The rows in `signoff/pending` are the top's flow gate findings
 on its output and `out*_ready` paths (setup -15.0 ps, hold -9.7 ps at FF),
 which the gate measures from another reference register than sign-off does;
 sign-off's slack check passes on the same layout. CI lists them.
