@@ -247,3 +247,101 @@ proc delay_early_port_registers {bound master} {
     }
     return $delayed
 }
+
+# A port budget of the constraints, read from the file, so that a margin on it follows the file
+proc port_budget {file pattern} {
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    if {![regexp -line $pattern $text -> budget]} { error "no port budget matching '$pattern' in $file" }
+    return $budget
+}
+
+# The port budgets start from the register that the constraints' mean-arrival procedure picks,
+# and each session picks its own: on the layout of b20dc47 the flow read out3_data[152] -3.3 ps
+# at SS, flat timing -4.3 ps and sign-off's slack check +1.4 ps, and out2_ready's hold at FF
+# -7.7, -4.2 and +8.0 ps. The last block of the finish stage therefore repairs the outputs'
+# setup and out*_ready's hold as if each budget were margin ps tighter.
+proc tighten_output_setup {margin} {
+    set budget [port_budget $::env(TOP_SDC) {set_output_delay \{\*\}\$core_outside -max (\d+) \$port_outputs}]
+    set_output_delay {*}[at_mean_arrival clk_core] -max [expr {$budget + $margin}] \
+        [get_ports {out*_valid out*_data[*] out*_last out*_pol[*] out*_tile[*] out*_fill[*] out0_status}]
+}
+
+proc tighten_ready_hold {margin} {
+    set_input_delay {*}[at_mean_arrival clk_core] -min [expr {-$margin}] [get_ports out*_ready]
+}
+
+# Input ports whose net reaches logic, a regfile or a partition without a buffer get one beside
+# the port. The partitions' scan inputs are joined to the ports after the port buffers are made,
+# and the timing repair buffers most of them, but on the layout of b20dc47 scan_in[35] and
+# scan_in[47] ran straight to their partitions' pins. Returns the buffers added.
+proc buffer_bare_input_ports {master} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set added {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND CLOCK}} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+        set bare 0
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            lappend loads [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+            set inst_master [$inst getMaster]
+            if {[$inst_master isBlock] || ![string match BUF* [$inst_master getName]]} { set bare 1 }
+        }
+        if {!$bare} continue
+        set box [$bterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        set buffer [insert_buffer -buffer_cell $master -load_pins $loads -location [list $x $y] -buffer_name port_input]
+        puts "port [$bterm getName]: [get_full_name $buffer] added"
+        lappend added [get_full_name $buffer]
+    }
+    return $added
+}
+
+# Clock pins of registers, gates and blocks whose slew at SS exceeds the bound get a buffer
+# halfway between their leaf driver and them. On the layout of b20dc47 the tree left
+# u_reset.ingest_write_rst_n 80 um from its leaf buffer, at 75.4 ps at SS and 66.4 ps at TT,
+# where sign-off allows 60 ps at TT. Returns the buffers added.
+proc split_slow_clock_sinks {bound master} {
+    set block [ord::get_db_block]
+    set added {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        set slow {}
+        foreach iterm [$net getITerms] {
+            set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            if {$pin eq "NULL" || $pin eq ""} continue
+            if {[$iterm isOutputSignal]} { set driver $pin; continue }
+            set inst_master [[$iterm getInst] getMaster]
+            if {!([$inst_master isSequential] || [$inst_master isBlock])} continue
+            set slew [get_property $pin slew_max]
+            if {[string is double -strict $slew] && $slew > $bound} { lappend slow $pin }
+        }
+        if {$driver eq "" || [llength $slow] == 0} continue
+        set xs {}
+        set ys {}
+        foreach pin $slow {
+            lassign [sta::pin_location $pin] x y
+            lappend xs [expr {$x * 1e6}]
+            lappend ys [expr {$y * 1e6}]
+        }
+        set n [llength $slow]
+        lassign [sta::pin_location $driver] dx dy
+        set x [expr {($dx * 1e6 + [::tcl::mathfunc::double [expr [join $xs +]]] / $n) / 2.0}]
+        set y [expr {($dy * 1e6 + [::tcl::mathfunc::double [expr [join $ys +]]] / $n) / 2.0}]
+        set buffer [insert_buffer -buffer_cell $master -load_pins $slow -location [list $x $y] -buffer_name clk_sink_split]
+        set db_buffer [$block findInst [get_full_name $buffer]]
+        [[$db_buffer findITerm Y] getNet] setSigType CLOCK
+        $db_buffer setDoNotTouch 1
+        puts [format "clock net %s: %d pins over %.0f ps split by %s" [$net getName] $n $bound [get_full_name $buffer]]
+        lappend added [get_full_name $buffer]
+    }
+    return $added
+}

@@ -93,6 +93,41 @@ if {[llength $resized] > 0} {
     global_route -end_incremental
 }
 
+# Last block: port margins, bare input ports and slow clock pins
+# Each session of the flow, of flat timing and of sign-off picks its own reference register for
+# the port budgets (flow/top/eco_steps.tcl), so the outputs' setup and out*_ready's hold are
+# repaired here against budgets tightened by a margin. The same block buffers input ports that
+# reach logic bare and splits clock wires that leave a register's clock pin too slow. It comes
+# last, so that every step before it repeats exactly from the routed database.
+tighten_output_setup $::env(TOP_OUTPUT_SETUP_MARGIN)
+tighten_ready_hold $::env(TOP_READY_HOLD_MARGIN)
+extract_by_openroad
+report_to last_block_before.rpt {
+    report_worst_slack -max -digits 1
+    report_tns -digits 1
+    report_checks -path_delay max -group_path_count 20 -format end -digits 1
+    report_checks -path_delay min -corner FF -group_path_count 20 -format end -digits 1
+}
+set before [instance_state $block]
+global_route -start_incremental
+set split [split_slow_clock_sinks $::env(TOP_CLOCK_PIN_SLEW) BUFx4_ASAP7_75t_SL]
+set ported [buffer_bare_input_ports BUFx2_ASAP7_75t_R]
+foreach inst $frozen { $inst setDoNotTouch 1 }
+puts "last block: [llength $split] clock wires split, [llength $ported] input ports buffered"
+puts "last block: [remove_surplus_hold_buffers 0 $::env(TOP_HOLD_KEEP)] surplus hold buffers removed"
+repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_size_down
+repair_hold_misses $::env(TOP_HOLD_MARGIN)
+foreach inst $frozen { $inst setDoNotTouch 0 }
+puts "last block: [route_changes $block $before $build/reports/last_block_drc.rpt] nets routed anew"
+extract_by_openroad
+report_to last_block_after.rpt {
+    report_worst_slack -max -digits 1
+    report_tns -digits 1
+    report_checks -path_delay max -group_path_count 20 -format end -digits 1
+    report_checks -path_delay min -corner FF -group_path_count 20 -format end -digits 1
+    report_check_types -max_slew -violators -digits 1
+}
+
 # fillers and decaps of each threshold voltage in use
 set fillers {}
 foreach vt {R L SL} {
