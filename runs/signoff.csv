@@ -1,40 +1,40 @@
 name,figure,value
-ctm_partition,bench_idle_end_ns,2720.92
-ctm_partition,bench_idle_start_ns,1657.42
-ctm_partition,bench_load_end_ns,1514.91
-ctm_partition,bench_load_start_ns,425.884
+ctm_partition,bench_idle_end_ns,2733.68
+ctm_partition,bench_idle_start_ns,1670.18
+ctm_partition,bench_load_end_ns,1527.67
+ctm_partition,bench_load_start_ns,438.646
 ctm_partition,bench_sustained_rate_pct,99.93
-ctm_partition,cell_area_um2,7521.5
-ctm_partition,core_area_um2,26888.9
-ctm_partition,die_area_um2,28344.1
+ctm_partition,cell_area_um2,7525.25
+ctm_partition,core_area_um2,26866.4
+ctm_partition,die_area_um2,28320.9
 ctm_partition,excepted_endpoints,0
 ctm_partition,exceptions,2
-ctm_partition,hold_slack_ns,0.011259
+ctm_partition,hold_slack_ns,0.010288
 ctm_partition,period_ns,0.709
-ctm_partition,power_mw,103.318
-ctm_partition,setup_slack_ns,0.00113
-ctm_partition,synth_cells,39491
-ctm_partition,timed_endpoints,36684
-ctm_partition,wire_length_um,405378
-ctm_partition_flight,bench_idle_end_ns,2720.92
-ctm_partition_flight,bench_idle_start_ns,1657.42
-ctm_partition_flight,bench_load_end_ns,1514.91
-ctm_partition_flight,bench_load_start_ns,425.884
+ctm_partition,power_mw,103.006
+ctm_partition,setup_slack_ns,0.002059
+ctm_partition,synth_cells,38211
+ctm_partition,timed_endpoints,36760
+ctm_partition,wire_length_um,386290
+ctm_partition_flight,bench_idle_end_ns,2733.68
+ctm_partition_flight,bench_idle_start_ns,1670.18
+ctm_partition_flight,bench_load_end_ns,1527.67
+ctm_partition_flight,bench_load_start_ns,438.646
 ctm_partition_flight,bench_sustained_rate_pct,99.93
-ctm_partition_flight,cell_area_um2,7521.31
-ctm_partition_flight,core_area_um2,26888.9
-ctm_partition_flight,die_area_um2,28344.1
-ctm_partition_flight,eco_added_or_resized_pct,0.0220163
+ctm_partition_flight,cell_area_um2,7579.52
+ctm_partition_flight,core_area_um2,26866.4
+ctm_partition_flight,die_area_um2,28320.9
+ctm_partition_flight,eco_added_or_resized_pct,1.50571
 ctm_partition_flight,eco_moved_pct,0
 ctm_partition_flight,excepted_endpoints,0
 ctm_partition_flight,exceptions,2
-ctm_partition_flight,hold_slack_ns,0.006259
+ctm_partition_flight,hold_slack_ns,0.007922
 ctm_partition_flight,period_ns,0.709
-ctm_partition_flight,power_mw,103.316
-ctm_partition_flight,setup_slack_ns,0.00113
-ctm_partition_flight,synth_cells,39491
-ctm_partition_flight,timed_endpoints,36684
-ctm_partition_flight,wire_length_um,405374
+ctm_partition_flight,power_mw,103.057
+ctm_partition_flight,setup_slack_ns,0.00214
+ctm_partition_flight,synth_cells,38211
+ctm_partition_flight,timed_endpoints,36760
+ctm_partition_flight,wire_length_um,387029
 oilbird_ctm,bench_idle_end_ns,2720.92
 oilbird_ctm,bench_idle_start_ns,1657.42
 oilbird_ctm,bench_load_end_ns,1514.91
