@@ -23,8 +23,12 @@ TOP_FLIGHT_SIZING_ROUNDS ?= 3
 # The sizing rounds repair setup to this margin (ps): without one they stopped at 0.0 ps in the
 # flow's timing. The ingest inputs, whose hold buffers set their delay, stay at +0.2 ps with it.
 TOP_FLIGHT_SETUP_MARGIN  ?= 3
+# Hold repair keeps this much setup slack (ps) on the paths it delays. Without it, the out*_ready
+# paths, whose hold the ECO repairs 10 ps beyond the budget as the base does, fell from 37.5 ps of
+# setup in the base to 1.4 ps in flat timing of the flight revision (base of 4de69f7).
+TOP_FLIGHT_HOLD_SETUP_MARGIN ?= 10
 
-TOP_FLIGHT_SETTINGS = $(TOP_FLIGHT_SLEW_MARGIN) $(TOP_FLIGHT_HOLD_MARGIN) $(TOP_FLIGHT_KEEP_SLACK) $(TOP_FLIGHT_SIZING_ROUNDS) $(TOP_FLIGHT_SETUP_MARGIN) $(TOP_OUTPUT_SETUP_MARGIN) $(TOP_READY_HOLD_MARGIN) $(TOP_LAYER_ADJUST) $(TOP_WIRE_LAYERS) $(THREADS)
+TOP_FLIGHT_SETTINGS = $(TOP_FLIGHT_SLEW_MARGIN) $(TOP_FLIGHT_HOLD_MARGIN) $(TOP_FLIGHT_KEEP_SLACK) $(TOP_FLIGHT_SIZING_ROUNDS) $(TOP_FLIGHT_SETUP_MARGIN) $(TOP_FLIGHT_HOLD_SETUP_MARGIN) $(TOP_OUTPUT_SETUP_MARGIN) $(TOP_READY_HOLD_MARGIN) $(TOP_HOLD_KEEP) $(TOP_LAYER_ADJUST) $(TOP_WIRE_LAYERS) $(THREADS)
 TOP_FLIGHT_COMMON := $(TOP_SCRIPTS)/setup.tcl flow/reports.tcl tools/layout_steps.tcl $(TOP_FLIGHT_PART_LEF) $(TOP_FLIGHT_PART_LIBS)
 
 # Every session of the flight top reads the flight partition's views, not the base's.
@@ -54,7 +58,7 @@ $(TOP_FLIGHT_BUILD)/final/$(TOP).odb: $(TOP_FLIGHT_STAMPS)/eco.sha
 	$(TOP_FLIGHT_ENV) FLIGHT_BASE=$(TOP_FLIGHT_BASE) FLIGHT_SDC=$(TOP_FLIGHT_SDC) \
 	  FLIGHT_SLEW_MARGIN=$(TOP_FLIGHT_SLEW_MARGIN) FLIGHT_HOLD_MARGIN=$(TOP_FLIGHT_HOLD_MARGIN) \
 	  FLIGHT_KEEP_SLACK=$(TOP_FLIGHT_KEEP_SLACK) FLIGHT_SIZING_ROUNDS=$(TOP_FLIGHT_SIZING_ROUNDS) \
-	  FLIGHT_SETUP_MARGIN=$(TOP_FLIGHT_SETUP_MARGIN) \
+	  FLIGHT_SETUP_MARGIN=$(TOP_FLIGHT_SETUP_MARGIN) FLIGHT_HOLD_SETUP_MARGIN=$(TOP_FLIGHT_HOLD_SETUP_MARGIN) \
 	  /usr/bin/time -v -o $(TOP_FLIGHT_BUILD)/logs/eco.time $(call layout,$(TOP_SCRIPTS)/eco_flight.tcl,$(TOP_FLIGHT_BUILD)/logs/eco.log)
 
 $(addprefix $(TOP_FLIGHT_BUILD)/final/$(TOP).,def gds v spef sdc): $(TOP_FLIGHT_BUILD)/final/$(TOP).odb ;

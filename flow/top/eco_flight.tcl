@@ -5,6 +5,14 @@ source flow/top/setup.tcl
 read_db $::env(FLIGHT_BASE)
 set ::clock_tree_built 1
 source flow/top/eco_steps.tcl
+# Hold repair as repair_hold_misses, keeping a setup margin on the paths that it delays
+proc repair_flight_hold {margin setup_margin} {
+    set worst [get_property [lindex [find_timing_paths -path_delay min -sort_by_slack -group_path_count 1] 0] slack]
+    if {$worst < $margin} {
+        repair_timing -hold -hold_margin $margin -setup_margin $setup_margin
+    }
+    return $worst
+}
 # The port budgets count from the register nearest the mean clock arrival, which the constraints
 # choose when they are read. Read before the wires' parasitics, they chose another register than
 # flat timing does, and the sizing rounds saw the output ingest1_ready as met where flat timing of
@@ -60,7 +68,7 @@ global_route -start_incremental
 set kept [keep_critical_drivers $::env(FLIGHT_KEEP_SLACK)]
 repair_design -slew_margin $::env(FLIGHT_SLEW_MARGIN) -cap_margin 10
 foreach inst $kept { $inst setDoNotTouch 0 }
-set worst_hold [repair_hold_misses $::env(FLIGHT_HOLD_MARGIN)]
+set worst_hold [repair_flight_hold $::env(FLIGHT_HOLD_MARGIN) $::env(FLIGHT_HOLD_SETUP_MARGIN)]
 foreach inst $frozen { $inst setDoNotTouch 0 }
 set rerouted [route_changes $block $start $build/reports/flight_route_drc.rpt]
 
@@ -81,7 +89,11 @@ for {set round 1} {$round <= $::env(FLIGHT_SIZING_ROUNDS)} {incr round} {
     set kept [keep_critical_drivers $::env(FLIGHT_KEEP_SLACK)]
     repair_design -slew_margin $::env(FLIGHT_SLEW_MARGIN) -cap_margin 10
     foreach inst $kept { $inst setDoNotTouch 0 }
-    repair_hold_misses $::env(FLIGHT_HOLD_MARGIN)
+    repair_flight_hold $::env(FLIGHT_HOLD_MARGIN) $::env(FLIGHT_HOLD_SETUP_MARGIN)
+    # On the base of 4de69f7 the rounds ended at -0.1 ps on a hop into partition 1's middle
+    # slice, whose path holds three hold buffers that sizing leaves; as in the base's setup
+    # rounds, a hold buffer on a late path goes where the hold slack through it stays over keep.
+    puts "sizing round $round: [remove_surplus_hold_buffers 0 $::env(TOP_HOLD_KEEP)] surplus hold buffers removed"
     repair_timing -setup -setup_margin $::env(FLIGHT_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_buffering \
         -skip_buffer_removal -skip_last_gasp
     foreach inst $frozen { $inst setDoNotTouch 0 }
