@@ -471,6 +471,36 @@ route's edges over the capacity left after the layer adjustment.
      - 0
      - (not read)
      - port_repairs_layout
+   * - Finish stage's last block on the top of b20dc47 (4de69f7)
+     - oilbird_ctm
+     - GDS, flow gate, sign-off slack, clocks, electrical, flat timing
+     - -8.2 (gate); +1.4 (sign-off); +1.0 (flat)
+     - -0.02 (gate); 0 (sign-off)
+     - +11.1 at FF (gate); +10.85 (sign-off); +10.4 (flat)
+     - -
+     - 0
+     - (not read)
+     - top_last_block
+   * - Flight ECO on that top, first (4de69f7)
+     - oilbird_ctm
+     - GDS, flat timing
+     - -0.1 (ECO); -0.1 (flat)
+     - 0
+     - +7.9 at FF (flat, 10 ps unc.)
+     - -
+     - 0
+     - (not read)
+     - top_last_block
+   * - Flight ECO with hold repair keeping setup (c122e47)
+     - oilbird_ctm
+     - GDS, flow gate, flat timing
+     - +1.8 (ECO, flat); -9.4 (gate)
+     - 0
+     - +7.9 at FF (flat, 10 ps unc.)
+     - -
+     - 0
+     - (not read)
+     - top_last_block
 
 Function runs
 -------------

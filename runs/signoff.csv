@@ -35,25 +35,25 @@ ctm_partition_flight,setup_slack_ns,0.00214
 ctm_partition_flight,synth_cells,38211
 ctm_partition_flight,timed_endpoints,36760
 ctm_partition_flight,wire_length_um,387029
-oilbird_ctm,bench_idle_end_ns,2720.92
-oilbird_ctm,bench_idle_start_ns,1657.42
-oilbird_ctm,bench_load_end_ns,1514.91
-oilbird_ctm,bench_load_start_ns,425.884
+oilbird_ctm,bench_idle_end_ns,2733.68
+oilbird_ctm,bench_idle_start_ns,1670.18
+oilbird_ctm,bench_load_end_ns,1527.67
+oilbird_ctm,bench_load_start_ns,438.646
 oilbird_ctm,bench_sustained_rate_pct,99.93
-oilbird_ctm,cell_area_um2,15876.5
+oilbird_ctm,cell_area_um2,16515.4
 oilbird_ctm,core_area_um2,182260
 oilbird_ctm,die_area_um2,184240
-oilbird_ctm,excepted_endpoints,848
+oilbird_ctm,excepted_endpoints,852
 oilbird_ctm,exceptions,18
-oilbird_ctm,hold_slack_ns,0.012751
+oilbird_ctm,hold_slack_ns,0.01085
 oilbird_ctm,max_delays_ns,0.709
 oilbird_ctm,multicycles,3
 oilbird_ctm,period_ns,0.709
-oilbird_ctm,power_mw,537.728
-oilbird_ctm,setup_slack_ns,0.011698
-oilbird_ctm,synth_cells,68005
-oilbird_ctm,timed_endpoints,83170
-oilbird_ctm,wire_length_um,1.45126e+06
+oilbird_ctm,power_mw,537.97
+oilbird_ctm,setup_slack_ns,0.001435
+oilbird_ctm,synth_cells,68080
+oilbird_ctm,timed_endpoints,85190
+oilbird_ctm,wire_length_um,1.50503e+06
 oilbird_ctm_flight,bench_idle_end_ns,2720.92
 oilbird_ctm_flight,bench_idle_start_ns,1657.42
 oilbird_ctm_flight,bench_load_end_ns,1514.91
