@@ -121,3 +121,9 @@ Runs
        SS and hold +7.9 ps at FF, clock targets (insertion up to 643.2 ps,
        clock slew 89.5 ps), hold buffers 2.94% and 5.65%, SLVT 15.05% and
        9.73%, idle power 12.9% at the top
+   * - ``.ci/run`` of 247a748 in a fresh clone beside the working tree, empty
+       HOME and empty build
+     - exit 0 in 2,627 s (43.8 min); the top's flow gate lists its one
+       finding at its row; the routed DEF and GDS of the top and the routed
+       DEF of the partition are byte-identical with the working tree's build
+       on which the whole sign-offs ran (SHA-256 compared)
