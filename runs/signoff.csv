@@ -54,24 +54,24 @@ oilbird_ctm,setup_slack_ns,0.001435
 oilbird_ctm,synth_cells,68080
 oilbird_ctm,timed_endpoints,85190
 oilbird_ctm,wire_length_um,1.50503e+06
-oilbird_ctm_flight,bench_idle_end_ns,2720.92
-oilbird_ctm_flight,bench_idle_start_ns,1657.42
-oilbird_ctm_flight,bench_load_end_ns,1514.91
-oilbird_ctm_flight,bench_load_start_ns,425.884
+oilbird_ctm_flight,bench_idle_end_ns,2733.68
+oilbird_ctm_flight,bench_idle_start_ns,1670.18
+oilbird_ctm_flight,bench_load_end_ns,1527.67
+oilbird_ctm_flight,bench_load_start_ns,438.646
 oilbird_ctm_flight,bench_sustained_rate_pct,99.93
-oilbird_ctm_flight,cell_area_um2,16048.9
+oilbird_ctm_flight,cell_area_um2,16626
 oilbird_ctm_flight,core_area_um2,182260
 oilbird_ctm_flight,die_area_um2,184240
-oilbird_ctm_flight,eco_added_or_resized_pct,2.60549
-oilbird_ctm_flight,eco_moved_pct,0.00275131
-oilbird_ctm_flight,excepted_endpoints,848
+oilbird_ctm_flight,eco_added_or_resized_pct,1.93258
+oilbird_ctm_flight,eco_moved_pct,0.0328157
+oilbird_ctm_flight,excepted_endpoints,852
 oilbird_ctm_flight,exceptions,18
-oilbird_ctm_flight,hold_slack_ns,0.009567
+oilbird_ctm_flight,hold_slack_ns,0.00787
 oilbird_ctm_flight,max_delays_ns,0.709
 oilbird_ctm_flight,multicycles,3
 oilbird_ctm_flight,period_ns,0.709
-oilbird_ctm_flight,power_mw,537.928
-oilbird_ctm_flight,setup_slack_ns,0.000276
-oilbird_ctm_flight,synth_cells,68005
-oilbird_ctm_flight,timed_endpoints,83170
-oilbird_ctm_flight,wire_length_um,1.45299e+06
+oilbird_ctm_flight,power_mw,538.283
+oilbird_ctm_flight,setup_slack_ns,0.002219
+oilbird_ctm_flight,synth_cells,68080
+oilbird_ctm_flight,timed_endpoints,85190
+oilbird_ctm_flight,wire_length_um,1.50621e+06

@@ -8,7 +8,7 @@ four polarizations to one of four 256-bit output ports. It is built in ASAP7 at
 1.41 GHz as a top level, `oilbird_ctm`, holding one hardened partition,
 `ctm_partition`, placed four times (one per polarization), with 72 SRAMs in all.
 
-![Routed top level, layout of b20dc47](runs/oilbird_ctm_routed.png)
+![Routed top level, layout of 4de69f7](runs/oilbird_ctm_routed.png)
 
 The specification is in [doc/interface.rst](doc/interface.rst) (ports, formats,
 registers and the outcome wherever requests meet) and [doc/plan.rst](doc/plan.rst)
@@ -19,88 +19,87 @@ registers and the outcome wherever requests meet) and [doc/plan.rst](doc/plan.rs
 
 ## Status
 
-The RTL was changed after its sign-off to mend seven faults found at the top
-level's ports (design review, PR-1 to PR-7): the output stages' reset hold,
-the cut of an overlong packet at a full buffer, the out-of-range pulse, a
-packet cut by both resets, the bypass rate at R = 128, and the restart
+The RTL was changed after its first sign-off to mend seven faults found at
+the top level's ports (design review, PR-1 to PR-7): the output stages' reset
+hold, the cut of an overlong packet at a full buffer, the out-of-range pulse,
+a packet cut by both resets, the bypass rate at R = 128, and the restart
 closure, with one more top core scan chain (69-bit scan ports) and a power-up
 order of the two resets. The testbench has a phase for each fault that failed
-before its repair. Both levels are laid out again on that RTL and routed with
-no router violation, and `make ci` passes on it (02b29ea). On that layout,
-which the current commits rebuild unchanged (it is the layout of b20dc47),
-whole sign-off runs without `--record` gave
-([runs/port_repairs_layout.rst](runs/port_repairs_layout.rst)):
+before its repair. Both levels are laid out again on that RTL. The top's
+finish stage ends with a scripted block on the routed database that repairs
+the outputs' setup and `out*_ready`'s hold 10 ps beyond their budgets,
+buffers input ports that reach logic bare and splits clock wires that leave a
+clock pin too slow ([runs/top_last_block.rst](runs/top_last_block.rst)).
 
-- partition: 28 checks pass; only `record` fails, against the figures of the
-  earlier build;
-- top: 26 checks pass (slack with setup +1.4 ps at SS and hold +8.0 ps at FF,
-  DRC, LVS, IR, power 537.9 mW); `clocks` fails on one clock pin at 66.4 ps
-  of slew at TT (limit 60), `electrical` on two partition scan inputs
-  (`scan_in[35]`, `scan_in[47]`) with no port buffer, and `levels` and
-  `record` as above.
+Whole sign-off runs with `--record`, one at a time on the working tree's build
+(partition layout of b20dc47, top layout of 4de69f7, flight ECOs of
+221a47a and c122e47), 2026-12-28:
 
-The project's own checks on it (`make own-checks` on the build of 02b29ea)
-pass, idle power at 13.0% included, except flat timing, which misses setup by
-4.3 ps at SS and hold by 4.2 ps at FF on 9 and 14 of the top's endpoints. The
-flight ECOs have not been run on it. The design as it now stands is not
-signed off.
+- partition: SIGNOFF PASS, 28 checks;
+- flight partition: SIGNOFF PASS, 29 checks;
+- top: SIGNOFF PASS, 29 checks;
+- flight top: SIGNOFF PASS, 30 checks.
 
-The last signed-off build is that of `make signoff` from a fresh checkout of
-commit 27e23b6 (2026-12-27, record in
-[runs/make_signoff.rst](runs/make_signoff.rst)), with the RTL before these
-repairs: SIGNOFF PASS on all four configurations in whole runs (partition 28
-checks, flight partition 29, top 29, flight top 30), every project check
-passing in both revisions, and `signoff run --release` passing on the
-partition and the flight partition. Release 1.0 was not named on it, and its
-top release runs were not made. The scripts of that build's flight ECOs stay
-in the tree and run on any routed base.
+The project's own checks of both revisions (`make own-checks` and
+`make own-checks-flight` on that build) all pass, flat timing included.
+`make signoff` from a fresh checkout has not been run on this RTL: the whole
+runs above were started by hand on a build that the committed flow makes
+(stages redone only where their inputs changed); `.ci/run` of 247a748 in a
+fresh clone rebuilt the routed top and partition byte-identical with it.
+The release runs (`signoff run --release`) and release 1.0 are still to come.
 
-Figures below come from the build of 27e23b6 (RTL before the port repairs),
-unless the row names another run.
+The last fresh-checkout `make signoff` is that of commit 27e23b6
+(2026-12-27, record in [runs/make_signoff.rst](runs/make_signoff.rst)), on the
+RTL before the port repairs: SIGNOFF PASS on all four configurations. Its
+flow and flight ECOs are those of the tree at 27e23b6.
+
+Figures below come from the whole sign-offs and own checks of 2026-12-28 on
+the repaired RTL, unless the row names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| Core clock, partition | 709 ps at SS, 5% OCV, 21 ps uncertainty | setup +1.1 ps, hold +11.3 ps at FF; flight hold +6.3 ps with 10 ps | partition sign-offs |
-| Core clock, top | as above | setup +11.7 ps at SS, hold +12.8 ps at FF, output setup +65.6 ps; flight: setup +0.3 ps at SS, hold +9.6 ps at FF with 10 ps, output setup +66.5 ps | top sign-offs, slack |
+| Core clock, partition | 709 ps at SS, 5% OCV, 21 ps uncertainty | setup +2.1 ps, hold +10.3 ps at FF; flight setup +2.1 ps, hold +7.9 ps with 10 ps | partition sign-offs |
+| Core clock, top | as above | setup +1.4 ps at SS, hold +10.85 ps at FF, output setup +73.6 ps; flight: setup +2.2 ps at SS, hold +7.9 ps at FF with 10 ps, output setup +76.1 ps | top sign-offs, slack |
 | Ingest clock | 800 ps | met in both revisions | top sign-offs, slack |
-| Flat timing across levels | setup and hold met | base: setup +7.3 ps at SS, hold +9.7 ps at FF; flight: setup +0.2 ps at SS, hold +6.4 ps at FF | own checks of make signoff |
-| Clock insertion | at most 650 ps | 467.9 to 634.0 ps at SS; `clk_ingest` 367.4 to 485.5 ps; flight up to 633.8 ps | make clock-targets |
-| Clock skew | 60 ps in a partition, 120 ps across levels | 31.9 ps in each copy; 102.4 ps across levels (flight 102.5 ps); core port registers within 26.6 ps of the mean at SS and 31.2 ps at FF (limit 35.45 ps), ingest port registers within 32.1 ps (limit 40) | make clock-targets, top sign-off clocks |
-| Clock slew | 90 ps at every clock-tree pin | 72.9 ps (core) and 64.1 ps (ingest) at SS; clock pins 50.0 ps at TT (limit 60) | make clock-targets, top sign-off clocks |
-| Data slew | 120 ps (90 flight) | base: electrical passes at both levels (top worst 116.5 ps at SS); flight partition worst 80.1 ps; flight top worst 84.6 ps at SS | sign-off electrical of each |
-| Static IR drop | 1.0% partition, 2.0% top | partition 0.35% and 0.31%; top VDD 1.93%, VSS 1.62% | partition and top sign-off, ir |
-| Hold buffers | under 7% of cell area | partition 2.26%; top 4.06%; top flight 4.97% | make checks, own-checks-flight |
-| SLVT share | at most 32% of cells | partition 15.93%; top 9.36%; top flight 9.19% | make checks, own-checks-flight |
-| Idle power | at most 15% of full load | partition 0.6%; top 13.0% (32.73 of 251.03 mW of cells at TT); top flight 13.0% (32.74 of 251.35 mW) | make checks, own-checks-flight |
-| Clock-gate closing | every gate stopped within 16 core cycles of idle (plan) | repaired RTL: 3, 0, 9 and 10 cycles in four idle stretches, 16 gates; five mutant patches caught | make gate-close in `make ci` of e496024 |
+| Flat timing across levels | setup and hold met | base: setup +1.0 ps at SS, hold +10.4 ps at FF; flight: setup +1.8 ps at SS, hold +7.9 ps at FF | make own-checks, own-checks-flight |
+| Clock insertion | at most 650 ps | `clk_core` 481.8 to 643.0 ps at SS; `clk_ingest` up to 495.9 ps; flight up to 643.2 ps | make clock-targets |
+| Clock skew | 60 ps in a partition, 120 ps across levels | 36.2 ps in each copy; 95.6 ps across levels (flight 95.7 ps); core port registers within 25.1 ps of the mean at SS and 31.3 ps at FF (limit 35.45 ps), ingest port registers within 23.9 ps (limit 40) | make clock-targets, top sign-off clocks |
+| Clock slew | 90 ps at every clock-tree pin | 89.8 ps (core, at `clk_part_u_part2/A`) and 78.8 ps (ingest) at SS, flight 89.5 ps; clock pins 56.8 ps at TT at the top and 50.0 ps in the partition (limit 60) | make clock-targets, sign-off clocks |
+| Data slew | 120 ps (90 flight) | partition worst 102.2 ps, top 117.3 ps at SS; flight partition 83.5 ps; flight top 89.5 ps at SS (at `clk_part_u_part2/A`) | sign-off electrical of each |
+| Static IR drop | 1.0% partition, 2.0% top | partition 0.31% and 0.31%; top VDD 1.92%, VSS 1.64% | partition and top sign-off, ir |
+| Hold buffers | under 7% of cell area | partition 2.24%, top 5.18%; flight partition 2.94%, flight top 5.65% | make own-checks, own-checks-flight |
+| SLVT share | at most 32% of cells | partition 15.24%, top 9.67%; flight 15.05% and 9.73% | make own-checks, own-checks-flight |
+| Idle power | at most 15% of full load | partition 0.6%; top 13.0% (32.80 of 252.69 mW of cells at TT); flight top 12.9% (32.80 of 253.31 mW) | make own-checks, own-checks-flight |
+| Clock-gate closing | every gate stopped within 16 core cycles of idle (plan) | 16 gates stopped within 16 cycles in four idle stretches; five mutant patches caught (`make ci` of e496024) | make gate-close |
 | Ingest FIFO depth | ready low at 124 beats or 30 packets waiting (specification) | exact in 14 fills, pointers wrapped; the surviving count mutant caught | make fifo-depth, RTL |
-| Utilization | 63% starting (partition) | 62.8% at the floorplan, 69.8% routed; top 69.2% and 72.1% (no target) | make checks |
-| Scan | every chain shifts, and holds with scan_en low | partition 12 chains; top 68 chains (flush, pattern and holds of 1 and 64 cycles); the same on both flight levels | make scan-shift-part, scan-shift-top |
+| Utilization | 63% starting (partition) | 62.8% at the floorplan, 69.8% routed (flight 70.0%); top 69.2% and 72.4% (no target) | make own-checks |
+| Scan | every chain shifts, and holds with scan_en low | partition 12 chains; top 69 chains (flush, pattern and holds of 1 and 64 cycles); the same on both flight levels | make scan-shift-part, scan-shift-top |
 | Reset | no control output unknown after reset | passes | make reset-xcheck |
-| Sustained rate | at least 99% (4-bit, 8 lanes) | 99.93% (repaired RTL too) | bench, workload; `make ci` of e496024 |
-| Bypass rate, R = 128 | the plan's 79% link bound, less 2% for tile handoffs | repaired RTL: 79.38% over 28 tiles of 8 by 128 (72.7% before the repair) | bench, bypass (its last phase) |
-| Testbench | every run passes | repaired RTL: all 12 runs pass at both levels, in Verilator and in the four-state simulator | sign-off bench in `make ci` of e496024, make bench-sim |
-| Coverage | 90% of lines and branches | repaired RTL: top 99.3% of lines and 98.1% of branches; partition 98.9% and 97.0% | sign-off coverage in `make ci` of e496024 |
-| Mutants | 85% of 30, 70% of 20 in control | repaired RTL: top 96.7% and 90%; partition 90% and 90% | sign-off mutants in `make ci` of e496024 |
+| Sustained rate | at least 99% (4-bit, 8 lanes) | 99.93% | sign-off bench, workload |
+| Bypass rate, R = 128 | the plan's 79% link bound, less 2% for tile handoffs | 79.38% over 28 tiles of 8 by 128 (72.7% before the repair) | bench, bypass (its last phase) |
+| Testbench | every run passes | all 12 runs pass at both levels, in Verilator (sign-off bench) and in the four-state simulator (make bench-sim in `make ci` of e496024) | sign-off bench, make bench-sim |
+| Coverage | 90% of lines and branches | top 99.3% of lines and 98.1% of branches; partition 98.9% and 97.0% | sign-off coverage |
+| Mutants | 85% of 30, 70% of 20 in control | top 96.7% and 90%; partition 90% and 90% | sign-off mutants |
 | Equivalence | routed netlists equal to the RTL | sign-off equiv passes on all four configurations | sign-off equiv |
-| Router faults and DRC | none | 0 router faults; DRC passes on all four configurations; the top's on 376 of its 1,880 windows in each run, and on 376 more of a second draw (`--seed 2`, 527 grid cells read in the two draws, [runs/drc_second_draw.rst](runs/drc_second_draw.rst)) | sign-off of each, drc --seed 2 |
-| Power | - | top 537.7 mW at TT on the workload (partitions at 103.3 mW each) | top sign-off, power |
-| Cells | 62,000 per partition and 30,000 at the top, planned | 39,491 and 68,005 at synthesis | sign-off, synthesis |
-| Flight ECO | both revisions sign off, at most 4% added or resized and 2% moved | partition: SIGNOFF PASS, 0.02% changed, none moved. Top: SIGNOFF PASS, 30 checks; 2.61% of cells added or resized and 0.003% moved in sign-off's goals (ECO of 35bc366), no register or macro moved (frozen, make top-flight-places) | flight sign-offs |
+| Router faults and DRC | none | 0 router faults; DRC passes on partition (60 of 300 windows), flight partition and top (376 of 1,880 windows); flight top (376 windows) | sign-off of each |
+| Power | - | top 538.0 mW at TT on the workload (partitions at 103.0 mW each) | top sign-off, power |
+| Cells | 62,000 per partition and 30,000 at the top, planned | 38,211 and 68,080 at synthesis | sign-off, synthesis |
+| Flight ECO | both revisions sign off, at most 4% added or resized and 2% moved | partition: SIGNOFF PASS, 1.51% changed, none moved. Top: SIGNOFF PASS, 1.93% changed and 0.03% moved in sign-off's goals, frozen ports, pins, outline, logic and clock tree; the ECO added 1.40% of cells, resized 0.57% and moved 0.03% (its own count) | flight sign-offs |
 
 Closed: the specification and its review, both protocol models, the
 full-size RTL and its testbench with the port repairs, the flow gate's hold
 and removal checks at SS and FF with listed figures held to their rows, the
-layout of both levels on the repaired RTL through routing, and the project's
-scripts (scan shift, four-state reset, FIFO depth, gate closing, flat timing,
-clock targets, `make signoff` and `make handoff` for both revisions). Open: on
-the repaired RTL, the top's clock pin over the TT slew limit, the two scan
-inputs without a port buffer, flat timing across the levels, the flight ECOs
-of both levels, and `make signoff` of both revisions; then the release runs
-and release 1.0. The rows in `signoff/pending` are the top's flow gate findings
-on its output and `out*_ready` paths (setup -15.0 ps, hold -9.7 ps at FF),
-which the gate measures from another reference register than sign-off does;
-sign-off's slack check passes on the same layout. CI lists them.
+layout of both levels and both revisions on the repaired RTL, the base
+revision's whole sign-offs at both levels and the flight partition's, the
+project's own checks of both revisions, and the project's scripts (scan
+shift, four-state reset, FIFO depth, gate closing, flat timing, clock
+targets, `make signoff` and `make handoff` for both revisions). Open:
+`make signoff` from a fresh checkout on the repaired RTL,
+the release runs and release 1.0. The rows in `signoff/pending` are the flow
+gate's findings at the top of both revisions (setup -8.2 ps and -9.4 ps at SS
+on five and seven hops into the south strip's middle slices), which the gate
+reads on the layout tool's in-session extraction; flat timing and sign-off's
+slack check, on the extraction of the routed DEF, pass. CI lists them.
 
 ## Building and testing
 
