@@ -1,6 +1,81 @@
 make signoff from a fresh checkout
 ==================================
 
+Commit 967396d (repaired RTL)
+-----------------------------
+
+``make signoff`` (``SIGNOFF_JOBS`` 8, ``SIGNOFF_LANES`` 4) in a fresh clone of
+commit 967396d beside the working tree, so that the lock check compares the
+locked limits, with an empty HOME and an empty ``build/`` (a link to a new
+cache folder), on 2026-12-28 from 14:35 to 17:07 UTC (2 h 32 min), on a
+machine set up anew that day. The target ended with exit status 0. Beside it,
+``.ci/run`` of the same commit ran in another fresh clone (below), so both
+built the layouts side by side. The commit holds the port repairs of the RTL,
+the top's finish stage with its last block (4de69f7) and the flight ECO of
+c122e47; the commits after 4de69f7 change records and documents only.
+
+.. code-block:: text
+
+   make signoff: signoff-part PASS
+   make signoff: signoff-top PASS
+   make signoff: signoff-part-flight PASS
+   make signoff: signoff-top-flight PASS
+   make signoff: own-checks PASS
+   make signoff: own-checks-flight PASS
+   make signoff: handoff PASS
+
+The four sign-offs ran with ``--record``. Their verdicts and every figure
+equal those of the whole runs of the same layouts on the earlier machine's
+working tree (the same lines in another order, times aside), and
+runs/signoff.csv came out unchanged; the excerpts in runs/signoff_*.txt are
+now this run's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Verdict
+     - Figures
+   * - signoff-part
+     - SIGNOFF PASS, 28 checks (lock included)
+     - setup +2.1 ps at SS, hold +10.3 ps, power 103.0 mW
+       (runs/signoff_ctm_partition.txt)
+   * - signoff-part-flight
+     - SIGNOFF PASS, 29 checks
+     - setup +2.1 ps, hold +7.9 ps with 10 ps; ECO 1.51% of cells added or
+       resized, none moved (runs/signoff_ctm_partition_flight.txt)
+   * - signoff-top
+     - SIGNOFF PASS, 29 checks
+     - setup +1.4 ps at SS, hold +10.85 ps at FF, power 538.0 mW
+       (runs/signoff_oilbird_ctm.txt)
+   * - signoff-top-flight
+     - SIGNOFF PASS, 30 checks
+     - frozen and goals pass (runs/signoff_oilbird_ctm_flight.txt)
+   * - own-checks
+     - PASS
+     - scan shift 12 and 69 chains, four-state reset, FIFO depth, gate
+       closing (16 gates stopped 3, 0, 9 and 10 cycles after idle), flat timing
+       setup +1.0 ps at SS and hold +10.4 ps at FF, clock targets at SS, FF
+       and TT in both modes, utilization 62.8%, hold buffers 2.24% and 5.18%,
+       SLVT 15.24% and 9.67%, idle power 0.6% and 13.0% (32.80 of 252.69 mW)
+   * - own-checks-flight
+     - PASS
+     - scan shift 12 and 69 chains, flat timing setup +1.8 ps at SS and hold
+       +7.9 ps at FF with 10 ps, clock targets, hold buffers 2.94% and 5.65%,
+       SLVT 15.05% and 9.73%, idle power 0.6% and 12.9% (32.80 of 253.31 mW)
+   * - handoff
+     - PASS
+     - views of both levels and both revisions with their manifest
+
+``.ci/run`` of 967396d in a fresh clone with an empty HOME, from 14:50 to
+15:36 UTC: exit status 0 in 45.5 minutes. Its routed partition
+(8_route.def) and its top's routed and final DEF, GDS, database and netlist
+are byte-identical with those of the make signoff above (SHA-256); the top's
+SPEF differs only in its date line. A first start of ``.ci/run`` under
+``env -i`` with only PATH and HOME set failed at the partition's synthesis,
+since the kit's path (FLOW_HOME) was unset; that start does not stand for
+CI, which keeps the machine's environment.
+
 Commit 27e23b6 (release candidate)
 ----------------------------------
 

@@ -31,30 +31,24 @@ the outputs' setup and `out*_ready`'s hold 10 ps beyond their budgets,
 buffers input ports that reach logic bare and splits clock wires that leave a
 clock pin too slow ([runs/top_last_block.rst](runs/top_last_block.rst)).
 
-Whole sign-off runs with `--record`, one at a time on the working tree's build
-(partition layout of b20dc47, top layout of 4de69f7, flight ECOs of
-221a47a and c122e47), 2026-12-28:
+`make signoff` in a fresh checkout of 967396d, with an empty HOME and an
+empty build folder, 2026-12-28, ended with exit status 0
+([runs/make_signoff.rst](runs/make_signoff.rst)):
 
 - partition: SIGNOFF PASS, 28 checks;
 - flight partition: SIGNOFF PASS, 29 checks;
 - top: SIGNOFF PASS, 29 checks;
-- flight top: SIGNOFF PASS, 30 checks.
+- flight top: SIGNOFF PASS, 30 checks;
+- the project's own checks of both revisions, flat timing included, and the
+  hand-off: PASS.
 
-The project's own checks of both revisions (`make own-checks` and
-`make own-checks-flight` on that build) all pass, flat timing included.
-`make signoff` from a fresh checkout has not been run on this RTL: the whole
-runs above were started by hand on a build that the committed flow makes
-(stages redone only where their inputs changed); `.ci/run` of 247a748 in a
-fresh clone rebuilt the routed top and partition byte-identical with it.
-The release runs (`signoff run --release`) and release 1.0 are still to come.
+Both levels of both revisions are therefore signed off on the repaired RTL.
+`.ci/run` of the same commit in another fresh clone passed and built the
+routed partition and top byte-identical with that run. The release runs
+(`signoff run --release`) and release 1.0 are still to come.
 
-The last fresh-checkout `make signoff` is that of commit 27e23b6
-(2026-12-27, record in [runs/make_signoff.rst](runs/make_signoff.rst)), on the
-RTL before the port repairs: SIGNOFF PASS on all four configurations. Its
-flow and flight ECOs are those of the tree at 27e23b6.
-
-Figures below come from the whole sign-offs and own checks of 2026-12-28 on
-the repaired RTL, unless the row names another run.
+Figures below come from that `make signoff` of 967396d, unless the row
+names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -89,13 +83,12 @@ the repaired RTL, unless the row names another run.
 Closed: the specification and its review, both protocol models, the
 full-size RTL and its testbench with the port repairs, the flow gate's hold
 and removal checks at SS and FF with listed figures held to their rows, the
-layout of both levels and both revisions on the repaired RTL, the base
-revision's whole sign-offs at both levels and the flight partition's, the
-project's own checks of both revisions, and the project's scripts (scan
+layout of both levels and both revisions on the repaired RTL, `make signoff`
+from a fresh checkout of that RTL (the four sign-offs, the project's own
+checks of both revisions and the hand-off), and the project's scripts (scan
 shift, four-state reset, FIFO depth, gate closing, flat timing, clock
-targets, `make signoff` and `make handoff` for both revisions). Open:
-`make signoff` from a fresh checkout on the repaired RTL,
-the release runs and release 1.0. The rows in `signoff/pending` are the flow
+targets, `make signoff` and `make handoff` for both revisions). Open: the
+release runs and release 1.0. The rows in `signoff/pending` are the flow
 gate's findings at the top of both revisions (setup -8.2 ps and -9.4 ps at SS
 on five and seven hops into the south strip's middle slices), which the gate
 reads on the layout tool's in-session extraction; flat timing and sign-off's
