@@ -67,6 +67,15 @@ now this run's.
      - PASS
      - views of both levels and both revisions with their manifest
 
+After the target ended, ``signoff run --release -j 10`` ran on each of the
+four configurations in the same checkout on its build, one at a time and each
+with its own ``--out``, from 17:23 to 19:22 UTC. Each gave SIGNOFF PASS with
+lock and record among its checks: partition 29 checks, flight partition 30,
+top 30 (levels included) and flight top 31
+(runs/release_ctm_partition.txt, runs/release_ctm_partition_flight.txt,
+runs/release_oilbird_ctm.txt, runs/release_oilbird_ctm_flight.txt). These
+verdicts and the make signoff above make 967396d release 1.0.
+
 ``.ci/run`` of 967396d in a fresh clone with an empty HOME, from 14:50 to
 15:36 UTC: exit status 0 in 45.5 minutes. Its routed partition
 (8_route.def) and its top's routed and final DEF, GDS, database and netlist

@@ -565,6 +565,9 @@ Function runs
    * - make signoff in a fresh checkout of 967396d beside the working tree (repaired RTL): four whole sign-offs, own checks of both revisions, hand-off
      - SIGNOFF PASS on all four with the lock compared (partition 28 checks, flight partition 29, top 29, flight top 30), figures equal to the whole runs below; every own check of both revisions passes; target exit 0 in 2 h 32 min; .ci/run of the same commit passes and builds the same layouts
      - make_signoff, signoff_*.txt
+   * - Release runs of the four configurations on the make signoff build of 967396d
+     - SIGNOFF PASS on all four (partition 29 checks, flight partition 30, top 30, flight top 31), lock and record included; release 1.0
+     - make_signoff, release_*.txt
    * - Whole sign-offs with --record on the repaired RTL, one at a time on the working tree's build (partition of b20dc47, top of 4de69f7, flight ECOs of 221a47a and c122e47)
      - SIGNOFF PASS on all four with the lock compared (partition 28 checks, flight partition 29, top 29, flight top 30); own checks of both revisions pass
      - signoff_*.txt, top_last_block

@@ -44,8 +44,14 @@ empty build folder, 2026-12-28, ended with exit status 0
 
 Both levels of both revisions are therefore signed off on the repaired RTL.
 `.ci/run` of the same commit in another fresh clone passed and built the
-routed partition and top byte-identical with that run. The release runs
-(`signoff run --release`) and release 1.0 are still to come.
+routed partition and top byte-identical with that run. After the make signoff,
+`signoff run --release` on each of the four configurations, in the same
+checkout and on the same build, gave SIGNOFF PASS with lock and record
+included (partition 29 checks, flight partition 30, top 30, flight top
+31).
+
+Release 1.0 is commit 967396d, the commit whose build gave these verdicts.
+Commits after it add records and documents only.
 
 Figures below come from that `make signoff` of 967396d, unless the row
 names another run.
@@ -87,8 +93,9 @@ layout of both levels and both revisions on the repaired RTL, `make signoff`
 from a fresh checkout of that RTL (the four sign-offs, the project's own
 checks of both revisions and the hand-off), and the project's scripts (scan
 shift, four-state reset, FIFO depth, gate closing, flat timing, clock
-targets, `make signoff` and `make handoff` for both revisions). Open: the
-release runs and release 1.0. The rows in `signoff/pending` are the flow
+targets, `make signoff` and `make handoff` for both revisions), the release
+runs of the four configurations and release 1.0. The rows in `signoff/pending`
+are the flow
 gate's findings at the top of both revisions (setup -8.2 ps and -9.4 ps at SS
 on five and seven hops into the south strip's middle slices), which the gate
 reads on the layout tool's in-session extraction; flat timing and sign-off's
