@@ -342,7 +342,10 @@ A second check of the block at its top-level ports, against the interface
 specification and the plan, found seven faults in the RTL. Three of them hung
 the block or corrupted a tile with traffic that the specification allows
 (PR-4, PR-5 and PR-7). Each was mended at its cause, and each has a phase in a
-testbench run that failed before the mend.
+testbench run that failed before the mend. Two more faults were found in the
+mended RTL (PR-8 and PR-9): the mend of PR-5 did not hold from a random start
+state, and the mend of PR-6 met the bypass rate only for polarizations that
+stay on their own strip.
 
 .. list-table::
    :header-rows: 1
@@ -395,12 +398,9 @@ testbench run that failed before the mend.
        as a new packet (a drop counted, or a false header that took the
        wrong geometry for tile 0 and hung every port).
      - high
-     - The FIFOs keep their framing through both resets and clear it only
-       when an ingest reset ends with the core reset released for 8
-       ``clk_ingest`` cycles. Since power-up looks the same to the flops,
-       power-up releases ``rst_core_n`` 16 ``clk_ingest`` cycles before
-       ``rst_ingest_n`` (interface specification, Clocks and resets).
-     - reset_min (four orders of the two pins and a false header)
+     - Replaced by PR-8, under which the rest of a packet cut by both
+       resets is not sent.
+     - reset_min (both resets in five orders)
    * - PR-6
      - Bypass at R = 128 ran at 72.7% of the full rate against the plan's
        79%: each packet cost five core cycles beyond its payload.
@@ -412,7 +412,7 @@ testbench run that failed before the mend.
        is the bound (79.4% over the 28 tiles of the bypass run). The
        parsers' payload registers took the top past 18 scan chains of 1,000
        flops, so the top has 19 core chains. A link mapped to the other
-       strip's partitions still takes 21 cycles a packet (plan, Rates).
+       strip's partitions took 21 cycles a packet until PR-9.
      - bypass (28 tiles of 8 by 128, at least 77%)
    * - PR-7
      - After an ingest reset, a restart three tiles ahead hung the block: a
@@ -425,3 +425,30 @@ testbench run that failed before the mend.
        waits at its link.
      - reset_ingest (restart three tiles ahead, idle and with every port
        held)
+   * - PR-8
+     - Both pins pulled low together for 12.8 ns from a random start state
+       and released at the same instant: on about half of the start states
+       a link discarded its configuration as the rest of a packet, so its
+       two-bit packets were dropped for their length and tile 0 never
+       completed. The framing was cleared only when an ingest reset ended
+       with the core reset released for 8 cycles, and the block cannot tell
+       a power-up from both resets in mid-traffic.
+     - high
+     - Every reset in which ``rst_ingest_n`` takes part clears the framing
+       for as long as it lasts, so the links end as after an ingest reset
+       alone and the sender does not send the rest of a cut packet. Power-up
+       needs no order of the pins.
+     - every run (power-up releases both pins together); reset_min (both
+       resets in mid-packet, released together and in four other orders)
+   * - PR-9
+     - Bypass at R = 128 with map 0x4E, every packet crossing between the
+       strips, ran at 76.2% of the full rate: a far packet's first word
+       waited a cycle in the link's slice, and the far arbiter spent a cycle
+       on the pick, so a packet cost B + 3 core cycles against the link's
+       20.3.
+     - medium
+     - The slice sends a far packet's first word on the request worked out
+       as the word comes in, and an arbiter holds a hop's grant between
+       packets as it does for a link of its own strip. Every map then takes
+       B + 1 cycles a packet.
+     - bypass rate phases with the identity map and with map 0x4E

@@ -94,8 +94,11 @@ each clock domain inside the block.
    * - Release
      - at any time, in any phase of either clock
    * - Power-up
-     - both low, then ``rst_core_n`` released at least 16 ``clk_ingest``
-       cycles (12.8 ns) before ``rst_ingest_n``
+     - both low for the minimum length, then released in either order or
+       together
+   * - Both low at the same time
+     - the core reset's effects, and the links end as after an ingest
+       reset alone
    * - After both are released
      - ``ingest*_ready`` rises within 8 ``clk_ingest`` cycles and
        ``out*_valid`` may rise within 8 ``clk_core`` cycles
@@ -105,12 +108,11 @@ each clock domain inside the block.
 keeps the tiles in the partitions. While either reset is active in either
 domain, ``ingest*_ready`` and ``out*_valid`` are held low. Note that this
 holds ``out*_valid`` low during an ingest reset too, even with a beat waiting
-on the port. The resets may be applied alone or together. With both, the
-block keeps the framing of a packet that the core reset cut, and discards its
-rest, when ``rst_ingest_n`` is released before ``rst_core_n`` or at most 6
-``clk_ingest`` cycles after it; a later release of ``rst_ingest_n`` ends as an
-ingest reset alone. Power-up looks the same as both resets to the block, which
-is why power-up must release ``rst_core_n`` first.
+on the port. The resets may be applied alone or together. A core reset
+alone keeps the framing of a packet that it cut, so the block discards the
+rest of that packet. Whenever ``rst_ingest_n`` takes part, the framing of
+every link is cleared when the reset ends, so the sender starts each link
+with a new packet. Power-up is a reset of both pins and needs no order.
 
 Sender's obligations
 --------------------
@@ -122,9 +124,11 @@ The block relies on the sender for the order of its packets.
 2. Each configuration is sent on all four links, in tile order, ahead of the
    first data packet of the tile that it names on that link. The
    configuration never changes within a tile, and its map is a permutation.
-3. After a core reset the sender first sends the rest of any packet that the
-   reset cut, through its ``_last`` beat, which the block discards. It then
-   starts every link with a configuration naming tile 0, and sends tile 0.
+3. After a core reset alone the sender first sends the rest of any packet
+   that the reset cut, through its ``_last`` beat, which the block discards.
+   After a reset in which both pins were low at the same time, the rest of
+   a cut packet is not sent. Either way the sender then starts every link
+   with a configuration naming tile 0, and sends tile 0.
 4. After an ingest reset the sender starts every link with a restart
    configuration (restart bit set) naming a first tile after every tile that
    it had started. The block reads the tiles before it out with the missing

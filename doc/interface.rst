@@ -49,12 +49,8 @@ domain through the same synchronizers, so release may fall anywhere in a
 clock cycle.
 
 At power-up both pins are low and every register holds an unknown value.
-``rst_core_n`` must then be released at least 16 ``clk_ingest`` cycles
-(12.8 ns) before ``rst_ingest_n``, so that power-up ends the way an ingest
-reset alone does and every link starts outside a packet. The block cannot
-tell a power-up from a reset of both pins in mid-traffic, which keeps the
-packet in flight (see below), so a power-up that releases both pins together
-may discard the first packet on a link.
+Power-up is a reset of both pins, so the pins may be released in either
+order or together.
 
 Reset effects:
 
@@ -82,13 +78,11 @@ Reset effects:
        must keep the p16, r256 and map that were in force before the reset,
        unless every tile started before the reset has been read out.
    * - both
-     - As ``rst_core_n``, in either order of assertion, when ``rst_ingest_n``
-       is released before ``rst_core_n`` or at most 6 ``clk_ingest`` cycles
-       (4.8 ns) after it. When ``rst_ingest_n`` is released 9 or more cycles
-       (7.2 ns) after ``rst_core_n``, the links end as after ``rst_ingest_n``
-       alone: the rest of a cut packet must not be sent, and the sender
-       resumes with a configuration packet on every link and then tile 0. A
-       release between the two may end either way.
+     - Whenever the two pins are low at the same time, in any order of
+       assertion and release: the core state is cleared as by ``rst_core_n``,
+       and the links end as after ``rst_ingest_n`` alone. The rest of a cut
+       packet must not be sent, and the sender resumes with a configuration
+       packet on every link and then tile 0.
 
 While either reset is asserted in a domain, or has not yet been released in
 both domains, ``ingest*_ready`` is held low and ``out*_valid`` is held low.

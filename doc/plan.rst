@@ -131,17 +131,16 @@ it. The FIFO reads one beat a cycle and looks up the next packet's length
 while the last beat of the current one is read, so packets leave it back to
 back. The parser takes the header and then one payload beat a cycle, because
 a payload register of its own takes the first payload beat in the decode
-cycle. The link switch's arbiter keeps a link of its own strip granted after
-a packet while no other link asks, so the link's next packet goes through
-without a cycle for the pick. The one cycle left is the tile control's
+cycle. Each arbiter of the link switch keeps its source granted after a
+packet while no other source asks, so the source's next packet goes through
+without a cycle for the pick. A source is a link of the arbiter's own strip
+or the hop from a link of the other strip. The link's slice works out the
+request of a word as the word comes in, so the first word of a packet for
+the other strip is sent to the hop on the next edge, and the hop adds
+latency but no cycle a packet. The one cycle left is the tile control's
 decision on a packet's first transfer. A bypass packet of R = 128 therefore
-takes 19 core cycles against the link's 20.3, and one of R = 256 takes 35
-against 38.4. A link whose polarization maps to a partition in the other strip
-took 21 cycles a packet in a simulation of map 0x1B on the RTL of c017fac,
-which is not one of the testbench's runs, because a far packet's first word waits
-a cycle in the slice before it is sent and the far arbiter still spends a
-cycle on the pick. Bypass of R = 128 across the strips therefore runs at about
-76% of the full rate.
+takes 19 core cycles against the link's 20.3 for every map, and one of
+R = 256 takes 35 against 38.4.
 
 Tile handoffs cost a little rate. Let h1 be the idle cycles between the last
 write of a tile and its first read, and h2 those between the last read of a
@@ -787,24 +786,16 @@ may fall anywhere in a cycle, because each domain sees it through its own
 synchronizer.
 
 The ingest FIFOs keep their packet framing (whether a packet is open, and
-whether the rest of it is being discarded) through both resets. A core reset
-must discard the rest of the packet that it cut, and an ingest reset that
-comes with it must not undo that, whichever pin falls or rises first. A
-power-up looks to the flops exactly like both resets in mid-traffic, so the
-framing is cleared only at the end of an ingest reset that finds the core
-reset released for at least 8 ``clk_ingest`` cycles. That is an ingest reset
-alone, or the end of power-up, where the specification has ``rst_core_n``
-released at least 16 cycles before ``rst_ingest_n``. The reset control counts
-the 8 cycles on the core reset's synchronizer in the ingest domain and
-asserts the framing reset for the one cycle after the ingest reset's release,
-so the framing is clear on the edge at which ready rises.
-
-Each synchronizer shows a release after two edges, or three when it settles
-late, so a release gap measured at the pins reaches the count within one
-cycle either way. With a count of 8, the discard is kept when
-``rst_ingest_n`` is released at most 6 cycles (4.8 ns) after ``rst_core_n``,
-and the framing is cleared when it is released 9 or more cycles (7.2 ns)
-after it.
+whether the rest of it is being discarded) through a core reset alone, so
+that the rest of a packet that the reset cut is discarded. The framing reset
+follows the ingest reset's synchronizer in the ingest domain through one
+register, so the framing is held clear for as long as ``rst_ingest_n`` is
+seen low and is clear on the edge at which ready rises. A power-up looks to
+the flops exactly like both resets in mid-traffic, and leaves the framing
+at any value. Clearing it in every reset in which the ingest pin takes part
+is the one rule that holds from any start state, in every order of
+assertion and release. The sender therefore never sends the rest of a cut
+packet after such a reset.
 
 Clock gating and idle power
 ---------------------------
@@ -1052,4 +1043,7 @@ top's pipelining). The second came from faults found at the top level's ports
 (design review, PR-1 to PR-7): the reset hold of the output stages, the cut of
 an overlong packet, the out-of-range pulse, the framing through both resets,
 the bypass rate and the restart closure. It adds the restart announcement to
-the link switch and the partitions, and one more core scan chain.
+the link switch and the partitions, and one more core scan chain. The third came
+from two faults found after that change (design review, PR-8 and PR-9): the
+framing of the links after both resets from a random start state, and the
+bypass rate across the strips.

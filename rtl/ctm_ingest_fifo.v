@@ -87,9 +87,8 @@ module ctm_ingest_fifo (
     wire reset_cut = ~write_rst_n & (in_packet | (input_valid & ~input_last));
     wire discard_next = (discard | reset_cut | overlong) & ~packet_end;
 
-    // The framing is kept through a reset of the write side, so that the reset can still
-    // discard the rest of the packet that it cut. ingest_rst_n clears it at the end of an
-    // ingest reset alone.
+    // The framing is kept through a core reset, so that the reset can still discard the rest
+    // of the packet that it cut. ingest_rst_n clears it for as long as the ingest reset lasts.
     always @(posedge clk_ingest) begin
         if (!ingest_rst_n) begin
             in_packet <= 1'b0;

@@ -58,6 +58,11 @@ module ctm_link_slice #(
     reg [3:0]   main_request;
     reg [3:0]   skid_request;
 
+    // Requests of held words are worked out again every cycle
+    wire [3:0] in_request = window_request(in_word, base);
+    wire [3:0] main_held_request = window_request(main_word, base);
+    wire [3:0] skid_held_request = window_request(skid_word, base);
+
     // Far sends
     reg         sending;
     reg         far_open;
@@ -73,12 +78,14 @@ module ctm_link_slice #(
     wire main_valid_next = advance ? (skid_valid | push) : 1'b1;
 
     // A far packet, once its first word has gone, sends every following word without a new
-    // request. A first word is sent only on the request registered with it, so one that goes
-    // straight from the input into the output register waits there a cycle.
+    // request. A first word is sent on the request worked out for it as it enters the output
+    // register, so a packet for the other strip loses no cycle in the slice. A request once
+    // given stays given as the bases move on, so the earlier reading is safe.
     wire far_open_next = sending ? ~main_word[128] : far_open;
     wire main_far = (main_request & FAR_PARTS) != 4'd0;
     wire skid_far = (skid_request & FAR_PARTS) != 4'd0;
-    wire far_first_next = advance ? (skid_valid & skid_far) : main_far;
+    wire in_far = (in_request & FAR_PARTS) != 4'd0;
+    wire far_first_next = advance ? (skid_valid ? skid_far : in_far) : main_far;
 
     assign far_send = far_credit & main_valid_next & (far_open_next | far_first_next);
 
@@ -99,11 +106,6 @@ module ctm_link_slice #(
             far_open <= far_open_next;
         end
     end
-
-    // Requests of held words are worked out again every cycle
-    wire [3:0] in_request = window_request(in_word, base);
-    wire [3:0] main_held_request = window_request(main_word, base);
-    wire [3:0] skid_held_request = window_request(skid_word, base);
 
     always @(posedge clk) begin
         if (advance) begin

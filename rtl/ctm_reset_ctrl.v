@@ -78,31 +78,11 @@ module ctm_reset_ctrl (
         ingest_hold_stage_n <= ingest_in_ingest_n & core_in_ingest_n;
     end
 
-    // Core reset released for 8 cycles
-    reg [2:0] core_quiet_count;
-    reg       core_quiet;
-
+    // The FIFOs keep their packet framing through a core reset alone, so that the rest of a
+    // packet that it cut is discarded. Any reset in which the ingest pin takes part clears the
+    // framing, because power-up looks the same to the flops and may leave it at any value.
     always @(posedge clk_ingest) begin
-        if (!core_in_ingest_n) begin
-            core_quiet_count <= 3'd0;
-            core_quiet <= 1'b0;
-        end else if (core_quiet_count != 3'd7) begin
-            core_quiet_count <= core_quiet_count + 3'd1;
-        end else begin
-            core_quiet <= 1'b1;
-        end
-    end
-
-    // The FIFOs keep their packet framing through both resets, so that the rest of a packet cut
-    // by a core reset is discarded whichever pin comes first. Power-up looks the same to the
-    // flops, so ingest_rst_n, which clears the framing, is asserted for one cycle only where an
-    // ingest reset ends with the core reset released for 8 cycles or more: an ingest reset
-    // alone, or the end of power-up.
-    reg ingest_seen_n;
-
-    always @(posedge clk_ingest) begin
-        ingest_seen_n <= ingest_in_ingest_n;
-        ingest_rst_n <= ingest_seen_n | ~ingest_in_ingest_n | ~core_quiet;
+        ingest_rst_n <= ingest_in_ingest_n;
     end
 
     // The ingest hold is released one cycle after the write side so that the FIFO read
