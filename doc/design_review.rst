@@ -448,7 +448,7 @@ stay on their own strip.
        20.3.
      - medium
      - The slice sends a far packet's first word on the request worked out
-       as the word comes in, and an arbiter holds a hop's grant between
-       packets as it does for a link of its own strip. Every map then takes
-       B + 1 cycles a packet.
-     - bypass rate phases with the identity map and with map 0x4E
+       as the word comes in, so a far packet takes B + 2 cycles, within the
+       link's 20.3.
+     - bypass (identity map) and config_change (map 0x4E), 28 tiles of 8 by
+       128 each, at least 77%

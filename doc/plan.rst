@@ -127,20 +127,20 @@ The link stays the bound only while the core side takes a packet in fewer
 cycles than the link needs to deliver the next one. A packet of B beats
 arrives every B x 800 ps, which is 20.3 core cycles for an 18-beat bypass
 pulse of R = 128 and 38.4 for R = 256. The core side spends B + 1 cycles on
-it. The FIFO reads one beat a cycle and looks up the next packet's length
+it, or B + 2 for a partition in the other strip. The FIFO reads one beat a cycle and looks up the next packet's length
 while the last beat of the current one is read, so packets leave it back to
 back. The parser takes the header and then one payload beat a cycle, because
 a payload register of its own takes the first payload beat in the decode
-cycle. Each arbiter of the link switch keeps its source granted after a
-packet while no other source asks, so the source's next packet goes through
-without a cycle for the pick. A source is a link of the arbiter's own strip
-or the hop from a link of the other strip. The link's slice works out the
-request of a word as the word comes in, so the first word of a packet for
-the other strip is sent to the hop on the next edge, and the hop adds
-latency but no cycle a packet. The one cycle left is the tile control's
-decision on a packet's first transfer. A bypass packet of R = 128 therefore
-takes 19 core cycles against the link's 20.3 for every map, and one of
-R = 256 takes 35 against 38.4.
+cycle. The link switch's arbiter keeps a link of its own strip granted after
+a packet while no other link asks, so the link's next packet goes through
+without a cycle for the pick. A packet for a partition of the other strip
+goes through the link's hop. The link's slice works out the request of each
+word as the word comes in, so the first word of such a packet is sent to the
+hop on the next edge, and the far arbiter spends one cycle on the pick. The
+one cycle left is the tile control's decision on a packet's first transfer.
+A bypass packet of R = 128 therefore takes 19 core cycles in its own strip
+and 20 in the other, against the link's 20.3, and one of R = 256 takes 35
+and 36 against 38.4, so the link is the bound for every map.
 
 Tile handoffs cost a little rate. Let h1 be the idle cycles between the last
 write of a tile and its first read, and h2 those between the last read of a

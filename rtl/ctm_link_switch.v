@@ -2,11 +2,11 @@
 // Each parser hands over its packets from a register slice that also says which partition
 // may take the head packet. Each partition has a round-robin arbiter beside its strip's links
 // that grants one link for a whole packet (a fill transfer counts as a packet) into a slice
-// behind it. A source keeps its grant between packets while no other source asks, so its
-// packets follow one another without a cycle for the pick. A link reaches the arbiters of the
-// other strip through a hop of its own, so every arbiter chooses among local flops. The
-// partitions on the east side, which are far from every link, get a second slice beside their
-// input pins. A restart configuration taken by any parser is announced to
+// behind it. A link of the arbiter's own strip keeps its grant between packets while no other
+// link asks, so its packets follow one another without a cycle for the pick. A link reaches
+// the arbiters of the other strip through a hop of its own, so every arbiter chooses among
+// local flops. The partitions on the east side, which are far from every link, get a second
+// slice beside their input pins. A restart configuration taken by any parser is announced to
 // every partition by one transfer of its own, which its arbiter puts in between two packets.
 module ctm_link_switch (
     input  wire         clk,
@@ -155,11 +155,13 @@ module ctm_link_switch (
                 end else begin : g_other
                     assign source_valid[source] = far_valid[source];
                     assign request[source] = far_valid[source] & far_request[source][part % 2];
-                    assign word_here[source] = far_request[source][part % 2];
-                    assign home_here[source] = 1'b1;
+                    assign word_here[source] = 1'b0;
+                    assign home_here[source] = 1'b0;
                     assign source_word[source] = far_word[source];
                 end
             end
+
+            localparam [3:0] OWN_LINKS = (part < 2) ? 4'b0011 : 4'b1100;
 
             // Round-robin pick from the link after the last grant
             reg       busy;
@@ -215,15 +217,13 @@ module ctm_link_switch (
                 end
             end
 
-            // A source stays selected after its packet while no other source asks, so that its
-            // next packet for this partition goes through without a cycle for the pick. A link
-            // of the own strip is held only while its credits are home. The held source's ready
-            // waits only for the word's request flag, which keeps the ready a function of flops.
-            // It needs no credit check, because the hold is dropped in the cycle after the
-            // credits leave, and in that cycle the slice still holds the far word that took
-            // them. A hop's head word may be for the other partition of the strip, and its flag
-            // then keeps the ready low. A waiting announcement goes first, so a held source does
-            // not start while one waits.
+            // A link of the own strip stays selected after its packet while no other link asks
+            // and its credits are home, so that its next packet for this partition goes through
+            // without a cycle for the pick. The held link's ready waits only for the word's
+            // request flag, which keeps the ready a function of flops. It needs no credit check,
+            // because the hold is dropped in the cycle after the credits leave, and in that cycle
+            // the slice still holds the far word that took them. A waiting announcement goes
+            // first, so a held link does not start while one waits.
             wire others_ask = (request & ~select) != 4'd0;
             wire middle_ready;
             wire announce_load = announce_source != 4'd0;
@@ -289,7 +289,7 @@ module ctm_link_switch (
                 end
             end
 
-            assign ready_by_part[part] = select & {4{middle_ready}} & ({4{busy}} | (word_here & {4{~announce_pending}}));
+            assign ready_by_part[part] = select & {4{middle_ready}} & ({4{busy}} | ((word_here | ~OWN_LINKS) & {4{~announce_pending}}));
 
             // Slice behind the arbiter
             wire             edge_valid;
