@@ -315,7 +315,7 @@ def bypass():
     run.configure(1, p16=0, r256=0, mode=3)
     run.tile(1)
 
-    # bypass 8 x 128 at the link-bound rate, measured over its own phase
+    # bypass 8 x 128 at the link-bound rate with the identity map, measured over its own phase
     run.clean_phase()
     bypass_rate_phase(run)
     return run
@@ -453,7 +453,7 @@ def reset_min():
             event += 1
     run.tile(number)
 
-    # both resets in mid-packet, in four orders
+    # both resets in mid-packet, in five orders, then a core reset alone
     run.clean_phase()
     both_resets_phase(run)
     return run
@@ -485,6 +485,11 @@ def config_change():
     run.tile(5)
     run.drain()
     run.status(1, quiet=True)
+
+    # Bypass 8 x 128 at the link-bound rate with every polarization sent to a partition in the
+    # other strip. The bypass run measures the identity map.
+    run.clean_phase()
+    bypass_rate_phase(run, map=0x4E)
     return run
 
 
@@ -772,34 +777,38 @@ def packet_bound_phase(run):
 def both_resets_phase(run):
     wide = dict(p16=0, r256=1, mode=3)
     longer = RESET_MIN_PS + 2000
-    # (ingest offset, core length, ingest length): together with core or ingest released
-    # first, then core first with ingest joining 3 ns later and either released first
-    orders = [(0, RESET_MIN_PS, longer), (0, longer, RESET_MIN_PS), (3000, RESET_MIN_PS, RESET_MIN_PS),
-              (3000, longer + 3000, RESET_MIN_PS), (0, longer, RESET_MIN_PS)]
+    both = ACT_CORE | ACT_INGEST
+    # (resets, ingest offset, core length, ingest length): together and released at the same
+    # instant, together with core or ingest released first, core first with ingest joining
+    # 3 ns later and either released first, and last a core reset alone
+    events = [(both, 0, RESET_MIN_PS, RESET_MIN_PS), (both, 0, RESET_MIN_PS, longer),
+              (both, 0, longer, RESET_MIN_PS), (both, 3000, RESET_MIN_PS, RESET_MIN_PS),
+              (both, 3000, longer + 3000, RESET_MIN_PS), (ACT_CORE, 0, RESET_MIN_PS, 0)]
     run.configure(0, **wide)
-    for event, (offset, core_ps, ingest_ps) in enumerate(orders):
+    for flags, offset, core_ps, ingest_ps in events:
         for link in range(4):
             run.status(link)
         # tile 0 is read out first, so that no port offers a beat when the resets fall
         run.tile(0)
         run.drain()
-        # Both resets cut pulse 3 of tile 1 after its 15th beat. Beat 16 reads as a header of
-        # an unknown type, and in the last event as a data header of tile 0.
+
+        # the resets cut pulse 3 of tile 1 after its 15th beat
         cut = []
         for link in range(4):
             for pulse in range(3):
                 run.beats(link, run.pulse(link, link, 1, pulse))
             packet = run.pulse(link, link, 1, 3)
-            if event == len(orders) - 1:
-                packet[15] = data_header(link, 0, link)
-            else:
-                packet[15] = packet[15] & ~0xF | 0x9
             run.cut(link, packet, 15)
             cut.append(packet)
-        run.barrier(ACT_CORE | ACT_INGEST, core_ps=core_ps, ingest_offset_ps=offset,
-                    ingest_ps=ingest_ps)
-        for link in range(4):
-            run.rest(link, cut[link], 15)
+        run.barrier(flags, core_ps=core_ps, ingest_offset_ps=offset, ingest_ps=ingest_ps)
+
+        # With the ingest pin taking part the framing is cleared and nothing of the cut packet
+        # follows. A core reset alone keeps it, so the rest is sent and must be discarded up
+        # to its last beat, although beat 16 reads as a data header of tile 0.
+        if not flags & ACT_INGEST:
+            for link in range(4):
+                cut[link][15] = data_header(link, 0, link)
+                run.rest(link, cut[link], 15)
         run.configure(0, **wide)
     for link in range(4):
         run.status(link)
@@ -808,7 +817,7 @@ def both_resets_phase(run):
     run.status(0, quiet=True)
 
 
-def bypass_rate_phase(run):
+def bypass_rate_phase(run, map=IDENTITY_MAP):
     # the link bound of 79% for R = 128, less 2% for the tile handoffs
     run.measure = MEASURE_FLOOR
     run.rate_floor = 77
@@ -816,7 +825,7 @@ def bypass_rate_phase(run):
     # tile's writing and holds the last tile's reading, and reads up to 1% high over 28 tiles.
     # A change of geometry leaves the ports idle while the first larger tile is written, so
     # the phase keeps one. It must be the last phase of its run.
-    run.configure(0, p16=0, r256=0, mode=3)
+    run.configure(0, p16=0, r256=0, mode=3, map=map)
     for number in range(28):
         run.tile(number)
 

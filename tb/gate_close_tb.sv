@@ -349,11 +349,9 @@ module gate_close_tb;
     nothing = '{0, 0, 0, 0};
     void'($urandom(11));
 
-    // Power-up releases rst_core_n first and rst_ingest_n 16 clk_ingest cycles later, so that
-    // every link starts outside a packet
+    // power-up, both pins released together
     #20.0;
     rst_core_n = 1'b1;
-    #12.8;
     rst_ingest_n = 1'b1;
     released = 1'b1;
     ingest_moved = 1'b1;

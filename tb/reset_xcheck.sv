@@ -180,17 +180,16 @@ module reset_xcheck;
       out_ready[k] = 1'b1;
     end
 
-    // Power-up as the specification gives it: rst_core_n first, then rst_ingest_n a minimum reset
-    // length later, so that power-up ends with an ingest reset alone
+    // Power-up with both pins released at the same instant, which leaves the most to the reset
+    // itself
     #(RESET_NS);
     rst_core_n = 1'b1;
-    #(RESET_NS);
     rst_ingest_n = 1'b1;
     checking = 1;
 
     wait (core_cycles == CHECK_CYCLES);
-    $display("released rst_core_n at %0.1f ns and rst_ingest_n at %0.1f ns, checked %0d core and %0d ingest cycles",
-             RESET_NS, 2 * RESET_NS, core_cycles, ingest_cycles);
+    $display("released both pins at %0.1f ns, checked %0d core and %0d ingest cycles",
+             RESET_NS, core_cycles, ingest_cycles);
     foreach (fault_count[signal])
       $display("FAULT %s in %0d cycles, %s", signal, fault_count[signal], first_fault[signal]);
     if (faults) begin

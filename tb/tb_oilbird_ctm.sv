@@ -317,13 +317,12 @@ module tb_oilbird_ctm;
     limit_cycles = knobs[159:128];
     void'($urandom(seed));
 
-    // initial reset from the simulator's start state, both clocks running. Power-up releases
-    // rst_core_n 16 clk_ingest cycles before rst_ingest_n, as the specification asks.
+    // Power-up from the simulator's start state, both clocks running. Both pins are released at
+    // the same instant, so that the reset itself must clear the link framing, which starts at
+    // an unknown value.
     #(reset_ps / 1000.0);
     step_off_edges();
     rst_core_n = 1'b1;
-    #12.8;
-    step_off_edges();
     rst_ingest_n = 1'b1;
     started = 1;
     fork
