@@ -119,9 +119,22 @@ foreach mode {func shift} {
 }
 
 # Parasitics
+# A level whose finish stage extracts its wires for its own repairs hands the gate that SPEF
+# (GATE_SPEF). On the top's hops between the strips the extraction in this session read setup
+# 21.5 ps short of that SPEF, which sign-off's own extraction agrees with to 0.3 ps. Note that
+# the constraints are read before the parasitics, so the port budgets count from a register
+# picked on arrivals without wires, which need not be the register that sign-off picks.
 # Should extraction fail, the slack below rests on placement estimates and the gate fails.
 set extracted 0
-if {$routed} {
+if {$routed && [info exists ::env(GATE_SPEF)] && $::env(GATE_SPEF) ne ""} {
+    if {![file exists $::env(GATE_SPEF)]} {
+        broken "$::env(GATE_SPEF) is missing, slack is from placement estimates"
+    } elseif {[catch { read_spef $::env(GATE_SPEF) } error]} {
+        broken "reading $::env(GATE_SPEF) failed ($error), slack is from placement estimates"
+    } else {
+        set extracted 1
+    }
+} elseif {$routed} {
     if {[catch { extract_for_timing $platform/rcx_patterns.rules } error]} {
         broken "extraction failed ($error), slack is from placement estimates"
     } else {

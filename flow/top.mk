@@ -78,8 +78,8 @@ TOP_HOLD_KEEP    ?= 30
 # Core port registers further than this (ps) ahead of the mean clock arrival, as the last stage
 # reads it, get a delay buffer on their clock (flow/top/finish.tcl).
 TOP_PORT_SKEW_BOUND ?= 30
-# The finish stage's last block repairs the outputs' setup and out*_ready's hold this much (ps)
-# beyond their budgets, and splits clock wires that leave a clock pin over this slew at SS
+# The finish stage's last block repairs the output ports' setup (out*_ready's too) and
+# out*_ready's hold this much (ps) beyond their budgets, and splits clock wires that leave a clock pin over this slew at SS
 # (sign-off allows 60 ps at TT, which read 0.88 times the SS figure on the layout of b20dc47,
 # 66.4 against 75.4 ps). At 65 ps the split took in the leaf nets of 41 to 64 registers whose
 # pins sign-off passes at TT, so the bound is 68 ps, where 0.88 times it is 59.8 ps.
@@ -211,7 +211,7 @@ PENDING        ?= signoff/pending
 top-gate: $(TOP_BUILD)/$(TOP_LAST_STAGE).odb
 	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
 	@rm -f $(TOP_BUILD)/reports/gate.rpt
-	GATE_LEVEL=top GATE_DESIGN=$(TOP) GATE_CHECKPOINT=$< \
+	GATE_LEVEL=top GATE_DESIGN=$(TOP) GATE_CHECKPOINT=$< GATE_SPEF=$(TOP_BUILD)/final/$(TOP).spef \
 	  GATE_SDC_FUNC=$(TOP_SDC) GATE_SDC_SHIFT=$(TOP_SDC_SHIFT) GATE_CLOCK_TREE=$(TOP_CLOCK_TREE) \
 	  GATE_DRC_REPORT=$(TOP_DRC_REPORT) GATE_PENDING=$(PENDING) \
 	  GATE_REPORT=$(TOP_BUILD)/reports/gate.rpt \

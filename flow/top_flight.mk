@@ -82,6 +82,7 @@ top-flight-gate: $(TOP_FLIGHT_BUILD)/final/$(TOP).odb
 	@mkdir -p $(TOP_FLIGHT_BUILD)/logs $(TOP_FLIGHT_BUILD)/reports
 	@rm -f $(TOP_FLIGHT_BUILD)/reports/gate.rpt
 	$(TOP_FLIGHT_ENV) GATE_LEVEL=top GATE_DESIGN=$(TOP) GATE_KEY=$(TOP)_flight GATE_CHECKPOINT=$< \
+	  GATE_SPEF=$(TOP_FLIGHT_BUILD)/final/$(TOP).spef \
 	  GATE_SDC_FUNC=$(TOP_FLIGHT_SDC) GATE_SDC_SHIFT=$(TOP_FLIGHT_SDC_SHIFT) GATE_CLOCK_TREE=1 \
 	  GATE_DRC_REPORT=$(TOP_FLIGHT_BUILD)/reports/final_drc.rpt GATE_PENDING=$(PENDING) \
 	  GATE_REPORT=$(TOP_FLIGHT_BUILD)/reports/gate.rpt \

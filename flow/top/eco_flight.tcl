@@ -31,10 +31,13 @@ set_input_delay {*}[at_mean_arrival clk_ingest] -min [expr {-$::env(TOP_INGEST_H
 set top_scan_in {}
 for {set chain 48} {$chain < 67} {incr chain} { lappend top_scan_in [get_ports "scan_in\[$chain\]"] }
 set_input_delay {*}[at_mean_arrival clk_core] -min [expr {-$::env(TOP_INGEST_HOLD_MARGIN)}] $top_scan_in
-# The outputs' setup and out*_ready's hold keep the margins of the base's last block
+# The output ports keep the references and margins of the base's last block
 # (flow/top/finish.tcl), for the same reason.
-tighten_output_setup $::env(TOP_OUTPUT_SETUP_MARGIN)
-tighten_ready_hold $::env(TOP_READY_HOLD_MARGIN)
+set setup_reference [reference_at clk_core SS]
+set hold_reference [reference_at clk_core FF]
+tighten_output_setup $::env(TOP_OUTPUT_SETUP_MARGIN) $setup_reference
+tighten_ready_setup $::env(TOP_OUTPUT_SETUP_MARGIN) $setup_reference
+tighten_ready_hold $::env(TOP_READY_HOLD_MARGIN) $hold_reference
 set_propagated_clock [all_clocks]
 set_layout_rules
 set_global_routing_layer_adjustment M2-M7 $::env(TOP_LAYER_ADJUST)

@@ -258,50 +258,40 @@ proc port_budget {file pattern} {
 }
 
 # The port budgets start from the register that the constraints' mean-arrival procedure picks,
-# and each session picks its own: on the layout of b20dc47 the flow read out3_data[152] -3.3 ps
-# at SS, flat timing -4.3 ps and sign-off's slack check +1.4 ps, and out2_ready's hold at FF
-# -7.7, -4.2 and +8.0 ps. The last block of the finish stage therefore repairs the outputs'
-# setup and out*_ready's hold as if each budget were margin ps tighter.
-proc tighten_output_setup {margin} {
+# and each session picks its own. Sign-off times setup in a session of the slow corner alone and
+# hold in one of the fast corner alone, while the finish stage holds both corners and picks the
+# register nearest the mean at both: on the layout of cea84fc its pick arrived 32 ps before
+# sign-off's at SS, and out3_ready's setup read +0.9 ps here against -30.8 ps at sign-off. The
+# last block therefore takes the register nearest the mean at the corner of each check, as
+# sign-off does, and still repairs the output ports' setup and out*_ready's hold as if each
+# budget were margin ps tighter, for what the two extractions leave apart.
+proc reference_at {clock corner} {
+    set found [::clock_arrival::sinks $clock]
+    if {![dict exists $found $corner]} { error "no clock arrivals of $clock at $corner" }
+    set pins [dict get $found $corner]
+    set mean [::clock_arrival::mean $pins]
+    set ranked {}
+    dict for {pin latency} $pins {
+        lappend ranked [list [expr {abs($latency - $mean)}] [get_full_name $pin] $pin]
+    }
+    set chosen [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0]
+    puts [format "port reference at %s: %s" $corner [lindex $chosen 1]]
+    return [list -clock $clock -reference_pin [lindex $chosen 2]]
+}
+
+proc tighten_output_setup {margin reference} {
     set budget [port_budget $::env(TOP_SDC) {set_output_delay \{\*\}\$core_outside -max (\d+) \$port_outputs}]
-    set_output_delay {*}[at_mean_arrival clk_core] -max [expr {$budget + $margin}] \
+    set_output_delay {*}$reference -max [expr {$budget + $margin}] \
         [get_ports {out*_valid out*_data[*] out*_last out*_pol[*] out*_tile[*] out*_fill[*] out0_status}]
 }
 
-proc tighten_ready_hold {margin} {
-    set_input_delay {*}[at_mean_arrival clk_core] -min [expr {-$margin}] [get_ports out*_ready]
+proc tighten_ready_setup {margin reference} {
+    set budget [port_budget $::env(TOP_SDC) {set_input_delay \{\*\}\$core_outside -max (\d+) \[get_ports out\*_ready\]}]
+    set_input_delay {*}$reference -max [expr {$budget + $margin}] [get_ports out*_ready]
 }
 
-# Input ports whose net reaches logic, a regfile or a partition without a buffer get one beside
-# the port. The partitions' scan inputs are joined to the ports after the port buffers are made,
-# and the timing repair buffers most of them, but on the layout of b20dc47 scan_in[35] and
-# scan_in[47] ran straight to their partitions' pins. Returns the buffers added.
-proc buffer_bare_input_ports {master} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set added {}
-    foreach bterm [$block getBTerms] {
-        if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND CLOCK}} continue
-        set net [$bterm getNet]
-        if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
-        set bare 0
-        set loads {}
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            lappend loads [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
-            set inst_master [$inst getMaster]
-            if {[$inst_master isBlock] || ![string match BUF* [$inst_master getName]]} { set bare 1 }
-        }
-        if {!$bare} continue
-        set box [$bterm getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-        set buffer [insert_buffer -buffer_cell $master -load_pins $loads -location [list $x $y] -buffer_name port_input]
-        puts "port [$bterm getName]: [get_full_name $buffer] added"
-        lappend added [get_full_name $buffer]
-    }
-    return $added
+proc tighten_ready_hold {margin reference} {
+    set_input_delay {*}$reference -min [expr {-$margin}] [get_ports out*_ready]
 }
 
 # Clock pins of registers, gates and blocks whose slew at SS exceeds the bound get a buffer

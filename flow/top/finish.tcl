@@ -93,15 +93,18 @@ if {[llength $resized] > 0} {
     global_route -end_incremental
 }
 
-# Last block: port margins, bare input ports and slow clock pins
+# Last block: port budgets and slow clock pins
 # Each session of the flow, of flat timing and of sign-off picks its own reference register for
-# the port budgets (flow/top/eco_steps.tcl), so the outputs' setup and out*_ready's hold are
-# repaired here against budgets tightened by a margin. The same block buffers input ports that
-# reach logic bare and splits clock wires that leave a register's clock pin too slow. It comes
-# last, so that every step before it repeats exactly from the routed database.
-tighten_output_setup $::env(TOP_OUTPUT_SETUP_MARGIN)
-tighten_ready_hold $::env(TOP_READY_HOLD_MARGIN)
+# the port budgets (flow/top/eco_steps.tcl), so the output ports are repaired here from the
+# register that sign-off's session of each corner picks, against budgets tightened by a margin.
+# The same block splits clock wires that leave a register's clock pin too slow. It comes last,
+# so that every step before it repeats exactly from the routed database.
 extract_by_openroad
+set setup_reference [reference_at clk_core SS]
+set hold_reference [reference_at clk_core FF]
+tighten_output_setup $::env(TOP_OUTPUT_SETUP_MARGIN) $setup_reference
+tighten_ready_setup $::env(TOP_OUTPUT_SETUP_MARGIN) $setup_reference
+tighten_ready_hold $::env(TOP_READY_HOLD_MARGIN) $hold_reference
 report_to last_block_before.rpt {
     report_worst_slack -max -digits 1
     report_tns -digits 1
@@ -111,9 +114,8 @@ report_to last_block_before.rpt {
 set before [instance_state $block]
 global_route -start_incremental
 set split [split_slow_clock_sinks $::env(TOP_CLOCK_PIN_SLEW) BUFx4_ASAP7_75t_SL]
-set ported [buffer_bare_input_ports BUFx2_ASAP7_75t_R]
 foreach inst $frozen { $inst setDoNotTouch 1 }
-puts "last block: [llength $split] clock wires split, [llength $ported] input ports buffered"
+puts "last block: [llength $split] clock wires split"
 puts "last block: [remove_surplus_hold_buffers 0 $::env(TOP_HOLD_KEEP)] surplus hold buffers removed"
 repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_size_down
 repair_hold_misses $::env(TOP_HOLD_MARGIN)
