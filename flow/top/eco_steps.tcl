@@ -248,6 +248,46 @@ proc delay_early_port_registers {bound master} {
     return $delayed
 }
 
+# Port registers clocked more than the given bound after the mean arrival of the port registers
+# move their clock pin to the input of their leaf buffer. Sign-off holds every port register
+# within 35.45 ps of that mean, and on the layout of 076cf6f it read a scan chain end in a hop,
+# u_link_switch.g_hop[2].u_hop.entry_word[2][10], at 610.1 ps against a mean of 565.1 ps at SS.
+# A register behind a clock gate stays where it is. Returns the registers advanced.
+proc advance_late_port_registers {bound} {
+    source flow/clock_arrival.tcl
+    set block [ord::get_db_block]
+    set arrivals [dict create]
+    dict for {name clock_pin} [core_port_registers] {
+        dict set arrivals $name [late_arrival clk_core [get_full_name $clock_pin] SS]
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+    set advanced {}
+    dict for {name arrival} $arrivals {
+        if {$arrival <= $mean + $bound} continue
+        set clock_pin [[$block findInst $name] findITerm CLK]
+        set leaf ""
+        foreach iterm [[$clock_pin getNet] getITerms] {
+            if {[$iterm isOutputSignal]} { set leaf [$iterm getInst] }
+        }
+        if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} {
+            puts [format "port register %s at %.1f ps, mean %.1f ps, not advanced: no leaf buffer" $name $arrival $mean]
+            continue
+        }
+        # Both nets lose their wires, so that the router lays them anew.
+        set leaf_net [$clock_pin getNet]
+        set parent_net [[$leaf findITerm A] getNet]
+        $clock_pin disconnect
+        $clock_pin connect $parent_net
+        foreach net [list $leaf_net $parent_net] {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+        puts [format "port register %s at %.1f ps, mean %.1f ps, moved ahead of %s" $name $arrival $mean [$leaf getName]]
+        lappend advanced $name
+    }
+    return $advanced
+}
+
 # A port budget of the constraints, read from the file, so that a margin on it follows the file
 proc port_budget {file pattern} {
     set handle [open $file]

@@ -37,6 +37,7 @@ extract_by_openroad
 set before [instance_state $block]
 global_route -start_incremental
 set delayed [delay_early_port_registers $::env(TOP_PORT_SKEW_BOUND) BUFx2_ASAP7_75t_R]
+set delayed [concat $delayed [advance_late_port_registers $::env(TOP_PORT_SKEW_BOUND)]]
 foreach inst [$block getInsts] {
     if {![string match clk_port_delay* [$inst getName]]} continue
     [[$inst findITerm Y] getNet] setSigType CLOCK
