@@ -438,6 +438,16 @@ proc add_delay_chain {inst_name prefix stages} {
     $inst setDoNotTouch $held
 }
 set stage_delay 33.0
+# The first round rounds each lag to the nearest whole stage. The second only corrects, and adds a
+# stage only where a region lags by a whole one, so that no region ends past the target: that
+# target is the mean over the top's regions, which the first round's stages can take past the
+# partitions'. On the layout of 8d80466 the channels' registers, the hops among them, sat 3.5 ps
+# from the partitions' mean and 18.7 ps under that target, and a stage to the nearest took them
+# 14.6 ps past it.
+proc balance_stages {round lag stage_delay} {
+    set stages [expr {$lag / $stage_delay}]
+    expr {max(0, $round == 0 ? int(round($stages)) : int(floor($stages)))}
+}
 for {set round 0} {$round < 2} {incr round} {
     set regions [region_latencies]
     set part_mean [partition_arrival]
@@ -453,7 +463,7 @@ for {set round 0} {$round < 2} {incr round} {
     puts [format "clock balance round %d: partition registers %.1f ps, top registers %.1f ps, target %.1f ps" \
         $round $part_mean $top_mean $target]
     set changed 0
-    set stages [expr {int(round(($target - $part_mean) / $stage_delay))}]
+    set stages [balance_stages $round [expr {$target - $part_mean}] $stage_delay]
     if {$stages > 0} {
         foreach inst $partitions {
             add_delay_chain clk_part_[$inst getName] clk_delay_[$inst getName]_$round $stages
@@ -462,7 +472,7 @@ for {set round 0} {$round < 2} {incr round} {
     }
     dict for {region figures} $regions {
         lassign $figures mean number
-        set stages [expr {int(round(($target - $mean) / $stage_delay))}]
+        set stages [balance_stages $round [expr {$target - $mean}] $stage_delay]
         puts [format "  %s: %d registers at %.1f ps, %d delay stages" $region $number $mean $stages]
         if {$stages <= 0} continue
         add_delay_chain clk_logic_$region clk_delay_${region}_$round $stages
