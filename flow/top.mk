@@ -82,14 +82,25 @@ TOP_PORT_SKEW_BOUND ?= 30
 # out*_ready's hold this much (ps) beyond their budgets, and splits clock wires that leave a clock pin over this slew at SS
 # (sign-off allows 60 ps at TT, which read 0.88 times the SS figure on the layout of b20dc47,
 # 66.4 against 75.4 ps). At 65 ps the split took in the leaf nets of 41 to 64 registers whose
-# pins sign-off passes at TT, so the bound is 68 ps, where 0.88 times it is 59.8 ps.
+# pins sign-off passes at TT, so the bound was 68 ps, where 0.88 times it is 59.8 ps. On the layout
+# of the insertion repairs sign-off read u_fifo2.u_consumed_sync.stage1[5] at 60.7 ps at TT, a
+# pin that the block had left under 68 ps at SS, so the bound is 66 ps.
 TOP_OUTPUT_SETUP_MARGIN ?= 10
+# Insertion delay (specification: 650 ps). A region with a register clocked later than this (ps,
+# late arrival at SS) gets an SLVT delay stage, the clock gates above such a register become SLVT
+# and its branch buffers with over TOP_BRANCH_SLEW ps of slew become BUFx12f, and a middle slice's
+# delay buffer over it becomes a faster cell, once before the setup rounds and again in the last
+# block where its registers keep TOP_INSERTION_KEEP ps of setup slack (flow/top/finish.tcl). The
+# margin is for the flight ECO, which added 2.6 ps to the latest register of 8d80466's layout.
+TOP_INSERTION_BOUND ?= 640
+TOP_INSERTION_KEEP ?= 10
+TOP_BRANCH_SLEW ?= 30
 TOP_READY_HOLD_MARGIN ?= 10
-TOP_CLOCK_PIN_SLEW ?= 68
+TOP_CLOCK_PIN_SLEW ?= 66
 TOP_PART_LATENCY ?= $(TOP_PART_ABSTRACT)/register_latency_SS.txt
 TOP_PART_GDS     ?= $(BUILD)/ctm_partition/final/ctm_partition.gds
 
-export TOP_OUTPUT_SETUP_MARGIN TOP_READY_HOLD_MARGIN TOP_CLOCK_PIN_SLEW
+export TOP_OUTPUT_SETUP_MARGIN TOP_READY_HOLD_MARGIN TOP_CLOCK_PIN_SLEW TOP_INSERTION_BOUND TOP_INSERTION_KEEP TOP_BRANCH_SLEW
 export TOP_SETUP_ROUNDS TOP_HOLD_KEEP TOP_PORT_SKEW_BOUND TOP_OUTPUT_HOLD_MARGIN TOP_TRUNK_STEP TOP_TRUNK_RISE TOP_CLOCK_SLEW TOP_CLOCK_SKEW TOP_HOLD_MARGIN TOP_INGEST_HOLD_MARGIN TOP_LAYER_ADJUST TOP_PART_LATENCY TOP_PART_GDS
 export TOP_WIRE_LAYERS THREADS TOP TOP_BUILD TOP_SDC TOP_SDC_SHIFT TOP_SYNTH_DIR TOP_PART_LEF TOP_PART_LIB
 export TOP_EAST_PIN_PITCH TOP_DIE_WIDTH TOP_DIE_HEIGHT TOP_CHANNEL TOP_EAST_COLUMN TOP_HALO TOP_REGFILE_GAP TOP_M6_PITCH TOP_M7_PITCH TOP_BUMP_PITCH TOP_BUMP_PAD TOP_BUMP_SHIFT TOP_STRAP_PITCH TOP_STRAP_WIDTH
@@ -127,7 +138,7 @@ $(eval $(call top_stamp,abstract,$(TOP_BUILD)/final/$(TOP).odb $(TOP_SDC) $(TOP_
 $(eval $(call top_stamp,final,$(TOP_BUILD)/8_route.odb $(TOP_SDC) $(TOP_COMMON) $(TOP_SCRIPTS)/finish.tcl $(TOP_PART_GDS) \
   $(TOP_SCRIPTS)/eco_steps.tcl $(TOP_SCRIPTS)/extract.tcl,\
   $(TOP_HOLD_MARGIN) $(TOP_INGEST_HOLD_MARGIN) $(TOP_OUTPUT_HOLD_MARGIN) $(TOP_SLEW_MARGIN) $(TOP_SETUP_ROUNDS) $(TOP_HOLD_KEEP) $(TOP_PORT_SKEW_BOUND) \
-  $(TOP_OUTPUT_SETUP_MARGIN) $(TOP_READY_HOLD_MARGIN) $(TOP_CLOCK_PIN_SLEW) $(THREADS)))
+  $(TOP_OUTPUT_SETUP_MARGIN) $(TOP_READY_HOLD_MARGIN) $(TOP_CLOCK_PIN_SLEW) $(TOP_INSERTION_BOUND) $(TOP_INSERTION_KEEP) $(TOP_BRANCH_SLEW) $(THREADS)))
 
 .PHONY: top-synth top-floorplan top-scan top-grid top-taps top-place top-cts top-groute top-route top-final top-abstract
 .PHONY: top-picture top-clean

@@ -38,6 +38,7 @@ set hold_reference [reference_at clk_core FF]
 tighten_output_setup $::env(TOP_OUTPUT_SETUP_MARGIN) $setup_reference
 tighten_ready_setup $::env(TOP_OUTPUT_SETUP_MARGIN) $setup_reference
 tighten_ready_hold $::env(TOP_READY_HOLD_MARGIN) $hold_reference
+tighten_output_hold_at 0 $hold_reference
 set_propagated_clock [all_clocks]
 set_layout_rules
 set_global_routing_layer_adjustment M2-M7 $::env(TOP_LAYER_ADJUST)

@@ -288,6 +288,190 @@ proc advance_late_port_registers {bound} {
     return $advanced
 }
 
+# A region of the top's tree with a register later than the bound (ps, late arrival at SS) gets
+# the delay stage nearest its root (clk_delay_<region>_*) in SLVT. The tree's
+# balance took the north region 22.9 ps past the partitions' mean with its third stage, and its
+# middle slices and gated branches were the latest registers of the block: with every other step
+# below, the latest read 649.6 ps at the end of the finish stage, too close to the limit for the
+# flight ECO. The swap took the north region's latest register from 664.5 to 651.0 ps before
+# the other steps. One stage only, since every path into the region loses the same time. A stage
+# keeps its size and outline, so no net is loaded anew. Returns the stages swapped.
+proc speed_up_slow_regions {bound} {
+    source flow/clock_arrival.tcl
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set late [dict create]
+    foreach pin [all_registers -rise_clock [get_clocks clk_core] -edge_triggered -clock_pins] {
+        set name [get_full_name $pin]
+        if {[late_arrival clk_core $name SS] <= $bound} continue
+        set inst [$block findInst [get_full_name [$pin instance]]]
+        set net [[$inst findITerm [lindex [split $name /] end]] getNet]
+        while {$net ne "NULL"} {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+            }
+            if {$driver eq ""} break
+            if {[regexp {^clk_logic_(\w+)$} [$driver getName] -> region]} {
+                dict lappend late $region $name
+                break
+            }
+            set input [$driver findITerm A]
+            if {$input eq "NULL"} { set input [$driver findITerm CLK] }
+            if {$input eq "NULL"} break
+            set net [$input getNet]
+        }
+    }
+    set swapped {}
+    dict for {region pins} $late {
+        set stages {}
+        foreach inst [$block getInsts] {
+            if {[string match clk_delay_${region}_* [$inst getName]]} { lappend stages [$inst getName] }
+        }
+        foreach stage [lrange [lsort -decreasing $stages] 0 0] {
+            set latest [latest_arrival $pins]
+            set inst [$block findInst $stage]
+            set held [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
+            $inst swapMaster [$db findMaster BUFx4_ASAP7_75t_SL]
+            $inst setDoNotTouch $held
+            puts [format "slow region %s: %d registers up to %.1f ps, %s now BUFx4_ASAP7_75t_SL" \
+                $region [llength $pins] $latest $stage]
+            lappend swapped $stage
+        }
+        puts [format "slow region %s: latest register at %.1f ps" $region [latest_arrival $pins]]
+    }
+    return $swapped
+}
+
+# Clock gates above registers clocked later than the bound (ps, late arrival at SS) become SLVT
+# cells of the same size and outline, and branch buffers (BUFx6f) on those registers' clock paths
+# whose output slews over slew ps at SS become BUFx12f. On the tree after the change to its
+# balance, 70 registers other than the middle slices arrived after 650 ps at SS (up to 651.4 ps,
+# u_parser0.u_slice), among them link 0's FIFO and slice and a crossbar output's words, and the
+# three paths read each passed an RVT clock gate in the north region that took 37 to 40 ps of the
+# early arrival. The middle slices of partition 0 hang below a BUFx6f that drove 20 fF at 41.8 ps
+# of slew and took 31.5 ps. Returns the cells changed.
+proc speed_up_slow_clock_paths {bound slew} {
+    source flow/clock_arrival.tcl
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set cells [dict create]
+    foreach pin [all_registers -rise_clock [get_clocks clk_core] -edge_triggered -clock_pins] {
+        if {[late_arrival clk_core [get_full_name $pin] SS] <= $bound} continue
+        set inst [$block findInst [get_full_name [$pin instance]]]
+        set net [[$inst findITerm [lindex [split [get_full_name $pin] /] end]] getNet]
+        while {$net ne "NULL"} {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+            }
+            if {$driver eq "" || [string match clk_logic_* [$driver getName]]} break
+            set driver_name [$driver getName]
+            set master [[$driver getMaster] getName]
+            if {[regexp {^(ICGx\d+_ASAP7_75t_)(R|L)$} $master -> stem]} {
+                dict set cells $driver_name ${stem}SL
+            } elseif {$master eq "BUFx6f_ASAP7_75t_SL" && [string match clkbuf_* $driver_name] \
+                          && ![dict exists $cells $driver_name]} {
+                if {[get_property [get_pins $driver_name/Y] slew_max] > $slew} {
+                    dict set cells $driver_name BUFx12f_ASAP7_75t_SL
+                }
+            }
+            set input [$driver findITerm A]
+            if {$input eq "NULL"} { set input [$driver findITerm CLK] }
+            if {$input eq "NULL"} break
+            set net [$input getNet]
+        }
+    }
+    dict for {name master} $cells {
+        set inst [$block findInst $name]
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $inst swapMaster [$db findMaster $master]
+        $inst setDoNotTouch $held
+        puts "slow clock path: $name now $master"
+    }
+    return [dict keys $cells]
+}
+
+# The middle slices of partitions 0 and 1 take their clock from delay buffers one level below a
+# leaf (clk_skew_middle_*, useful skew for their setup from the hops; flow/top/cts.tcl), and the
+# depth of the branch above those buffers varies from one tree to the next. The specification
+# holds every register's insertion delay within 650 ps: on the layout of 8d80466 and on the next,
+# after the change to the tree's balance, the latest middle-slice registers read 652.2 and 664.6 ps
+# at SS. A delay buffer whose latest register arrives later than the bound (ps, late, at SS)
+# becomes an SLVT cell of its size, or a stronger SLVT cell, the first that brings its registers
+# within the bound, or else the faster of the two. With keep given, a cell stands only if each
+# of the buffer's registers keeps keep ps of setup slack; with keep empty, the setup rounds that
+# follow repair the paths into them (on the tree after the balance change, the latest groups held
+# 5 to 13 ps of setup slack, on paths from hop registers whose clock-to-output took 109.5 ps).
+# Taking a buffer out was tried: its registers load the net above, and two neighbouring groups
+# then rose from 663 to 676 and 679 ps. Returns the buffers changed.
+proc speed_up_slow_skew_buffers {bound keep} {
+    source flow/clock_arrival.tcl
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match clk_skew_middle_* $name]} continue
+        set sinks {}
+        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+            if {[$iterm isInputSignal]} { lappend sinks "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+        }
+        set latest [latest_arrival $sinks]
+        if {$latest <= $bound} continue
+        set slack [expr {$keep eq "" ? 1e30 : [worst_data_slack $sinks]}]
+        set original [[$inst getMaster] getName]
+        # The tree's hand-placed buffers are held against change; this step lifts it for its swap.
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        set best $original
+        set best_latest $latest
+        foreach candidate {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL} {
+            if {$candidate eq $original} continue
+            $inst swapMaster [$db findMaster $candidate]
+            set now [latest_arrival $sinks]
+            if {$keep ne "" && $slack - ($latest - $now) < $keep} continue
+            if {$now < $best_latest} {
+                set best $candidate
+                set best_latest $now
+            }
+            if {$now <= $bound} break
+        }
+        $inst swapMaster [$db findMaster $best]
+        $inst setDoNotTouch $held
+        if {$best eq $original} {
+            puts [format "skew buffer %s: latest register at %.1f ps, kept (setup slack %.1f ps)" $name $latest $slack]
+            continue
+        }
+        puts [format "skew buffer %s: latest register at %.1f ps, now %s, %.1f ps" $name $latest $best $best_latest]
+        lappend changed $name
+    }
+    return $changed
+}
+
+# The latest arrival of clk_core at SS over the pins named
+proc latest_arrival {pins} {
+    set latest 0.0
+    foreach pin $pins { set latest [expr {max($latest, [late_arrival clk_core $pin SS])}] }
+    return $latest
+}
+
+# The worst setup slack at the data pins of the registers whose clock pins are named; a pin
+# without a timed path reads a huge value
+proc worst_data_slack {clock_pins} {
+    set slack 1e30
+    foreach clock_pin $clock_pins {
+        set register [file dirname $clock_pin]
+        foreach data [get_pins -of_objects [get_cells $register] -filter "direction==input"] {
+            if {[get_full_name $data] eq $clock_pin} continue
+            set slack [expr {min($slack, [get_property $data slack_max])}]
+        }
+    }
+    return $slack
+}
+
 # A port budget of the constraints, read from the file, so that a margin on it follows the file
 proc port_budget {file pattern} {
     set handle [open $file]
@@ -332,6 +516,48 @@ proc tighten_ready_setup {margin reference} {
 
 proc tighten_ready_hold {margin reference} {
     set_input_delay {*}$reference -min [expr {-$margin}] [get_ports out*_ready]
+}
+
+# The output ports' hold from the same reference. The constraints' own pick in the flight ECO's
+# session read out3_data[107] 7.2 ps short on the layout of 8d80466, where the base's finish had
+# met it from its own pick and sign-off read it 38.0 ps met, and the ECO put 3,618 hold buffers on
+# 1,211 output ports, 5.54% of the cells changed against the limit of 4%.
+proc tighten_output_hold_at {margin reference} {
+    set_output_delay {*}$reference -min [expr {-$margin}] \
+        [get_ports {out*_valid out*_data[*] out*_last out*_pol[*] out*_tile[*] out*_fill[*] out0_status}]
+}
+
+# Input ports whose net reaches logic, a regfile or a partition without a buffer get one beside
+# the port. The partitions' scan inputs are joined to the ports after the port buffers are made,
+# and the timing repair buffers most of them, but on the layouts of b20dc47 and of the insertion
+# repairs scan_in[35] and scan_in[47] ran straight to their partitions' pins. Returns the buffers
+# added.
+proc buffer_bare_input_ports {master} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set added {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND CLOCK}} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+        set bare 0
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            lappend loads [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+            set inst_master [$inst getMaster]
+            if {[$inst_master isBlock] || ![string match BUF* [$inst_master getName]]} { set bare 1 }
+        }
+        if {!$bare} continue
+        set box [$bterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        set buffer [insert_buffer -buffer_cell $master -load_pins $loads -location [list $x $y] -buffer_name port_input]
+        puts "port [$bterm getName]: [get_full_name $buffer] added"
+        lappend added [get_full_name $buffer]
+    }
+    return $added
 }
 
 # Clock pins of registers, gates and blocks whose slew at SS exceeds the bound get a buffer

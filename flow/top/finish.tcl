@@ -26,17 +26,23 @@ set_extraction_rules_file $rules
 # A few long branches of the trees break the 90 ps clock slew limit once routed.
 even_routed_clock_trees $::env(TOP_CLOCK_SLEW) $rules
 
-# Early port registers
+# Clock insertion and port registers
 # The flow reads their clock about 10 ps earlier against the mean than sign-off does (51 against
 # 41 ps for u_status.last_grant[1] on nearly the same layout), so the bound is 30 ps here against
-# sign-off's 35.45 ps. A BUFx2 adds about 20 ps at SS.
+# sign-off's 35.45 ps for early port registers. A BUFx2 adds about 20 ps at SS.
 source flow/top/eco_steps.tcl
 set_global_routing_layer_adjustment M2-M7 $::env(TOP_LAYER_ADJUST)
 set block [ord::get_db_block]
 extract_by_openroad
 set before [instance_state $block]
 global_route -start_incremental
-set delayed [delay_early_port_registers $::env(TOP_PORT_SKEW_BOUND) BUFx2_ASAP7_75t_R]
+# Insertion delay first, from the routed tree's arrivals; then the port registers.
+# The middle slices' delay buffers change here whatever their setup slack, for the setup rounds
+# to repair, and again in the last block where their registers keep the slack.
+set delayed [speed_up_slow_regions $::env(TOP_INSERTION_BOUND)]
+set delayed [concat $delayed [speed_up_slow_clock_paths $::env(TOP_INSERTION_BOUND) $::env(TOP_BRANCH_SLEW)]]
+set delayed [concat $delayed [speed_up_slow_skew_buffers $::env(TOP_INSERTION_BOUND) {}]]
+set delayed [concat $delayed [delay_early_port_registers $::env(TOP_PORT_SKEW_BOUND) BUFx2_ASAP7_75t_R]]
 set delayed [concat $delayed [advance_late_port_registers $::env(TOP_PORT_SKEW_BOUND)]]
 foreach inst [$block getInsts] {
     if {![string match clk_port_delay* [$inst getName]]} continue
@@ -48,7 +54,7 @@ if {[llength $delayed] > 0} {
 } else {
     global_route -end_incremental
 }
-puts "port skew: [llength $delayed] port registers delayed"
+puts "insertion and port skew: [llength $delayed] delay stages, clock gates and buffers swapped, registers delayed or advanced"
 
 # A narrow miss is worth every round: the repair then also shortens late nets that go round
 # and moves the clocks of late registers.
@@ -98,7 +104,11 @@ if {[llength $resized] > 0} {
 # Each session of the flow, of flat timing and of sign-off picks its own reference register for
 # the port budgets (flow/top/eco_steps.tcl), so the output ports are repaired here from the
 # register that sign-off's session of each corner picks, against budgets tightened by a margin.
-# The same block splits clock wires that leave a register's clock pin too slow. It comes last,
+# The output ports' hold is repaired there too, for the flight ECO, which reads it from the same
+# register (flow/top/eco_flight.tcl).
+# The same block buffers input ports that reach logic bare, splits clock wires that leave a
+# register's clock pin too slow, and speeds up
+# the middle slices' delay buffers whose registers are still clocked too late. It comes last,
 # so that every step before it repeats exactly from the routed database.
 extract_by_openroad
 set setup_reference [reference_at clk_core SS]
@@ -106,6 +116,7 @@ set hold_reference [reference_at clk_core FF]
 tighten_output_setup $::env(TOP_OUTPUT_SETUP_MARGIN) $setup_reference
 tighten_ready_setup $::env(TOP_OUTPUT_SETUP_MARGIN) $setup_reference
 tighten_ready_hold $::env(TOP_READY_HOLD_MARGIN) $hold_reference
+tighten_output_hold_at $::env(TOP_OUTPUT_HOLD_MARGIN) $hold_reference
 report_to last_block_before.rpt {
     report_worst_slack -max -digits 1
     report_tns -digits 1
@@ -115,8 +126,10 @@ report_to last_block_before.rpt {
 set before [instance_state $block]
 global_route -start_incremental
 set split [split_slow_clock_sinks $::env(TOP_CLOCK_PIN_SLEW) BUFx4_ASAP7_75t_SL]
+set ported [buffer_bare_input_ports BUFx2_ASAP7_75t_R]
+puts "last block: [llength $split] clock wires split, [llength $ported] input ports buffered"
+puts "last block: [llength [speed_up_slow_skew_buffers $::env(TOP_INSERTION_BOUND) $::env(TOP_INSERTION_KEEP)]] middle slice delay buffers changed"
 foreach inst $frozen { $inst setDoNotTouch 1 }
-puts "last block: [llength $split] clock wires split"
 puts "last block: [remove_surplus_hold_buffers 0 $::env(TOP_HOLD_KEEP)] surplus hold buffers removed"
 repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_size_down
 repair_hold_misses $::env(TOP_HOLD_MARGIN)
