@@ -501,6 +501,46 @@ route's edges over the capacity left after the layer adjustment.
      - 0
      - (not read)
      - top_last_block
+   * - Top on the RTL of PR-8 and PR-9 with the hop grant held (d4af5b8)
+     - oilbird_ctm
+     - global route (failed)
+     - -4.2 (placement)
+     - (not read)
+     - -
+     - 1,239 nets for 1,158 tracks across the middle channel
+     - -
+     - (not read)
+     - reset_bypass_layout
+   * - The same with the released arbiter (cea84fc)
+     - oilbird_ctm
+     - GDS, sign-off slack, clocks
+     - +44.2 (placement); -30.8 (sign-off, out3_ready)
+     - (not read)
+     - (not read)
+     - 288
+     - 0
+     - (not read)
+     - reset_bypass_layout
+   * - Top of 8d80466 (port budgets from each corner's reference, late port registers advanced), make signoff
+     - oilbird_ctm
+     - GDS, whole sign-off, own checks
+     - +0.9 (sign-off)
+     - 0
+     - +10.2 at FF (sign-off)
+     - -
+     - 0
+     - 16,101
+     - reset_bypass_layout
+   * - Top with the insertion steps of b95a29b, working tree
+     - oilbird_ctm
+     - GDS, flat timing, clock targets, sign-off slack and clocks
+     - +0.4 (flow, flat); +0.9 (sign-off)
+     - 0
+     - +9.9 at FF (flat); +10.3 (sign-off)
+     - -
+     - 0
+     - (not read)
+     - reset_bypass_layout
 
 Function runs
 -------------
@@ -568,6 +608,12 @@ Function runs
    * - Release runs of the four configurations on the make signoff build of 967396d
      - SIGNOFF PASS on all four (partition 29 checks, flight partition 30, top 30, flight top 31), lock and record included; release 1.0
      - make_signoff, release_*.txt
+   * - Testbench on the RTL before PR-8 and PR-9 (87b83d8) and after (cea84fc), power-up with both pins released together
+     - before: reset_min fails on seeds 1 to 10, the power-up alone stalls 18 of 40 seeds, config_change 76.84% with map 0x4E; after: all 12 runs pass on seeds 1 to 10 (reset_min on 1 to 40), config_change and bypass 79.38%
+     - reset_bypass_layout
+   * - make signoff in a fresh checkout of 8d80466 (PR-8 and PR-9, top laid out again)
+     - SIGNOFF PASS on partition (28), flight partition (29) and top (29); flight top fails goals (5.54% of cells changed); own checks fail clock targets (insertion 652.2 ps, flight 654.8 ps); target exit 2
+     - reset_bypass_layout
    * - Whole sign-offs with --record on the repaired RTL, one at a time on the working tree's build (partition of b20dc47, top of 4de69f7, flight ECOs of 221a47a and c122e47)
      - SIGNOFF PASS on all four with the lock compared (partition 28 checks, flight partition 29, top 29, flight top 30); own checks of both revisions pass
      - signoff_*.txt, top_last_block
