@@ -19,42 +19,33 @@ registers and the outcome wherever requests meet) and [doc/plan.rst](doc/plan.rs
 
 ## Status
 
-The RTL was changed after its first sign-off to mend seven faults found at
-the top level's ports (design review, PR-1 to PR-7): the output stages' reset
-hold, the cut of an overlong packet at a full buffer, the out-of-range pulse,
-a packet cut by both resets, the bypass rate at R = 128, and the restart
-closure, with one more top core scan chain (69-bit scan ports) and a power-up
-order of the two resets. The testbench has a phase for each fault that failed
-before its repair. Both levels are laid out again on that RTL. The top's
-finish stage ends with a scripted block on the routed database that repairs
-the outputs' setup and `out*_ready`'s hold 10 ps beyond their budgets,
-buffers input ports that reach logic bare and splits clock wires that leave a
-clock pin too slow ([runs/top_last_block.rst](runs/top_last_block.rst)).
+The design is not signed off on its current RTL. After its first sign-off
+the RTL was changed to mend nine faults found at the top level's ports
+(design review, PR-1 to PR-9), the last two being the first packet after a
+power-up that releases both reset pins together and the bypass rate of
+packets that cross between the strips. Power-up may now release the two
+pins in any order, together included, and every testbench run powers up
+that way. The last two mends change top-level modules only, so the
+partition and its flight ECO are as before, and the top and its flight ECO
+were laid out again ([runs/reset_bypass_layout.rst](runs/reset_bypass_layout.rst)).
 
-`make signoff` in a fresh checkout of 967396d, with an empty HOME and an
-empty build folder, 2026-12-28, ended with exit status 0
-([runs/make_signoff.rst](runs/make_signoff.rst)):
+`make signoff` in a fresh checkout of 5c41b97, 2026-12-29, ended with exit
+status 2: partition and flight partition SIGNOFF PASS (28 and 29 checks),
+the project's own checks of both revisions PASS (clock insertion within
+650 ps included) and the hand-off PASS; the flight top failed clocks on one
+clock pin (`u_fifo2.u_consumed_sync.stage1[5]`, 60.7 ps of slew at TT,
+limit 60), and the base top's sign-off was killed by a partial run beside it
+and not judged. A partial sign-off of that base top read the same clock pin
+and passed electrical. Open: that clock pin at both top revisions, the base
+top's whole sign-off, and the release runs. The rows in `signoff/pending`
+are the flow gate's readings of the output ports' hold (and the flight's
+ingest setup), taken before the parasitics; flat timing passes them.
 
-- partition: SIGNOFF PASS, 28 checks;
-- flight partition: SIGNOFF PASS, 29 checks;
-- top: SIGNOFF PASS, 29 checks;
-- flight top: SIGNOFF PASS, 30 checks;
-- the project's own checks of both revisions, flat timing included, and the
-  hand-off: PASS.
-
-Both levels of both revisions are therefore signed off on the repaired RTL.
-`.ci/run` of the same commit in another fresh clone passed and built the
-routed partition and top byte-identical with that run. After the make signoff,
-`signoff run --release` on each of the four configurations, in the same
-checkout and on the same build, gave SIGNOFF PASS with lock and record
-included (partition 29 checks, flight partition 30, top 30, flight top
-31).
-
-Release 1.0 is commit 967396d, the commit whose build gave these verdicts.
-Commits after it add records and documents only.
-
-Figures below come from that `make signoff` of 967396d, unless the row
-names another run.
+Release 1.0 is commit 967396d, signed off on the RTL before PR-8 and PR-9,
+with release runs of all four configurations
+([runs/make_signoff.rst](runs/make_signoff.rst)). The figures below are
+that release's unless the row names another run; the current layout's are
+in the run record above.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -74,9 +65,9 @@ names another run.
 | Ingest FIFO depth | ready low at 124 beats or 30 packets waiting (specification) | exact in 14 fills, pointers wrapped; the surviving count mutant caught | make fifo-depth, RTL |
 | Utilization | 63% starting (partition) | 62.8% at the floorplan, 69.8% routed (flight 70.0%); top 69.2% and 72.4% (no target) | make own-checks |
 | Scan | every chain shifts, and holds with scan_en low | partition 12 chains; top 69 chains (flush, pattern and holds of 1 and 64 cycles); the same on both flight levels | make scan-shift-part, scan-shift-top |
-| Reset | no control output unknown after reset | passes | make reset-xcheck |
+| Reset | no control output unknown after reset | passes with both pins released together (b60b9a9) | make reset-xcheck |
 | Sustained rate | at least 99% (4-bit, 8 lanes) | 99.93% | sign-off bench, workload |
-| Bypass rate, R = 128 | the plan's 79% link bound, less 2% for tile handoffs | 79.38% over 28 tiles of 8 by 128 (72.7% before the repair) | bench, bypass (its last phase) |
+| Bypass rate, R = 128 | the plan's 79% link bound, less 2% for tile handoffs, for every map | 79.38% over 28 tiles of 8 by 128 with the identity map and with map 0x4E (every packet across the strips); 72.7% before PR-6 and 76.84% with map 0x4E before PR-9 (b60b9a9) | bench, bypass and config_change (their last phases) |
 | Testbench | every run passes | all 12 runs pass at both levels, in Verilator (sign-off bench) and in the four-state simulator (make bench-sim in `make ci` of e496024) | sign-off bench, make bench-sim |
 | Coverage | 90% of lines and branches | top 99.3% of lines and 98.1% of branches; partition 98.9% and 97.0% | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 in control | top 96.7% and 90%; partition 90% and 90% | sign-off mutants |
@@ -87,19 +78,12 @@ names another run.
 | Flight ECO | both revisions sign off, at most 4% added or resized and 2% moved | partition: SIGNOFF PASS, 1.51% changed, none moved. Top: SIGNOFF PASS, 1.93% changed and 0.03% moved in sign-off's goals, frozen ports, pins, outline, logic and clock tree; the ECO added 1.40% of cells, resized 0.57% and moved 0.03% (its own count) | flight sign-offs |
 
 Closed: the specification and its review, both protocol models, the
-full-size RTL and its testbench with the port repairs, the flow gate's hold
-and removal checks at SS and FF with listed figures held to their rows, the
-layout of both levels and both revisions on the repaired RTL, `make signoff`
-from a fresh checkout of that RTL (the four sign-offs, the project's own
-checks of both revisions and the hand-off), and the project's scripts (scan
-shift, four-state reset, FIFO depth, gate closing, flat timing, clock
-targets, `make signoff` and `make handoff` for both revisions), the release
-runs of the four configurations and release 1.0. The rows in `signoff/pending`
-are the flow
-gate's findings at the top of both revisions (setup -8.2 ps and -9.4 ps at SS
-on five and seven hops into the south strip's middle slices), which the gate
-reads on the layout tool's in-session extraction; flat timing and sign-off's
-slack check, on the extraction of the routed DEF, pass. CI lists them.
+full-size RTL and its testbench with the mends of PR-1 to PR-9, the flow
+gate's hold and removal checks, the project's scripts (scan shift,
+four-state reset, FIFO depth, gate closing, flat timing, clock targets,
+`make signoff` and `make handoff` for both revisions), and release 1.0 on
+the RTL before PR-8 and PR-9. Open: the top's clock pin slew at TT and its
+whole sign-offs on the current RTL, and release runs on it.
 
 ## Building and testing
 
