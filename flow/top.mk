@@ -79,12 +79,9 @@ TOP_HOLD_KEEP    ?= 30
 # reads it, get a delay buffer on their clock (flow/top/finish.tcl).
 TOP_PORT_SKEW_BOUND ?= 30
 # The finish stage's last block repairs the output ports' setup (out*_ready's too) and
-# out*_ready's hold this much (ps) beyond their budgets, and splits clock wires that leave a clock pin over this slew at SS
-# (sign-off allows 60 ps at TT, which read 0.88 times the SS figure on the layout of b20dc47,
-# 66.4 against 75.4 ps). At 65 ps the split took in the leaf nets of 41 to 64 registers whose
-# pins sign-off passes at TT, so the bound was 68 ps, where 0.88 times it is 59.8 ps. On the layout
-# of the insertion repairs sign-off read u_fifo2.u_consumed_sync.stage1[5] at 60.7 ps at TT, a
-# pin that the block had left under 68 ps at SS, so the bound is 66 ps.
+# out*_ready's hold this much (ps) beyond their budgets, and splits clock wires that leave a
+# clock pin over TOP_CLOCK_PIN_SLEW ps at TT, the corner at which sign-off reads clock-pin slew
+# against 60 ps; the 3 ps are for the two extractions.
 TOP_OUTPUT_SETUP_MARGIN ?= 10
 # Insertion delay (specification: 650 ps). A region with a register clocked later than this (ps,
 # late arrival at SS) gets an SLVT delay stage, the clock gates above such a register become SLVT
@@ -96,7 +93,7 @@ TOP_INSERTION_BOUND ?= 640
 TOP_INSERTION_KEEP ?= 10
 TOP_BRANCH_SLEW ?= 30
 TOP_READY_HOLD_MARGIN ?= 10
-TOP_CLOCK_PIN_SLEW ?= 66
+TOP_CLOCK_PIN_SLEW ?= 57
 TOP_PART_LATENCY ?= $(TOP_PART_ABSTRACT)/register_latency_SS.txt
 TOP_PART_GDS     ?= $(BUILD)/ctm_partition/final/ctm_partition.gds
 
@@ -136,7 +133,7 @@ $(eval $(call top_stamp,route,$(TOP_BUILD)/7_groute.odb $(TOP_SDC) $(TOP_COMMON)
   $(TOP_LAYER_ADJUST) $(THREADS)))
 $(eval $(call top_stamp,abstract,$(TOP_BUILD)/final/$(TOP).odb $(TOP_SDC) $(TOP_COMMON) $(TOP_SCRIPTS)/abstract.tcl,$(THREADS)))
 $(eval $(call top_stamp,final,$(TOP_BUILD)/8_route.odb $(TOP_SDC) $(TOP_COMMON) $(TOP_SCRIPTS)/finish.tcl $(TOP_PART_GDS) \
-  $(TOP_SCRIPTS)/eco_steps.tcl $(TOP_SCRIPTS)/extract.tcl,\
+  $(TOP_SCRIPTS)/eco_steps.tcl $(TOP_SCRIPTS)/extract.tcl $(TOP_SCRIPTS)/clock_pin_slew.tcl,\
   $(TOP_HOLD_MARGIN) $(TOP_INGEST_HOLD_MARGIN) $(TOP_OUTPUT_HOLD_MARGIN) $(TOP_SLEW_MARGIN) $(TOP_SETUP_ROUNDS) $(TOP_HOLD_KEEP) $(TOP_PORT_SKEW_BOUND) \
   $(TOP_OUTPUT_SETUP_MARGIN) $(TOP_READY_HOLD_MARGIN) $(TOP_CLOCK_PIN_SLEW) $(TOP_INSERTION_BOUND) $(TOP_INSERTION_KEEP) $(TOP_BRANCH_SLEW) $(THREADS)))
 

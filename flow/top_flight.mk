@@ -28,7 +28,7 @@ TOP_FLIGHT_SETUP_MARGIN  ?= 3
 # setup in the base to 1.4 ps in flat timing of the flight revision (base of 4de69f7).
 TOP_FLIGHT_HOLD_SETUP_MARGIN ?= 10
 
-TOP_FLIGHT_SETTINGS = $(TOP_FLIGHT_SLEW_MARGIN) $(TOP_FLIGHT_HOLD_MARGIN) $(TOP_FLIGHT_KEEP_SLACK) $(TOP_FLIGHT_SIZING_ROUNDS) $(TOP_FLIGHT_SETUP_MARGIN) $(TOP_FLIGHT_HOLD_SETUP_MARGIN) $(TOP_OUTPUT_SETUP_MARGIN) $(TOP_READY_HOLD_MARGIN) $(TOP_HOLD_KEEP) $(TOP_LAYER_ADJUST) $(TOP_WIRE_LAYERS) $(THREADS)
+TOP_FLIGHT_SETTINGS = $(TOP_FLIGHT_SLEW_MARGIN) $(TOP_FLIGHT_HOLD_MARGIN) $(TOP_FLIGHT_KEEP_SLACK) $(TOP_FLIGHT_SIZING_ROUNDS) $(TOP_FLIGHT_SETUP_MARGIN) $(TOP_FLIGHT_HOLD_SETUP_MARGIN) $(TOP_OUTPUT_SETUP_MARGIN) $(TOP_READY_HOLD_MARGIN) $(TOP_HOLD_KEEP) $(TOP_LAYER_ADJUST) $(TOP_WIRE_LAYERS) $(TOP_CLOCK_PIN_SLEW) $(THREADS)
 TOP_FLIGHT_COMMON := $(TOP_SCRIPTS)/setup.tcl flow/reports.tcl tools/layout_steps.tcl $(TOP_FLIGHT_PART_LEF) $(TOP_FLIGHT_PART_LIBS)
 
 # Every session of the flight top reads the flight partition's views, not the base's.
@@ -44,7 +44,7 @@ $(TOP_FLIGHT_STAMPS)/$(1).sha: FORCE $(2)
 endef
 
 $(eval $(call top_flight_stamp,eco,$(TOP_FLIGHT_BASE) $(TOP_SDC) $(TOP_FLIGHT_SDC) $(TOP_FLIGHT_COMMON) $(TOP_FLIGHT_PART_GDS) \
-  $(TOP_SCRIPTS)/eco_flight.tcl $(TOP_SCRIPTS)/eco_steps.tcl $(TOP_SCRIPTS)/extract.tcl))
+  $(TOP_SCRIPTS)/eco_flight.tcl $(TOP_SCRIPTS)/eco_steps.tcl $(TOP_SCRIPTS)/extract.tcl $(TOP_SCRIPTS)/clock_pin_slew.tcl))
 $(eval $(call top_flight_stamp,abstract,$(TOP_FLIGHT_BUILD)/final/$(TOP).odb $(TOP_SDC) $(TOP_FLIGHT_SDC) $(TOP_FLIGHT_COMMON) \
   $(TOP_SCRIPTS)/abstract.tcl))
 

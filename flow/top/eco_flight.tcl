@@ -152,6 +152,8 @@ write_sdc $final/$::env(TOP).sdc
 
 extract_by_openroad
 file copy -force $::env(EXTRACT_SPEF) $final/$::env(TOP).spef
+# The clock trees are frozen here; their clock pins are read at TT as the base reads them.
+typical_clock_pin_slews $::env(TOP_CLOCK_PIN_SLEW) final_clock_pin_slew_TT.txt
 report_data_slew $build/reports/final_slew.rpt
 report_to final_setup.rpt { report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 }
 report_to final_hold.rpt {

@@ -560,27 +560,54 @@ proc buffer_bare_input_ports {master} {
     return $added
 }
 
-# Clock pins of registers, gates and blocks whose slew at SS exceeds the bound get a buffer
-# halfway between their leaf driver and them. On the layout of b20dc47 the tree left
-# u_reset.ingest_write_rst_n 80 um from its leaf buffer, at 75.4 ps at SS and 66.4 ps at TT,
-# where sign-off allows 60 ps at TT. Returns the buffers added.
-proc split_slow_clock_sinks {bound master} {
+# Clock-pin slew at the typical corner, read from the last extraction by flow/top/clock_pin_slew.tcl
+# in a session of that corner alone, since sign-off reads it there. Returns a dict of the pins
+# over the bound and their slew; the report's first line names the worst pin of all.
+proc typical_clock_pin_slews {bound report} {
+    set ::env(CLOCK_PIN_SLEW_BOUND) $bound
+    set ::env(CLOCK_PIN_SLEW_OUT) $::build/reports/$report
+    file delete $::env(CLOCK_PIN_SLEW_OUT)
+    exec openroad -no_splash -exit -threads $::env(THREADS) flow/top/clock_pin_slew.tcl \
+        > $::build/logs/clock_pin_slew.log 2>@1
+    set handle [open $::env(CLOCK_PIN_SLEW_OUT)]
+    set lines [split [string trim [read $handle]] "\n"]
+    close $handle
+    if {![regexp {^pins (\d+) unread (\d+) worst (\S+) (\S*)$} [lindex $lines 0] -> count unread worst worst_pin]} {
+        error "clock pin slew: no summary in $report"
+    }
+    if {$count == 0 || $unread > 0} { error "clock pin slew: $count pins read, $unread without a slew ($report)" }
+    puts "clock pin slew at TT: $count pins, worst $worst ps at $worst_pin"
+    set over [dict create]
+    foreach line [lrange $lines 1 end] {
+        if {![regexp {^over (\S+) (\S+)$} $line -> name slew]} { error "clock pin slew: unread line '$line' in $report" }
+        dict set over $name $slew
+    }
+    return $over
+}
+
+# Clock pins of registers, gates and blocks whose slew at the typical corner exceeds the bound
+# get a buffer halfway between their leaf driver and them. A bound read at SS with a fixed ratio
+# to TT did not hold every pin: the layout of 5c41b97 left u_fifo2.u_consumed_sync.stage1[5]
+# under 66 ps at SS and at 60.7 ps at TT, which this reading gives too. Returns the buffers added.
+proc split_slow_clock_sinks {bound master report} {
     set block [ord::get_db_block]
+    set over [typical_clock_pin_slews $bound $report]
+    set nets [dict create]
+    dict for {name slew} $over {
+        set parts [regexp -inline {^(.*)/([^/]+)$} $name]
+        set inst [$block findInst [lindex $parts 1]]
+        if {$inst eq "NULL"} { error "clock pin slew: no instance [lindex $parts 1]" }
+        set net [[$inst findITerm [lindex $parts 2]] getNet]
+        dict lappend nets [$net getName] [sta::find_pin $name]
+    }
     set added {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK"} continue
+    dict for {net_name slow} $nets {
+        set net [$block findNet $net_name]
         set driver ""
-        set slow {}
         foreach iterm [$net getITerms] {
-            set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-            if {$pin eq "NULL" || $pin eq ""} continue
-            if {[$iterm isOutputSignal]} { set driver $pin; continue }
-            set inst_master [[$iterm getInst] getMaster]
-            if {!([$inst_master isSequential] || [$inst_master isBlock])} continue
-            set slew [get_property $pin slew_max]
-            if {[string is double -strict $slew] && $slew > $bound} { lappend slow $pin }
+            if {[$iterm isOutputSignal]} { set driver [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] }
         }
-        if {$driver eq "" || [llength $slow] == 0} continue
+        if {$driver eq ""} { error "clock pin slew: no driver of $net_name" }
         set xs {}
         set ys {}
         foreach pin $slow {
@@ -596,7 +623,7 @@ proc split_slow_clock_sinks {bound master} {
         set db_buffer [$block findInst [get_full_name $buffer]]
         [[$db_buffer findITerm Y] getNet] setSigType CLOCK
         $db_buffer setDoNotTouch 1
-        puts [format "clock net %s: %d pins over %.0f ps split by %s" [$net getName] $n $bound [get_full_name $buffer]]
+        puts [format "clock net %s: %d pins over %.0f ps at TT split by %s" $net_name $n $bound [get_full_name $buffer]]
         lappend added [get_full_name $buffer]
     }
     return $added

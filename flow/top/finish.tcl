@@ -125,7 +125,7 @@ report_to last_block_before.rpt {
 }
 set before [instance_state $block]
 global_route -start_incremental
-set split [split_slow_clock_sinks $::env(TOP_CLOCK_PIN_SLEW) BUFx4_ASAP7_75t_SL]
+set split [split_slow_clock_sinks $::env(TOP_CLOCK_PIN_SLEW) BUFx4_ASAP7_75t_SL clock_pin_slew_last_block.txt]
 set ported [buffer_bare_input_ports BUFx2_ASAP7_75t_R]
 puts "last block: [llength $split] clock wires split, [llength $ported] input ports buffered"
 puts "last block: [llength [speed_up_slow_skew_buffers $::env(TOP_INSERTION_BOUND) $::env(TOP_INSERTION_KEEP)]] middle slice delay buffers changed"
@@ -136,6 +136,17 @@ repair_hold_misses $::env(TOP_HOLD_MARGIN)
 foreach inst $frozen { $inst setDoNotTouch 0 }
 puts "last block: [route_changes $block $before $build/reports/last_block_drc.rpt] nets routed anew"
 extract_by_openroad
+# The block's own changes can move a clock pin over the bound again: those get a split of their
+# own, on a second extraction.
+set before [instance_state $block]
+global_route -start_incremental
+set split [split_slow_clock_sinks $::env(TOP_CLOCK_PIN_SLEW) BUFx4_ASAP7_75t_SL clock_pin_slew_after_block.txt]
+if {[llength $split] > 0} {
+    puts "clock pins after the last block: [llength $split] clock wires split, [route_changes $block $before $build/reports/clock_pin_drc.rpt] nets routed anew"
+    extract_by_openroad
+} else {
+    global_route -end_incremental
+}
 report_to last_block_after.rpt {
     report_worst_slack -max -digits 1
     report_tns -digits 1
@@ -166,6 +177,7 @@ write_sdc $final/$::env(TOP).sdc
 
 extract_by_openroad
 file copy -force $::env(EXTRACT_SPEF) $final/$::env(TOP).spef
+typical_clock_pin_slews $::env(TOP_CLOCK_PIN_SLEW) final_clock_pin_slew_TT.txt
 report_data_slew $build/reports/final_slew.rpt
 report_to final_setup.rpt { report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 }
 report_to final_hold.rpt {
