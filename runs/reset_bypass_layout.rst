@@ -198,3 +198,40 @@ under its 66 ps bound at SS, so the bound's TT to SS ratio does not hold for
 it; not yet mended. The flow gate of this build's top passes with its two
 listed rows (output ports' hold -11.5 ps at FF, read before the parasitics).
 The routed picture in runs/ is still that of 4de69f7.
+
+Clock pins read at TT (1274833)
+-------------------------------
+
+Sign-off reads clock-pin slew at TT alone (limit 60 ps). The finish stage's
+last block had split clock wires whose pins read over a bound at SS, on the
+assumption of a fixed ratio between the corners. The stage now reads every
+clock pin of a register, clock gate or partition at TT in an OpenROAD
+session of that corner alone (``flow/top/clock_pin_slew.tcl``), on the
+stage's own extraction, splits each leaf net with a pin over 57 ps, reads
+again after the block's other changes, and writes the final reading of both
+top revisions to ``reports/final_clock_pin_slew_TT.txt``.
+
+Working build of 1274833's tree on a machine set up anew (every stage from
+an empty build folder, 4 threads a stage; 2026-12-29):
+
+- before the last block: 20,291 pins, worst 60.7 ps at
+  ``u_fifo2.u_consumed_sync.stage1[5]`` (the pin and figure of sign-off's
+  clocks check on 5c41b97's layouts). That register is the latest of
+  ``clk_ingest`` (485.9 ps at SS in the clock targets of the run below),
+  at the end of its leaf net; one leaf net
+  (``clknet_leaf_29_clk_logic_ingest_south_net``) was split;
+- after the block and in the final layouts of both revisions: worst
+  48.1 ps (``u_out1.skid_word[218]``); sign-off's clocks check of the run
+  below read 48.08 ps;
+- finish stage's last report: setup +0.4 ps at SS, hold +10.3 ps at FF;
+  the top's flow gate: 2 findings, both listed (output ports' hold
+  -11.5 ps at FF, as before);
+- the reading alone, on the flight top's final DEF and SPEF, took 50 s to
+  1 min 36 s; with a clock definition of ``clk_core`` alone it read the same
+  20,291 pins and the same worst pin, since slews do not depend on the clocks'
+  definitions.
+
+The working build's final DEF of the base top is byte-identical with that of
+the fresh clone below (SHA-256), and so the picture runs/oilbird_ctm_routed.png
+(``make top-picture`` on the working build, reduced to 64 colours) is that
+layout's.

@@ -614,6 +614,15 @@ Function runs
    * - make signoff in a fresh checkout of 8d80466 (PR-8 and PR-9, top laid out again)
      - SIGNOFF PASS on partition (28), flight partition (29) and top (29); flight top fails goals (5.54% of cells changed); own checks fail clock targets (insertion 652.2 ps, flight 654.8 ps); target exit 2
      - reset_bypass_layout
+   * - make signoff in a fresh checkout of 5c41b97 (insertion steps in the finish stage)
+     - SIGNOFF PASS on partition (28) and flight partition (29); flight top fails clocks (one clock pin at 60.7 ps at TT, limit 60); top killed by a partial run beside it; own checks and hand-off pass; target exit 2
+     - reset_bypass_layout
+   * - Working build of 1274833 (clock pins read at TT in the finish stage), machine set up anew
+     - before the last block 20,291 clock pins, worst 60.7 ps at TT; one leaf net split; final worst 48.1 ps at both revisions; flow setup +0.4 ps, hold +10.3 ps; top flow gate 2 findings, both listed
+     - reset_bypass_layout
+   * - make signoff in a fresh checkout of 1274833
+     - SIGNOFF PASS on all four (partition 28 checks, flight partition 29, top 29, flight top 30); own checks of both revisions and hand-off pass; target exit 0 in 2 h 31 min
+     - make_signoff, signoff_*.txt
    * - Whole sign-offs with --record on the repaired RTL, one at a time on the working tree's build (partition of b20dc47, top of 4de69f7, flight ECOs of 221a47a and c122e47)
      - SIGNOFF PASS on all four with the lock compared (partition 28 checks, flight partition 29, top 29, flight top 30); own checks of both revisions pass
      - signoff_*.txt, top_last_block
