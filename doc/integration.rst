@@ -66,9 +66,9 @@ Clocks and budgets
    * - Driver and load at the ports
      - BUFx4_ASAP7_75t_R, 4 fF
    * - Clock insertion inside the block
-     - 650 ps at most at SS; routed (builds of d3bae0c and 27e23b6): ``clk_core`` 467.9 to
-       634.0 ps at the registers and regfiles, ``clk_ingest`` 367.4 to 485.5 ps;
-       mean ``clk_core`` arrival over the registers 546 ps at SS
+     - 650 ps at most at SS; routed (build of 1274833): ``clk_core`` 486.7 to
+       640.8 ps at the registers, ``clk_ingest`` 359.4 to 485.9 ps; mean
+       ``clk_core`` arrival at the port registers 566.8 ps at SS
 
 The budgets count from the mean clock arrival at the block's port registers.
 The block's timing views carry its insertion delay, so the chip's clock tree
@@ -193,14 +193,14 @@ their full-load power.
 .. list-table::
    :header-rows: 1
 
-   * - At TT, builds of d3bae0c and 27e23b6
+   * - At TT, build of 1274833
      - Cells
      - Macros
    * - Full load (the testbench's load window)
-     - 251.0 mW
+     - 249.5 mW
      - 307.2 mW
    * - Idle (ingest quiet, configuration held)
-     - 32.7 mW (13.0%)
+     - 33.5 mW (13.4%)
      - 36.2 mW
 
 The figures come from the project's idle power check on the routed netlist
@@ -283,19 +283,17 @@ followed by the flight lines.
 What was run
 ------------
 
-``make signoff`` in a fresh checkout of 27e23b6 (run record make_signoff in
+``make signoff`` in a fresh checkout of 1274833 (run record make_signoff in
 runs/):
 
 - Whole sign-off of all four configurations: SIGNOFF PASS each, the lock
-  compared (the top's DRC on the 376 windows of the default draw).
+  compared.
 - The project's own checks of the base (scan shift, four-state reset, FIFO
   depth, clock-gate closing, flat timing, clock targets, hold buffers, SLVT
   share, idle power) pass.
-- The same checks of the flight revision pass (flat timing setup +0.2 ps at SS
-  and hold +6.4 ps at FF).
+- The same checks of the flight revision pass (flat timing setup +2.6 ps at SS
+  and hold +8.0 ps at FF).
 - The hand-off views of both revisions were written.
 
-The top's DRC also passed on a second draw of 376 windows (run record
-drc_second_draw in runs/). ``signoff run --release`` passed on the partition
-and the flight partition on the build of 27e23b6. Not run yet: the release
-runs of the top and the flight top.
+``signoff run --release`` passed on the partition, the flight partition and
+the top on the build of 1274833. The flight top's release run has not ended.

@@ -1,6 +1,91 @@
 make signoff from a fresh checkout
 ==================================
 
+Commit 1274833 (RTL with PR-8 and PR-9)
+---------------------------------------
+
+``make signoff`` (``SIGNOFF_JOBS`` 8, ``SIGNOFF_LANES`` 4) in a fresh clone of
+commit 1274833 beside the working tree, so that the lock check compares the
+locked limits, with an empty HOME and an empty ``build/`` (a link to a new
+cache folder), on 2026-12-29 from 15:11 to 17:42 UTC (2 h 31 min), on a
+machine set up anew that day. The target ended with exit status 0. The
+commit holds the mended RTL of d4af5b8 and cea84fc and the finish stage
+that reads clock pins at TT (run record reset_bypass_layout). The base
+top's final DEF is byte-identical with that of the working build of the same
+tree.
+
+.. code-block:: text
+
+   make signoff: signoff-part PASS
+   make signoff: signoff-top PASS
+   make signoff: signoff-part-flight PASS
+   make signoff: signoff-top-flight PASS
+   make signoff: own-checks PASS
+   make signoff: own-checks-flight PASS
+   make signoff: handoff PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Verdict
+     - Figures
+   * - signoff-part
+     - SIGNOFF PASS, 28 checks (lock included)
+     - setup +2.1 ps at SS, hold +10.3 ps at FF, power 103.3 mW
+       (runs/signoff_ctm_partition.txt)
+   * - signoff-part-flight
+     - SIGNOFF PASS, 29 checks
+     - setup +2.1 ps, hold +7.9 ps with 10 ps; ECO 1.51% of cells added or
+       resized, none moved (runs/signoff_ctm_partition_flight.txt)
+   * - signoff-top
+     - SIGNOFF PASS, 29 checks
+     - setup +0.9 ps at SS, hold +10.3 ps at FF, clock pins 48.1 ps at TT
+       (19,982 pins), port registers within 26.1 ps of the mean, IR 1.93%,
+       power 538.0 mW (runs/signoff_oilbird_ctm.txt)
+   * - signoff-top-flight
+     - SIGNOFF PASS, 30 checks
+     - setup +4.4 ps, hold +8.0 ps with 10 ps; ECO 2.04% of cells added or
+       resized, 0.002% moved (runs/signoff_oilbird_ctm_flight.txt)
+   * - own-checks
+     - PASS
+     - scan shift 12 and 69 chains, four-state reset, FIFO depth, gate
+       closing (16 gates stopped 6, 0, 9 and 10 cycles after idle), flat timing
+       setup +0.4 ps at SS and hold +9.9 ps at FF, clock targets at SS, FF
+       and TT in both modes (``clk_core`` insertion up to 640.8 ps at SS),
+       utilization 62.8%, hold buffers 2.24% and 3.34%, SLVT 15.24% and
+       9.43%, idle power 0.6% and 13.4% (33.45 of 249.54 mW)
+   * - own-checks-flight
+     - PASS
+     - scan shift 12 and 69 chains, flat timing setup +2.6 ps at SS and hold
+       +8.0 ps at FF with 10 ps, clock targets (insertion up to 638.5 ps),
+       hold buffers 2.94% and 4.08%, SLVT 15.05% and 9.32%, idle power 0.6%
+       and 13.4% (33.45 of 250.26 mW)
+   * - handoff
+     - PASS
+     - views of both levels and both revisions with their manifest
+
+Flat timing of the flight revision timed each level alone too, for
+comparison: the flight top with the flight partition's views read hold
+-2.4 ps at FF on 13 output ports (``out3_data[27]`` and others), where the
+flat view reads +8.0 ps and sign-off's slack check of the flight top reads
+the outputs' hold +33.8 ps at FF. The check reports the level-alone figures
+and judges only the flat view. Each session picks its own reference
+register for the port budgets, which may explain the difference; it was not
+traced further.
+
+After the target ended, ``signoff run --release -j 8`` ran in the same
+checkout on its build, one at a time and each with its own ``--out``: the
+partition (17:48 to 18:04 UTC, SIGNOFF PASS, 29 checks), the flight partition
+(18:04 to 18:19, SIGNOFF PASS, 30 checks) and the top (18:19 to 19:18,
+SIGNOFF PASS, 30 checks, levels included), lock and record among the checks
+(runs/release_ctm_partition.txt, runs/release_ctm_partition_flight.txt,
+runs/release_oilbird_ctm.txt). The flight top's release run started at 19:18
+and had not ended when these records were written.
+
+``.ci/run`` of 1274833 in another fresh clone with an empty HOME, started
+beside the release runs at 17:44 UTC: exit status 0 in 41 min 56 s.
+
 Commit 967396d (repaired RTL)
 -----------------------------
 

@@ -8,7 +8,7 @@ four polarizations to one of four 256-bit output ports. It is built in ASAP7 at
 1.41 GHz as a top level, `oilbird_ctm`, holding one hardened partition,
 `ctm_partition`, placed four times (one per polarization), with 72 SRAMs in all.
 
-![Routed top level, layout of 4de69f7](runs/oilbird_ctm_routed.png)
+![Routed top level, layout of 1274833](runs/oilbird_ctm_routed.png)
 
 The specification is in [doc/interface.rst](doc/interface.rst) (ports, formats,
 registers and the outcome wherever requests meet) and [doc/plan.rst](doc/plan.rst)
@@ -19,71 +19,69 @@ registers and the outcome wherever requests meet) and [doc/plan.rst](doc/plan.rs
 
 ## Status
 
-The design is not signed off on its current RTL. After its first sign-off
-the RTL was changed to mend nine faults found at the top level's ports
-(design review, PR-1 to PR-9), the last two being the first packet after a
-power-up that releases both reset pins together and the bypass rate of
-packets that cross between the strips. Power-up may now release the two
-pins in any order, together included, and every testbench run powers up
-that way. The last two mends change top-level modules only, so the
-partition and its flight ECO are as before, and the top and its flight ECO
-were laid out again ([runs/reset_bypass_layout.rst](runs/reset_bypass_layout.rst)).
+The design is signed off on its current RTL at commit 1274833: `make
+signoff` in a fresh checkout of that commit (empty HOME and build folder,
+2026-12-29 15:11 to 17:42 UTC) ended with exit status 0, SIGNOFF PASS on
+the partition (28 checks), the flight partition (29), the top (29, levels
+included) and the flight top (30), and the project's own checks of both
+revisions and the hand-off passed ([runs/make_signoff.rst](runs/make_signoff.rst),
+[runs/reset_bypass_layout.rst](runs/reset_bypass_layout.rst)). Release runs
+(`signoff run --release`) on that build, one at a time: partition, flight
+partition and top SIGNOFF PASS (29, 30 and 30 checks, lock and record
+included); the flight top's release run has not ended (below).
 
-`make signoff` in a fresh checkout of 5c41b97, 2026-12-29, ended with exit
-status 2: partition and flight partition SIGNOFF PASS (28 and 29 checks),
-the project's own checks of both revisions PASS (clock insertion within
-650 ps included) and the hand-off PASS; the flight top failed clocks on one
-clock pin (`u_fifo2.u_consumed_sync.stage1[5]`, 60.7 ps of slew at TT,
-limit 60), and the base top's sign-off was killed by a partial run beside it
-and not judged. A partial sign-off of that base top read the same clock pin
-and passed electrical. Open: that clock pin at both top revisions, the base
-top's whole sign-off, and the release runs. The rows in `signoff/pending`
-are the flow gate's readings of the output ports' hold (and the flight's
-ingest setup), taken before the parasitics; flat timing passes them.
+After its first sign-off the RTL was changed to mend nine faults found at
+the top level's ports (design review, PR-1 to PR-9), the last two being the
+first packet after a power-up that releases both reset pins together and
+the bypass rate of packets that cross between the strips. Power-up may now
+release the two pins in any order, together included, and every testbench
+run powers up that way. Release 1.0 (967396d) was signed off on the RTL
+before PR-8 and PR-9 and has both faults.
 
-Release 1.0 is commit 967396d, signed off on the RTL before PR-8 and PR-9,
-with release runs of all four configurations
-([runs/make_signoff.rst](runs/make_signoff.rst)). The figures below are
-that release's unless the row names another run; the current layout's are
-in the run record above.
+The figures below are from the make signoff of 1274833 unless the row
+names another run. The rows in `signoff/pending` are the flow gate's
+readings of the output ports' hold (and the flight's ingest setup), taken
+before the parasitics; sign-off's slack check and flat timing pass them.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | Core clock, partition | 709 ps at SS, 5% OCV, 21 ps uncertainty | setup +2.1 ps, hold +10.3 ps at FF; flight setup +2.1 ps, hold +7.9 ps with 10 ps | partition sign-offs |
-| Core clock, top | as above | setup +1.4 ps at SS, hold +10.85 ps at FF, output setup +73.6 ps; flight: setup +2.2 ps at SS, hold +7.9 ps at FF with 10 ps, output setup +76.1 ps | top sign-offs, slack |
+| Core clock, top | as above | setup +0.9 ps at SS, hold +10.3 ps at FF, output setup +78.7 ps, output hold +37.5 ps at FF; flight: setup +4.4 ps at SS, hold +8.0 ps at FF with 10 ps, output setup +76.5 ps, output hold +33.8 ps at FF | top sign-offs, slack |
 | Ingest clock | 800 ps | met in both revisions | top sign-offs, slack |
-| Flat timing across levels | setup and hold met | base: setup +1.0 ps at SS, hold +10.4 ps at FF; flight: setup +1.8 ps at SS, hold +7.9 ps at FF | make own-checks, own-checks-flight |
-| Clock insertion | at most 650 ps | `clk_core` 481.8 to 643.0 ps at SS; `clk_ingest` up to 495.9 ps; flight up to 643.2 ps | make clock-targets |
-| Clock skew | 60 ps in a partition, 120 ps across levels | 36.2 ps in each copy; 95.6 ps across levels (flight 95.7 ps); core port registers within 25.1 ps of the mean at SS and 31.3 ps at FF (limit 35.45 ps), ingest port registers within 23.9 ps (limit 40) | make clock-targets, top sign-off clocks |
-| Clock slew | 90 ps at every clock-tree pin | 89.8 ps (core, at `clk_part_u_part2/A`) and 78.8 ps (ingest) at SS, flight 89.5 ps; clock pins 56.8 ps at TT at the top and 50.0 ps in the partition (limit 60) | make clock-targets, sign-off clocks |
-| Data slew | 120 ps (90 flight) | partition worst 102.2 ps, top 117.3 ps at SS; flight partition 83.5 ps; flight top 89.5 ps at SS (at `clk_part_u_part2/A`) | sign-off electrical of each |
-| Static IR drop | 1.0% partition, 2.0% top | partition 0.31% and 0.31%; top VDD 1.92%, VSS 1.64% | partition and top sign-off, ir |
-| Hold buffers | under 7% of cell area | partition 2.24%, top 5.18%; flight partition 2.94%, flight top 5.65% | make own-checks, own-checks-flight |
-| SLVT share | at most 32% of cells | partition 15.24%, top 9.67%; flight 15.05% and 9.73% | make own-checks, own-checks-flight |
-| Idle power | at most 15% of full load | partition 0.6%; top 13.0% (32.80 of 252.69 mW of cells at TT); flight top 12.9% (32.80 of 253.31 mW) | make own-checks, own-checks-flight |
-| Clock-gate closing | every gate stopped within 16 core cycles of idle (plan) | 16 gates stopped within 16 cycles in four idle stretches; five mutant patches caught (`make ci` of e496024) | make gate-close |
+| Flat timing across levels | setup and hold met | base: setup +0.4 ps at SS, hold +9.9 ps at FF; flight: setup +2.6 ps at SS, hold +8.0 ps at FF (the flight top timed alone with the partition's views reads hold -2.4 ps at FF on 13 output ports, a figure that the check reports and does not judge) | make own-checks, own-checks-flight |
+| Clock insertion | at most 650 ps | `clk_core` 486.7 to 640.8 ps at SS; `clk_ingest` up to 485.9 ps; flight up to 638.5 ps | make clock-targets |
+| Clock skew | 60 ps in a partition, 120 ps across levels | 36.2 ps in each copy; 88.5 ps across levels (flight 86.1 ps); core port registers within 25.0 ps of the mean at SS and 26.1 ps at FF (limit 35.45 ps), ingest port registers within 16.9 ps (limit 40) | make clock-targets, top sign-off clocks |
+| Clock slew | 90 ps at every clock-tree pin | 77.1 ps (core, at `clk_trunk_south_1/A`) and 56.3 ps (ingest) at SS, flight 75.7 ps; clock pins 48.1 ps at TT at the top (both revisions) and 50.0 ps in the partition (limit 60) | make clock-targets, sign-off clocks |
+| Data slew | 120 ps (90 flight) | partition worst 102.2 ps, top 102.1 ps at SS; flight partition 83.5 ps; flight top 84.6 ps at SS | sign-off electrical of each |
+| Static IR drop | 1.0% partition, 2.0% top | partition 0.31%; top VDD 1.93%, VSS 1.63% (flight the same to 0.01%) | partition and top sign-off, ir |
+| Hold buffers | under 7% of cell area | partition 2.24%, top 3.34%; flight partition 2.94%, flight top 4.08% | make own-checks, own-checks-flight |
+| SLVT share | at most 32% of cells | partition 15.24%, top 9.43%; flight 15.05% and 9.32% | make own-checks, own-checks-flight |
+| Idle power | at most 15% of full load | partition 0.6%; top 13.4% (33.45 of 249.54 mW of cells at TT); flight top 13.4% (33.45 of 250.26 mW) | make own-checks, own-checks-flight |
+| Clock-gate closing | every gate stopped within 16 core cycles of idle (plan) | 16 gates stopped within 16 cycles in four idle stretches (6, 0, 9 and 10 cycles after idle); five mutant patches caught (`make ci` of e496024) | make gate-close |
 | Ingest FIFO depth | ready low at 124 beats or 30 packets waiting (specification) | exact in 14 fills, pointers wrapped; the surviving count mutant caught | make fifo-depth, RTL |
-| Utilization | 63% starting (partition) | 62.8% at the floorplan, 69.8% routed (flight 70.0%); top 69.2% and 72.4% (no target) | make own-checks |
+| Utilization | 63% starting (partition) | 62.8% at the floorplan, 69.8% routed (flight 70.0%); top 69.2% and 72.2% (no target) | make own-checks |
 | Scan | every chain shifts, and holds with scan_en low | partition 12 chains; top 69 chains (flush, pattern and holds of 1 and 64 cycles); the same on both flight levels | make scan-shift-part, scan-shift-top |
-| Reset | no control output unknown after reset | passes with both pins released together (b60b9a9) | make reset-xcheck |
+| Reset | no control output unknown after reset | passes with both pins released together at 12.8 ns | make reset-xcheck |
 | Sustained rate | at least 99% (4-bit, 8 lanes) | 99.93% | sign-off bench, workload |
 | Bypass rate, R = 128 | the plan's 79% link bound, less 2% for tile handoffs, for every map | 79.38% over 28 tiles of 8 by 128 with the identity map and with map 0x4E (every packet across the strips); 72.7% before PR-6 and 76.84% with map 0x4E before PR-9 (b60b9a9) | bench, bypass and config_change (their last phases) |
-| Testbench | every run passes | all 12 runs pass at both levels, in Verilator (sign-off bench) and in the four-state simulator (make bench-sim in `make ci` of e496024) | sign-off bench, make bench-sim |
+| Testbench | every run passes | all runs pass at both levels in Verilator (sign-off bench), and all 12 runs in the four-state simulator (make bench-sim on the tree of 1274833, 2026-12-29) | sign-off bench, make bench-sim |
 | Coverage | 90% of lines and branches | top 99.3% of lines and 98.1% of branches; partition 98.9% and 97.0% | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 in control | top 96.7% and 90%; partition 90% and 90% | sign-off mutants |
 | Equivalence | routed netlists equal to the RTL | sign-off equiv passes on all four configurations | sign-off equiv |
-| Router faults and DRC | none | 0 router faults; DRC passes on partition (60 of 300 windows), flight partition and top (376 of 1,880 windows); flight top (376 windows) | sign-off of each |
-| Power | - | top 538.0 mW at TT on the workload (partitions at 103.0 mW each) | top sign-off, power |
-| Cells | 62,000 per partition and 30,000 at the top, planned | 38,211 and 68,080 at synthesis | sign-off, synthesis |
-| Flight ECO | both revisions sign off, at most 4% added or resized and 2% moved | partition: SIGNOFF PASS, 1.51% changed, none moved. Top: SIGNOFF PASS, 1.93% changed and 0.03% moved in sign-off's goals, frozen ports, pins, outline, logic and clock tree; the ECO added 1.40% of cells, resized 0.57% and moved 0.03% (its own count) | flight sign-offs |
+| Router faults and DRC | none | 0 router faults; DRC passes on all four configurations | sign-off of each |
+| Power | - | top 538.0 mW at TT on the workload (partitions at 103.3 mW each); flight 538.4 mW | top sign-off, power |
+| Cells | 62,000 per partition and 30,000 at the top, planned | 38,211 and 68,826 at synthesis | sign-off, synthesis |
+| Flight ECO | both revisions sign off, at most 4% added or resized and 2% moved | partition: SIGNOFF PASS, 1.51% changed, none moved. Top: SIGNOFF PASS, 2.04% changed and 0.002% moved in sign-off's goals, frozen ports, pins, outline, logic and clock tree | flight sign-offs |
 
 Closed: the specification and its review, both protocol models, the
 full-size RTL and its testbench with the mends of PR-1 to PR-9, the flow
 gate's hold and removal checks, the project's scripts (scan shift,
 four-state reset, FIFO depth, gate closing, flat timing, clock targets,
-`make signoff` and `make handoff` for both revisions), and release 1.0 on
-the RTL before PR-8 and PR-9. Open: the top's clock pin slew at TT and its
-whole sign-offs on the current RTL, and release runs on it.
+`make signoff` and `make handoff` for both revisions), and the sign-off of
+both levels of both revisions on the current RTL (1274833), with release runs of the partition, flight partition and top.
+Open: the flight top's release run on 1274833 (started, not ended in this
+work), and the rows of `signoff/pending` (the flow gate's output-port hold
+and flight ingest setup readings).
 
 ## Building and testing
 
