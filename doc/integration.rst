@@ -295,5 +295,5 @@ runs/):
   and hold +8.0 ps at FF).
 - The hand-off views of both revisions were written.
 
-``signoff run --release`` passed on the partition, the flight partition and
-the top on the build of 1274833. The flight top's release run has not ended.
+``signoff run --release`` passed on all four configurations on the build of
+1274833.

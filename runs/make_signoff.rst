@@ -80,8 +80,8 @@ partition (17:48 to 18:04 UTC, SIGNOFF PASS, 29 checks), the flight partition
 (18:04 to 18:19, SIGNOFF PASS, 30 checks) and the top (18:19 to 19:18,
 SIGNOFF PASS, 30 checks, levels included), lock and record among the checks
 (runs/release_ctm_partition.txt, runs/release_ctm_partition_flight.txt,
-runs/release_oilbird_ctm.txt). The flight top's release run started at 19:18
-and had not ended when these records were written.
+runs/release_oilbird_ctm.txt) and the flight top (19:18 to 20:15, SIGNOFF
+PASS, 31 checks; runs/release_oilbird_ctm_flight.txt).
 
 ``.ci/run`` of 1274833 in another fresh clone with an empty HOME, started
 beside the release runs at 17:44 UTC: exit status 0 in 41 min 56 s.

@@ -624,7 +624,7 @@ Function runs
      - SIGNOFF PASS on all four (partition 28 checks, flight partition 29, top 29, flight top 30); own checks of both revisions and hand-off pass; target exit 0 in 2 h 31 min
      - make_signoff, signoff_*.txt
    * - Release runs on the make signoff build of 1274833
-     - partition, flight partition and top SIGNOFF PASS (29, 30 and 30 checks, lock and record included); the flight top's had not ended when recorded
+     - all four SIGNOFF PASS (partition 29 checks, flight partition 30, top 30, flight top 31), lock and record included
      - make_signoff, release_*.txt
    * - Whole sign-offs with --record on the repaired RTL, one at a time on the working tree's build (partition of b20dc47, top of 4de69f7, flight ECOs of 221a47a and c122e47)
      - SIGNOFF PASS on all four with the lock compared (partition 28 checks, flight partition 29, top 29, flight top 30); own checks of both revisions pass

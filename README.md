@@ -27,8 +27,8 @@ included) and the flight top (30), and the project's own checks of both
 revisions and the hand-off passed ([runs/make_signoff.rst](runs/make_signoff.rst),
 [runs/reset_bypass_layout.rst](runs/reset_bypass_layout.rst)). Release runs
 (`signoff run --release`) on that build, one at a time: partition, flight
-partition and top SIGNOFF PASS (29, 30 and 30 checks, lock and record
-included); the flight top's release run has not ended (below).
+partition, top and flight top SIGNOFF PASS (29, 30, 30 and 31 checks, lock
+and record included).
 
 After its first sign-off the RTL was changed to mend nine faults found at
 the top level's ports (design review, PR-1 to PR-9), the last two being the
@@ -78,10 +78,9 @@ full-size RTL and its testbench with the mends of PR-1 to PR-9, the flow
 gate's hold and removal checks, the project's scripts (scan shift,
 four-state reset, FIFO depth, gate closing, flat timing, clock targets,
 `make signoff` and `make handoff` for both revisions), and the sign-off of
-both levels of both revisions on the current RTL (1274833), with release runs of the partition, flight partition and top.
-Open: the flight top's release run on 1274833 (started, not ended in this
-work), and the rows of `signoff/pending` (the flow gate's output-port hold
-and flight ingest setup readings).
+both levels of both revisions on the current RTL (1274833), with release runs of all four configurations. Open: the rows of
+`signoff/pending` (the flow gate's output-port hold and flight ingest setup
+readings).
 
 ## Building and testing
 
